@@ -1,0 +1,220 @@
+// ----------------------------------------------------------------------------
+// rx_butterfly.sv : complex multiplier and radix-2 butterfly
+// ----------------------------------------------------------------------------
+module rx_butterfly (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic signed [15:0] in_a_i,
+  input  logic signed [15:0] in_a_q,
+  input  logic signed [15:0] in_b_i,
+  input  logic signed [15:0] in_b_q,
+  input  logic signed [15:0] in_w_i,
+  input  logic signed [15:0] in_w_q,
+  input  logic [1:0]         in_shift,
+  input  logic [1:0]         in_a_mode,
+  input  logic               in_lower,
+  input  logic signed [15:0] partner_i,
+  input  logic signed [15:0] partner_q,
+  output logic signed [15:0] out_u_i,
+  output logic signed [15:0] out_u_q,
+  output logic signed [15:0] out_v_i,
+  output logic signed [15:0] out_v_q
+);
+
+  localparam logic [1:0] A_OPERAND = 2'd0;
+  localparam logic [1:0] A_PARTNER = 2'd1;
+
+  // --------------------------------------------------------------------------
+  // Operand registers
+  // --------------------------------------------------------------------------
+  // The complex product takes three real products, w_i (b_i + b_q),
+  // b_i (w_q - w_i) and b_q (w_i + w_q), so their sums are formed here.
+  logic signed [16:0] b_sum_next;
+  logic signed [16:0] w_difference_next;
+  logic signed [16:0] w_sum_next;
+
+  assign b_sum_next = 17'(in_b_i) + 17'(in_b_q);
+  assign w_difference_next = 17'(in_w_q) - 17'(in_w_i);
+  assign w_sum_next = 17'(in_w_i) + 17'(in_w_q);
+
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+  logic signed [15:0] b_i;
+  logic signed [15:0] b_q;
+  logic signed [16:0] b_sum;
+  logic signed [15:0] w_i;
+  logic signed [16:0] w_difference;
+  logic signed [16:0] w_sum;
+  logic [1:0]         shift_1;
+  logic [1:0]         a_mode_1;
+  logic               lower_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_i <= '0;
+      a_q <= '0;
+      b_i <= '0;
+      b_q <= '0;
+      b_sum <= '0;
+      w_i <= '0;
+      w_difference <= '0;
+      w_sum <= '0;
+      shift_1 <= '0;
+      a_mode_1 <= '0;
+      lower_1 <= 1'b0;
+    end else begin
+      a_i <= in_a_i;
+      a_q <= in_a_q;
+      b_i <= in_b_i;
+      b_q <= in_b_q;
+      b_sum <= b_sum_next;
+      w_i <= in_w_i;
+      w_difference <= w_difference_next;
+      w_sum <= w_sum_next;
+      shift_1 <= in_shift;
+      a_mode_1 <= in_a_mode;
+      lower_1 <= in_lower;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Multiplier, first stage
+  // --------------------------------------------------------------------------
+  // Each sum operand is split into a signed upper part (bits 16:8) and an
+  // unsigned lower byte, and the parts of the real and imaginary products
+  // are combined before the register.
+  logic signed [8:0]  b_sum_high;
+  logic signed [8:0]  b_sum_low;
+  logic signed [8:0]  w_difference_high;
+  logic signed [8:0]  w_difference_low;
+  logic signed [8:0]  w_sum_high;
+  logic signed [8:0]  w_sum_low;
+
+  assign b_sum_high = b_sum[16:8];
+  assign b_sum_low = signed'({1'b0, b_sum[7:0]});
+  assign w_difference_high = w_difference[16:8];
+  assign w_difference_low = signed'({1'b0, w_difference[7:0]});
+  assign w_sum_high = w_sum[16:8];
+  assign w_sum_low = signed'({1'b0, w_sum[7:0]});
+
+  logic signed [25:0] common_high;
+  logic signed [25:0] common_low;
+  logic signed [25:0] high_i_next;
+  logic signed [25:0] high_q_next;
+  logic signed [25:0] low_i_next;
+  logic signed [25:0] low_q_next;
+
+  assign common_high = 26'(w_i * b_sum_high);
+  assign common_low = 26'(w_i * b_sum_low);
+  assign high_i_next = common_high - 26'(b_q * w_sum_high);
+  assign low_i_next = common_low - 26'(b_q * w_sum_low);
+  assign high_q_next = common_high + 26'(b_i * w_difference_high);
+  assign low_q_next = common_low + 26'(b_i * w_difference_low);
+
+  logic signed [16:0] a_next_i;
+  logic signed [16:0] a_next_q;
+
+  always_comb begin
+    case (a_mode_1)
+      A_OPERAND: begin
+        a_next_i = 17'(a_i);
+        a_next_q = 17'(a_q);
+      end
+      A_PARTNER: begin
+        a_next_i = {partner_i, 1'b0};
+        a_next_q = {partner_q, 1'b0};
+      end
+      default: begin
+        a_next_i = '0;
+        a_next_q = '0;
+      end
+    endcase
+  end
+
+  logic signed [25:0] high_i;
+  logic signed [25:0] high_q;
+  logic signed [25:0] low_i;
+  logic signed [25:0] low_q;
+  logic signed [16:0] a_term_i;
+  logic signed [16:0] a_term_q;
+  logic [1:0]         shift_2;
+  logic               lower_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_i <= '0;
+      high_q <= '0;
+      low_i <= '0;
+      low_q <= '0;
+      a_term_i <= '0;
+      a_term_q <= '0;
+      shift_2 <= '0;
+      lower_2 <= 1'b0;
+    end else begin
+      high_i <= high_i_next;
+      high_q <= high_q_next;
+      low_i <= low_i_next;
+      low_q <= low_q_next;
+      a_term_i <= a_next_i;
+      a_term_q <= a_next_q;
+      shift_2 <= shift_1;
+      lower_2 <= lower_1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Multiplier second stage and butterfly
+  // --------------------------------------------------------------------------
+  logic signed [34:0] product_i;
+  logic signed [34:0] product_q;
+  logic signed [34:0] base_i;
+  logic signed [34:0] base_q;
+  logic signed [34:0] rounding;
+  logic [17:0]        sum_i;
+  logic [17:0]        sum_q;
+  logic [17:0]        difference_i;
+  logic [17:0]        difference_q;
+
+  assign product_i = (35'(high_i) <<< 8) + 35'(low_i);
+  assign product_q = (35'(high_q) <<< 8) + 35'(low_q);
+  assign base_i = 35'(a_term_i) <<< 15;
+  assign base_q = 35'(a_term_q) <<< 15;
+
+  always_comb begin
+    case (shift_2)
+      2'd0: rounding = 35'sd16383;
+      2'd1: rounding = 35'sd32767;
+      default: rounding = 35'sd65535;
+    endcase
+  end
+
+  assign sum_i = 18'((base_i + product_i + rounding) >>> 15);
+  assign sum_q = 18'((base_q + product_q + rounding) >>> 15);
+  assign difference_i = 18'((base_i - product_i + rounding) >>> 15);
+  assign difference_q = 18'((base_q - product_q + rounding) >>> 15);
+
+  function automatic logic signed [15:0] scaled(input logic [17:0] value, input logic [1:0] shift);
+    logic signed [15:0] result;
+    case (shift)
+      2'd0: result = value[15:0];
+      2'd1: result = value[16:1];
+      default: result = value[17:2];
+    endcase
+    return result;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_u_i <= '0;
+      out_u_q <= '0;
+      out_v_i <= '0;
+      out_v_q <= '0;
+    end else begin
+      out_u_i <= lower_2 ? scaled(difference_i, shift_2) : scaled(sum_i, shift_2);
+      out_u_q <= lower_2 ? scaled(difference_q, shift_2) : scaled(sum_q, shift_2);
+      out_v_i <= scaled(difference_i, shift_2);
+      out_v_q <= scaled(difference_q, shift_2);
+    end
+  end
+
+endmodule
