@@ -1,0 +1,285 @@
+# ----------------------------------------------------------------------------
+# top.py : bit-accurate model of the rx_top logic
+# ----------------------------------------------------------------------------
+"""Reference model of the top level: framing, combining, profile, decision,
+Doppler loop and result beat.
+
+Framing, one event at a time::
+
+    framer = Framer()
+    command = framer.beat()          # (wr_en, addr0, addr1) for one accepted beat
+    framer.set_ratio(ratio)          # ratio held by the loop from now on
+    starts = framer.take_starts()    # [(rbuf, phase, ratio), ...] since last call
+    framer.symbol_done()             # the running symbol and its loop have ended
+    framer.set_freeze(flag)
+    framer.dropped, framer.overruns  # counters (overruns need beat(gap=cycles))
+
+Symbols::
+
+    top = TopModel(step=..., kp=..., ki=..., threshold=..., window=M, ratio=65536)
+    result = top.symbol(energies)    # energies[pass][partition][bin], 16 x 4 x 512
+    result.beat, result.ratio        # 64-bit result beat and the ratio after it
+    top.symbol(energies, dropped=True, overrun=False, lost=False)
+                                     # event flags that the beat carries
+    top.comb, top.prof               # last hypothesis's memory contents
+
+Settings are the attributes step, kp, ki (signed), threshold and window; set
+them before the symbol that uses them.
+
+A symbol after construction or after ``top.restart(ratio)`` (an applied
+ratio write) does not update the loop. ``framing_arithmetic(ratio, frames)``
+lists the frame starts S for a fixed ratio.
+"""
+
+RATIO_MIN = 64226
+RATIO_MAX = 66846
+STEP_MAX = 327
+MAX32 = (1 << 32) - 1
+BINS = 512
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+def sat32(value):
+    return min(value, MAX32)
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def framing_arithmetic(ratio, frames, start=0):
+    """Frame starts S (UQ.16) of consecutive frames at a fixed ratio."""
+    starts = []
+    position = start
+    for _ in range(frames):
+        starts.append(position)
+        position += ratio << 9
+    return starts
+
+
+# ----------------------------------------------------------------------------
+# Framing and buffers
+# ----------------------------------------------------------------------------
+FREE, FILL, FULL, BUSY = range(4)
+
+
+class Frame:
+    def __init__(self, buffer, dropped, address=0):
+        self.buffer = buffer
+        self.dropped = dropped
+        self.address = address
+
+
+class Framer:
+    def __init__(self, ratio=65536):
+        self.ratio = ratio
+        self.started = False
+        self.position = 0
+        self.fraction = 0
+        self.new = None
+        self.old = None
+        self.state = [FREE, FREE]
+        self.phase = [0, 0]
+        self.older = 0
+        self.running = None
+        self.freeze = False
+        self.dropped = 0
+        self.overruns = 0
+        self.had_beat = False
+        self.starts = []
+
+    def next_offset(self):
+        return (self.fraction + (self.ratio << 9)) >> 16
+
+    def _complete(self, frame):
+        if frame.dropped:
+            return
+        other = 1 - frame.buffer
+        if self.state[other] != FULL:
+            self.older = frame.buffer
+        self.state[frame.buffer] = FULL
+
+    def beat(self, gap=1000):
+        if self.had_beat and gap < 96:
+            self.overruns = (self.overruns + 1) & 0xFFFF
+        self.had_beat = True
+
+        if not self.started:
+            start = True
+            fraction = 0
+        else:
+            start = self.position >= self.next_offset()
+            fraction = (self.fraction + (self.ratio << 9)) & 0xFFFF
+
+        writes = []
+        if start:
+            if self.new is not None and self.position < BINS:
+                self.old = self.new
+                self.old.address = self.position
+            else:
+                self.old = None
+            if self.state[0] == FREE:
+                frame = Frame(0, False)
+            elif self.state[1] == FREE:
+                frame = Frame(1, False)
+            else:
+                frame = Frame(0, True)
+                self.dropped = (self.dropped + 1) & 0xFFFF
+            if not frame.dropped:
+                self.state[frame.buffer] = FILL
+                self.phase[frame.buffer] = fraction
+            self.new = frame
+            self.fraction = fraction
+            self.started = True
+            self.position = 0
+
+        if self.old is not None:
+            writes.append((self.old, self.old.address))
+        if self.new is not None and self.position < BINS:
+            writes.append((self.new, self.position))
+
+        enable = 0
+        address = [0, 0]
+        for frame, word in writes:
+            if not frame.dropped:
+                enable |= 1 << frame.buffer
+                address[frame.buffer] = word
+
+        if self.old is not None:
+            if self.old.address == BINS - 1:
+                self._complete(self.old)
+                self.old = None
+            else:
+                self.old.address += 1
+        if self.position == BINS - 1:
+            self._complete(self.new)
+        self.position = min(self.position + 1, 1023)
+
+        self._try_start()
+        return enable, address[0], address[1]
+
+    def _try_start(self):
+        if self.running is not None or self.freeze:
+            return
+        full = [b for b in (0, 1) if self.state[b] == FULL]
+        if not full:
+            return
+        buffer = full[0] if len(full) == 1 else self.older
+        self.state[buffer] = BUSY
+        self.running = buffer
+        self.starts.append((buffer, self.phase[buffer], self.ratio))
+
+    def set_ratio(self, ratio):
+        self.ratio = ratio
+
+    def set_freeze(self, flag):
+        self.freeze = flag
+        self._try_start()
+
+    def symbol_done(self):
+        self.state[self.running] = FREE
+        self.running = None
+        self._try_start()
+
+    def take_starts(self):
+        starts = self.starts
+        self.starts = []
+        return starts
+
+
+# ----------------------------------------------------------------------------
+# Combining, profile and decision
+# ----------------------------------------------------------------------------
+class Result:
+    def __init__(self, **fields):
+        self.__dict__.update(fields)
+
+
+def result_beat(window_sum, peak_bin, hypothesis, decision, drift, flags):
+    return ((window_sum << 32) | (peak_bin << 23) | (hypothesis << 20) |
+            (decision << 13) | ((drift & 7) << 10) | flags)
+
+
+def windows(total, size):
+    """Window sums and peaks of one hypothesis, windows ending at bin k."""
+    sums = []
+    peaks = []
+    for k in range(BINS):
+        members = sorted((k - j) % BINS for j in range(size))
+        sums.append(sat32(sum(total[b] for b in members)))
+        peak = members[0]
+        for b in members:
+            if total[b] > total[peak]:
+                peak = b
+        peaks.append(peak)
+    return sums, peaks
+
+
+class TopModel:
+    def __init__(self, step=0, kp=0, ki=0, threshold=0, window=1,
+                 ratio=65536):
+        self.step = step
+        self.kp = kp
+        self.ki = ki
+        self.threshold = threshold
+        self.window = window
+        self.ratio = ratio
+        self.integrator = ratio << 4
+        self.first = True
+        self.comb = [0] * BINS
+        self.prof = [0] * BINS
+
+    def restart(self, ratio=None):
+        if ratio is not None:
+            self.ratio = ratio
+            self.integrator = ratio << 4
+        self.first = True
+
+    def symbol(self, energies, dropped=False, overrun=False, lost=False):
+        size = clamp(self.window, 1, 8)
+        best = None
+        for h in range(8):
+            part_a = energies[2 * h]
+            part_b = energies[2 * h + 1]
+            total = []
+            for k in range(BINS):
+                sum_a = sat32(sum(part_a[p][k] for p in range(4)))
+                sum_b = sat32(sum(part_b[p][k] for p in range(4)))
+                total.append(sat32(sum_a + sum_b))
+            sums, peaks = windows(total, size)
+            top = 0
+            for k in range(1, BINS):
+                if sums[k] > sums[top]:
+                    top = k
+            if best is None or sums[top] > best[0]:
+                best = (sums[top], h, top, peaks[top], total[peaks[top]])
+            self.comb = total
+            self.prof = sums
+
+        window_sum, hypothesis, _, peak_bin, _ = best
+        decision = ((peak_bin + 2) >> 2) & 127
+        drift = ((peak_bin + 2) & 3) - 2
+        detect = window_sum > self.threshold
+        update = detect and not self.first
+
+        if update:
+            step = min(self.step, STEP_MAX)
+            offset = (hypothesis - 4) * step
+            low = RATIO_MIN << 4
+            high = RATIO_MAX << 4
+            sum_i = self.integrator + (offset << 4) + self.ki * drift
+            sum_p = sum_i + self.kp * drift
+            self.integrator = clamp(sum_i, low, high)
+            self.ratio = clamp(sum_p >> 4, RATIO_MIN, RATIO_MAX)
+
+        flags = (int(detect) | int(update) << 1 | int(self.first) << 2 |
+                 int(window_sum == MAX32) << 3 | int(dropped) << 4 |
+                 int(overrun) << 5 | int(lost) << 6)
+        self.first = False
+        beat = result_beat(window_sum, peak_bin, hypothesis, decision, drift,
+                           flags)
+        return Result(beat=beat, ratio=self.ratio, window_sum=window_sum,
+                      hypothesis=hypothesis, peak_bin=peak_bin,
+                      decision=decision, drift=drift, update=update)
