@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_scan_shift.py : shift simulation through every scan chain
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from simulation import CheckError, simulate, sources
+
+CHAINS = {"rx_partition": 8, "rx_top": 9}
+SHIFT = re.compile(r"^SHIFT (\d+) ([01xXzZ]+) ([01xXzZ]+)$")
+MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)(.*?)^\s*endmodule", re.S | re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\(", re.M)
+
+
+def scan_flops(netlists, top):
+    """Scan flops under the top module, each hardened copy counted."""
+    modules = {}
+    for path in netlists:
+        for name, body in MODULE.findall(Path(path).read_text(errors="replace")):
+            modules[name] = [cell for cell, _ in INSTANCE.findall(body)]
+    if top not in modules:
+        raise CheckError(f"no module {top} in {', '.join(netlists)}")
+
+    def count(name):
+        cells = modules[name]
+        own = sum(1 for cell in cells if cell.startswith("sg13g2_sdf"))
+        return own + sum(count(cell) for cell in cells if cell in modules)
+
+    return count(top)
+
+
+def chain_length(inputs, outputs, least_overlap=32):
+    """Length L such that every known output equals the input of L edges earlier."""
+    for delay in range(max(1, outputs.rfind("x") + 1), len(outputs) - least_overlap):
+        if outputs[delay:] == inputs[:len(outputs) - delay]:
+            return delay
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shifts random bits through each scan chain of a stitched netlist.")
+    parser.add_argument("--level", choices=list(CHAINS), required=True)
+    parser.add_argument("--netlist", nargs="+", required=True, help="the level's netlist first, then its blocks'")
+    parser.add_argument("--harness", help="default tests/checks/LEVEL_shift_tb.sv")
+    parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seconds", type=int, default=1800)
+    args = parser.parse_args()
+    chains = CHAINS[args.level]
+    top = f"{args.level}_shift_tb"
+
+    try:
+        flops = scan_flops(args.netlist, args.level)
+        if flops == 0:
+            raise CheckError("the netlist holds no scan flop")
+        cycles = flops + 64
+        files = sources(args.level, args.harness or f"tests/checks/{top}.sv", args.netlist)
+        lines = simulate(args.simulator, top, files, args.out, args.seconds,
+                         [f"+cycles={cycles}", f"+seed={args.seed}"])
+    except (CheckError, OSError) as error:
+        print(f"FAIL  scan/{args.level}  {error}")
+        return 1
+
+    # Bit i of each printed vector is chain i, the leftmost bit the highest.
+    inputs = [[] for _ in range(chains)]
+    outputs = [[] for _ in range(chains)]
+    unread = []
+    for line in lines:
+        if not line.startswith("SHIFT") or line == "SHIFT DONE":
+            continue
+        match = SHIFT.match(line)
+        if not match or len(match[2]) != chains or len(match[3]) != chains:
+            unread.append(line)
+            continue
+        for chain in range(chains):
+            inputs[chain].append(match[2][chains - 1 - chain].lower())
+            outputs[chain].append(match[3][chains - 1 - chain].lower().replace("z", "x"))
+    done = "SHIFT DONE" in lines
+
+    failed = bool(unread) or not done or len(inputs[0]) != cycles
+    lengths = []
+    for chain in range(chains):
+        length = chain_length("".join(inputs[chain]), "".join(outputs[chain]))
+        lengths.append(length)
+        if length is None:
+            failed = True
+            known = len(outputs[chain]) - outputs[chain].count("x")
+            print(f"FAIL  scan/{args.level}/chain{chain}  broken: no delay up to {cycles - 32} edges "
+                  f"carries scan_in[{chain}] to scan_out[{chain}] ({known} of {cycles} outputs known)")
+        else:
+            print(f"PASS  scan/{args.level}/chain{chain}  {length} flops")
+    chained = sum(length for length in lengths if length)
+    if all(lengths) and chained != flops:
+        failed = True
+        print(f"FAIL  scan/{args.level}/flops  the chains hold {chained} flops, the netlist {flops}")
+    for text in unread[:5]:
+        print(f"      unread line: {text}")
+    if not done or len(inputs[0]) != cycles:
+        print(f"      the harness printed {len(inputs[0])} of {cycles} cycles")
+    print(f"SCAN {'FAIL' if failed else 'PASS'} {args.level}: {chains} chains, {flops} scan flops, {cycles} shift cycles")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

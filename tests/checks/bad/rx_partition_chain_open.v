@@ -1,0 +1,58 @@
+// ----------------------------------------------------------------------------
+// rx_partition_chain_open.v : eight short chains, chain 3 cut
+// ----------------------------------------------------------------------------
+module rx_partition (
+  input         clk,
+  input         rst_n,
+  input  [63:0] smp_data,
+  input  [1:0]  ctl_wr_en,
+  input  [8:0]  ctl_wr_addr0,
+  input  [8:0]  ctl_wr_addr1,
+  input         ctl_start,
+  input         ctl_rbuf,
+  input  [15:0] ctl_phase,
+  input  [17:0] ctl_ratio,
+  input  [8:0]  cfg_step,
+  input  [23:0] cfg_chirp_freq,
+  input  [17:0] cfg_chirp_rate,
+  input  [4:0]  cfg_shift,
+  output        bin_valid,
+  output [31:0] bin_energy,
+  output [8:0]  bin_index,
+  output        bin_last,
+  input         scan_en,
+  input         scan_mode,
+  input  [7:0]  scan_in,
+  output [7:0]  scan_out
+);
+
+  // Two flops a chain. The second flop of chain 3 shifts a constant,
+  // so nothing entering scan_in[3] reaches scan_out[3].
+  wire [7:0] first_q;
+  wire       cut;
+
+  sg13g2_tielo tie_cut (.L_LO(cut));
+
+  sg13g2_sdfrbpq_1 chain0_0 (.Q(first_q[0]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain0_1 (.Q(scan_out[0]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[0]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain1_0 (.Q(first_q[1]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain1_1 (.Q(scan_out[1]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[1]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain2_0 (.Q(first_q[2]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[2]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain2_1 (.Q(scan_out[2]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[2]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain3_0 (.Q(first_q[3]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[3]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain3_1 (.Q(scan_out[3]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(cut), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain4_0 (.Q(first_q[4]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[4]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain4_1 (.Q(scan_out[4]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[4]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain5_0 (.Q(first_q[5]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[5]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain5_1 (.Q(scan_out[5]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[5]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain6_0 (.Q(first_q[6]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[6]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain6_1 (.Q(scan_out[6]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[6]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain7_0 (.Q(first_q[7]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[7]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain7_1 (.Q(scan_out[7]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[7]), .SCE(scan_en));
+
+  assign bin_valid  = 1'b0;
+  assign bin_last   = 1'b0;
+  assign bin_energy = 32'd0;
+  assign bin_index  = 9'd0;
+
+endmodule
