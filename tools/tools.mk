@@ -2,7 +2,7 @@
 # tools.mk : tool commands and options for every flow step
 # -----------------------------------------------------------------------------
 
-THREADS       ?= 4
+THREADS       ?= 6
 
 # =============================================================================
 # Synthesis
@@ -22,7 +22,9 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
 # Place and route
 # =============================================================================
 
-PNR           := laypnr -no_init -threads $(THREADS) -exit
+# Flow scripts source the hooks in TOOL_HOOKS for options of laypnr's own.
+PNR           := TOOL_HOOKS=tools/hooks laypnr -no_init -threads $(THREADS) -exit
+PNR_HOOKS     := tools/hooks/cts.tcl
 
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
