@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# settings_late.tcl : rx_partition settings from the clock tree on
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Trunk cells, and the tap of each band with the macros above and below it
+set trunk_cell         sg13g2_buf_16
+set trunk_cell_offset  5.0
+set trunk_taps {
+    A  u_sbuf0  u_sbuf1
+    B  u_work0  u_work1
+    C  u_work1  {}
+}
+
+set tree_cluster_size  8
+set tree_max_skew      0.15
+set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# A band whose tree ends this much before the latest gets a delay buffer
+# behind its tap.
+set tap_delay_step     0.05
+
+# =============================================================================
+# Repair after the tree
+# =============================================================================
+
+# Hold into the macros needs about 0.1 ns beyond the libraries' own checks.
+set hold_margin        0.1
+set setup_margin       0.0
+
+# Margins of the last repair on extracted wires
+set eco_hold_margin    0.05
+set eco_setup_margin   0.05
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Capacity kept back on each layer at global routing. The east strip's
+# north-south buses overflow the vertical layers at any more than these.
+set layer_adjustment {
+    Metal2  0.2
+    Metal3  0.3
+    Metal4  0.0
+    Metal5  0.1
+}
+
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+# Decap cells break rule M1.b, so rows are filled with plain fill cells.
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# top.mk : top-level flow, CI and sign-off targets
+# ----------------------------------------------------------------------------
+
+BUILD            ?= build
+TOP_BUILD        ?= $(BUILD)/top_flow
+PARTITION_BUILD  ?= $(BUILD)/partition
+KIT_ROOT         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_TECH_LEF     ?= $(KIT_ROOT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_CORNER       ?= slow_1p08V_125C
+KIT_CELL_LIB     ?= $(KIT_ROOT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(KIT_CORNER).lib
+PYTHON           ?= python3
+SIGNOFF          ?= signoff
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+design_files      = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_FILES        := $(call design_files,designs/rx_top.json)
+PARTITION_FILES  := $(call design_files,designs/rx_partition.json)
+
+# The partition is a hardened block at the top, so the top is synthesized
+# without its RTL. The clock gate wrapper serves both levels.
+TOP_OWN_RTL      := $(filter-out $(filter-out rtl/rx_clock_gate.sv,$(PARTITION_FILES)),$(TOP_FILES))
+TOP_SDC          ?= constraints/rx_top.func.sdc
+TOP_MEMORIES     := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# Until the partition flow writes its abstract, the top is built on the
+# planned outline and a timing view made from the port budgets.
+PARTITION_VIEWS  ?= planned
+ifeq ($(PARTITION_VIEWS),planned)
+PARTITION_VIEW_DIR := $(TOP_BUILD)
+else
+PARTITION_VIEW_DIR := $(PARTITION_BUILD)/views
+endif
+PARTITION_LEF    := $(PARTITION_VIEW_DIR)/rx_partition.lef
+PARTITION_LIB    := $(PARTITION_VIEW_DIR)/rx_partition_slow.lib
+PARTITION_PLACED ?= $(PARTITION_BUILD)/6_dpl.def
+
+# The detailed placement stage writes its DEF and netlist beside its database.
+$(PARTITION_BUILD)/6_dpl.def $(PARTITION_BUILD)/6_dpl.v: $(PARTITION_BUILD)/6_dpl.$(PNR_DB_EXT) ;
+
+$(addprefix $(TOP_BUILD)/rx_partition,.lef _slow.lib _typ.lib _fast.lib) &: flow/top/abstract.tcl
+	mkdir -p $(TOP_BUILD)
+	tclsh flow/top/abstract.tcl $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Top stages
+# ----------------------------------------------------------------------------
+
+TOP_LIBS         := $(KIT_CELL_LIB) \
+                    $(foreach memory,$(TOP_MEMORIES),$(KIT_ROOT)/sg13g2_sram/lib/$(memory)_$(KIT_CORNER).lib) \
+                    $(PARTITION_LIB)
+TOP_STAGE_ENV     = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) \
+                    PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) THREADS=$(THREADS)
+TOP_COMMON       := flow/top/load.tcl flow/common/kit.tcl constraints/grade.tcl $(TOP_SDC)
+
+$(TOP_BUILD)/synth.v: $(TOP_OWN_RTL) $(TOP_SDC) $(PARTITION_LIB)
+	mkdir -p $(TOP_BUILD)
+	$(call synthesize,rx_top,$(TOP_OWN_RTL),$(TOP_SDC),$(TOP_LIBS),,$@,$(TOP_BUILD)/synth.log)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(PARTITION_LEF) flow/top/floorplan.tcl $(TOP_COMMON)
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
+
+$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pins.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/pins.tcl,$(TOP_BUILD)/2_pins.log)
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_pins.odb flow/top/scan.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/scan.tcl,$(TOP_BUILD)/3_scan.log)
+
+$(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/pdn.tcl,$(TOP_BUILD)/4_pdn.log)
+
+$(TOP_BUILD)/5_place.def: $(TOP_BUILD)/4_pdn.odb flow/top/place.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/5_place.log)
+
+.PHONY: top-synth top-floorplan top-pins top-scan top-pdn top-place
+top-synth:     $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-pins:      $(TOP_BUILD)/2_pins.odb
+top-scan:      $(TOP_BUILD)/3_scan.odb
+top-pdn:       $(TOP_BUILD)/4_pdn.odb
+top-place:     $(TOP_BUILD)/5_place.def
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_CASES  := tests/cases/floorplan
+
+.PHONY: check-floorplan check-floorplan-partition check-floorplan-top check-floorplan-cases
+check-floorplan: check-floorplan-partition check-floorplan-top check-floorplan-cases
+
+check-floorplan-partition: $(PARTITION_PLACED)
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION_PLACED) \
+	  --settings flow/partition/settings.tcl
+
+check-floorplan-top: $(TOP_BUILD)/5_place.def
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/5_place.def \
+	  --lef $(PARTITION_LEF) --settings flow/top/place.tcl --boundary $(TOP_BUILD)/reports/boundary_slack.txt
+
+# Each faulty copy of the planned floorplan must fail its own item, and the
+# planned one must pass it.
+check-floorplan-cases:
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/planned.def --only orientation chains
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/sbuf1_flipped.def --only orientation \
+	  | grep '^FAIL  floorplan/partition/orientation/u_sbuf1'
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/chain3_open.def --only chains \
+	  | grep '^FAIL  floorplan/partition/chains'
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+# Mutants join the function checks once both benches pass. The layout checks
+# run first, so that a failing bench still leaves their results in the log.
+CI_FUNCTION      ?= lock,design,bench
+SIGNOFF_OUT      := $(BUILD)/signoff_runs
+
+.PHONY: ci ci-function ci-partition ci-early signoff
+ci-function:
+	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_partition.function
+	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top.function
+
+ci-partition: reports-partition equiv-partition
+
+ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def
+	$(SIGNOFF) run signoff/rx_partition.toml --early $(PARTITION_PLACED)
+	$(SIGNOFF) run signoff/rx_top.toml --early $(TOP_BUILD)/5_place.def -D partition_views=$(PARTITION_VIEW_DIR)
+
+ci: ci-partition ci-early check-floorplan ci-function
+
+signoff: $(PARTITION_BUILD)/final.def $(TOP_BUILD)/final.def
+	$(SIGNOFF) run signoff/rx_partition.toml
+	$(SIGNOFF) run signoff/rx_top.toml
+	$(MAKE) check-floorplan

@@ -1,0 +1,214 @@
+# ----------------------------------------------------------------------------
+# clock.tcl : clock cells, arrivals and memory leaves at the top
+# ----------------------------------------------------------------------------
+
+set trunk_cell sg13g2_buf_16
+
+# Middle of a pin's shapes in microns
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+
+proc clock_cell {name x y {master ""}} {
+  if {$master eq ""} {
+    set master $::trunk_cell
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {driver name loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm X] connect $net
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+  }
+  return $net
+}
+
+# Buffers put in series ahead of a cell's input, next to the cell
+proc delay_ahead_of {cell name count} {
+  lassign [$cell getLocation] x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [$cell findITerm A]
+  $cell setDoNotTouch 0
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [clock_cell ${name}_$index [expr {$x / double($micron)}] [expr {$y / double($micron)}] $::delay_cell]
+    set upstream [$input getNet]
+    set held [$upstream isDoNotTouch]
+    $upstream setDoNotTouch 0
+    $input disconnect
+    [$delay findITerm A] connect $upstream
+    $upstream setDoNotTouch $held
+    clock_net $delay ${name}_$index [list $input]
+    set input [$delay findITerm A]
+  }
+  $cell setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Partition insertion
+# ----------------------------------------------------------------------------
+
+# Shortest and longest clock path inside the partition, from its timing
+# view, at the table's entry for a 0.1 ns edge at the clock pin
+proc view_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;.*?values\\(\"(\[^\"\]*)\"" $text -> values]} {
+      error "$lib has no $type"
+    }
+    lappend found [lindex [split $values ,] 3]
+  }
+  return $found
+}
+
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+# Clock pins of clk's registers at the top, macros left out
+proc spine_clock_pins {} {
+  set block [ord::get_db_block]
+  lmap pin [all_registers -clock clk -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    set pin
+  }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Mean arrival at the spine's registers and at the partitions' registers
+proc spine_and_partitions {inside} {
+  set spine [mean [lmap pin [spine_clock_pins] {arrival $pin}]]
+  set middle [mean $inside]
+  set partitions [mean [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == rx_partition"] -filter "name == clk"] {
+    expr {[arrival $pin] + $middle}
+  }]]
+  list $spine $partitions
+}
+
+# ----------------------------------------------------------------------------
+# Memory leaves
+# ----------------------------------------------------------------------------
+
+# The read-data registers of a memory are the flops whose D input its data
+# outputs reach through buffers and hold delay cells alone.
+proc read_registers {macro} {
+  set registers {}
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master] && [[$load getMTerm] getName] eq "D"} {
+        lappend registers $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  lsort -unique $registers
+}
+
+# A leaf is gated where its way back to the clock pin passes a clock gate.
+proc gated {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# Arrivals at the partition pins, the partitions' registers by their view,
+# the spine's registers, the result registers and each memory against its
+# read registers, at the session's corner
+proc report_clock_arrivals {inside file} {
+  lassign $inside inside_min inside_max
+  set out [open $file w]
+  set lowest 1e9
+  set highest -1e9
+
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rx_partition"] -filter "name == clk"] {
+    set at [arrival $pin]
+    puts $out [format "%-28s pin %6.3f  registers %6.3f to %6.3f" [get_full_name $pin] $at \
+      [expr {$at + $inside_min}] [expr {$at + $inside_max}]]
+    set lowest  [expr {min($lowest, $at + $inside_min)}]
+    set highest [expr {max($highest, $at + $inside_max)}]
+  }
+
+  set times [lmap pin [spine_clock_pins] {arrival $pin}]
+  set spine_min [tcl::mathfunc::min {*}$times]
+  set spine_max [tcl::mathfunc::max {*}$times]
+  puts $out [format "%-28s %6.3f to %6.3f, mean %6.3f, %d registers" spine $spine_min $spine_max [mean $times] [llength $times]]
+  set lowest  [expr {min($lowest, $spine_min)}]
+  set highest [expr {max($highest, $spine_max)}]
+
+  set result [lmap pin [spine_clock_pins] {
+    if {![string match u_result.* [get_full_name $pin]]} continue
+    arrival $pin
+  }]
+  if {[llength $result]} {
+    puts $out [format "%-28s %6.3f to %6.3f" result [tcl::mathfunc::min {*}$result] [tcl::mathfunc::max {*}$result]]
+  }
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
+    set memory [tcl::mathfunc::max {*}[lmap name {A_CLK B_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      arrival [get_pins [$inst getName]/$name]
+    }]]
+    set reads [lmap register [read_registers $inst] {arrival [get_pins [$register getName]/CLK]}]
+    puts $out [format "%-28s %6.3f, read registers %6.3f to %6.3f" [$inst getName] $memory \
+      [tcl::mathfunc::min {*}$reads] [tcl::mathfunc::max {*}$reads]]
+    set lowest  [expr {min($lowest, $memory)}]
+    set highest [expr {max($highest, $memory)}]
+  }
+
+  puts $out [format "%-28s %6.3f" "skew across hierarchy" [expr {$highest - $lowest}]]
+  puts $out [format "%-28s %6.3f" "latest register" $highest]
+  close $out
+  set file [open $file]
+  puts [read $file]
+  close $file
+}

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# grt.tcl : top antenna diodes, global routing and repair
+# ----------------------------------------------------------------------------
+
+set top_corners 1
+source flow/top/load.tcl
+source flow/top/clock.tcl
+source flow/top/reports.tcl
+
+set ::clock_tree_built 1
+resume 7_repair
+set_propagated_clock [all_clocks]
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Diodes at the partition edges
+# ----------------------------------------------------------------------------
+
+# The partition's abstract states only the metal inside its edge, so a long
+# top wire into a partition input, or out of a partition output into a top
+# gate, can break the antenna rule in the GDS while the checker passes. A
+# diode goes in the row beside each partition input, and beside each top
+# gate that a partition output drives.
+set diode [$db findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode micron diodes
+  set inst [odb::dbInst_create $block $diode "partition_diode_$diodes"]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
+  incr diodes
+}
+
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "rx_partition"} continue
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [pin_centre $iterm] x y
+      set y [expr {$y * $micron < ([$box yMin] + [$box yMax]) / 2 ? $y - 6.0 : $y + 2.0}]
+      add_diode $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      lassign [[$load getInst] getLocation] x y
+      add_diode $net [expr {$x / double($micron)}] [expr {$y / double($micron)}]
+    }
+  }
+}
+puts "GRT partition diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Clock nets above the leaves route on the trunk layers, everything else up
+# to TopMetal1. The partitions' abstracts block every layer up to TopMetal1,
+# so no top wire crosses them.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set layer_adjustment {
+  Metal2    0.30
+  Metal3    0.20
+  Metal4    0.10
+  Metal5    0.10
+  TopMetal1 0.10
+}
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router writes its congestion report only where gcells overflow.
+set folder $reports/grt
+file mkdir $folder
+proc require_no_overflow {report} {
+  if {[file exists $report]} {
+    error "global routing overflows, see $report"
+  }
+}
+file delete $folder/congestion.rpt $folder/congestion_incremental.rpt
+global_route -congestion_iterations 100 -congestion_report_file $folder/congestion.rpt
+require_no_overflow $folder/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_constraints
+
+# The routed wires cost the long broadcasts to the far partitions about
+# 0.6 ns, which took them below the 1.0 ns that boundary paths keep, so setup
+# is repaired to that margin here.
+repair_timing -setup -setup_margin 1.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $folder/congestion_incremental.rpt
+require_no_overflow $folder/congestion_incremental.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage grt
+report_clock_arrivals [view_insertion $env(PARTITION_LIB)] $folder/clock.txt
+
+write_db  $build/8_grt.odb

@@ -1,0 +1,257 @@
+# ----------------------------------------------------------------------------
+# place.tcl : top placement and boundary timing at the slow corner
+# ----------------------------------------------------------------------------
+
+source flow/top/load.tcl
+resume 4_pdn
+
+# Signals stay at or below TopMetal1, the grid owns TopMetal2.
+set_routing_layers -signal Metal2-TopMetal1
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The spine is sparsely filled, so a low density keeps each unit close to
+# the pins and partitions that it serves.
+global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The port that clocks a register, traced back through buffers and gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength $drivers] != 1} return
+    set cell [lindex $drivers 0]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set input [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_tie* $master]} {
+      set input NULL
+    } else {
+      return
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc connect_chain {index start members} {
+  global block
+  # A chain never ends on a synchronizer's first stage, whose output may be
+  # metastable when shift starts.
+  if {[string match *meta_q* [[lindex $members end] getName]]} {
+    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+  }
+  set previous $start
+  foreach flop $members {
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+
+  # The RTL ties the scan output low, and the tie's buffers go with it.
+  set output [$block findBTerm "scan_out\[$index\]"]
+  set tied [$output getNet]
+  $output disconnect
+  remove_unloaded $tied
+  $output connect $previous
+  puts [format "scan chain %d: %d flops" $index [llength $members]]
+}
+
+proc net_at {iterm name} {
+  global block
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block $name]
+  }
+  return [$iterm getNet]
+}
+
+set domains {clk {} ring_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $domains $root]} {
+    error "[$inst getName] is clocked from '$root'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $x $y $inst]
+}
+
+# Chains 0 to 7 leave the easternmost partition and return west along the
+# spine, each in its own horizontal band, to their pins on the west edge.
+set east_partition [lindex [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rx_partition"} continue
+  list [lindex [$inst getLocation] 0] $inst
+}]] end 1]
+set spine [lsort -integer -index 1 [dict get $domains clk]]
+set band_size [expr {int(ceil([llength $spine] / 8.0))}]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set band [lrange $spine [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
+  set members [lmap entry [lsort -integer -decreasing -index 0 $band] {lindex $entry 2}]
+  set start [net_at [$east_partition findITerm "scan_out\[$chain\]"] "scan_return_$chain"]
+  connect_chain $chain $start $members
+}
+
+# Chain 8 holds the ring domain, ordered west to east.
+set ring [lsort -integer -index 0 [dict get $domains ring_clk]]
+set start [[$block findBTerm "scan_in\[8\]"] getNet]
+connect_chain 8 $start [lmap entry $ring {lindex $entry 2}]
+
+global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1 -incremental
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partition reset branch
+# ----------------------------------------------------------------------------
+
+# The partitions time the synchronized reset as a clk input with a 4.0 ns
+# budget. Hung on the core's own reset tree, or on a branch that repair then
+# rebuilt, the far partitions sat behind some thirty slew buffers, and after
+# the tree u_part3 kept only 0.38 ns. The four partition pins therefore get
+# a chain of repeaters of their own, one under each partition's reset pin,
+# fed from the root of the reset net ahead of synthesis' buffers, and the
+# chain is held against later repair.
+set partitions [lsort -index 0 -real [lmap partition [get_cells -filter "ref_name == rx_partition"] {
+  set pin [$block findITerm "[get_full_name $partition]/rst_n"]
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {[$box yMin] / double($micron)}] $pin
+}]]
+set root [[lindex $partitions 0 2] getNet]
+while {1} {
+  set drivers {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[lindex $drivers 0] getMaster] getName]]} break
+  set root [[[lindex $drivers 0] findITerm A] getNet]
+}
+
+proc reset_repeater {name x y input} {
+  global block micron
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_n]
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+lassign [[lindex $drivers 0] getLocation] root_x root_y
+set chain [reset_repeater partition_reset [expr {$root_x / double($micron)}] [expr {$root_y / double($micron)}] $root]
+set held [list partition_reset]
+foreach entry $partitions index {0 1 2 3} {
+  lassign $entry x y pin
+  $pin disconnect
+  set chain [reset_repeater partition_reset_$index $x [expr {$y - 12.0}] $chain]
+  $pin connect $chain
+  lappend held partition_reset_$index
+}
+set_dont_touch [get_cells $held]
+set_dont_touch [get_nets [lmap name $held {string cat $name _n}]]
+puts "partition reset chain from [$root getName]"
+
+# ----------------------------------------------------------------------------
+# Repair and legalisation
+# ----------------------------------------------------------------------------
+
+buffer_ports
+
+# The broadcasts to the partitions cross up to 3 mm of spine. Repeaters every
+# 400 um kept them above 1.0 ns, where repair of timing alone left chains of
+# small inverters.
+repair_design -max_wire_length 400
+
+# Boundary paths must keep 1.0 ns of slack at this stage already, and
+# legalisation takes some of it back, so setup is repaired to a 1.2 ns margin
+# here rather than after the tree alone.
+repair_timing -setup -setup_margin 1.2 -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Paths between the top's registers and a partition need 1.0 ns of slack
+# here, because they carry the derates on about 3 ns of unshared clock path
+# after the tree. The sample bus runs from the north pins straight into the
+# partitions and only has to meet its budget.
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == rx_partition"]]
+set into  [get_pins $partition_pins -filter "direction == input"]
+set outof [get_pins $partition_pins -filter "direction == output"]
+set registers [all_registers -clock_pins]
+set sample_pins [get_pins $into -filter "name =~ smp_data*"]
+
+proc worst {args} {
+  set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return none
+  }
+  format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+set slacks [list \
+  "into [worst -from $registers -to $into]" \
+  "out_of [worst -through $outof -to [all_registers -data_pins]]" \
+  "sample_feed [worst -to $sample_pins]"]
+set boundary [open $reports/boundary_slack.txt w]
+puts $boundary [join $slacks \n]
+close $boundary
+puts "boundary slack: $slacks"
+report_checks -from $registers -to $into -path_delay max -format full_clock_expanded > $reports/place_into_partitions.rpt
+report_checks -through $outof -to [all_registers -data_pins] -path_delay max -format full_clock_expanded > $reports/place_from_partitions.rpt
+report_checks -to $sample_pins -path_delay max -format full_clock_expanded > $reports/place_sample_feed.rpt
+
+write_db  $build/5_place.odb
+write_def $build/5_place.def
+write_verilog $build/5_place.v
