@@ -19,6 +19,9 @@ KIT_TECH_LEF  := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 KIT_CELL_LIB  := $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(KIT_CORNER).lib
 kit_sram_lib   = $(KIT_ROOT)/sg13g2_sram/lib/$(1)_$(KIT_CORNER).lib
 
+# Python with KLayout's module, for the GDS merge
+PYTHON_EXE    ?= python3
+
 # =============================================================================
 # Partition
 # =============================================================================

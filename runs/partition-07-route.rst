@@ -101,6 +101,11 @@ Skew, with memories (ns)        0.567       n/a
 ==============================  ==========  ==========
 
 Global routing had no overflow, the router left no marker, and the antenna
-check found no violation after the router's own repair (one diode). The ECO
+check found no violation after the router's own repair (one diode). Each
+stage check was seen to fail on a bad input: the overflow check on the first
+adjustments, the marker check on the first route (36 markers), the supply
+check on trunk cells left unconnected, the antenna check on a route made
+without the router's repair (59 violations), and the GDS merge without the
+memories' layouts. The ECO
 stage on the extracted layout added 253 hold buffers to reach 0.05 ns at
 both corners. Cell area without fill is 840,356 um2.

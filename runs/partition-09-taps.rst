@@ -50,11 +50,20 @@ Hold WNS, fast (ns)         +0.105         +0.102         +0.094
 Insertion (ns)              1.538          1.506          1.487
 Skew, registers (ns)        0.372          0.241          0.285
 Skew, with memories (ns)    0.567          0.437          0.423
-Sign-off setup (ns)         0.440          0.476          see below
-Sign-off hold (ns)          0.094          0.102          see below
-Sign-off clock skew (ns)    0.330          0.229          see below
-Sign-off clock latency      1.305          1.356          see below
+Sign-off setup (ns)         0.440          0.476          0.328
+Sign-off hold (ns)          0.094          0.102          0.084
+Sign-off clock skew (ns)    0.330          0.229          0.272
+Sign-off latency (ns)       1.305          1.356          1.316
 ==========================  =============  =============  =============
+
+The new netlist was checked by the timing, layout, deck and logic groups.
+Every check passed (DRC in 851 s, LVS in 455 s). The rtl, power and drop
+checks failed only on their rows in ``signoff/pending``, which were then
+taken out, because the RTL now defaults to two taps and the bench's vectors
+are in place. A run of the gate simulation alone then passed every one of
+its 14 runs on the synthesized and the final netlist, and its row was taken
+out too. Sign-off read 26.3 mW and a static drop of 0.02% over the
+TopMetal1 pins.
 
 4 Open points
 =============

@@ -6,7 +6,8 @@
 # Clock tree
 # =============================================================================
 
-# Trunk cells, and the tap of each band with the macros above and below it
+# Trunk cells, placed this far west of the lane's middle so that their pins
+# fall near it, and the tap of each band with the macros above and below it
 set trunk_cell         sg13g2_buf_16
 set trunk_cell_offset  5.0
 set trunk_taps {
@@ -20,7 +21,8 @@ set tree_max_skew      0.15
 set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # A band whose tree ends this much before the latest gets a delay buffer
-# behind its tap.
+# behind its tap. Routing widens the gap between bands by about 0.1 ns over
+# the tree's estimate.
 set tap_delay_step     0.05
 
 # =============================================================================
