@@ -125,9 +125,13 @@ north to south, because the macros block Metal1 to Metal4 and Metal5 runs
 east to west. The partition's trunk therefore rises in a reserved lane of the
 east strip, a pre-routed vertical Metal5 wire on the double-width and
 double-spacing rule, kept free of Metal5 straps and buses, and feeds Metal5
-branches westward into bands A, B and C. Each memory's clock pin and its
-read-data registers hang on one leaf buffer, and the memory is never clocked
-later than those registers.
+branches westward into bands A, B and C. Each memory is clocked from the
+buffer that drives the leaves of its read-data registers, one level ahead of
+them, so it is never clocked later than those registers. On a shared leaf
+the router's wiring left the memory up to 37 ps later than some of its read
+registers, which the two-port read's margin of about 0.4 ns cannot spare
+(run partition-07-route). The working memories read into gated registers,
+so they hang on a free-running leaf of their own ahead of those gates.
 
 4.2 Clock budget
 ----------------
@@ -151,6 +155,13 @@ Skew inside a partition                     0.25 ns
 Skew between partition clock pins           0.15 ns
 Skew across the hierarchy                   0.5 ns (limit 0.7 ns)
 =========================================== ==========
+
+The routed partition measures 1.32 ns from its clock pin to the leaves and
+0.27 ns of skew between its registers at sign-off (run partition-09-taps),
+over the budgets of 1.3 ns and 0.25 ns. Band C, at the far end of the trunk
+from band A, needs five to six buffer levels. The top's share of the
+insertion budget must shrink by the same amount, and both misses stand open
+until the flat check across the hierarchy measures the whole.
 
 Insertion and skew are measured per corner on the propagated arrivals at
 every flop and memory clock pin, with the corner's derates applied alike to
