@@ -68,6 +68,8 @@
       "+test=doppler_low +ready_pct=10 +seed=2",
       "+test=doppler_high +ready_pct=50 +seed=3",
       "+test=pullin",
+      "+test=range_low +ready_pct=70 +seed=11",
+      "+test=range_high +ready_pct=70 +seed=12",
       "+test=noise +ready_pct=30 +seed=5",
       "+test=fullscale +ready_pct=20 +seed=6",
       "+test=reset_ring +ready_pct=40 +seed=7",

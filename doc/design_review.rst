@@ -148,8 +148,15 @@ top bench).
        the ratio stayed near 1.0 and decisions kept sliding. The offsets
        (h - 3.5) x step also never tested the common ratio itself.
      - Offsets are (h - 4) x step, and the loop adds the winning
-       hypothesis's offset to the integrator and the new ratio.
-     - top: pull-in run at 1.0125
+       hypothesis's offset to the integrator and the new ratio. A full
+       offset on every win then made the ratio cycle around the true value,
+       so the offset is used only for a winner that repeats, neighbours add
+       half a step, and the decision and drift come from hypothesis 4. A
+       true ratio about one step from the start still fails to settle in 3
+       of 5 seeds at 0.995 and 1.005 (model sweep, doc/spec/top.rst 3.6),
+       which stands open.
+     - top: pull-in run at 1.0125 (every decision from symbol 4 on equals
+       the data plus one constant); tests/unit/top repeat case
    * - S2
      - medium
      - M = 8, energy 10,000 in bin 100 and noise of 1 in bin 107: the window

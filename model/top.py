@@ -228,6 +228,7 @@ class TopModel:
         self.ratio = ratio
         self.integrator = ratio << 4
         self.first = True
+        self.previous = 4
         self.comb = [0] * BINS
         self.prof = [0] * BINS
 
@@ -236,6 +237,22 @@ class TopModel:
             self.ratio = ratio
             self.integrator = ratio << 4
         self.first = True
+
+    def offset(self, hypothesis):
+        step = min(self.step, STEP_MAX)
+        if hypothesis != self.previous or hypothesis == 4:
+            return 0
+        if abs(hypothesis - 4) == 1:
+            return (hypothesis - 4) * (step >> 1)
+        return (hypothesis - 4) * step
+
+    def filter(self, offset, drift):
+        low = RATIO_MIN << 4
+        high = RATIO_MAX << 4
+        sum_i = self.integrator + (offset << 4) + self.ki * drift
+        sum_p = sum_i + self.kp * drift
+        self.integrator = clamp(sum_i, low, high)
+        self.ratio = clamp(sum_p >> 4, RATIO_MIN, RATIO_MAX)
 
     def symbol(self, energies, dropped=False, overrun=False, lost=False):
         size = clamp(self.window, 1, 8)
@@ -255,31 +272,29 @@ class TopModel:
                     top = k
             if best is None or sums[top] > best[0]:
                 best = (sums[top], h, top, peaks[top], total[peaks[top]])
+            if h == 4:
+                peak_bin = peaks[top]
             self.comb = total
             self.prof = sums
 
-        window_sum, hypothesis, _, peak_bin, _ = best
+        window_sum, hypothesis, _, _, _ = best
         decision = ((peak_bin + 2) >> 2) & 127
         drift = ((peak_bin + 2) & 3) - 2
         detect = window_sum > self.threshold
         update = detect and not self.first
 
+        offset = self.offset(hypothesis) if update else 0
         if update:
-            step = min(self.step, STEP_MAX)
-            offset = (hypothesis - 4) * step
-            low = RATIO_MIN << 4
-            high = RATIO_MAX << 4
-            sum_i = self.integrator + (offset << 4) + self.ki * drift
-            sum_p = sum_i + self.kp * drift
-            self.integrator = clamp(sum_i, low, high)
-            self.ratio = clamp(sum_p >> 4, RATIO_MIN, RATIO_MAX)
+            self.filter(offset, drift)
 
         flags = (int(detect) | int(update) << 1 | int(self.first) << 2 |
                  int(window_sum == MAX32) << 3 | int(dropped) << 4 |
                  int(overrun) << 5 | int(lost) << 6)
         self.first = False
+        self.previous = hypothesis
         beat = result_beat(window_sum, peak_bin, hypothesis, decision, drift,
                            flags)
         return Result(beat=beat, ratio=self.ratio, window_sum=window_sum,
                       hypothesis=hypothesis, peak_bin=peak_bin,
-                      decision=decision, drift=drift, update=update)
+                      decision=decision, drift=drift, update=update,
+                      offset=offset)

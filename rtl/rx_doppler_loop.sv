@@ -46,7 +46,6 @@ module rx_doppler_loop (
   // ==========================================================================
   logic        best_valid_q;
   logic [31:0] best_sum_q;
-  logic [8:0]  best_bin_q;
   logic [2:0]  best_hypothesis_q;
 
   // Four entries in order: the earlier hypotheses, then this pass's three.
@@ -54,18 +53,15 @@ module rx_doppler_loop (
   // one select.
   logic        entry_valid [4];
   logic [31:0] entry_sum   [4];
-  logic [8:0]  entry_bin   [4];
   logic        keeps       [4][4];
   logic [3:0]  wins;
 
   assign entry_valid[0] = best_valid_q && (pass_hypothesis != 3'd0);
   assign entry_sum[0]   = best_sum_q;
-  assign entry_bin[0]   = best_bin_q;
 
   for (genvar i = 1; i < 4; i++) begin : g_entry
     assign entry_valid[i] = cand_valid[i-1];
     assign entry_sum[i]   = cand_sum[32*i-1 -: 32];
-    assign entry_bin[i]   = cand_bin[9*i-1 -: 9];
   end
 
   // keeps[i][j]: entry i stays ahead of the later entry j
@@ -87,14 +83,11 @@ module rx_doppler_loop (
 
   logic        final_valid;
   logic [31:0] final_sum;
-  logic [8:0]  final_bin;
 
   always_comb begin
     final_sum = '0;
-    final_bin = '0;
     for (int i = 0; i < 4; i++) begin
       final_sum = final_sum | ({32{wins[i]}} & entry_sum[i]);
-      final_bin = final_bin | ({9{wins[i]}} & entry_bin[i]);
     end
   end
 
@@ -106,7 +99,6 @@ module rx_doppler_loop (
     if (!rst_n) begin
       best_valid_q      <= 1'b0;
       best_sum_q        <= '0;
-      best_bin_q        <= '0;
       best_hypothesis_q <= '0;
       decide_q          <= 1'b0;
     end else begin
@@ -114,9 +106,37 @@ module rx_doppler_loop (
       if (pass_valid) begin
         best_valid_q      <= final_valid;
         best_sum_q        <= final_sum;
-        best_bin_q        <= final_bin;
         best_hypothesis_q <= wins[0] ? best_hypothesis_q : pass_hypothesis;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Peak of hypothesis 4 alone
+  // ==========================================================================
+  // The decision and drift use the common ratio's own window, because a
+  // neighbouring hypothesis that wins on noise moves its peak by about
+  // step / 256 bins.
+  logic [2:0] pass_wins;
+  logic [8:0] pass_bin;
+  logic [8:0] common_bin_q;
+
+  assign pass_wins[0] = keeps[1][2] && keeps[1][3];
+  assign pass_wins[1] = !keeps[1][2] && keeps[2][3];
+  assign pass_wins[2] = !keeps[1][3] && !keeps[2][3];
+
+  always_comb begin
+    pass_bin = '0;
+    for (int i = 0; i < 3; i++) begin
+      pass_bin = pass_bin | ({9{pass_wins[i]}} & cand_bin[9*i +: 9]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      common_bin_q <= '0;
+    end else if (pass_valid && (pass_hypothesis == 3'd4)) begin
+      common_bin_q <= pass_bin;
     end
   end
 
@@ -138,12 +158,22 @@ module rx_doppler_loop (
   logic signed [18:0] ki_product_q;
   logic signed [16:0] gain_sum_q;
 
-  assign step    = (cfg_step > STEP_MAX) ? STEP_MAX : cfg_step;
-  assign decision = best_bin_q[8:2] + {6'd0, best_bin_q[1]};
-  assign detect  = best_sum_q > cfg_threshold;
-  assign drift   = $signed({best_bin_q[1], best_bin_q[1:0]});
+  logic [2:0]         previous_hypothesis_q;
+  logic               repeated;
+  logic               neighbour;
+  logic [8:0]         offset_step;
+
+  assign step     = (cfg_step > STEP_MAX) ? STEP_MAX : cfg_step;
+  assign decision = common_bin_q[8:2] + {6'd0, common_bin_q[1]};
+  assign detect   = best_sum_q > cfg_threshold;
+  assign drift    = $signed({common_bin_q[1], common_bin_q[1:0]});
 
   assign hypothesis_offset = $signed({1'b0, best_hypothesis_q}) - 4'sd4;
+
+  // hypothesis offset rule
+  assign repeated    = best_hypothesis_q == previous_hypothesis_q;
+  assign neighbour   = (best_hypothesis_q == 3'd3) || (best_hypothesis_q == 3'd5);
+  assign offset_step = neighbour ? {1'b0, step[8:1]} : step;
 
   // The shadows hold still during a symbol, so the gain sum is ready long
   // before the products need it.
@@ -182,16 +212,25 @@ module rx_doppler_loop (
       c7_q <= decide_q;
       if (decide_q) begin
         update7_q         <= detect && !first_q;
-        offset7_q         <= hypothesis_offset * $signed({1'b0, step});
+        // The zero must be signed, or the conditional turns the product unsigned.
+        offset7_q         <= repeated ? hypothesis_offset * $signed({1'b0, offset_step}) : 14'sd0;
         sum_product_q     <= gain_sum_q * drift;
         ki_product_q      <= $signed(cfg_ki) * drift;
         result_sum        <= best_sum_q;
-        result_bin        <= best_bin_q;
+        result_bin        <= common_bin_q;
         result_hypothesis <= best_hypothesis_q;
         result_decision   <= decision;
         result_drift      <= drift;
         result_flags      <= {best_sum_q == 32'hFFFF_FFFF, first_q, detect && !first_q, detect};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_hypothesis_q <= 3'd4;
+    end else if (decide_q) begin
+      previous_hypothesis_q <= best_hypothesis_q;
     end
   end
 

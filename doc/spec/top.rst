@@ -158,9 +158,11 @@ so after a symbol ``u_prof`` holds W(k) of hypothesis 7.
 ----------------------
 
 The best hypothesis has the largest best-window sum, and the lowest
-hypothesis wins a tie. Its best window gives the soft metric (the window sum
-W) and the peak bin P, the strongest bin inside that window. Decisions use every fourth bin, so 128 symbol values are possible. The
-decision and the drift are given below.
+hypothesis wins a tie. Its best window gives the soft metric, the window sum
+W. The decision and the drift are taken from the best window of hypothesis 4,
+which resamples at the common ratio, and its peak bin P is the strongest bin
+inside that window. Decisions use every fourth bin, so 128 symbol values are
+possible. The decision and the drift are given below.
 
 =================== =========================================================
 Quantity            Definition
@@ -171,6 +173,12 @@ Detection           W > ``THRESHOLD``
 Loop update         detection, and not the first symbol after a start
 =================== =========================================================
 
+The peak of hypothesis h lies about (h - 4) x step / 256 bins from that of
+hypothesis 4, because the position error of a resampled frame grows across
+the symbol. Near lock a neighbouring hypothesis often wins on noise, and its
+peak would move the decision and the drift by one or two bins, so neither is
+taken from the best hypothesis.
+
 The first symbol after reset, the symbol to which a ratio write is applied
 and the first symbol after the freeze bit was set are not used by the loop,
 because their frame start is not yet tracked.
@@ -180,20 +188,38 @@ because their frame start is not yet tracked.
 
 The loop is a proportional and integral filter with signed 16-bit gains
 ``LOOP_KP`` and ``LOOP_KI`` in units of 2^-20 ratio per bin of drift. The
-integrator I holds the ratio in units of 2^-20 (UQ2.20). The winning
-hypothesis's offset, (h - 4) x min(step, 327), is added to the integrator and
-to the new ratio as well as the filtered drift. On a loop update the
-registers change as follows, and otherwise they keep their values.
+integrator I holds the ratio in units of 2^-20 (UQ2.20). The drift tracks the
+frame timing, and the hypothesis offset O pulls the ratio in from errors that
+the drift cannot see. O is added to the integrator and to the new ratio. On a
+loop update the registers change as follows, and otherwise they keep their
+values.
 
 ======================= ======================================================================
 Quantity                Definition
 ======================= ======================================================================
-Offset O                (h - 4) x min(step, 327), in units of 2^-16
+Step s                  min(``STEP``, 327), in units of 2^-16
+Repeated winner         h is not 4, and h was also the best hypothesis of the previous symbol
+Offset O                (h - 4) x s for h = 0 to 2 and 6, 7, (h - 4) x (s >> 1) for h = 3
+                        and 5, each only for a repeated winner, else 0
 Integrator sum Si       I + (O << 4) + KI x e
 Proportional sum Sp     Si + KP x e
 New integrator          clamp(Si, 64226 << 4, 66846 << 4)
 New ratio               clamp(Sp >> 4, 64226, 66846), with an arithmetic shift
 ======================= ======================================================================
+
+The previous symbol's best hypothesis is kept for every symbol, including
+symbols that do not update the loop, and is 4 after reset.
+
+The offset is limited because neighbouring hypotheses differ little in
+window sum. At a step of 327 and a window of four bins, a true ratio between
+two hypotheses lets each of them win about as often, and noise alone makes a
+hypothesis two steps away win now and then. A full step added on every win
+moved the ratio across the true value and back. For a true scale of 1.0125
+from a start at 1.0, the ratio cycled through 66126, 66437, 66581 and 66270
+around 66355, because the drift adds at most 32 units of 2^-16 to the
+integrator in a symbol at a ``LOOP_KI`` of -256, against 327 from one offset.
+A single win on noise therefore moves nothing, and a neighbour moves the
+ratio by half a step, which leaves the last part of the pull-in to the drift.
 
 Reset and an applied ratio write R set the ratio to R (65536 after reset)
 and the integrator to R << 4.
@@ -227,9 +253,12 @@ Cycle Register                               Stage
 
 The drift is read from bits 1:0 of the peak bin, so the filter multiply
 starts from a register in cycle 7 and takes two stages, the products and
-then their sum with the integrator. The loop reports its end in cycle 12,
-and the sequencer can pulse ``load`` for the next symbol from cycle 14. No
-ring access delays any of these stages.
+then their sum with the integrator. The peak of hypothesis 4
+(``u_loop.common_bin_q``) is registered when pass 4 ends, long before cycle
+0, and the offset rule adds one 3-bit compare to cycle 7, so the loop keeps
+its 12 cycles. The loop reports its end in cycle 12, and the sequencer can
+pulse ``load`` for the next symbol from cycle 14. No ring access delays any
+of these stages.
 
 3.8 Result beat
 ---------------
@@ -241,7 +270,7 @@ the following table.
 Bits     Field            Meaning
 ======== ================ ===============================================================
 63:32    window sum       soft metric, W of the best window (saturated)
-31:23    peak bin         P, the peak of the best window
+31:23    peak bin         P, the peak of the best window of hypothesis 4
 22:20    hypothesis       best hypothesis h
 19:13    decision         D
 12:10    drift            e, two's complement

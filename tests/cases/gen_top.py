@@ -538,11 +538,14 @@ def signal_beats(data, scale, rng, ratio=UNITY, amplitude=5000, noise=800, paths
     return pack_beats([quantise(lane) for lane in lanes])
 
 
-def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, decisions_known=True,
+def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, pulled_in=None,
                 tolerance=128):
     """Doppler-scaled symbols from a starting ratio.  The last ratios must lie
     within the tolerance of the true scale (128 units is one bin of drift a
-    symbol), and where the start keeps the timing every decision must be right.
+    symbol), and every decision must be right.  A start far from the true
+    scale slips the frames by whole symbol values before the loop pulls in,
+    which no receiver sees without a known preamble, so with pulled_in set
+    every decision from that symbol on must be the data plus one constant.
     A window of 0 counts as 1, and a step above 327 as 327."""
     rng = np.random.default_rng(seed)
     registers = dict(DEFAULTS, ratio=ratio, step=step, window=window)
@@ -556,8 +559,11 @@ def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, decisions
     feeder.drain()
     results = run.receiver.results
     decisions = [result.decision for result in results]
-    if len(decisions) != symbols or (decisions_known and decisions != data):
-        raise SystemExit(f"{name}: model decisions {decisions} differ from the data {data}")
+    first = pulled_in or 0
+    slips = {(decision - value) % 128 for decision, value in zip(decisions[first:], data[first:])}
+    if len(decisions) != symbols or len(slips) != 1 or (pulled_in is None and slips != {0}):
+        raise SystemExit(f"{name}: model decisions {decisions} differ from the data {data} "
+                         f"from symbol {first} on")
     truth = scale * UNITY
     if any(abs(result.ratio - truth) > tolerance for result in results[-3:]):
         raise SystemExit(f"{name}: the ratio does not settle near {truth:.0f}")
@@ -868,8 +874,7 @@ def build(names):
         "doppler_low": lambda: doppler_run("doppler_low", 0.99, 64960, 8, 12, step=40),
         "doppler_high": lambda: doppler_run("doppler_high", 1.01, 66100, 8, 13, step=40,
                                             window=0),
-        "pullin": lambda: doppler_run("pullin", 1.0125, UNITY, 8, 14, step=400,
-                                      decisions_known=False, tolerance=327),
+        "pullin": lambda: doppler_run("pullin", 1.0125, UNITY, 12, 14, step=400, pulled_in=4),
         "range_low": lambda: doppler_run("range_low", 0.98, RATIO_MIN, 5, 15, step=327),
         "range_high": lambda: doppler_run("range_high", 1.02, RATIO_MAX, 5, 16, step=327),
         "fullscale": fullscale_run,

@@ -94,6 +94,20 @@ def run_reset(rng):
     return symbols
 
 
+def run_repeat(rng):
+    """The winner moves the ratio only when it also won the previous symbol,
+    by half a step from hypotheses 3 and 5 and a full step from the others.
+    The decision follows hypothesis 4 in bin 100 throughout."""
+    base = dict(window=1, step=100, kp=0, ki=0, threshold=0, ratio=-1)
+    symbols = []
+    for winner in [5, 5, 6, 6, 3, 3, 4]:
+        energies = flat(0)
+        energies[2 * 4][1][100] = 0x100000
+        energies[2 * winner][2][200 + winner] += 0x200000
+        symbols.append((dict(base), energies))
+    return symbols
+
+
 def expect(model, config, energies, lost=False):
     model.step = config["step"]
     model.kp = config["kp"] - (1 << 16) if config["kp"] & 0x8000 else config["kp"]
@@ -145,6 +159,7 @@ def main():
     write(os.path.join(out, "quiet"), run_quiet(rng))
     write(os.path.join(out, "backpressure"), run_backpressure(rng), held=6)
     write(os.path.join(out, "reset"), run_reset(rng), reset_after=2)
+    write(os.path.join(out, "repeat"), run_repeat(rng))
 
 
 if __name__ == "__main__":

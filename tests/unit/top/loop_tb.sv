@@ -44,15 +44,19 @@ module loop_tb;
   // ==========================================================================
   // Beats with a tone on every hydrophone, one every 96 cycles
   // ==========================================================================
-  int beat;
+  // The tone sits in bin 1, so the drift is 1 and every symbol moves the
+  // ratio whether or not a hypothesis offset is used.
+  int  beat;
+  real angle;
 
   initial begin
     forever begin
       @(negedge clk);
       if (rst_n) begin
         smp_valid = 1'b1;
+        angle = 2.0 * 3.141592653589793 * real'(beat) / 512.0;
         for (int h = 0; h < 8; h++) begin
-          smp_data[32 * h +: 32] = {16'($urandom_range(0, 8000)), 16'($urandom_range(0, 8000))};
+          smp_data[32 * h +: 32] = {16'($rtoi(8000.0 * $cos(angle))), 16'($rtoi(8000.0 * $sin(angle)))};
         end
         beat++;
         @(negedge clk);
