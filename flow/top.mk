@@ -38,7 +38,8 @@ PARTITION_VIEW_DIR := $(TOP_BUILD)
 else
 PARTITION_VIEW_DIR := $(PARTITION_BUILD)/views
 endif
-PARTITION_LEF    := $(PARTITION_VIEW_DIR)/rx_partition.lef
+PARTITION_ABSTRACT := $(PARTITION_VIEW_DIR)/rx_partition.lef
+PARTITION_LEF    := $(TOP_BUILD)/rx_partition_access.lef
 PARTITION_LIB    := $(PARTITION_VIEW_DIR)/rx_partition_slow.lib
 PARTITION_PLACED ?= $(PARTITION_BUILD)/6_dpl.def
 
@@ -48,6 +49,13 @@ $(PARTITION_BUILD)/6_dpl.def $(PARTITION_BUILD)/6_dpl.v: $(PARTITION_BUILD)/6_dp
 $(addprefix $(TOP_BUILD)/rx_partition,.lef _slow.lib _typ.lib _fast.lib) &: flow/top/abstract.tcl
 	mkdir -p $(TOP_BUILD)
 	tclsh flow/top/abstract.tcl $(TOP_BUILD)
+
+# The abstract blocks every layer over the whole partition, its pins too, so
+# the top's copy opens a lane to each pin through the obstruction of its
+# layer.
+$(PARTITION_LEF): $(PARTITION_ABSTRACT) flow/top/abstract_access.py
+	mkdir -p $(TOP_BUILD)
+	$(PYTHON) flow/top/abstract_access.py --lef $(PARTITION_ABSTRACT) --out $@
 
 # ----------------------------------------------------------------------------
 # Top stages
@@ -79,13 +87,72 @@ $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/4_pdn.odb flow/top/place.tcl
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/5_place.log)
 
-.PHONY: top-synth top-floorplan top-pins top-scan top-pdn top-place
+# Stages from the tree on time the slow and fast corners with every
+# partition view.
+TOP_LATE         := flow/top/clock.tcl flow/top/reports.tcl flow/common/corners.tcl \
+                    $(PARTITION_VIEW_DIR)/rx_partition_fast.lib
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.def flow/top/cts.tcl flow/top/clock.tcl tools/hooks/cts.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/6_cts.log)
+
+$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/6_cts.odb flow/top/repair.tcl $(TOP_LATE)
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/repair.tcl,$(TOP_BUILD)/7_repair.log)
+
+$(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/7_repair.odb flow/top/grt.tcl tools/hooks/trunk.tcl $(TOP_LATE)
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/grt.tcl,$(TOP_BUILD)/8_grt.log)
+
+$(TOP_BUILD)/9_shift.odb: $(TOP_BUILD)/8_grt.odb flow/top/shift.tcl constraints/rx_top.shift.sdc tools/hooks/trunk.tcl $(TOP_LATE)
+	$(TOP_STAGE_ENV) TOP_SHIFT_SDC=constraints/rx_top.shift.sdc $(call place_and_route,flow/top/shift.tcl,$(TOP_BUILD)/9_shift.log)
+
+$(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_shift.odb flow/top/drt.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/drt.tcl,$(TOP_BUILD)/10_drt.log)
+
+$(TOP_BUILD)/11_antennas.odb: $(TOP_BUILD)/10_drt.odb flow/top/antennas.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/antennas.tcl,$(TOP_BUILD)/11_antennas.log)
+
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_antennas.odb flow/top/eco.tcl tools/hooks/trunk.tcl $(TOP_LATE)
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/12_eco.log)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/12_eco.odb flow/top/fill.tcl
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/fill.tcl,$(TOP_BUILD)/final.log)
+
+$(TOP_BUILD)/reports/final/summary.txt: $(TOP_BUILD)/final.def flow/top/final_reports.tcl $(TOP_LATE)
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/final_reports.tcl,$(TOP_BUILD)/final_reports.log)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+KIT_PLATFORM     ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_GDS_LEFS     := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+                    $(foreach memory,$(TOP_MEMORIES),$(KIT_ROOT)/sg13g2_sram/lef/$(memory).lef) $(PARTITION_LEF)
+TOP_GDS_LAYOUTS  := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
+                    $(foreach memory,$(TOP_MEMORIES),$(KIT_ROOT)/sg13g2_sram/gds/$(memory).gds) \
+                    $(PARTITION_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP_BUILD)/final.def --out $@ \
+	    --tech $(KIT_PLATFORM)/sg13g2.lyt --lef $(TOP_GDS_LEFS) --gds $(TOP_GDS_LAYOUTS) \
+	    > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; false; }
+
+.PHONY: top-synth top-floorplan top-pins top-scan top-pdn top-place top-cts top-repair top-grt top-shift top-drt \
+        top-antennas top-eco top-fill top-reports top-gds
 top-synth:     $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-pins:      $(TOP_BUILD)/2_pins.odb
 top-scan:      $(TOP_BUILD)/3_scan.odb
 top-pdn:       $(TOP_BUILD)/4_pdn.odb
 top-place:     $(TOP_BUILD)/5_place.def
+top-cts:       $(TOP_BUILD)/6_cts.odb
+top-repair:    $(TOP_BUILD)/7_repair.odb
+top-grt:       $(TOP_BUILD)/8_grt.odb
+top-shift:     $(TOP_BUILD)/9_shift.odb
+top-drt:       $(TOP_BUILD)/10_drt.odb
+top-antennas:  $(TOP_BUILD)/11_antennas.odb
+top-eco:       $(TOP_BUILD)/12_eco.odb
+top-fill:      $(TOP_BUILD)/final.def
+top-reports:   $(TOP_BUILD)/reports/final/summary.txt
+top-gds:       $(TOP_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -135,7 +202,7 @@ ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def
 
 ci: ci-partition ci-early check-floorplan ci-function
 
-signoff: $(PARTITION_BUILD)/final.def $(TOP_BUILD)/final.def
+signoff: $(PARTITION_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final/summary.txt
 	$(SIGNOFF) run signoff/rx_partition.toml
-	$(SIGNOFF) run signoff/rx_top.toml
+	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
 	$(MAKE) check-floorplan

@@ -27,4 +27,5 @@ partition-10-signoff      1c687d8      sign-off run        +0.33     0.00  +0.08
 top-01-boundary           uncommitted  detailed placement  +0.32     0.00  -0.58      n/a       n/a  7,266,192
 top-03-tree               uncommitted  repair after tree   +0.28     0.00  +0.10      n/a       n/a  6,787,027
 top-04-route              uncommitted  GDS                 +0.34     0.00  +0.10      0         0    6,811,674
+top-05-signoff            uncommitted  sign-off run        +0.43     0.00  +0.09      0         0    6,805,291
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========

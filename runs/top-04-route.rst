@@ -9,7 +9,7 @@ After the tree the top is routed on Metal2 to TopMetal1. Global routing
 keeps 20% of Metal2 and Metal3 and 5 to 10% of the upper layers back, and
 the trunk nets keep to Metal5 and TopMetal1. A diode stands beside each
 partition input and beside each top gate that a partition output drives,
-905 in all. The partitions' abstract blocks every layer over the whole
+about 900 in all. The partitions' abstract blocks every layer over the whole
 block, its pins included, so the flow works on a copy of the abstract with
 a lane through the obstruction to each pin. The picture shows the routed
 top.

@@ -85,9 +85,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The layout is made with the flow's copy of the abstract, which opens a
+# lane to each pin through the obstruction of the pin's layer.
 [[macro]]
 name = "rx_partition"
-lef  = "$partition_views/rx_partition.lef"
+lef  = "build/top_flow/rx_partition_access.lef"
 gds  = "build/partition/final.gds"
 lib  = { slow = "$partition_views/rx_partition_slow.lib", typical = "$partition_views/rx_partition_typ.lib", fast = "$partition_views/rx_partition_fast.lib" }
 
@@ -103,6 +105,15 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [sim]
 models = ["tb/models/sg13g2_slgcp_1.v"]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The die holds four partitions and some 20,000 cells of its own, so the
+# kit's extra rules are left out as at a release.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Views

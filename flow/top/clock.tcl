@@ -50,7 +50,7 @@ proc delay_ahead_of {cell name count} {
     $input disconnect
     [$delay findITerm A] connect $upstream
     $upstream setDoNotTouch $held
-    clock_net $delay ${name}_$index [list $input]
+    clock_net $delay ${name}_${index}_n [list $input]
     set input [$delay findITerm A]
   }
   $cell setDoNotTouch 1
@@ -109,7 +109,7 @@ proc spine_and_partitions {inside} {
 # ----------------------------------------------------------------------------
 
 # The read-data registers of a memory are the flops whose D input its data
-# outputs reach through buffers and hold delay cells alone.
+# outputs reach through buffers, inverters and delay cells alone.
 proc read_registers {macro} {
   set registers {}
   set pending {}
@@ -127,8 +127,12 @@ proc read_registers {macro} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_sdf* $master] && [[$load getMTerm] getName] eq "D"} {
         lappend registers $inst
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
       }
     }
   }
@@ -193,16 +197,16 @@ proc report_clock_arrivals {inside file} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
-    set memory [tcl::mathfunc::max {*}[lmap name {A_CLK B_CLK} {
+    set reads [lmap register [read_registers $inst] {arrival [get_pins [$register getName]/CLK]}]
+    foreach name {A_CLK B_CLK} {
       set iterm [$inst findITerm $name]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      arrival [get_pins [$inst getName]/$name]
-    }]]
-    set reads [lmap register [read_registers $inst] {arrival [get_pins [$register getName]/CLK]}]
-    puts $out [format "%-28s %6.3f, read registers %6.3f to %6.3f" [$inst getName] $memory \
-      [tcl::mathfunc::min {*}$reads] [tcl::mathfunc::max {*}$reads]]
-    set lowest  [expr {min($lowest, $memory)}]
-    set highest [expr {max($highest, $memory)}]
+      set memory [arrival [get_pins [$inst getName]/$name]]
+      puts $out [format "%-28s %6.3f, read registers %6.3f to %6.3f" [$inst getName]/$name $memory \
+        [tcl::mathfunc::min {*}$reads] [tcl::mathfunc::max {*}$reads]]
+      set lowest  [expr {min($lowest, $memory)}]
+      set highest [expr {max($highest, $memory)}]
+    }
   }
 
   puts $out [format "%-28s %6.3f" "skew across hierarchy" [expr {$highest - $lowest}]]

@@ -68,7 +68,7 @@ set hops [expr {int(ceil(($centre_x - $root_x) / $trunk_span))}]
 set driver $root
 for {set hop 1} {$hop < $hops} {incr hop} {
   set x [expr {$root_x + $hop * ($centre_x - $root_x) / $hops}]
-  set repeater [clock_cell clk_trunk_$hop $x $trunk_y]
+  set repeater [clock_cell clk_repeater_$hop $x $trunk_y]
   clock_net $driver clk_trunk_$hop [list [$repeater findITerm A]]
   set driver $repeater
 }
@@ -94,7 +94,7 @@ foreach side {west east} first {0 2} {
     clock_net $leaf clk_partition_$index [list [lindex $partition_pins $index]]
     lappend leaves [$leaf findITerm A]
   }
-  clock_net $arm clk_arm_$side $leaves
+  clock_net $arm clk_half_$side $leaves
   lappend arms $arm
 }
 
@@ -124,7 +124,7 @@ set trunk_cells [lmap inst [$block getInsts] {
   $inst setPlacementStatus FIRM
   $inst getName
 }]
-set trunk_nets [list clk clk_trunk clk_hub clk_arm_west clk_arm_east]
+set trunk_nets [list clk clk_trunk clk_hub clk_half_west clk_half_east]
 for {set hop 1} {$hop < $hops} {incr hop} {
   lappend trunk_nets clk_trunk_$hop
 }
@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
 }
 
 set tree_cluster_size 8
-set tree_max_skew     0.15
+set tree_max_skew     0.10
 set tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 source $env(TOOL_HOOKS)/cts.tcl
 foreach nets [list $gated_nets clk_spine [[[$block findBTerm ring_clk] getNet] getName]] {
@@ -171,14 +171,15 @@ estimate_parasitics -placement
 
 # The partitions' registers lie their own insertion behind their clock
 # pins. Whichever side is early gets buffers ahead of it, beside the cell
-# that it starts from, until the two means are within a buffer's delay.
+# that it starts from, until the two means are within half a buffer's
+# delay.
 set inside [view_insertion $env(PARTITION_LIB)]
 set delay_cell sg13g2_buf_4
 for {set round 0} {$round < 8} {incr round} {
   lassign [spine_and_partitions $inside] spine partitions
   set gap [expr {$spine - $partitions}]
   puts [format "CTS balance %d: spine %.3f ns, partition registers %.3f ns, gap %.3f ns" $round $spine $partitions $gap]
-  if {abs($gap) < 0.06} break
+  if {abs($gap) < 0.08} break
   set count [expr {max(1, int(abs($gap) / 0.15))}]
   if {$gap < 0} {
     delay_ahead_of $spine_root clk_spine_delay_$round $count
@@ -194,36 +195,44 @@ for {set round 0} {$round < 8} {incr round} {
 # Memory leaves
 # ----------------------------------------------------------------------------
 
-# Each memory's clock pins join the input net of the leaf buffer that
-# clocks its earliest read register, so that the memory is clocked one
-# buffer ahead of its read registers and never later. A leaf behind a clock
-# gate is passed over, and so is an input net already at the fanout limit.
+# Port A reads both memories, and the two-port memory writes through port
+# B, whose clock stays on the leaf that the builder gave it. The read clock
+# joins the input net of a leaf buffer that clocks
+# some of its read registers: the nearest such buffer whose input is
+# reached at least 0.05 ns before the earliest read register, so that the
+# memory is never clocked later than its read registers, else the nearest
+# of the others. A leaf behind a clock gate is passed over, and so is a net
+# already at the fanout limit. Where no leaf is left, the pin goes one
+# buffer higher than the earliest register's leaf.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
-  set clock_pins [lmap name {A_CLK B_CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set iterm
-  }]
+  set clock_pins [list [$inst findITerm A_CLK]]
+  lassign [pin_centre [lindex $clock_pins 0]] pin_x pin_y
   set registers [read_registers $inst]
+  set earliest [tcl::mathfunc::min {*}[lmap register $registers {arrival [get_pins [$register getName]/CLK]}]]
 
-  set leaves {}
+  set candidates {}
+  set first_leaf ""
   foreach register $registers {
     set leaf [[$register findITerm CLK] getNet]
     if {[gated $leaf]} continue
-    set at [arrival [get_pins [$register getName]/CLK]]
-    if {![dict exists $leaves $leaf] || $at < [dict get $leaves $leaf]} {
-      dict set leaves $leaf $at
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {[arrival [get_pins [$register getName]/CLK]] == $earliest} {
+      set first_leaf $buffer
     }
+    set parent [[$buffer findITerm A] getNet]
+    if {[input_count $parent] + [llength $clock_pins] > $tree_cluster_size} continue
+    set at [arrival [get_pins [$buffer getName]/A]]
+    lassign [$buffer getLocation] x y
+    set distance [expr {hypot($x / double($micron) - $pin_x, $y / double($micron) - $pin_y)}]
+    lappend candidates [list [expr {$at > $earliest - 0.05}] $distance $at $parent]
   }
-  set target [[lindex $clock_pins 0] getNet]
-  foreach {leaf at} [lsort -real -stride 2 -index 1 $leaves] {
-    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-    if {[input_count $parent] + [llength $clock_pins] <= $tree_cluster_size} {
-      set target $parent
-      break
-    }
+  if {[llength $candidates]} {
+    set target [lindex [lsort -integer -index 0 [lsort -real -index 1 $candidates]] 0 3]
+  } else {
+    set upper [[[[$first_leaf findITerm A] getNet] getFirstOutput] getInst]
+    set target [[$upper findITerm A] getNet]
   }
   foreach iterm $clock_pins {
     $iterm disconnect

@@ -63,6 +63,69 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Partition clock stubs
+# ----------------------------------------------------------------------------
+
+# The partition's clock pin reaches 0.36 um below its edge and lies off the
+# top's Metal4 tracks, and the router found no way into it. Each leaf
+# buffer's output is therefore wired to its partition pin here: a via stack
+# from the buffer pin to Metal3, a Metal3 jog to the pin's column and Metal4
+# up into the pin. The router keeps wires drawn by script as they are.
+set tech [ord::get_db_tech]
+
+# Middle of a pin's largest shape that takes a via, and whether it stands upright
+proc via_point {iterm} {
+  set inst [$iterm getInst]
+  set transform [odb::dbTransform]
+  $transform setOrient [$inst getOrient]
+  $transform setOffset [odb::Point [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
+  set best ""
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {min([$box getDX], [$box getDY]) < 210} continue
+      set area [expr {[$box getDX] * [$box getDY]}]
+      if {$best eq "" || $area > $best_area} {
+        set best [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set best_area $area
+      }
+    }
+  }
+  $transform apply $best
+  list [expr {([$best xMin] + [$best xMax]) / 2}] [expr {([$best yMin] + [$best yMax]) / 2}] \
+    [expr {[$best dy] > [$best dx]}]
+}
+
+foreach index {0 1 2 3} {
+  set net   [$block findNet clk_partition_$index]
+  set leaf  [[$block findInst clk_leaf_$index] findITerm X]
+  set pin   [lindex [lmap iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "rx_partition"} continue
+    set iterm
+  }] 0]
+  lassign [via_point $leaf] start_x start_y upright
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$tech findLayer Metal1] ROUTED
+  $encoder addPoint $start_x $start_y
+  $encoder addITerm $leaf
+  $encoder addTechVia [$tech findVia [expr {$upright ? "Via1_YY" : "Via1_XY"}]]
+  $encoder addRect -100 -360 100 360
+  $encoder addTechVia [$tech findVia Via2_YY]
+  $encoder addPoint $pin_x $start_y
+  $encoder addTechVia [$tech findVia Via3_YY]
+  $encoder addPoint $pin_x $pin_y
+  $encoder addITerm $pin
+  $encoder end
+  $net setDoNotTouch 1
+}
+puts "GRT partition clock stubs drawn"
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
@@ -70,10 +133,16 @@ check_placement -verbose
 # to TopMetal1. The partitions' abstracts block every layer up to TopMetal1,
 # so no top wire crosses them.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+source $env(TOOL_HOOKS)/trunk.tcl
+keep_trunk_layers [lmap net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  $net getName
+}] Metal5-TopMetal1
+
 set layer_adjustment {
-  Metal2    0.30
+  Metal2    0.20
   Metal3    0.20
-  Metal4    0.10
+  Metal4    0.05
   Metal5    0.10
   TopMetal1 0.10
 }
@@ -108,8 +177,8 @@ read_constraints
 
 # The routed wires cost the long broadcasts to the far partitions about
 # 0.6 ns, which took them below the 1.0 ns that boundary paths keep, so setup
-# is repaired to that margin here.
-repair_timing -setup -setup_margin 1.0
+# is repaired to that margin here, with 0.2 ns more for extraction.
+repair_timing -setup -setup_margin 1.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
@@ -120,8 +189,8 @@ require_no_overflow $folder/congestion_incremental.rpt
 # Reports
 # ----------------------------------------------------------------------------
 
+write_db $build/8_grt.odb
+
 estimate_parasitics -global_routing
 report_stage grt
 report_clock_arrivals [view_insertion $env(PARTITION_LIB)] $folder/clock.txt
-
-write_db  $build/8_grt.odb

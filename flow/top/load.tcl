@@ -41,13 +41,16 @@ if {[info exists top_corners]} {
 # Checkpoints
 # ----------------------------------------------------------------------------
 
-proc read_constraints {} {
-  read_sdc $::env(TOP_SDC)
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(TOP_SDC)
+  }
+  read_sdc $sdc
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal5
 }
 
-proc resume {stage} {
+proc resume {stage {sdc ""}} {
   read_db $::build/$stage.odb
-  read_constraints
+  read_constraints $sdc
 }

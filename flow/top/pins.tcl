@@ -24,9 +24,13 @@ set west_pitch 4.0
 set west_order [list clk rst_n ring_clk ring_rst_n ring_si ring_en ring_upd ring_so \
   res_valid res_ready {*}[port_bits res_data*] scan_en scan_mode \
   {*}[port_bits scan_in*] {*}[port_bits scan_out*]]
+# The clock pin is on Metal5, the trunk's own layer, so that the trunk
+# leaves the pin without a run on the lower layers.
 set y 20.0
 foreach name $west_order {
-  place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size {1.0 0.3} -force_to_die_boundary
+  set layer [expr {$name eq "clk" ? "Metal5" : "Metal3"}]
+  set size  [expr {$name eq "clk" ? {1.0 0.8} : {1.0 0.3}}]
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size $size -force_to_die_boundary
   set y [expr {$y + $west_pitch}]
 }
 
