@@ -141,7 +141,9 @@ $(PART)/views/rx_partition_%.lib: $(STAMPS)/partition-views-%.hash
 $(PART)/views/rx_partition.lef: $(PART)/views/rx_partition_slow.lib
 
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/partition-views-$(corner).hash)
-$(STAMPS)/partition-views-%.hash: $(PART)/final.def flow/partition/views.tcl $(PARTITION_FLOW) $(LATE_FLOW)
+# Listed by name, since a pattern rule without a recipe would cancel the
+# stamp rule below.
+$(foreach corner,$(VIEW_CORNERS),$(STAMPS)/partition-views-$(corner).hash): $(PART)/final.def flow/partition/views.tcl $(PARTITION_FLOW) $(LATE_FLOW)
 
 # One whole sign-off run of the partition
 signoff-partition: $(PART)/final.def $(PART)/final.gds
@@ -189,3 +191,4 @@ FORCE:
 # =============================================================================
 
 include flow/top.mk
+include tools/checks.mk

@@ -17,8 +17,13 @@ set_clock_uncertainty -setup 1.0  [get_clocks ring_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
 
 # Scan shift: the enable holds every clock gate open and every scan flop on
-# its scan input. scan_mode is left free, so both of its values are timed.
+# its scan input.
 set_case_analysis 1 [get_ports scan_en]
+
+# Test mode is set before shifting starts and held through it, so it is
+# constant here. It bypasses both reset synchronizers, so the resets reach
+# the flops straight from their pins, as the tester drives them.
+set_case_analysis 1 [get_ports scan_mode]
 
 # =============================================================================
 # Long-life grade

@@ -184,15 +184,17 @@ check-floorplan-cases:
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-# Mutants join the function checks once both benches pass. The layout checks
-# run first, so that a failing bench still leaves their results in the log.
-CI_FUNCTION      ?= lock,design,bench
+# Both benches pass, so coverage and mutants are part of every landing. The
+# layout checks run first, so that a failing bench still leaves their results
+# in the log.
+CI_FUNCTION      ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS     ?= $(THREADS)
 SIGNOFF_OUT      := $(BUILD)/signoff_runs
 
-.PHONY: ci ci-function ci-partition ci-early signoff
+.PHONY: ci ci-function ci-partition ci-early ci-checks signoff
 ci-function:
-	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_partition.function
-	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top.function
+	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_partition.function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top.function -j $(SIGNOFF_JOBS)
 
 ci-partition: reports-partition equiv-partition
 
@@ -200,7 +202,12 @@ ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def
 	$(SIGNOFF) run signoff/rx_partition.toml --early $(PARTITION_PLACED)
 	$(SIGNOFF) run signoff/rx_top.toml --early $(TOP_BUILD)/5_place.def -D partition_views=$(PARTITION_VIEW_DIR)
 
-ci: ci-partition ci-early check-floorplan ci-function
+# The project's own checks that need no routed layout, each after its own
+# bad-input test
+ci-checks: ci-partition $(TOP_BUILD)/5_place.def
+	$(MAKE) check-bad-inputs check-reset check-scan check-grade
+
+ci: ci-partition ci-early check-floorplan ci-checks ci-function
 
 signoff: $(PARTITION_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final/summary.txt
 	$(SIGNOFF) run signoff/rx_partition.toml
