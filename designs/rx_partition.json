@@ -44,7 +44,8 @@
       "+test=config_change",
       "+test=reset_traffic",
       "+test=tones",
-      "+test=random_data"
+      "+test=random_data",
+      "+test=power_range"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,16 +12,17 @@ module rx_partition_tb;
   localparam int          PASSES        = 16;
   localparam int          SYMBOL_BINS   = PASSES * FRAME;
   localparam int          SYMBOL_WORDS  = 8;
-  localparam int          MAX_SYMBOLS   = 4;
+  localparam int          MAX_SYMBOLS   = 8;
   localparam int          MAX_BEATS     = 4 * FRAME;
   localparam logic [31:0] END_MARK      = 32'h5EB0_E4D0;
   localparam int          PASS_LIMIT    = 3000;
   localparam int          SYMBOL_LIMIT  = 48000;
   localparam int          STALL_LIMIT   = 6000;
-  localparam int          RUN_LIMIT     = 260000;
+  localparam int          RUN_LIMIT     = 420000;
   localparam real         RESET_NS      = 160.0;
   localparam int          RATIO_LEAD    = 12;
   localparam int          REPORT_LIMIT  = 8;
+  localparam int          LATE_STARTS   = 16;
 
   // --------------------------------------------------------------------------
   // Clock, reset and ports
@@ -602,6 +603,29 @@ module rx_partition_tb;
       stream_frames(3, 0, beat_count);
       run_symbols(0);
       disturb_symbol(0);
+      late_starts();
+    join
+  endtask
+
+  // Sends a start in each of the last cycles before every bin_last. The
+  // sequencer is still draining the power stage then, so all of them must be
+  // ignored and each symbol must still end with bin_last on its own bin 511.
+  task automatic late_starts();
+    for (int s = 0; s < symbol_count; s++) begin
+      wait (active && current_symbol == s && pass_number == PASSES - 1
+            && next_bin >= FRAME - 1 - LATE_STARTS);
+      while (active && next_bin < FRAME - 1) begin
+        post_spurious_start();
+        @(posedge clk);
+        #1;
+      end
+    end
+  endtask
+
+  task automatic run_power_range();
+    fork
+      run_stream(2);
+      late_starts();
     join
   endtask
 
@@ -744,6 +768,7 @@ module rx_partition_tb;
       "workload":      run_stream(90);
       "config_change": run_config_change();
       "reset_traffic": run_reset_traffic();
+      "power_range":   run_power_range();
       "random_data":   begin
                          idle_noise = 1'b1;
                          scramble   = 1'b1;

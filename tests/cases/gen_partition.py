@@ -74,6 +74,19 @@ def chirp_signal(chirp_freq, chirp_rate, tone_bin, amplitude, count,
     return samples
 
 
+def tone_sum(chirp_freq, chirp_rate, tones, noise, rng):
+    """Chirp carrying several tones, each given as (amplitude, bin)."""
+    phases = chirp_phase(chirp_freq, chirp_rate, FRAME)
+    offsets = [rng.random() for _ in tones]
+    samples = []
+    for n in range(FRAME):
+        value = complex(rng.gauss(0, noise), rng.gauss(0, noise))
+        for (amplitude, tone_bin), offset in zip(tones, offsets):
+            value += amplitude * cmath.exp(2j * math.pi * (phases[n] + tone_bin * n / FRAME + offset))
+        samples.append((saturate(value.real), saturate(value.imag)))
+    return samples
+
+
 def random_samples(rng, count, limit=32768):
     return [(rng.randrange(-limit, limit), rng.randrange(-limit, limit))
             for _ in range(count)]
@@ -299,8 +312,27 @@ def random_data():
     return case
 
 
+# Lane A holds tones 3 dB apart, so its bins take every leading-one position
+# up to 27 at block exponents of 7 and 8. Lane B adds a strong tone, which
+# lifts its exponent to 9 or 10. The shifts then put the saturation threshold
+# of the power stage just above and just below bins of each position from 5
+# to 27.
+def power_range():
+    """One frame read with eight shifts around the saturation threshold."""
+    rng = random.Random(707)
+    case = Case("power_range")
+    ladder_a = [(9000 * 2 ** (-j / 2), 10 + 17 * j) for j in range(28)]
+    ladder_b = [(24000, 300)] + [(2500 * 2 ** (-j / 2), 20 + 17 * j) for j in range(22)]
+    frame_a = tone_sum(SWEEP_FREQ, SWEEP_RATE, ladder_a, 3, rng)
+    frame_b = tone_sum(SWEEP_FREQ, SWEEP_RATE, ladder_b, 3, rng)
+    first = case.append_frame(frame_a, frame_b)
+    for shift in (0, 1, 8, 9, 14, 15, 16, 17):
+        case.add_symbol(first, 0, RATIO_ONE, 0, 150, SWEEP_FREQ, SWEEP_RATE, shift)
+    return case
+
+
 CASES = [workload, ratio_low, ratio_high, config_change, reset_traffic, tones,
-         random_data]
+         random_data, power_range]
 
 
 def main():

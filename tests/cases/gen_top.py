@@ -260,6 +260,9 @@ class Receiver:
         self.buffer_frame = [None, None]
         self.running_frame = None
         self.memories = None
+        self.memory_history = []
+        self.beats_taken = 0
+        self.start_beats = []
 
     def write(self, name, value):
         if name == "ratio":
@@ -274,6 +277,7 @@ class Receiver:
         self.registers[name] = value
 
     def beat(self, word, gap):
+        self.beats_taken += 1
         enable, address0, address1 = self.framer.beat(gap=gap)
         if self.framer.position == 1:
             self.frames += 1
@@ -296,6 +300,7 @@ class Receiver:
             elif self.restart_next:
                 self.top.restart()
             self.restart_next = False
+            self.start_beats.append(self.beats_taken)
             self.running = self._energies(buffer, phase, ratio)
             self.running_frame = self.buffer_frame[buffer]
 
@@ -337,6 +342,7 @@ class Receiver:
                                  lost=self.lost_flag and not full)
         result.frame = self.running_frame
         self.memories = (list(self.top.comb), list(self.top.prof))
+        self.memory_history.append(self.memories)
         self.framer.set_ratio(result.ratio)
         self.framer.symbol_done()
         self._start_symbols()
@@ -538,15 +544,25 @@ def signal_beats(data, scale, rng, ratio=UNITY, amplitude=5000, noise=800, paths
     return pack_beats([quantise(lane) for lane in lanes])
 
 
+# A u_comb read issued 462 beats after the beat that starts a symbol, at one
+# beat per 96 cycles, reaches the registers during the symbol's last two
+# passes, while the pipeline holds the memory. It must wait for the end of
+# the symbol and return the combined energy of hypothesis 7. Reads issued
+# from 446 to 478 beats do so, which leaves some 1,500 cycles of margin on
+# either side.
+READBACK_BEATS = 462
+
+
 def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, pulled_in=None,
-                tolerance=128):
+                tolerance=128, readback=None):
     """Doppler-scaled symbols from a starting ratio.  The last ratios must lie
     within the tolerance of the true scale (128 units is one bin of drift a
     symbol), and every decision must be right.  A start far from the true
     scale slips the frames by whole symbol values before the loop pulls in,
     which no receiver sees without a known preamble, so with pulled_in set
     every decision from that symbol on must be the data plus one constant.
-    A window of 0 counts as 1, and a step above 327 as 327."""
+    A window of 0 counts as 1, and a step above 327 as 327.  With readback
+    set, the peak word of that symbol is read from u_comb while it runs."""
     rng = np.random.default_rng(seed)
     registers = dict(DEFAULTS, ratio=ratio, step=step, window=window)
     run = Run(name, registers)
@@ -567,6 +583,13 @@ def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, pulled_in
     truth = scale * UNITY
     if any(abs(result.ratio - truth) > tolerance for result in results[-3:]):
         raise SystemExit(f"{name}: the ratio does not settle near {truth:.0f}")
+    if readback is not None:
+        receiver = run.receiver
+        peak = (results[readback].beat >> 23) & 0x1FF
+        comb, _ = receiver.memory_history[readback]
+        ring_write(run, "mem_addr", peak)
+        run.ring_command(OP_WAIT_BEATS, receiver.start_beats[readback] + READBACK_BEATS)
+        ring_read(run, "mem_data", comb[peak])
     run.ring_command(OP_RING_WAIT_RESULTS, len(results))
     ring_read(run, "cur_ratio", results[-1].ratio)
     return run
@@ -806,15 +829,15 @@ READ_ADDRESSES = [0, 1, 7, 100, 255, 256, 510, 511]
 def config_run(seed=51):
     """Every configuration register written in the middle of symbol 1 and read
     back at once: symbol 2 takes the new values.  The freeze bit set during
-    symbol 2 holds both buffers full, the memories are read over the ring,
-    and the release starts the two held symbols in order.  Memory reads are
-    also made while they run.  A chirp four bins higher moves every later
-    decision down by one."""
+    symbol 3 holds both buffers full, the older frame in buffer 0, the
+    memories are read over the ring, and the release starts the two held
+    symbols in order.  Memory reads are also made while they run.  A chirp
+    four bins higher moves every later decision down by one."""
     rng = np.random.default_rng(seed)
     run = Run("config", DEFAULTS)
     configure(run, CONFIG_NAMES)
     run.stream_command(OP_WAIT_RING, len(run.ring))
-    data = [int(value) for value in rng.integers(0, 128, 6)]
+    data = [int(value) for value in rng.integers(0, 128, 7)]
     words = signal_beats(data, 1.0, rng)
     feeder = Feeder(run)
 
@@ -838,14 +861,17 @@ def config_run(seed=51):
         ring_read(run, name, value)
     run.stream_command(OP_WAIT_RING, len(run.ring))
 
-    # freeze in the middle of symbol 2, until frames 3 and 4 are both full
-    feeder.send(words[2 * BINS + MID_SYMBOL:3 * BINS + MID_SYMBOL], MIN_GAP)
+    # Freeze in the middle of symbol 3, until frames 4 and 5 are both full.
+    # Frame 4 is in buffer 0, so the release must start buffer 0 first
+    # although buffer 1 is full as well.
+    feeder.send(words[2 * BINS + MID_SYMBOL:4 * BINS + MID_SYMBOL], MIN_GAP)
     run.ring_command(OP_WAIT_BEATS, len(run.beats))
     ring_write(run, "control", 1)
     run.stream_command(OP_WAIT_RING, len(run.ring))
-    feeder.send(words[3 * BINS + MID_SYMBOL:5 * BINS], MIN_GAP)
-    if run.receiver.running is not None or run.receiver.framer.state != [2, 2]:
-        raise SystemExit("config: the freeze does not hold two full buffers")
+    feeder.send(words[4 * BINS + MID_SYMBOL:6 * BINS], MIN_GAP)
+    framer = run.receiver.framer
+    if run.receiver.running is not None or framer.state != [2, 2] or framer.older != 0:
+        raise SystemExit("config: the freeze does not hold two full buffers, the older in 0")
 
     # complete read of both memories' samples while frozen
     run.ring_command(OP_WAIT_BEATS, len(run.beats))
@@ -859,7 +885,7 @@ def config_run(seed=51):
     run.stream_command(OP_WAIT_RING, len(run.ring))
 
     # reads that wait for the pipeline while the held symbols run
-    feeder.send(words[5 * BINS:], MIN_GAP, first_gap=100000)
+    feeder.send(words[6 * BINS:], MIN_GAP, first_gap=100000)
     for memory in (0, 1):
         ring_write(run, "mem_addr", 3 | memory << 9)
         ring_read(run, "mem_data", 0, mask=0)
@@ -873,7 +899,7 @@ def build(names):
         "workload": lambda: doppler_run("workload", 1.0, UNITY, 5, 11),
         "doppler_low": lambda: doppler_run("doppler_low", 0.99, 64960, 8, 12, step=40),
         "doppler_high": lambda: doppler_run("doppler_high", 1.01, 66100, 8, 13, step=40,
-                                            window=0),
+                                            window=0, readback=2),
         "pullin": lambda: doppler_run("pullin", 1.0125, UNITY, 12, 14, step=400, pulled_in=4),
         "range_low": lambda: doppler_run("range_low", 0.98, RATIO_MIN, 5, 15, step=327),
         "range_high": lambda: doppler_run("range_high", 1.02, RATIO_MAX, 5, 16, step=327),
