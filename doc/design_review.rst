@@ -194,3 +194,56 @@ top bench).
      - ``rx_seq`` holds ``ctl_start`` and the shadow load until the new ratio
        is held in all four resamplers.
      - top: freeze-and-release run
+
+2 Known weaknesses
+==================
+
+The weaknesses below were found by tests, reasoning or measurement after
+the review. Each stays listed until a fix lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Weakness
+     - Case and figure
+     - Where it is tracked
+   * - Doppler pull-in near one step
+     - From a common ratio of 1.0 at a step of 0.005, true ratios of 0.995
+       and 1.005 settle in only 2 of 5 seeds in the model sweep, because a
+       repeated neighbour's half step lands about 160 units of 2^-16 from the
+       truth, beyond the drift's reach of about 130. A frequency term from
+       successive drifts would be needed.
+     - doc/spec/top.rst 3.6
+   * - Decision slip during pull-in
+     - While frames are spaced at the old ratio, the frame start slips, so
+       decisions after pull-in carry a constant offset (three symbol values
+       in the pull-in run). No receiver can remove it without a known
+       preamble.
+     - top bench run pullin
+   * - Held ring word without reset
+     - The 41 flops of the held word keep their value through ``ring_rst_n``
+       by design, so a random start leaves them undefined until the first
+       update. The core never acts on them without a request.
+     - doc/spec/ring.rst
+   * - Partition clock budget
+     - The partition's tree measures 1.32 ns of insertion and 0.27 ns of
+       register skew at sign-off, against budgets of 1.3 ns and 0.25 ns.
+     - doc/spec.rst 4.2
+   * - Top logic size
+     - The top's own logic is 15,482 cells against the planned 11,000,
+       mostly in the profile's per-window peak tracking.
+     - doc/spec.rst 8
+   * - Mutant survivors
+     - Five partition mutants survive (the resampler's lane register start
+       condition, three lost resets of registers flushed in the first clock
+       of reset, and a pass counter bit flipped only while idle), so the
+       partition reaches 25 of 30 against the bar of 26. At the top, a
+       mutant that pins the older-frame flag to 0 survives because the
+       freeze run holds the older frame only in buffer 0.
+     - signoff/pending (rx_partition:mutants)
+   * - Result port against the clock pin
+     - The result registers are clocked at 3.13 ns with the late derate
+       against the 3.0 ns of the budget, so the result port misses by
+       0.20 ns when timed from the clock pin with no latency credit.
+     - signoff/pending (flat/rx_top/func/slow)
