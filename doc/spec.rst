@@ -316,8 +316,14 @@ Figure                          Planned          Measured           Run
 Partition cells (two taps)      19,000           17,592             partition-01-synthesis
 Top cells, own logic            11,000           15,482             top-01-boundary
 Partition core (um)             1,054 x 1,581    1,012.3 x 1,519.6  partition-03-outline
-Top die (um)                    4,380 x 2,190    4,376 x 2,189      top-01-boundary
+Top die (um)                    4,380 x 2,190    4,209.1 x 2,105.5  top-04-route    
 =============================== ================ ================== ==========================
+
+These outlines, 1,012.32 um by 1,519.56 um for the partition and
+4,209.12 um by 2,105.46 um for the top, are the ones that the utilization and
+aspect targets give for the RTL frozen at commit 6d75da2. The top's die
+follows from four partitions with 40 um channels and the spine, which is
+smaller than planned because the partition is.
 
 The top's own logic is 41% over its planned size, mostly in the profile,
 which tracks the strongest bin of every window length alongside the window
