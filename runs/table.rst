@@ -30,4 +30,5 @@ top-01-boundary           79c8ffc      detailed placement  +0.32     0.00  -0.58
 top-03-tree               46a25d4      repair after tree   +0.28     0.00  +0.10      n/a       n/a  6,787,027
 top-04-route              46a25d4      GDS                 +0.34     0.00  +0.10      0         0    6,811,674
 top-05-signoff            46a25d4      sign-off run        +0.43     0.00  +0.09      0         0    6,805,291
+top-06-signoff            5d38e56      sign-off run        +0.41     0.00  +0.09      0         0    6,805,291
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
