@@ -243,7 +243,7 @@ module rx_partition_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Request helpers
+  // Request tasks
   // --------------------------------------------------------------------------
   task automatic post_beat(input logic [63:0] data, input command_t command);
     @(posedge clk);

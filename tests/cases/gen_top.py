@@ -406,7 +406,7 @@ def write_words(name, words, digits):
 
 
 # ----------------------------------------------------------------------------
-# Script helpers
+# Script commands
 # ----------------------------------------------------------------------------
 class Feeder:
     """Sends beats through the stream script and the model together.  Before
