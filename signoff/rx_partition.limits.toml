@@ -57,3 +57,10 @@ max    = 3000
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 48000
+
+# Outline at the frozen RTL: 1.5:1 at 52% utilization of cells and macros
+# gives a core of 1,012.32 um by 1,519.56 um (1,538,281 um2). The die equals
+# the core.
+[[goal]]
+figure = "die_area_um2"
+max    = 1540000

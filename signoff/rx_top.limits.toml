@@ -96,3 +96,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 48000
+
+# Outline at the frozen RTL: four partitions in a row with 40 um channels and
+# the spine, at 2:1, give a die of 4,209.12 um by 2,105.46 um (8,862,130 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 8870000
