@@ -98,7 +98,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.def flow/top/cts.tcl flow/top/clock
 $(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/6_cts.odb flow/top/repair.tcl $(TOP_LATE)
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/repair.tcl,$(TOP_BUILD)/7_repair.log)
 
-$(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/7_repair.odb flow/top/grt.tcl tools/hooks/trunk.tcl $(TOP_LATE)
+$(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/7_repair.odb flow/top/grt.tcl flow/top/trunk_wires.tcl tools/hooks/trunk.tcl $(TOP_LATE)
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/grt.tcl,$(TOP_BUILD)/8_grt.log)
 
 $(TOP_BUILD)/9_shift.odb: $(TOP_BUILD)/8_grt.odb flow/top/shift.tcl constraints/rx_top.shift.sdc tools/hooks/trunk.tcl $(TOP_LATE)

@@ -90,6 +90,34 @@ proc spine_clock_pins {} {
   }
 }
 
+# Driver of a port, through buffers and inverters
+proc port_driver {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Registers that drive the result pins
+proc result_port_registers {} {
+  lmap port [get_ports {res_valid res_data*}] {
+    set register [port_driver [get_full_name $port]]
+    if {$register eq "" || ![string match sg13g2_sdf* [[$register getMaster] getName]]} {
+      error "[get_full_name $port] is driven by [expr {$register eq "" ? "nothing" : [[$register getMaster] getName]}]"
+    }
+    $register getName
+  }
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -186,10 +214,7 @@ proc report_clock_arrivals {inside file} {
   set lowest  [expr {min($lowest, $spine_min)}]
   set highest [expr {max($highest, $spine_max)}]
 
-  set result [lmap pin [spine_clock_pins] {
-    if {![string match u_result.* [get_full_name $pin]]} continue
-    arrival $pin
-  }]
+  set result [lmap name [result_port_registers] {arrival [get_pins $name/CLK]}]
   if {[llength $result]} {
     puts $out [format "%-28s %6.3f to %6.3f" result [tcl::mathfunc::min {*}$result] [tcl::mathfunc::max {*}$result]]
   }

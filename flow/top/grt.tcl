@@ -76,9 +76,7 @@ set tech [ord::get_db_tech]
 # Middle of a pin's largest shape that takes a via, and whether it stands upright
 proc via_point {iterm} {
   set inst [$iterm getInst]
-  set transform [odb::dbTransform]
-  $transform setOrient [$inst getOrient]
-  $transform setOffset [odb::Point [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
+  set transform [$inst getTransform]
   set best ""
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -124,6 +122,8 @@ foreach index {0 1 2 3} {
   $net setDoNotTouch 1
 }
 puts "GRT partition clock stubs drawn"
+
+source flow/top/trunk_wires.tcl
 
 # ----------------------------------------------------------------------------
 # Route

@@ -193,10 +193,61 @@ set_dont_touch [get_nets [lmap name $held {string cat $name _n}]]
 puts "partition reset chain from [$root getName]"
 
 # ----------------------------------------------------------------------------
+# Result registers at their pins
+# ----------------------------------------------------------------------------
+
+# The result stream is timed from the clk pin itself, with no latency
+# credit, so each register that drives a result pin goes into the row beside
+# that pin on the west edge, and drives it through one strong buffer.
+proc port_register {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "$port has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      error "$port is driven by $master, not by a register"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set result_ports [concat res_valid [lsort -dictionary [lmap port [get_ports res_data*] {get_full_name $port}]]]
+set core_west [expr {[[$block getCoreArea] xMin] / double($micron)}]
+set result_registers {}
+foreach port $result_ports {
+  set register [port_register $port]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  $register setLocation [expr {round(($core_west + 14.0) * $micron)}] [expr {round(($pin_y - 1.9) * $micron)}]
+  $register setPlacementStatus PLACED
+  lappend result_registers $register
+}
+puts "result registers at their pins: [llength $result_registers]"
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
 buffer_ports
+foreach port $result_ports {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      replace_cell [get_cells [[$iterm getInst] getName]] sg13g2_buf_4
+    }
+  }
+}
 
 # The broadcasts to the partitions cross up to 3 mm of spine. Repeaters every
 # 400 um kept them above 1.0 ns, where repair of timing alone left chains of
