@@ -12,6 +12,14 @@ SIM = os.environ.get("CHECK_SIM")
 TIMER = os.environ.get("CHECK_TIMER")
 OUT = os.environ.get("CHECKS", "build/checks") + "/bad"
 BAD = "tests/checks/bad"
+FLAT = f"{BAD}/flat"
+
+# Stand-ins for the flat check, timed in the functional mode only
+FLAT_TOP = ["scripts/check_flat_timing.py", "--level", "rx_top", "--netlist", f"{FLAT}/rx_top.v",
+            "--spef", f"{FLAT}/rx_top.spef", "--block-netlist", f"{FLAT}/rx_partition.v",
+            "--block-spef", f"{FLAT}/rx_partition.spef", "--modes", "func"]
+FLAT_PARTITION = ["scripts/check_flat_timing.py", "--level", "rx_partition", "--netlist", f"{FLAT}/rx_partition.v",
+                  "--spef", f"{FLAT}/rx_partition.spef", "--modes", "func"]
 
 # Name, command, lines that the failure must print
 CASES = [
@@ -43,18 +51,53 @@ CASES = [
     ("flat timing, clock through a delay line",
      ["scripts/check_flat_timing.py", "--level", "rx_partition", "--netlist", f"{BAD}/rx_partition_skewed.v",
       "--spef", f"{BAD}/rx_partition_skewed.spef", "--timer", TIMER, "--out", f"{OUT}/flat"],
-     [r"insertion \S+ ns at last_reg/CLK, limit 5.1", r"skew \S+ ns from valid_reg/CLK, limit 0.7",
-      r"hold slack -"]),
+     [r"insertion to flops \S+ ns at last_reg/CLK, limit 5.1",
+      r"skew \S+ ns from valid_reg/CLK to last_reg/CLK, limit 0.7", r"hold slack -"]),
     ("flat timing, missing parasitics",
      ["scripts/check_flat_timing.py", "--level", "rx_partition", "--netlist", f"{BAD}/rx_partition_skewed.v",
       "--spef", f"{BAD}/absent.spef", "--timer", TIMER, "--out", f"{OUT}/flat_missing"],
      [r"^FAIL  flat/rx_partition/func/slow  missing"]),
+    ("flat timing, whole tree behind a 5.5 ns root",
+     FLAT_TOP + ["--sdc-dir", f"{FLAT}/insertion", "--timer", TIMER, "--out", f"{OUT}/flat_insertion"],
+     [r"insertion to flops \S+ ns at u_part\d/valid_reg/CLK, limit 5.1",
+      r"insertion to memories \S+ ns at u_mem/A_CLK, limit 5.1"]),
+    ("flat timing, one partition leaf 1.0 ns late",
+     FLAT_TOP + ["--sdc-dir", f"{FLAT}/skew", "--timer", TIMER, "--out", f"{OUT}/flat_skew"],
+     [r"^FAIL  flat/rx_top/func/fast  .* skew 1\.\d+",
+      r"skew 1\.\d+ ns from result_reg/CLK to u_part2/valid_reg/CLK, limit 0.7"]),
+    ("flat timing, balanced tree 3.5 ns late at the result registers",
+     FLAT_TOP + ["--sdc-dir", f"{FLAT}/result_setup", "--timer", TIMER, "--out", f"{OUT}/flat_result_setup"],
+     [r"^FAIL  flat/rx_top/func/slow  setup \d", r"result port setup slack -\S+ ns against the clock pin"]),
+    ("flat timing, result bit reaching its pin with the clock",
+     FLAT_TOP + ["--sdc-dir", f"{FLAT}/result_hold", "--timer", TIMER, "--out", f"{OUT}/flat_result_hold"],
+     [r"result port hold slack -\S+ ns against the clock pin"]),
+    ("flat timing, memory clock held low",
+     FLAT_TOP + ["--sdc-dir", f"{FLAT}/memory_held", "--timer", TIMER, "--out", f"{OUT}/flat_memory_held"],
+     [r"clock pins without an arrival, first u_mem/A_CLK", r"memory u_mem has no clocked pin",
+      r"no memory clock pin found"]),
+    ("flat timing, partition without memories",
+     FLAT_PARTITION + ["--timer", TIMER, "--out", f"{OUT}/flat_memoryless"],
+     [r"^FAIL  flat/rx_partition/func/slow  setup \d", r"no memory clock pin found"]),
+    ("flat timing, reported maximum below a sink",
+     FLAT_PARTITION + ["--timer", f"{sys.executable} {FLAT}/replay_timer.py low_maximum {{script}}",
+                       "--out", f"{OUT}/flat_low_maximum"],
+     [r"insertion to flops 2.5000 ns is below second_reg/CLK at 2.9000 ns"]),
+    ("flat timing, sink line without its early arrival",
+     FLAT_PARTITION + ["--timer", f"{sys.executable} {FLAT}/replay_timer.py garbled {{script}}",
+                       "--out", f"{OUT}/flat_garbled"],
+     [r"unparsed line: flop 2.9000 second_reg/CLK"]),
     ("clock layers, thin and low trunk",
      ["scripts/check_clock_layers.py", "--def", f"{BAD}/clock_thin.def", "--report", f"{OUT}/clock_layers.txt"],
      [r"clk: 0.2 um wide on Metal5", r"clk_trunk: 91.3 um on Metal3"]),
     ("clock layers, unrouted layout without a clock net",
      ["scripts/check_clock_layers.py", "--def", "tests/cases/floorplan/planned.def", "--report", f"{OUT}/clock_planned.txt"],
      [r"^FAIL  clock_layers/planned.def  no net on port clk"]),
+    ("pin order, ctl_start moved",
+     ["scripts/check_pin_order.py", "--level", "rx_partition", "--pins", f"{BAD}/rx_partition_pin_moved.pins.txt"],
+     [r"ctl_start: at \(900.000, 0.360\), expected", r"south edge: order departs at position \d+, ctl_rbuf where ctl_start was meant"]),
+    ("pin order, missing table",
+     ["scripts/check_pin_order.py", "--level", "rx_partition", "--pins", f"{BAD}/absent.pins.txt"],
+     [r"^FAIL  pin_order/rx_partition  cannot read"]),
 ]
 
 
