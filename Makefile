@@ -192,3 +192,4 @@ FORCE:
 
 include flow/top.mk
 include tools/checks.mk
+include flow/views.mk
