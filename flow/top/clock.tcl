@@ -36,6 +36,26 @@ proc clock_net {driver name loads} {
   return $net
 }
 
+# Onto the nearest row and site, in the row's orientation, and held there
+proc hold_in_row {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set distance [expr {abs($row_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  lassign [$best getOrigin] row_x row_y
+  set site [[$best getSite] getWidth]
+  set x [expr {$row_x + round(($x - $row_x) / double($site)) * $site}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+}
+
 # Buffers put in series ahead of a cell's input, next to the cell
 proc delay_ahead_of {cell name count} {
   lassign [$cell getLocation] x y

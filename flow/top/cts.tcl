@@ -64,47 +64,6 @@ foreach iterm [$clock_net getITerms] {
 }
 [$root findITerm A] connect $clock_net
 
-# ----------------------------------------------------------------------------
-# Result branch
-# ----------------------------------------------------------------------------
-
-# The result registers sit at their pins on the west edge, beside the clock
-# pin, and the result port is timed from that pin. They take a branch of
-# their own from the pin, so that their clock arrival is set here and not by
-# the depth of the spine's tree. The branch clocks the registers that drive
-# a result pin, or the clock gate in front of them.
-set result_sinks {}
-set result_registers {}
-foreach port [get_ports {res_valid res_data*}] {
-  set register [port_driver [get_full_name $port]]
-  if {$register eq "" || ![string match sg13g2_sdf* [[$register getMaster] getName]]} {
-    error "[get_full_name $port] is not driven by a register"
-  }
-  lappend result_registers [$register getName]
-  set clock_pin [$register findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    set gate [[[$clock_pin getNet] getFirstOutput] getInst]
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-      error "[$register getName] is clocked by [[$gate getMaster] getName]"
-    }
-    set clock_pin [$gate findITerm CLK]
-  }
-  if {[lsearch -exact $result_sinks $clock_pin] < 0} {
-    lappend result_sinks $clock_pin
-  }
-}
-set spine_sinks [lmap iterm $spine_sinks {
-  if {[lsearch -exact $result_sinks $iterm] >= 0} continue
-  set iterm
-}]
-puts "CTS result branch: [llength $result_sinks] clock pins"
-if {![llength $result_sinks]} {
-  error "no result register on clk"
-}
-set result_root [clock_cell clk_result_root $root_x [expr {$root_y + 7.56}] sg13g2_buf_8]
-[$result_root findITerm A] connect $clock_net
-clock_net $result_root clk_result $result_sinks
-
 set hops [expr {int(ceil(($centre_x - $root_x) / $trunk_span))}]
 set driver $root
 for {set hop 1} {$hop < $hops} {incr hop} {
@@ -159,6 +118,13 @@ clock_net $spine_root clk_spine $spine_sinks
 
 clock_net $centre clk_hub [list [[lindex $arms 0] findITerm A] [[lindex $arms 1] findITerm A] [$spine_root findITerm A]]
 
+# The trunk's cells are put on rows by hand and held before legalizing, so
+# that the cells of one level share a row, as the drawn trunk expects.
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    hold_in_row $inst
+  }
+}
 detailed_placement
 set trunk_cells [lmap inst [$block getInsts] {
   if {![string match clk_* [$inst getName]]} continue
@@ -191,7 +157,7 @@ set tree_cluster_size 8
 set tree_max_skew     0.10
 set tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 source $env(TOOL_HOOKS)/cts.tcl
-foreach nets [list $gated_nets clk_spine clk_result [[[$block findBTerm ring_clk] getNet] getName]] {
+foreach nets [list $gated_nets clk_spine [[[$block findBTerm ring_clk] getNet] getName]] {
   clock_tree_synthesis -clk_nets $nets \
     -sink_clustering_size $tree_cluster_size \
     -buf_list $tree_cells \
@@ -229,28 +195,6 @@ for {set round 0} {$round < 8} {incr round} {
       delay_ahead_of $arm "[$arm getName]_delay_$round" $count
     }
   }
-  estimate_parasitics -placement
-}
-
-# The result branch is then delayed until its registers arrive no earlier
-# than the spine's first register and no more than 0.15 ns before the
-# spine's mean, which keeps them inside the skew and port-register bounds.
-proc result_arrivals {} {
-  set result_pins [lmap name $::result_registers {get_full_name [get_pins $name/CLK]}]
-  set result [lmap name $::result_registers {arrival [get_pins $name/CLK]}]
-  set spine [lmap pin [spine_clock_pins] {
-    if {[get_full_name $pin] in $result_pins} continue
-    arrival $pin
-  }]
-  list [tcl::mathfunc::min {*}$result] [tcl::mathfunc::min {*}$spine] [mean $spine]
-}
-for {set round 0} {$round < 12} {incr round} {
-  lassign [result_arrivals] result spine_first spine_mean
-  set target [expr {max($spine_first, $spine_mean - 0.15)}]
-  puts [format "CTS result %d: result registers from %.3f ns, target %.3f ns" $round $result $target]
-  if {$result >= $target - 0.03} break
-  set count [expr {max(1, int(($target - $result) / 0.15))}]
-  delay_ahead_of $result_root clk_result_delay_$round $count
   estimate_parasitics -placement
 }
 

@@ -51,7 +51,7 @@ foreach name [port_bits smp_data*] {
   if {$x eq ""} {
     error "$name reaches no partition"
   }
-  place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -pin_size {0.3 1.0} -force_to_die_boundary
+  place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -pin_size {0.2 1.0} -force_to_die_boundary
 }
 
 # smp_valid comes down the centre channel to the sequencer.

@@ -181,12 +181,20 @@ proc reset_repeater {name x y input} {
 lassign [[lindex $drivers 0] getLocation] root_x root_y
 set chain [reset_repeater partition_reset [expr {$root_x / double($micron)}] [expr {$root_y / double($micron)}] $root]
 set held [list partition_reset]
+set previous_x ""
 foreach entry $partitions index {0 1 2 3} {
   lassign $entry x y pin
+  # A repeater halfway between two partitions keeps each hop near 500 um,
+  # since a full partition pitch reached 0.81 ns of slew at the last pin.
+  if {$previous_x ne ""} {
+    set chain [reset_repeater partition_reset_between_$index [expr {($previous_x + $x) / 2.0}] [expr {$y - 12.0}] $chain]
+    lappend held partition_reset_between_$index
+  }
   $pin disconnect
   set chain [reset_repeater partition_reset_$index $x [expr {$y - 12.0}] $chain]
   $pin connect $chain
   lappend held partition_reset_$index
+  set previous_x $x
 }
 set_dont_touch [get_cells $held]
 set_dont_touch [get_nets [lmap name $held {string cat $name _n}]]
@@ -240,11 +248,18 @@ puts "result registers at their pins: [llength $result_registers]"
 # ----------------------------------------------------------------------------
 
 buffer_ports
+# The buffers and both nets of each result bit are then held, because their
+# hold against the mean clock arrival is met by clock-to-output alone (about
+# 0.1 ns at the fast corner), and a repair margin would pad the very path
+# that the pin's setup budget keeps short.
 foreach port $result_ports {
   set net [[$block findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      replace_cell [get_cells [[$iterm getInst] getName]] sg13g2_buf_4
+      set buffer [$iterm getInst]
+      replace_cell [get_cells [$buffer getName]] sg13g2_buf_4
+      set_dont_touch [get_cells [$buffer getName]]
+      set_dont_touch [get_nets [list [$net getName] [[[$buffer findITerm A] getNet] getName]]]
     }
   }
 }

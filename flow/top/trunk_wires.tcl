@@ -129,9 +129,9 @@ proc trunk_stack_down {encoder upright} {
 # From a junction at (x, y) on Metal5 up or down TopMetal1 at column x to
 # y1, and the junction on Metal5 at the far end
 proc trunk_climb {encoder junction x y y1} {
-  $encoder newPath $junction ROUTED $::rule_m5
+  $encoder newPath $junction FIXED $::rule_m5
   set foot [$encoder addTechVia $::top_via]
-  $encoder newPath $foot ROUTED $::rule_tm1
+  $encoder newPath $foot FIXED $::rule_tm1
   $encoder addPoint $x $y1
   return [$encoder addTechVia $::top_via]
 }
@@ -140,15 +140,30 @@ proc trunk_climb {encoder junction x y y1} {
 # stack down
 proc trunk_land {encoder junction x y iterm} {
   lassign [trunk_pin_point $iterm] pin_x pin_y upright
-  $encoder newPath $junction ROUTED $::rule_m5
+  $encoder newPath $junction FIXED $::rule_m5
   if {$pin_y != $y} {
     error "landing on [[$iterm getInst] getName] off its row"
   }
+  set landing $junction
   if {$pin_x != $x} {
-    $encoder addPoint $pin_x $pin_y
+    set landing [$encoder addPoint $pin_x $pin_y]
   }
   trunk_stack_down $encoder $upright
   $encoder addITerm $iterm
+
+  # The load's diode, from the same landing along the row
+  set load [[$iterm getInst] getName]
+  if {[dict exists $::diode_of $load]} {
+    set input [[dict get $::diode_of $load] findITerm A]
+    lassign [trunk_pin_point $input] diode_x diode_y diode_upright
+    $encoder newPath $landing FIXED $::rule_m5
+    $encoder addPoint $diode_x $pin_y
+    if {$diode_y != $pin_y} {
+      $encoder addPoint $diode_x $diode_y
+    }
+    trunk_stack_down $encoder $diode_upright
+    $encoder addITerm $input
+  }
 }
 
 # The driver's end of a net: the stack down to the output pin, a jog in its
@@ -156,7 +171,7 @@ proc trunk_land {encoder junction x y iterm} {
 # net's level. Returns the junction on the level and its x.
 proc trunk_leave {encoder iterm level climb} {
   lassign [trunk_pin_point $iterm] pin_x pin_y upright
-  $encoder newPath $::metal5 ROUTED $::rule_m5
+  $encoder newPath $::metal5 FIXED $::rule_m5
   set pin_junction [$encoder addPoint $pin_x $pin_y]
   if {$climb} {
     set x [trunk_column $pin_x $pin_y $level]
@@ -172,7 +187,7 @@ proc trunk_leave {encoder iterm level climb} {
   } else {
     set end [$encoder addPoint $x $level]
   }
-  $encoder newPath $pin_junction ROUTED
+  $encoder newPath $pin_junction FIXED
   trunk_stack_down $encoder $upright
   $encoder addITerm $iterm
   return [list $end $x]
@@ -212,7 +227,7 @@ proc trunk_run {encoder junction x level loads} {
     foreach point $ordered {
       set point_x [lindex $point 0]
       if {$point_x != $last} {
-        $encoder newPath $previous ROUTED $::rule_m5
+        $encoder newPath $previous FIXED $::rule_m5
         set previous [$encoder addPoint $point_x $level]
         set last $point_x
       }
@@ -232,14 +247,14 @@ proc trunk_run {encoder junction x level loads} {
       set end_y [expr {$pin_y > $level ? $middle - $height : $middle + $height}]
       set head [trunk_climb $encoder $at $point_x $level $end_y]
       set stub [stub_x $pin_x $pin_y [away_side $iterm]]
-      $encoder newPath $head ROUTED $::rule_m5
+      $encoder newPath $head FIXED $::rule_m5
       if {$stub != $point_x} {
         $encoder addPoint $stub $end_y
       }
       set head [$encoder addPoint $stub $pin_y]
       set point_x $stub
     } else {
-      $encoder newPath $at ROUTED $::rule_m5
+      $encoder newPath $at FIXED $::rule_m5
       set head [$encoder addPoint $point_x $pin_y]
     }
     trunk_land $encoder $head $point_x $pin_y $iterm
@@ -248,10 +263,49 @@ proc trunk_run {encoder junction x level loads} {
 
 proc trunk_loads {net} {
   lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
     set iterm
   }
 }
+
+# ----------------------------------------------------------------------------
+# Diodes
+# ----------------------------------------------------------------------------
+
+# A drawn net joins its loads through long Metal5 and TopMetal1 runs that the
+# router leaves alone, so it cannot cure their antenna ratio. Each load gets
+# a diode in the row beside its input, on the same landing.
+set trunk_nets {clk clk_hub clk_half_west clk_half_east clk_trunk}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_repeater_[0-9]+$} [$inst getName]]} {
+    lappend trunk_nets [string map {clk_repeater_ clk_trunk_} [$inst getName]]
+  }
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_of [dict create]
+foreach name $trunk_nets {
+  foreach iterm [trunk_loads [$block findNet $name]] {
+    set load [$iterm getInst]
+    set box [$load getBBox]
+    set diode [odb::dbInst_create $block $diode_master "[$load getName]_diode"]
+    set pin_x [lindex [trunk_pin_point $iterm] 0]
+    set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
+    $diode setOrient [$load getOrient]
+    $diode setLocation [expr {$east ? [$box xMax] : [$box xMin] - [$diode_master getWidth]}] [$box yMin]
+    $diode setPlacementStatus PLACED
+    set net [$block findNet $name]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
+    dict set diode_of [$load getName] $diode
+  }
+}
+detailed_placement
+dict for {load diode} $diode_of {
+  $diode setPlacementStatus FIRM
+}
+puts "GRT trunk diodes: [dict size $diode_of]"
 
 proc trunk_driver {net} {
   set driver [$net getFirstOutput]
@@ -298,13 +352,13 @@ proc trunk_begin {name} {
 # ----------------------------------------------------------------------------
 
 # The run leaves the Metal5 pin at the rule's width along the pin's row and
-# drops onto the root's input and onto the result branch.
+# drops onto the root's input.
 lassign [trunk_begin clk] encoder net
 set clock_port [$block findBTerm clk]
 set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-$encoder newPath $metal5 ROUTED $rule_m5
+$encoder newPath $metal5 FIXED $rule_m5
 set start [$encoder addPoint $pin_x $pin_y]
 $encoder addBTerm $clock_port
 trunk_run $encoder $start $pin_x $pin_y [trunk_loads $net]
@@ -317,7 +371,7 @@ $encoder end
 # The root climbs on TopMetal1 beside the die's edge to the row above the
 # trunk's buffers. Each later hop alternates below and above the row.
 set hops [lsort -dictionary [lmap inst [$block getInsts] {
-  if {![string match clk_repeater_* [$inst getName]]} continue
+  if {![regexp {^clk_repeater_[0-9]+$} [$inst getName]]} continue
   $inst getName
 }]]
 set level $level_above
