@@ -30,7 +30,8 @@
   "bench": {
     "top": "rx_partition_tb",
     "files": [
-      "tb/rx_partition_tb.sv"
+      "tb/rx_partition_tb.sv",
+      "tb/rx_partition_rules.sv"
     ],
     "inc": [],
     "data": [
@@ -45,7 +46,9 @@
       "+test=reset_traffic",
       "+test=tones",
       "+test=random_data",
-      "+test=power_range"
+      "+test=power_range",
+      "+test=reset_points",
+      "+test=reset_random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,10 +19,13 @@ module rx_partition_tb;
   localparam int          SYMBOL_LIMIT  = 48000;
   localparam int          STALL_LIMIT   = 6000;
   localparam int          RUN_LIMIT     = 420000;
+  localparam int          RANDOM_LIMIT  = 800000;
   localparam real         RESET_NS      = 160.0;
   localparam int          RATIO_LEAD    = 12;
   localparam int          REPORT_LIMIT  = 8;
   localparam int          LATE_STARTS   = 16;
+  localparam int          RANDOM_ROUNDS = 5;
+  localparam int          TRAFFIC_LIMIT = 60000;
 
   // --------------------------------------------------------------------------
   // Clock, reset and ports
@@ -112,6 +115,8 @@ module rx_partition_tb;
   bit  scramble                 = 0;
   bit  idle_noise               = 0;
   bit  in_reset                 = 0;
+  bit  free_traffic             = 0;
+  int  run_limit                = RUN_LIMIT;
   bit  symbol_done[MAX_SYMBOLS] = '{default: 0};
   int  ready_cycle[MAX_SYMBOLS] = '{default: 0};
 
@@ -126,6 +131,7 @@ module rx_partition_tb;
   int  pass_cycles_max          = 0;
   int  symbol_cycles_max        = 0;
   int  completed                = 0;
+  int  free_next_bin            = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -292,8 +298,11 @@ module rx_partition_tb;
         $display("NOTE cycle %0d: symbol %0d cut by reset in pass %0d at bin %0d",
                  cycle, current_symbol, pass_number, next_bin);
       end
-      active     = 1'b0;
-      reset_seen = 1'b1;
+      active        = 1'b0;
+      reset_seen    = 1'b1;
+      free_next_bin = 0;
+    end else if (free_traffic) begin
+      check_free_outputs();
     end else if (reset_seen) begin
       check_outputs();
       if (ctl_start === 1'b1 && !active) begin
@@ -383,6 +392,35 @@ module rx_partition_tb;
     symbol_done[current_symbol] = 1'b1;
     completed++;
     active = 1'b0;
+  endtask
+
+  // Random traffic has no model, so only the bin order and the fixed bits
+  // are checked. Its energies may be unknown, because it reads words that
+  // were never written.
+  task automatic check_free_outputs();
+    if ($isunknown(bin_valid) || $isunknown(bin_last)) begin
+      fail("bin_valid or bin_last unknown in random traffic");
+      return;
+    end
+    if (bin_last && !bin_valid) begin
+      fail("bin_last without bin_valid in random traffic");
+    end
+    if (!bin_valid) begin
+      return;
+    end
+    if ($isunknown(bin_index)) begin
+      fail("bin_index unknown with bin_valid in random traffic");
+    end
+    if (bin_index !== 9'(free_next_bin)) begin
+      fail($sformatf("random traffic: bin %0d where %0d was due", bin_index, free_next_bin));
+    end
+    if (bin_energy[31:26] !== 6'd0) begin
+      fail($sformatf("random traffic: energy %h has bits 31:26 set", bin_energy));
+    end
+    if (bin_last && bin_index !== 9'd511) begin
+      fail($sformatf("random traffic: bin_last with bin %0d", bin_index));
+    end
+    free_next_bin = (free_next_bin + 1) % FRAME;
   endtask
 
   // outputs clear as soon as reset is asserted
@@ -729,6 +767,194 @@ module rx_partition_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Minimum-length resets
+  // --------------------------------------------------------------------------
+  // Called at a rising edge, it asserts rst_n at a fraction of that cycle
+  // and holds it for RESET_NS, with garbage commands, starts and ratios until
+  // the last cycles. In the first cycle after it the partition gets the start
+  // of first_symbol, unless that is negative, and a write command for word 0
+  // of the other buffer, whose beat is the zero held on smp_data in reset.
+  task automatic pulse_reset(input real phase, input int first_symbol);
+    realtime reset_time;
+
+    #(period_ns * phase);
+    rst_n        = 1'b0;
+    in_reset     = 1'b1;
+    free_traffic = 1'b0;
+    reset_time   = $realtime;
+    idle_noise   = 1'b1;
+    forever begin
+      @(posedge clk);
+      if ($realtime + 4.5 * period_ns >= reset_time + RESET_NS) begin
+        break;
+      end
+      raw_command.en    = 2'($urandom_range(1, 3));
+      raw_command.addr0 = 9'($urandom);
+      raw_command.addr1 = 9'($urandom);
+      command_request   = 1'b1;
+      ratio_level       = 18'($urandom);
+      if (cycle % 3 == 0) begin
+        post_spurious_start();
+      end
+    end
+
+    idle_noise = 1'b0;
+    scramble   = 1'b0;
+    held_data  = '0;
+    while ($realtime + 0.5 * period_ns < reset_time + RESET_NS) begin
+      @(posedge clk);
+    end
+
+    if (first_symbol >= 0) begin
+      raw_command.en    = symbol_rbuf[first_symbol] ? 2'b01 : 2'b10;
+      raw_command.addr0 = 9'd0;
+      raw_command.addr1 = 9'd0;
+      command_request   = 1'b1;
+      post_start(first_symbol);
+    end
+    reset_release();
+    in_reset = 1'b0;
+    $display("NOTE cycle %0d: reset held %0.3f ns", cycle, $realtime - reset_time);
+  endtask
+
+  // The last beat is written at the fifth rising edge after it is posted,
+  // so the task waits for that before a reset can cut it.
+  task automatic write_frame(input int symbol);
+    command_t command;
+
+    for (int beat = 0; beat < FRAME; beat++) begin
+      command       = idle_command();
+      command.en    = symbol_rbuf[symbol] ? 2'b10 : 2'b01;
+      command.addr0 = 9'(beat);
+      command.addr1 = 9'(beat);
+      post_beat(beat_memory[first_beat[symbol] + beat], command);
+    end
+    wait_cycles(5);
+  endtask
+
+  // Waits for a point of the running symbol, given as cycles after its start
+  // or as the pass and bin that the monitor expects next.
+  task automatic wait_point(input int offset, input int pass, input int bin);
+    if (offset >= 0) begin
+      wait (active && cycle >= start_cycle + offset);
+    end else begin
+      wait (active && (pass_number > pass || (pass_number == pass && next_bin >= bin)));
+    end
+  endtask
+
+  task automatic wait_completed(input int count);
+    wait (completed >= count);
+  endtask
+
+  // Both frames stay in the buffers, and every symbol after a reset starts
+  // in its first cycle at the reset ratio. The points cover the start, the
+  // load around the partner reads, every transform stage, the bins, the gap
+  // between passes and bin_last itself.
+  localparam int POINTS = 21;
+  localparam int POINT_OFFSET [POINTS] = '{1, 2, 3, 4, 12, 200, 290, 520, 560, 800, 1100,
+                                           1400, 1700, 2000, 2300, 2600, -1, -1, -1, -1, -1};
+  localparam int POINT_PASS   [POINTS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                           0, 0, 0, 0, 0, 0, 0, 1, 1, 15};
+  localparam int POINT_BIN    [POINTS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                           0, 0, 0, 0, 0, 1, 300, 0, 40, 511};
+  localparam real PHASES [4] = '{0.37, 0.05, 0.62, 0.93};
+
+  task automatic run_reset_points();
+    int symbol;
+    int done;
+
+    for (int s = 0; s < 2; s++) begin
+      write_frame(s);
+    end
+
+    // idle, then each point of a running symbol
+    symbol = 0;
+    @(posedge clk);
+    pulse_reset(0.5, symbol);
+    for (int point = 0; point < POINTS; point++) begin
+      wait_point(POINT_OFFSET[point], POINT_PASS[point], POINT_BIN[point]);
+      $display("NOTE cycle %0d: reset %0d cycles after start, pass %0d, bin %0d",
+               cycle, cycle - start_cycle, pass_number, next_bin);
+      symbol = 1 - symbol;
+      pulse_reset(PHASES[point % 4], symbol);
+    end
+
+    // back to back, with a start in the one cycle between
+    wait_point(700, 0, 0);
+    symbol = 1 - symbol;
+    pulse_reset(0.81, symbol);
+    @(posedge clk);
+    symbol = 1 - symbol;
+    pulse_reset(0.25, symbol);
+    done = completed;
+    wait_completed(done + 1);
+
+    // in the cycle after bin_last
+    symbol = 1 - symbol;
+    pulse_reset(0.4, symbol);
+    ratio_level = 18'd65536;
+    wait_completed(done + 2);
+
+    // starts two and three cycles after bin_last, at the reset ratio
+    for (int gap = 2; gap <= 3; gap++) begin
+      wait_cycles(gap - 1);
+      symbol = 1 - symbol;
+      post_start(symbol);
+      wait_completed(done + gap + 1);
+    end
+  endtask
+
+  // Each round runs random traffic (random beats and write commands, starts
+  // with random settings, random ratios) for a random time, resets at a
+  // random point of the cycle, writes a symbol's frame again and checks that
+  // symbol whole.
+  task automatic run_reset_random();
+    int  seed;
+    int  length;
+    int  symbol;
+    int  done;
+    real phase;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    for (int round = 0; round < RANDOM_ROUNDS; round++) begin
+      length        = $urandom_range(1, TRAFFIC_LIMIT);
+      free_next_bin = 0;
+      free_traffic  = 1'b1;
+      idle_noise    = 1'b1;
+      scramble      = 1'b1;
+      for (int i = 0; i < length; i++) begin
+        @(posedge clk);
+        raw_command.en    = 2'($urandom);
+        raw_command.addr0 = 9'($urandom);
+        raw_command.addr1 = 9'($urandom);
+        command_request   = 1'b1;
+        if ($urandom_range(0, 499) == 0) begin
+          ratio_level = 18'($urandom);
+        end
+        if ($urandom_range(0, 1999) == 0) begin
+          post_spurious_start();
+        end
+      end
+
+      phase = real'($urandom_range(1, 99)) / 100.0;
+      $display("NOTE cycle %0d: round %0d reset at %0.2f of the cycle after %0d cycles of traffic",
+               cycle, round, phase, length);
+      pulse_reset(phase, -1);
+
+      symbol = round % 2;
+      write_frame(symbol);
+      ratio_level = symbol_ratio[symbol];
+      wait_cycles(RATIO_LEAD);
+      done = completed;
+      post_start(symbol);
+      wait_completed(done + 1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main sequence and watchdog
   // --------------------------------------------------------------------------
   task automatic finish_run();
@@ -769,6 +995,11 @@ module rx_partition_tb;
       "config_change": run_config_change();
       "reset_traffic": run_reset_traffic();
       "power_range":   run_power_range();
+      "reset_points":  run_reset_points();
+      "reset_random":  begin
+                         run_limit = RANDOM_LIMIT;
+                         run_reset_random();
+                       end
       "random_data":   begin
                          idle_noise = 1'b1;
                          scramble   = 1'b1;
@@ -788,8 +1019,8 @@ module rx_partition_tb;
   end
 
   initial begin
-    wait (cycle >= RUN_LIMIT);
-    fail($sformatf("watchdog: run not finished after %0d cycles", RUN_LIMIT));
+    wait (cycle >= run_limit);
+    fail($sformatf("watchdog: run not finished after %0d cycles", run_limit));
     finish_run();
   end
 

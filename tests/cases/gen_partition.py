@@ -331,8 +331,39 @@ def power_range():
     return case
 
 
+def reset_points():
+    """Two frames read by symbols at ratio 1.0, each started in the first
+    cycle after a reset, with beat 0 of both frames zero."""
+    rng = random.Random(808)
+    case = Case("reset_points")
+    frames = [(chirp_signal(SWEEP_FREQ, SWEEP_RATE, 77, 12000, FRAME, 1.0, 3000, rng),
+               chirp_signal(SWEEP_FREQ, SWEEP_RATE, 300, 6000, FRAME, 1.0, 3000, rng)),
+              (random_samples(rng, FRAME, 20000), random_samples(rng, FRAME, 20000))]
+    firsts = []
+    for samples_a, samples_b in frames:
+        samples_a[0] = (0, 0)
+        samples_b[0] = (0, 0)
+        firsts.append(case.append_frame(samples_a, samples_b))
+    case.add_symbol(firsts[0], 0, RATIO_ONE, 0x4321, 97, SWEEP_FREQ, SWEEP_RATE, 15)
+    case.add_symbol(firsts[1], 1, RATIO_ONE, 0xBEEF, 260, 0x0ABCDE, 12345, 16)
+    return case
+
+
+def reset_random():
+    """Two symbols checked after each reset from random traffic, their frames
+    written again after the reset."""
+    rng = random.Random(909)
+    case = Case("reset_random")
+    frame_a = chirp_signal(SWEEP_FREQ, SWEEP_RATE, 400, 15000, FRAME, 1.0, 2000, rng)
+    first_a = case.append_frame(frame_a, random_samples(rng, FRAME, 8000))
+    first_b = case.append_frame(random_samples(rng, FRAME), random_samples(rng, FRAME))
+    case.add_symbol(first_a, 0, 64500, 0x1357, 180, SWEEP_FREQ, SWEEP_RATE, 16)
+    case.add_symbol(first_b, 1, 66600, 0xFFFF, 327, -(1 << 22), -SWEEP_RATE, 19)
+    return case
+
+
 CASES = [workload, ratio_low, ratio_high, config_change, reset_traffic, tones,
-         random_data, power_range]
+         random_data, power_range, reset_points, reset_random]
 
 
 def main():
