@@ -18,6 +18,20 @@ module rx_top_tb;
   localparam int  ERROR_LIMIT     = 5;
   localparam int  DRAIN_CYCLES    = 400;
 
+  // reset phases
+  localparam longint RESET_LENGTH_PS   = 160000;
+  localparam longint RELEASE_OFFSET_PS = 1300;
+  localparam longint SWEEP_STEP_PS     = 8000;
+  localparam int     SWEEP_POINTS      = 81;
+  localparam longint WRITE_LANDED_PS   = 51000;
+  localparam longint ABORTED_BEFORE_PS = 240000;
+  localparam longint DONE_FROM_PS      = 560000;
+  localparam int     RESULT_QUIET      = 512;
+  localparam int     RESULT_WAIT_LIMIT = 200000;
+  localparam int     HOST_POLL_GAP     = 8;
+  localparam int     HOST_POLL_LIMIT   = 16;
+  localparam int     EDGE_COUNT_CAP    = 1 << 30;
+
   real    period_ns;
   string  test_name;
   string  case_dir;
@@ -100,7 +114,7 @@ module rx_top_tb;
 
   function automatic void fail(input string message);
     error_count++;
-    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    $error("at %0.1f ns: %s", $realtime, message);
     if (error_count >= ERROR_LIMIT) begin
       $display("BENCH FAIL (%0d errors)", error_count);
       $finish(0);
@@ -183,6 +197,66 @@ module rx_top_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Reset monitors
+  // --------------------------------------------------------------------------
+  // Each count is 0 while its reset pin is low and 1 at the first rising edge
+  // after the release. The pins pass two-flop synchronizers, so the logic
+  // behind a pin is still in reset at edges 1 and 2.
+  int      clk_edges_after_core  = 0;
+  int      ring_edges_after_core = 0;
+  int      ring_edges_after_ring = 0;
+  bit      first_release_done    = 1'b0;
+
+  // beat model
+  bit      beat_model_seen       = 1'b0;
+  int      last_beat_edge        = 0;
+  int      overruns_model        = 0;
+
+  always @(negedge rst_n) begin
+    clk_edges_after_core  = 0;
+    ring_edges_after_core = 0;
+    beat_model_seen       = 1'b0;
+    overruns_model        = 0;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_edges_after_ring = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b1 && ring_edges_after_ring < EDGE_COUNT_CAP) begin
+      ring_edges_after_ring++;
+    end
+    if (rst_n === 1'b1 && ring_edges_after_core < EDGE_COUNT_CAP) begin
+      ring_edges_after_core++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      if (clk_edges_after_core < EDGE_COUNT_CAP) begin
+        clk_edges_after_core++;
+      end
+      if (clk_edges_after_core >= 3 && smp_valid === 1'b1) begin
+        if (beat_model_seen && clk_edges_after_core - last_beat_edge < 96) begin
+          overruns_model = (overruns_model + 1) & 16'hFFFF;
+        end
+        beat_model_seen = 1'b1;
+        last_beat_edge  = clk_edges_after_core;
+      end
+    end
+  end
+
+  // ring_so comes from the cleared shift register until the first shift
+  always @(negedge ring_clk) begin
+    if (first_release_done && (ring_rst_n !== 1'b1 || ring_edges_after_ring <= 2)
+        && ring_so !== 1'b0) begin
+      fail($sformatf("ring_so is %b while the ring side is in reset (edge %0d after release)",
+                     ring_so, ring_edges_after_ring));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Result checker
   // --------------------------------------------------------------------------
   // Every bench process acts at the falling edge of its clock: it drives the
@@ -192,6 +266,9 @@ module rx_top_tb;
   logic        held_valid;
   logic [63:0] held_data;
   bit          reset_seen;
+  bit          results_free  = 1'b0;
+  bit          results_quiet = 1'b0;
+  int          free_results  = 0;
 
   always @(negedge rst_n) begin
     reset_seen = 1'b1;
@@ -208,6 +285,13 @@ module rx_top_tb;
     end else if (!rst_n) begin
       if (res_valid !== 1'b0) begin
         fail("res_valid is not low during the core reset");
+      end
+      held_valid = 1'b0;
+    end else if (clk_edges_after_core < RESULT_QUIET || results_quiet) begin
+      // No frame of 512 beats can have ended since the core reset.
+      if (res_valid !== 1'b0) begin
+        fail($sformatf("res_valid is %b %0d cycles after the core reset, with no frame since",
+                       res_valid, clk_edges_after_core));
       end
       held_valid = 1'b0;
     end else begin
@@ -246,6 +330,10 @@ module rx_top_tb;
     longint      span;
 
     progress();
+    if (results_free) begin
+      free_results++;
+      return;
+    end
     if (results_seen >= results_expected) begin
       fail($sformatf("result %0d is one more than expected: %h", results_seen, data));
       results_seen++;
@@ -523,6 +611,723 @@ module rx_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Background beats
+  // --------------------------------------------------------------------------
+  localparam int TRAFFIC_OFF    = 0;
+  localparam int TRAFFIC_LEGAL  = 1;
+  localparam int TRAFFIC_RANDOM = 2;
+  localparam int TRAFFIC_FLOOD  = 3;
+
+  int traffic_mode      = TRAFFIC_OFF;
+  int traffic_wait      = 0;
+  bit flood_on_reset    = 1'b0;
+  bit flood_seen_reset  = 1'b0;
+
+  function automatic int traffic_gap();
+    if (traffic_mode == TRAFFIC_RANDOM && $urandom_range(99, 0) < 85) begin
+      return $urandom_range(4, 1);
+    end
+    return $urandom_range(127, 96);
+  endfunction
+
+  // A flood sends a beat in every cycle until the fourth clk edge after the
+  // next core reset, so that beats meet the reset, both synchronizer edges
+  // and the first two edges that take them.
+  always @(negedge clk) begin
+    if (traffic_mode != TRAFFIC_OFF) begin
+      if (rst_n !== 1'b1 && (traffic_mode == TRAFFIC_FLOOD || flood_on_reset)) begin
+        traffic_mode     = TRAFFIC_FLOOD;
+        flood_seen_reset = 1'b1;
+      end
+      if (traffic_mode == TRAFFIC_FLOOD && flood_seen_reset && rst_n === 1'b1
+          && clk_edges_after_core >= 4) begin
+        traffic_mode     = TRAFFIC_OFF;
+        flood_seen_reset = 1'b0;
+        flood_on_reset   = 1'b0;
+      end
+
+      smp_valid = 1'b0;
+      if (traffic_mode == TRAFFIC_FLOOD) begin
+        smp_valid = 1'b1;
+      end else if (traffic_mode != TRAFFIC_OFF) begin
+        if (traffic_wait > 0) begin
+          traffic_wait--;
+        end else begin
+          smp_valid    = 1'b1;
+          traffic_wait = traffic_gap() - 1;
+        end
+      end
+      if (smp_valid) begin
+        smp_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  end
+
+  task automatic stop_traffic();
+    traffic_mode   = TRAFFIC_OFF;
+    flood_on_reset = 1'b0;
+    @(negedge clk);
+    smp_valid = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] ADDRESS_ID        = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL   = 8'h01;
+  localparam logic [7:0] ADDRESS_THRESHOLD = 8'h07;
+  localparam logic [7:0] ADDRESS_RATIO     = 8'h0A;
+  localparam logic [7:0] ADDRESS_OVERRUNS  = 8'h16;
+  localparam logic [7:0] ADDRESS_MEM_ADDR  = 8'h20;
+  localparam logic [31:0] ID_VALUE         = 32'h52580001;
+
+  localparam int LISTED_SIZE = 20;
+  localparam int MAP_SIZE    = 27;
+  localparam logic [7:0] MAP_ADDRESS [MAP_SIZE] = '{
+    8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A,
+    8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h20,
+    8'h0B, 8'h0F, 8'h18, 8'h1F, 8'h22, 8'h80, 8'hFF
+  };
+
+  function automatic bit register_writable(input logic [7:0] address);
+    return (address >= 8'h01 && address <= 8'h0A) || address == ADDRESS_MEM_ADDR;
+  endfunction
+
+  function automatic logic [31:0] register_reset(input logic [7:0] address);
+    case (address)
+      8'h00:        return ID_VALUE;
+      8'h06:        return 32'h1;
+      8'h0A, 8'h11: return 32'h10000;
+      default:      return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_written(input logic [7:0] address, input logic [31:0] data);
+    case (address)
+      8'h01:   return data & 32'h1;
+      8'h02:   return data & 32'h1FF;
+      8'h03:   return data & 32'hFFFFFF;
+      8'h04:   return data & 32'h3FFFF;
+      8'h05:   return data & 32'h1F;
+      8'h06:   return data & 32'hF;
+      8'h08,
+      8'h09:   return data & 32'hFFFF;
+      8'h0A: begin
+        if (data[17:0] < 18'd64226) begin
+          return 32'd64226;
+        end
+        if (data[17:0] > 18'd66846) begin
+          return 32'd66846;
+        end
+        return {14'd0, data[17:0]};
+      end
+      8'h20:   return data & 32'h3FF;
+      default: return data;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host steps
+  // --------------------------------------------------------------------------
+  // Every step starts and ends just after a falling ring_clk edge, so the
+  // first bit or update of the next step is taken at the next rising edge.
+  task automatic host_shift(input logic [RING_WORD_BITS-1:0] word_in,
+                            output logic [RING_WORD_BITS-1:0] word_out);
+    for (int bit_index = 0; bit_index < RING_WORD_BITS; bit_index++) begin
+      ring_bit_out(word_out, bit_index, ring_so);
+      ring_en = 1'b1;
+      ring_si = ring_bit_in(word_in, bit_index);
+      @(negedge ring_clk);
+    end
+    ring_en = 1'b0;
+    ring_si = 1'b0;
+  endtask
+
+  task automatic host_poll(input int settle, output int status, output logic [31:0] rdata,
+                           output logic [8:0] name);
+    logic [RING_WORD_BITS-1:0] answer;
+    int                        polls;
+
+    repeat (settle) @(negedge ring_clk);
+    polls = 0;
+    forever begin
+      host_shift(ring_blank_word(), answer);
+      status = ring_status(answer);
+      polls++;
+      progress();
+      if (status != RING_STATUS_BUSY || polls >= HOST_POLL_LIMIT) begin
+        break;
+      end
+      repeat (HOST_POLL_GAP) @(negedge ring_clk);
+    end
+    rdata = ring_rdata(answer);
+    name  = ring_name(answer);
+  endtask
+
+  task automatic host_access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
+                             output int status, output logic [31:0] rdata, output logic [8:0] name);
+    logic [RING_WORD_BITS-1:0] shifted_out;
+
+    host_shift(ring_pack(write, address, wdata), shifted_out);
+    ring_update(2'b00, 0, 0, 0);
+    host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+  endtask
+
+  // Updates at the first edge that must be accepted: edge 5 after a ring
+  // reset (two synchronizer edges, then two refused edges while the
+  // core_in_reset synchronizer restarts at 1) and edge 4 after a core reset.
+  task automatic host_update_first();
+    while (!(rst_n === 1'b1 && ring_rst_n === 1'b1 && ring_edges_after_ring >= 4
+             && ring_edges_after_core >= 3)) begin
+      @(negedge ring_clk);
+    end
+    ring_update(2'b00, 0, 0, 0);
+  endtask
+
+  function automatic void check_report(input string what, input int status, input logic [31:0] rdata,
+                                       input logic [8:0] name, input logic [3:0] allowed,
+                                       input logic write, input logic [7:0] address,
+                                       input logic [31:0] expected, input logic [31:0] mask);
+    if (status < 0 || !allowed[status]) begin
+      fail($sformatf("%s: status %0d, allowed set %b", what, status, allowed));
+    end else if (name !== {write, address}) begin
+      fail($sformatf("%s: the report names %h, expected %h", what, name, {write, address}));
+    end else if (((rdata ^ expected) & mask) !== 32'd0) begin
+      fail($sformatf("%s: data %h, expected %h (mask %h)", what, rdata, expected, mask));
+    end
+  endfunction
+
+  function automatic logic [3:0] status_set(input int code);
+    return 4'b0001 << code;
+  endfunction
+
+  // Both pulses are armed at a rising ring_clk edge and released 1.3 ns after
+  // one. The task returns at the falling edge before edge 1.
+  task automatic reset_at_ring_edge(input logic [1:0] mask, input bit scramble);
+    @(posedge ring_clk);
+    armed_length_ps     = RESET_LENGTH_PS;
+    ring_reset_delay_ps = RELEASE_OFFSET_PS;
+    core_reset_delay_ps = RELEASE_OFFSET_PS;
+    if (mask[1]) begin
+      -> ring_reset_armed;
+    end
+    if (mask[0]) begin
+      -> core_reset_armed;
+    end
+    #(real'(RELEASE_OFFSET_PS) / 1000.0 + 0.1);
+    while (rst_n !== 1'b1 || ring_rst_n !== 1'b1) begin
+      @(negedge ring_clk);
+      if (scramble && ring_rst_n !== 1'b1) begin
+        {ring_en, ring_si, ring_upd} = 3'($urandom);
+      end
+    end
+    ring_en  = 1'b0;
+    ring_si  = 1'b0;
+    ring_upd = 1'b0;
+  endtask
+
+  task automatic wait_armed_resets(input longint ring_delay_ps, input longint core_delay_ps);
+    #(real'(ring_delay_ps > core_delay_ps ? ring_delay_ps : core_delay_ps) / 1000.0 + 1.0);
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    @(negedge ring_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset phases
+  // --------------------------------------------------------------------------
+  task automatic ring_first_access();
+    logic [RING_WORD_BITS-1:0] answer;
+    logic [RING_WORD_BITS-1:0] model;
+    logic [RING_WORD_BITS-1:0] word;
+    logic                      shift_en;
+    logic                      shift_bit;
+    int                        status;
+    logic [31:0]               rdata;
+    logic [8:0]                name;
+    logic [31:0]               value;
+
+    // updates at edges 1 to 5 with the cleared word, a read of ID
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      reset_at_ring_edge(2'b10, 1'b1);
+      repeat (edge_index - 1) @(negedge ring_clk);
+      ring_update(2'b00, 0, 0, 0);
+      if (edge_index <= 4) begin
+        host_shift(ring_blank_word(), answer);
+        if (answer !== (edge_index <= 2 ? 43'd0 : 43'(RING_STATUS_REFUSED))) begin
+          fail($sformatf("update at edge %0d after a ring reset leaves the word %h", edge_index, answer));
+        end
+      end else begin
+        host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+        check_report("update at edge 5 after a ring reset", status, rdata, name,
+                     status_set(RING_STATUS_DONE), 1'b0, ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF);
+      end
+      progress();
+    end
+
+    // shifts from edge 1, of which edges 1 and 2 must be lost, then a write
+    value = $urandom;
+    word  = ring_pack(1'b1, ADDRESS_THRESHOLD, value);
+    model = '0;
+    reset_at_ring_edge(2'b10, 1'b1);
+    for (int edge_index = 1; edge_index <= 2 + 2 * RING_WORD_BITS; edge_index++) begin
+      if (edge_index <= 2) begin
+        shift_en  = 1'b1;
+        shift_bit = 1'b1;
+      end else if (edge_index <= 2 + RING_WORD_BITS) begin
+        shift_en  = ($urandom_range(3, 0) != 0);
+        shift_bit = 1'($urandom);
+      end else begin
+        shift_en  = 1'b1;
+        shift_bit = word[edge_index - 3 - RING_WORD_BITS];
+      end
+      if (ring_so !== model[0]) begin
+        fail($sformatf("ring_so is %b before edge %0d after a ring reset, expected %b",
+                       ring_so, edge_index, model[0]));
+      end
+      ring_en = shift_en;
+      ring_si = shift_bit;
+      @(posedge ring_clk);
+      if (shift_en && edge_index >= 3) begin
+        model = {shift_bit, model[RING_WORD_BITS-1:1]};
+      end
+      @(negedge ring_clk);
+    end
+    ring_en = 1'b0;
+    ring_si = 1'b0;
+    ring_update(2'b00, 0, 0, 0);
+    host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+    check_report("write shifted in from edge 3 after a ring reset", status, rdata, name,
+                 status_set(RING_STATUS_DONE), 1'b1, ADDRESS_THRESHOLD, value, 32'hFFFFFFFF);
+    host_access(1'b0, ADDRESS_THRESHOLD, 0, status, rdata, name);
+    check_report("read after the first write", status, rdata, name, status_set(RING_STATUS_DONE),
+                 1'b0, ADDRESS_THRESHOLD, value, 32'hFFFFFFFF);
+  endtask
+
+  // Ring resets of the minimum length from every 8 ns of a write access,
+  // which hits each clk and ring_clk cycle of the crossing.
+  task automatic ring_reset_sweep();
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    longint      delay_ps;
+    logic [RING_WORD_BITS-1:0] shifted_out;
+
+    old_value = 32'h6000;
+    host_access(1'b1, ADDRESS_THRESHOLD, old_value, status, rdata, name);
+    check_report("sweep start", status, rdata, name, status_set(RING_STATUS_DONE), 1'b1,
+                 ADDRESS_THRESHOLD, old_value, 32'hFFFFFFFF);
+
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      delay_ps  = point * SWEEP_STEP_PS + 300;
+      new_value = 32'h6100 + point;
+      host_shift(ring_pack(1'b1, ADDRESS_THRESHOLD, new_value), shifted_out);
+      ring_update(2'b10, delay_ps, 0, RESET_LENGTH_PS);
+      wait_armed_resets(delay_ps, 0);
+
+      host_update_first();
+      host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+      check_report($sformatf("first update after a ring reset at %0d ps", delay_ps), status, rdata,
+                   name, status_set(RING_STATUS_DONE), 1'b0, ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF);
+
+      // The write may or may not land until the core has surely completed it.
+      host_access(1'b0, ADDRESS_THRESHOLD, 0, status, rdata, name);
+      expected = new_value;
+      if (delay_ps < WRITE_LANDED_PS && rdata === old_value) begin
+        expected = old_value;
+      end
+      check_report($sformatf("write cut by a ring reset at %0d ps", delay_ps), status, rdata, name,
+                   status_set(RING_STATUS_DONE), 1'b0, ADDRESS_THRESHOLD, expected, 32'hFFFFFFFF);
+      old_value = rdata;
+      progress();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset phases
+  // --------------------------------------------------------------------------
+  task automatic core_first_access();
+    logic [RING_WORD_BITS-1:0] answer;
+    logic [RING_WORD_BITS-1:0] shifted_out;
+    int                        status;
+    logic [31:0]               rdata;
+    logic [8:0]                name;
+    logic [31:0]               value;
+
+    // Beats flood the port from before the reset to edge 4, so OVERRUNS
+    // counts 1 only if edges 3 and 4 took beats and nothing earlier did.
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      host_shift(ring_pack(1'b0, ADDRESS_OVERRUNS, 0), shifted_out);
+      traffic_mode = TRAFFIC_FLOOD;
+      reset_at_ring_edge(2'b01, 1'b0);
+      results_quiet = 1'b1;
+      repeat (edge_index - 1) @(negedge ring_clk);
+      ring_update(2'b00, 0, 0, 0);
+      if (edge_index <= 2) begin
+        host_shift(ring_blank_word(), answer);
+        status = ring_status(answer);
+        check_report($sformatf("update at edge %0d after a core reset", edge_index), status,
+                     ring_rdata(answer), ring_name(answer), status_set(RING_STATUS_REFUSED), 1'b0,
+                     ADDRESS_OVERRUNS, 0, 32'hFFFFFFFF);
+      end else begin
+        host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+        check_report("update at edge 3 after a core reset", status, rdata, name,
+                     status_set(RING_STATUS_DONE), 1'b0, ADDRESS_OVERRUNS, 1, 32'hFFFFFFFF);
+      end
+      progress();
+    end
+
+    // Updates at edges 1 to 4 of a core reset. The core_in_reset flag needs
+    // up to three edges to reach the ring side, so an earlier update may be
+    // taken and must then be aborted, and one at edge 4 must be refused.
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      value = 32'h6400 + edge_index;
+      host_shift(ring_pack(1'b1, ADDRESS_THRESHOLD, value), shifted_out);
+      @(posedge ring_clk);
+      armed_length_ps     = RESET_LENGTH_PS;
+      core_reset_delay_ps = RELEASE_OFFSET_PS;
+      -> core_reset_armed;
+      repeat (edge_index) @(negedge ring_clk);
+      ring_update(2'b00, 0, 0, 0);
+      wait (rst_n === 1'b1);
+      @(negedge ring_clk);
+      host_poll(0, status, rdata, name);
+      check_report($sformatf("update at edge %0d of a core reset", edge_index), status, rdata, name,
+                   edge_index < 4 ? status_set(RING_STATUS_REFUSED) | status_set(RING_STATUS_ABORTED)
+                                  : status_set(RING_STATUS_REFUSED),
+                   1'b1, ADDRESS_THRESHOLD, value, 32'hFFFFFFFF);
+      $display("update at edge %0d of a core reset: status %0d", edge_index, status);
+      host_access(1'b0, ADDRESS_THRESHOLD, 0, status, rdata, name);
+      check_report($sformatf("read after an update at edge %0d of a core reset", edge_index), status,
+                   rdata, name, status_set(RING_STATUS_DONE), 1'b0, ADDRESS_THRESHOLD, 0, 32'hFFFFFFFF);
+    end
+
+    // A write at edge 3, after an update at the last edge of the reset. The
+    // update must be refused, because core_in_reset has had four edges to
+    // reach the ring side, and an accepted one would be aborted.
+    value = $urandom;
+    host_access(1'b1, ADDRESS_THRESHOLD, ~value, status, rdata, name);
+    host_shift(ring_pack(1'b1, ADDRESS_THRESHOLD, value), shifted_out);
+    @(posedge ring_clk);
+    armed_length_ps     = RESET_LENGTH_PS;
+    core_reset_delay_ps = RELEASE_OFFSET_PS;
+    -> core_reset_armed;
+    repeat (4) @(negedge ring_clk);
+    ring_update(2'b00, 0, 0, 0);
+    while (rst_n !== 1'b1 || ring_edges_after_core != 2) begin
+      @(negedge ring_clk);
+    end
+    ring_update(2'b00, 0, 0, 0);
+    host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+    check_report("write at edge 3 after a core reset", status, rdata, name,
+                 status_set(RING_STATUS_DONE), 1'b1, ADDRESS_THRESHOLD, value, 32'hFFFFFFFF);
+    host_access(1'b0, ADDRESS_THRESHOLD, 0, status, rdata, name);
+    check_report("read after the write at edge 3", status, rdata, name, status_set(RING_STATUS_DONE),
+                 1'b0, ADDRESS_THRESHOLD, value, 32'hFFFFFFFF);
+    results_quiet = 1'b0;
+  endtask
+
+  // Core resets of the minimum length from every 8 ns of a write access. The
+  // access is aborted if the reset can reach the ring side before the
+  // decision (at least nine ring_clk edges after the update), and done if
+  // it comes after the longest access time.
+  task automatic core_reset_sweep();
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+    logic [31:0] new_value;
+    logic [3:0]  allowed;
+    longint      delay_ps;
+    logic [RING_WORD_BITS-1:0] shifted_out;
+
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      delay_ps  = point * SWEEP_STEP_PS + 300;
+      new_value = 32'h6200 + point;
+      if (delay_ps < ABORTED_BEFORE_PS) begin
+        allowed = status_set(RING_STATUS_ABORTED);
+      end else if (delay_ps >= DONE_FROM_PS) begin
+        allowed = status_set(RING_STATUS_DONE);
+      end else begin
+        allowed = status_set(RING_STATUS_DONE) | status_set(RING_STATUS_ABORTED);
+      end
+      host_shift(ring_pack(1'b1, ADDRESS_THRESHOLD, new_value), shifted_out);
+      ring_update(2'b01, 0, delay_ps, RESET_LENGTH_PS);
+      wait_armed_resets(0, delay_ps);
+
+      host_poll(0, status, rdata, name);
+      check_report($sformatf("write with a core reset at %0d ps", delay_ps), status, rdata, name,
+                   allowed, 1'b1, ADDRESS_THRESHOLD, new_value, 32'hFFFFFFFF);
+      host_access(1'b0, ADDRESS_THRESHOLD, 0, status, rdata, name);
+      check_report($sformatf("read after a core reset at %0d ps", delay_ps), status, rdata, name,
+                   status_set(RING_STATUS_DONE), 1'b0, ADDRESS_THRESHOLD, 0, 32'hFFFFFFFF);
+      progress();
+    end
+  endtask
+
+  // Both resets of the minimum length, the first from every 8 ns of a write
+  // access and the second up to 160 ns later, in turn released together,
+  // core first and ring first.
+  task automatic both_reset_sweep();
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+    longint      start_ps;
+    longint      apart_ps;
+    longint      ring_delay_ps;
+    longint      core_delay_ps;
+    logic [RING_WORD_BITS-1:0] shifted_out;
+
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      start_ps      = point * SWEEP_STEP_PS + 300;
+      apart_ps      = longint'($urandom_range(159000, 1000));
+      ring_delay_ps = start_ps + (point % 3 == 1 ? apart_ps : 0);
+      core_delay_ps = start_ps + (point % 3 == 2 ? apart_ps : 0);
+      host_shift(ring_pack(1'b1, ADDRESS_THRESHOLD, 32'h6300 + point), shifted_out);
+      ring_update(2'b11, ring_delay_ps, core_delay_ps, RESET_LENGTH_PS);
+      wait_armed_resets(ring_delay_ps, core_delay_ps);
+
+      host_update_first();
+      host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+      check_report($sformatf("first update after ring and core resets at %0d and %0d ps",
+                             ring_delay_ps, core_delay_ps), status, rdata, name,
+                   status_set(RING_STATUS_DONE), 1'b0, ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF);
+      host_access(1'b0, ADDRESS_THRESHOLD, 0, status, rdata, name);
+      check_report($sformatf("read after ring and core resets at %0d and %0d ps",
+                             ring_delay_ps, core_delay_ps), status, rdata, name,
+                   status_set(RING_STATUS_DONE), 1'b0, ADDRESS_THRESHOLD, 0, 32'hFFFFFFFF);
+      progress();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset from a random state
+  // --------------------------------------------------------------------------
+  logic [31:0] register_value [256];
+  logic [31:0] register_other [256];
+  bit          register_either[256];
+
+  task automatic random_write(input logic [1:0] reset_mask, input longint ring_delay_ps,
+                              input longint core_delay_ps, output logic [7:0] address,
+                              output logic [31:0] value);
+    logic [RING_WORD_BITS-1:0] shifted_out;
+    int                        status;
+    logic [31:0]               rdata;
+    logic [8:0]                name;
+
+    do begin
+      address = MAP_ADDRESS[$urandom_range(LISTED_SIZE - 1, 1)];
+    end while (!register_writable(address));
+    value = $urandom;
+    if (address == ADDRESS_CONTROL) begin
+      value = ($urandom_range(3, 0) == 0);
+    end else if (address == ADDRESS_RATIO) begin
+      value = $urandom_range(67000, 64000);
+    end
+    host_shift(ring_pack(1'b1, address, value), shifted_out);
+    ring_update(reset_mask, ring_delay_ps, core_delay_ps, RESET_LENGTH_PS);
+    if (reset_mask == 2'b00) begin
+      host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+      check_report("random write", status, rdata, name, status_set(RING_STATUS_DONE), 1'b1, address,
+                   value, 32'hFFFFFFFF);
+      register_value[address]  = register_written(address, value);
+      register_either[address] = 1'b0;
+    end
+  endtask
+
+  task automatic random_read();
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+    logic [7:0]  address;
+    logic [31:0] mask;
+
+    address = MAP_ADDRESS[$urandom_range(MAP_SIZE - 1, 0)];
+    mask    = (register_writable(address) || address == ADDRESS_ID) ? 32'hFFFFFFFF : 32'h0;
+    host_access(1'b0, address, 0, status, rdata, name);
+    check_report("random read", status, rdata, name, status_set(RING_STATUS_DONE), 1'b0, address,
+                 address == ADDRESS_ID ? ID_VALUE : register_value[address], mask);
+  endtask
+
+  task automatic read_every_register(input string what, input bit core_was_reset);
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+    logic [7:0]  address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+
+    for (int index = 0; index < MAP_SIZE; index++) begin
+      address = MAP_ADDRESS[index];
+      host_access(1'b0, address, 0, status, rdata, name);
+      expected = register_reset(address);
+      mask     = 32'hFFFFFFFF;
+      if (core_was_reset) begin
+        if (address == ADDRESS_OVERRUNS) begin
+          expected = 1;
+        end
+      end else if (address == ADDRESS_OVERRUNS) begin
+        expected = overruns_model;
+      end else if (register_writable(address)) begin
+        expected = register_value[address];
+        if (register_either[address] && rdata === register_other[address]) begin
+          expected = register_other[address];
+        end
+      end else if (index < LISTED_SIZE && address != ADDRESS_ID) begin
+        mask = 32'h0;
+      end
+      check_report($sformatf("%s, register %h", what, address), status, rdata, name,
+                   status_set(RING_STATUS_DONE), 1'b0, address, expected, mask);
+    end
+  endtask
+
+  // Random beats, writes, reads and ready, then the reset of reset_mask at a
+  // random point of one more write, and every register and output checked.
+  task automatic random_state_reset(input logic [1:0] reset_mask, input int min_cycles,
+                                    input int max_cycles, input int max_ready_pct);
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+    logic [7:0]  address;
+    logic [31:0] value;
+    longint      round_end;
+    longint      ring_delay_ps;
+    longint      core_delay_ps;
+    longint      start_ps;
+    longint      apart_ps;
+
+    $display("random state, reset mask %b, at cycle %0d", reset_mask, cycle);
+    ready_pct  = $urandom_range(max_ready_pct, 0);
+    ready_mode = READY_RANDOM;
+    for (int index = 0; index < 256; index++) begin
+      register_value[index]  = register_reset(8'(index));
+      register_either[index] = 1'b0;
+    end
+    for (int index = 1; index < LISTED_SIZE; index++) begin
+      if (register_writable(MAP_ADDRESS[index])) begin
+        address = MAP_ADDRESS[index];
+        value   = $urandom;
+        if (address == ADDRESS_CONTROL) begin
+          value = 0;
+        end
+        host_access(1'b1, address, value, status, rdata, name);
+        check_report("random start", status, rdata, name, status_set(RING_STATUS_DONE), 1'b1, address,
+                     value, 32'hFFFFFFFF);
+        register_value[address] = register_written(address, value);
+      end
+    end
+
+    traffic_mode = TRAFFIC_RANDOM;
+    round_end    = cycle + $urandom_range(max_cycles, min_cycles);
+    while (cycle < round_end) begin
+      if ($urandom_range(2, 0) != 0) begin
+        random_write(2'b00, 0, 0, address, value);
+      end else begin
+        random_read();
+      end
+    end
+
+    // With max_ready_pct at 0 the round goes on until a result waits on the
+    // port, so that the reset meets a full queue. The freeze bit is cleared
+    // first, because a random write may have set it.
+    if (max_ready_pct == 0) begin
+      host_access(1'b1, ADDRESS_CONTROL, 0, status, rdata, name);
+      register_value[ADDRESS_CONTROL] = 0;
+      round_end = cycle + RESULT_WAIT_LIMIT;
+      while (res_valid !== 1'b1 && cycle < round_end) begin
+        random_read();
+      end
+      if (res_valid !== 1'b1) begin
+        fail($sformatf("no result formed in %0d cycles of random beats", RESULT_WAIT_LIMIT));
+      end
+    end
+
+    // the reset
+    start_ps      = longint'($urandom_range(700000, 0));
+    apart_ps      = longint'($urandom_range(160000, 0));
+    ring_delay_ps = start_ps + ($urandom_range(1, 0) ? apart_ps : 0);
+    core_delay_ps = start_ps + (ring_delay_ps == start_ps ? apart_ps : 0);
+    if (reset_mask == 2'b10) begin
+      core_delay_ps = 0;
+    end else if (reset_mask == 2'b01) begin
+      ring_delay_ps = 0;
+    end
+    flood_on_reset = reset_mask[0];
+    random_write(reset_mask, ring_delay_ps, core_delay_ps, address, value);
+    $display("reset at %0d ps (ring) and %0d ps (core) into a write of %h to %h, res_valid %b",
+             ring_delay_ps, core_delay_ps, value, address, res_valid);
+    if (!reset_mask[0]) begin
+      register_other[address]  = register_written(address, value);
+      register_either[address] = 1'b1;
+    end
+    wait_armed_resets(ring_delay_ps, core_delay_ps);
+
+    // first access
+    if (reset_mask[1]) begin
+      host_update_first();
+      host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+      check_report("first update after the reset", status, rdata, name, status_set(RING_STATUS_DONE),
+                   1'b0, ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF);
+    end else begin
+      host_poll(0, status, rdata, name);
+      check_report("write cut by the core reset", status, rdata, name,
+                   status_set(RING_STATUS_DONE) | status_set(RING_STATUS_ABORTED), 1'b1, address,
+                   value, 32'hFFFFFFFF);
+    end
+
+    if (reset_mask[0]) begin
+      wait (traffic_mode == TRAFFIC_OFF);
+      results_quiet = 1'b1;
+    end
+    stop_traffic();
+    read_every_register(reset_mask[0] ? "after a core reset from a random state"
+                                      : "after a ring reset from a random state", reset_mask[0]);
+    results_quiet = 1'b0;
+    ready_mode    = READY_RANDOM;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset runs
+  // --------------------------------------------------------------------------
+  task automatic run_reset_phases();
+    results_free   = 1'b1;
+    ring_start_now = 1'b0;
+    ring_en        = 1'b0;
+    ring_upd       = 1'b0;
+    @(negedge ring_clk);
+
+    if (test_name == "reset_ring") begin
+      $display("ring reset: first access at cycle %0d", cycle);
+      traffic_mode = TRAFFIC_LEGAL;
+      ring_first_access();
+      $display("ring reset: sweep at cycle %0d", cycle);
+      ring_reset_sweep();
+      stop_traffic();
+      @(negedge ring_clk);
+      random_state_reset(2'b10, 8000, 40000, 100);
+    end else if (test_name == "reset_core") begin
+      $display("core reset: first access at cycle %0d", cycle);
+      ready_mode = READY_RANDOM;
+      ready_pct  = 100;
+      core_first_access();
+      traffic_mode = TRAFFIC_LEGAL;
+      ready_pct    = 50;
+      $display("core reset: sweep at cycle %0d", cycle);
+      core_reset_sweep();
+      $display("both resets: sweep at cycle %0d", cycle);
+      both_reset_sweep();
+      stop_traffic();
+      @(negedge ring_clk);
+      random_state_reset(2'b01, 20000, 40000, 0);
+      @(negedge ring_clk);
+      random_state_reset(2'b11, 5000, 60000, 100);
+    end
+    $display("reset phases end at cycle %0d, %0d results taken", cycle, free_results);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Script threads
   // --------------------------------------------------------------------------
   bit threads_go      = 1'b0;
@@ -614,6 +1419,7 @@ module rx_top_tb;
     #(200.0);
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
+    first_release_done = 1'b1;
 
     threads_go = 1'b1;
     wait (stream_finished && ring_finished);
@@ -621,6 +1427,7 @@ module rx_top_tb;
     // drain, bounded by the watchdog
     wait (results_seen >= results_expected);
     repeat (DRAIN_CYCLES) @(negedge clk);
+    run_reset_phases();
 
     if (results_seen != results_expected) begin
       fail($sformatf("%0d results seen, %0d expected", results_seen, results_expected));
