@@ -68,3 +68,25 @@ models = ["tb/models/sg13g2_slgcp_1.v"]
 synth = "build/partition/synth.v"
 def   = "build/partition/final.def"
 gds   = "build/partition/final.gds"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed text views, pin order and clock layer report equal the ones
+# that make views writes from the layout under sign-off.
+[[rebuilt]]
+committed = "views/rx_partition/*.lef"
+built     = "build/views/rx_partition/*.lef"
+
+[[rebuilt]]
+committed = "views/rx_partition/*.lib"
+built     = "build/views/rx_partition/*.lib"
+
+[[rebuilt]]
+committed = "views/rx_partition/*.sdc"
+built     = "build/views/rx_partition/*.sdc"
+
+[[rebuilt]]
+committed = "views/rx_partition/*.txt"
+built     = "build/views/rx_partition/*.txt"

@@ -123,3 +123,25 @@ extra_rules = false
 synth = "build/top_flow/synth.v"
 def   = "build/top_flow/final.def"
 gds   = "build/top_flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed text views, pin order and clock layer report equal the ones
+# that make views writes from the layout under sign-off.
+[[rebuilt]]
+committed = "views/rx_top/*.lef"
+built     = "build/views/rx_top/*.lef"
+
+[[rebuilt]]
+committed = "views/rx_top/*.lib"
+built     = "build/views/rx_top/*.lib"
+
+[[rebuilt]]
+committed = "views/rx_top/*.sdc"
+built     = "build/views/rx_top/*.sdc"
+
+[[rebuilt]]
+committed = "views/rx_top/*.txt"
+built     = "build/views/rx_top/*.txt"
