@@ -22,7 +22,7 @@ Port             Dir   Width Clock      Edge    Function
 ``smp_valid``    in    1     clk        north   a beat is on smp_data (input delay 3.3 ns)
 ``smp_data``     in    256   clk        north   hydrophone h at bits 32h+31:32h, I in the upper 16
 ``res_valid``    out   1     clk        west    a result beat is on res_data (output delay 4.2 ns)
-``res_data``     out   64    clk        west    decision and soft metric, section 3
+``res_data``     out   64    clk        west    decision and soft metric, specification 3.8
 ``res_ready``    in    1     clk        west    the SoC takes the beat (input delay 4.2 ns)
 ``ring_clk``     in    1                west    register ring clock, 25 MHz
 ``ring_rst_n``   in    1     async      west    ring reset, active low
@@ -37,8 +37,8 @@ Port             Dir   Width Clock      Edge    Function
 ================ ===== ===== ========== ======= ===================================================
 
 A beat is taken in every cycle in which ``smp_valid`` is high. Beats must
-arrive at most once every 96 cycles. Faster beats are counted as overruns
-(section 2). ``res_valid`` and ``res_data`` follow the usual valid/ready
+arrive at most once every 96 cycles. Faster beats are counted in the
+``OVERRUNS`` register (section 3.1). ``res_valid`` and ``res_data`` follow the usual valid/ready
 rules: a beat is transferred in a cycle in which both are high, and
 ``res_data`` holds while ``res_valid`` is high and ``res_ready`` low.
 
@@ -86,3 +86,261 @@ partition is idle after reset and after ``bin_last``.
 .. include:: spec/registers.rst
 
 .. include:: spec/ring.rst
+
+5 Contention
+============
+
+The outcome of every case in which two requests meet on one register,
+memory, buffer or port is given in this section. Where the order of the two
+is free, the rule says so. Cycles are ``clk`` cycles unless the rule names
+``ring_clk``. ``rx_regs`` takes an access in the cycle in which ``acc_valid``
+is high while it is idle, and a write takes effect at the clock edge that
+ends that cycle. A symbol start is decided in one cycle (the start decision)
+and loaded in the next (``load``, specification 3.2).
+
+Each rule is checked by an assertion of the same number, bound into the RTL
+unit that it concerns (``tb/rx_top_rules.sv`` and ``tb/rx_partition_rules.sv``).
+The assertion fails the run on a violation and prints at the end of the run
+how often its case occurred.
+
+5.1 Register accesses
+---------------------
+
+The rules for register accesses that meet the core's own updates are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Rule
+     - Case
+     - Outcome
+   * - 5.1.1
+     - Configuration write in the cycle of ``load``
+     - The shadows take the value from before the write, and the written
+       value is used from the next symbol start. A write taken in the cycle
+       of the start decision or earlier is in the shadows of that symbol.
+   * - 5.1.2
+     - ``RATIO`` write in the cycle of ``load``
+     - The pending bit stays set, and ``RATIO`` holds the written value,
+       which the next symbol start applies. The load applies the value that
+       was pending before the write, if there was one.
+   * - 5.1.3
+     - ``RATIO`` write in the cycle of the start decision
+     - The load in the next cycle applies the written value to the loop. The
+       symbol's first-symbol mark is formed in the decision cycle from the
+       pending bit as it stood before the write, so the symbol is marked
+       first only if it is first for another reason. Its result beat then
+       has flag 2 low, and the loop may update from it. This breaks the
+       first-symbol rule of specification 3.5 and is open.
+   * - 5.1.4
+     - ``RATIO`` write against a loop update
+     - The order is free. The write changes only ``RATIO`` and the pending
+       bit, and the update only the loop's ratio (``CUR_RATIO``) and
+       integrator. At the next symbol start the written value replaces both.
+       A load never falls in the cycle of a loop update, because the next
+       load comes in cycle 14 of the loop (specification 3.7) at the
+       earliest.
+   * - 5.1.5
+     - Read of a status or counter register that the core updates in the
+       same cycle
+     - The read returns the register as it stood in the cycle in which
+       ``rx_regs`` took the access. The update shows in the next read.
+       ``LAST_LOW`` and ``LAST_SUM`` change together with each result, so
+       two reads belong to one result only while the freeze bit is set and
+       ``STATUS`` bit 0 is low.
+   * - 5.1.6
+     - Write to a read-only register that the core updates
+     - The write completes without effect, and the core's update takes
+       place as if there were no write.
+
+5.2 Memory read-back
+--------------------
+
+A ``MEM_DATA`` read takes its memory only in a cycle in which the pipeline
+leaves it free (specification 3.11). The rules are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Rule
+     - Case
+     - Outcome
+   * - 5.2.1
+     - ``MEM_DATA`` read of ``u_comb`` while bins pass
+     - The read waits while a bin is in the combiner and from the end of an
+       A pass to the end of its B pass. The pipeline never waits. No read
+       or write of the pipeline falls in the cycle of the read, and the word
+       returned is the memory's content in that cycle.
+   * - 5.2.2
+     - ``MEM_DATA`` read of ``u_prof`` while bins pass
+     - The read waits while a bin is in the combiner or the profile and
+       while wrapped windows are written. The pipeline never waits, and the
+       word returned is the memory's content in the cycle of the read.
+   * - 5.2.3
+     - Read withdrawn while it waits
+     - When ``acc_valid`` falls before the read is done, ``rx_regs`` returns
+       to idle without ``acc_done`` and without reading the memory.
+
+5.3 Sample buffers and symbol starts
+------------------------------------
+
+The sequencer owns both sample buffers (specification 3.1). The rules for
+frames and symbol starts that meet are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Rule
+     - Case
+     - Outcome
+   * - 5.3.1
+     - First beat of a frame in the cycle in which the loop frees a buffer
+     - The freed buffer is not yet free for the frame. The frame takes the
+       other buffer if it is free, and is otherwise dropped whole and
+       counted in ``DROPPED``.
+   * - 5.3.2
+     - Frame completion while no symbol runs
+     - The start decision sees the frame two cycles after its last beat is
+       on ``smp_valid``, so ``load`` follows that beat by three cycles at the
+       earliest.
+   * - 5.3.3
+     - Freeze write in the cycle of a start decision
+     - The symbol starts and runs to its end, and the freeze bit holds off
+       the next start. A freeze write taken one cycle earlier holds off
+       this one. ``load`` follows every start decision and nothing else.
+   * - 5.3.4
+     - Both buffers full at a start decision
+     - The frame that became full first starts first, in either buffer.
+   * - 5.3.5
+     - Write command to the buffer that a symbol reads
+     - Never issued. The sequencer writes only buffers that are filling,
+       and a buffer that a symbol reads is free again only after the loop.
+
+5.4 Result queue
+----------------
+
+The rules for results that meet a full queue or an event are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Rule
+     - Case
+     - Outcome
+   * - 5.4.1
+     - Result offered to a full queue
+     - The result is discarded and counted in ``LOST``, and the next beat
+       that enters the queue carries the lost flag. The queue and
+       ``res_data`` do not change.
+   * - 5.4.2
+     - Result offered to a full queue in the cycle in which its head is
+       transferred
+     - The result is kept behind the other three and is not counted as
+       lost.
+   * - 5.4.3
+     - Dropped frame or overrun in the cycle in which a beat enters the
+       queue
+     - The flag goes to the next beat that enters, not to the one entering.
+
+5.5 Register ring
+-----------------
+
+The rules of the handshake that concern two requests are given in the
+following table. The handshake itself is specified in section 4.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Rule
+     - Case
+     - Outcome
+   * - 5.5.1
+     - Update while an access is pending, while a report waits or while the
+       synchronized acknowledge is high
+     - The update is refused. Its status field reads refused, nothing is
+       started and the held word keeps its value. An update with
+       ``ring_en`` high is ignored, and the shift takes place.
+   * - 5.5.2
+     - Held word or read data while the other side copies it
+     - The held word does not change while ``ring_req`` or ``core_ack`` is
+       high, and ``core_rdata`` does not change while ``core_ack`` is high.
+   * - 5.5.3
+     - Request withdrawn in the cycle in which ``rx_regs`` completes the
+       access
+     - The core lowers ``acc_valid`` and raises no acknowledge. A write
+       taken before has taken effect. ``rx_regs`` changes nothing in a cycle
+       without ``acc_valid``.
+
+5.6 Resets at the top
+---------------------
+
+The reset outcomes are given in section 4.5 and in specification 3.9. The
+rules for requests that meet a reset are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Rule
+     - Case
+     - Outcome
+   * - 5.6.1
+     - Beat during the core reset, and in the cycle in which the
+       synchronized reset rises
+     - A beat during the reset is not taken and gets no write command. A
+       beat in the cycle in which the synchronized reset rises is taken.
+   * - 5.6.2
+     - Update during a core reset, or an access that a core reset overlaps
+     - The ring side learns of a core reset through ``core_in_reset``, up to
+       three ``ring_clk`` edges after ``rst_n`` falls. An update at those
+       first edges may be accepted and is then reported aborted, with no
+       effect. A later update is refused. An access that a core reset
+       overlaps is reported aborted, and an access that none overlaps is
+       reported done.
+
+5.7 Partition
+-------------
+
+The rules at the partition's ports are given in the following table. They
+hold for any input, including inputs that the top never gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Rule
+     - Case
+     - Outcome
+   * - 5.7.1
+     - ``ctl_start`` while a symbol runs
+     - The start is ignored. A start on the port in the cycle of
+       ``bin_last`` or later is taken, because the port register delays it
+       by one cycle and the sequencer is idle from the cycle after
+       ``bin_last``.
+   * - 5.7.2
+     - ``ctl_`` and ``cfg_`` inputs that change while a symbol runs
+     - The running symbol does not see the change. The symbol settings
+       change only when a start is taken.
+   * - 5.7.3
+     - Write command to the buffer that a symbol reads
+     - The read takes the macro and the write is lost. A write to the other
+       buffer in the same cycle takes place.
+   * - 5.7.4
+     - Write command at the end of reset
+     - Nothing is written while ``rst_n`` is low. A write command on the
+       port in the first or second cycle after reset belongs to a beat that
+       was on ``smp_data`` during reset, where the port register is held
+       clear, so it writes a word of zeros.
+   * - 5.7.5
+     - Reset while a symbol runs, and starts during reset
+     - The symbol is abandoned, and ``bin_valid`` and ``bin_last`` fall at
+       once. A start during reset is not taken, and no pass begins until a
+       start is taken after reset. The sample buffers keep their contents.

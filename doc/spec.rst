@@ -163,11 +163,33 @@ from band A, needs five to six buffer levels. The top's share of the
 insertion budget must shrink by the same amount, and both misses stand open
 until the flat check across the hierarchy measures the whole.
 
-Insertion and skew are measured per corner on the propagated arrivals at
-every flop and memory clock pin, with the corner's derates applied alike to
-all sinks. The result port is timed against the clock pin itself in the
-project's own check, with no latency credit, because the SoC promises no
-clock latency at that port.
+Insertion and skew are measured flat across the hierarchy at the slow corner
+with the aging derate, at the typical corner and at the fast corner. Every
+flop and memory clock pin of ``clk`` is a sink, the result registers and the
+partitions' memories included. A sink has a late arrival, which carries the
+corner's late cell and net derates, and an early arrival, which carries the
+early ones. Both are the propagated arrival of the rising edge at the sink,
+counted from the same edge at the ``clk`` pin. The figures are defined below.
+
+=============================== =====================================================
+Figure                          Definition
+=============================== =====================================================
+Insertion to flops              latest late arrival at a flop
+Insertion to memories           latest late arrival at a memory
+Insertion minimum               earliest early arrival at any sink
+Skew across the hierarchy       latest late arrival minus earliest late arrival
+Result register arrival         latest late arrival at a register with a path to
+                                ``res_valid`` or ``res_data``
+Result port setup               late launch against the result stream's output delay
+Result port hold                early launch against an output delay of 0 ns
+=============================== =====================================================
+
+Skew compares late arrivals only, and the shared trunk cancels out of it. The
+spread between the late and early derates on that trunk is taken back by
+pessimism removal on every timed path, so it is not counted as skew.
+The result ports are timed against the ``clk`` pin itself with no latency
+credit, because the SoC promises no clock latency at that port. A sink
+without an arrival or a figure that cannot be computed fails the check.
 
 4.3 Long-life grade
 -------------------
@@ -329,3 +351,8 @@ The top's own logic is 41% over its planned size, mostly in the profile,
 which tracks the strongest bin of every window length alongside the window
 sums and forms the wrapped windows in one cycle to keep the Doppler loop at
 12 cycles. It stays under the limit of 22,000 cells.
+
+9 Verification
+==============
+
+.. include:: spec/verification.rst

@@ -191,7 +191,10 @@ The 41 flops of the held word have no reset, so that ``ring_rst_n`` cannot
 change them. They are undefined until the first accepted update, and the core
 copies them only behind a request.
 
-No update is accepted while the core is in reset. After ``ring_rst_n`` is
+An update at the first three ``ring_clk`` edges of a core reset may still be
+accepted, before ``core_in_reset`` has reached the ring side, and is then
+reported aborted with no effect. Later updates during the core reset are
+refused. After ``ring_rst_n`` is
 released, updates are refused at the first two ``ring_clk`` edges, because
 the synchronizer of ``core_in_reset`` restarts at 1. After ``rst_n`` is
 released, ``core_in_reset`` falls at the first ``clk`` edge and reaches the

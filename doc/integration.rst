@@ -1,0 +1,411 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : integration notes for the receiver block
+.. ----------------------------------------------------------------------------
+
+================================
+Dardanelles-RX integration notes
+================================
+
+1 Design
+========
+
+``rx_top`` is handed to the SoC as one hard block. It holds four hardened
+``rx_partition`` blocks in a row along its north edge and its own logic and
+two memories in a spine along the south edge. The sample stream enters from
+the north, and the clock, the resets, the result stream, the register ring
+and the scan ports are on the west edge. Ports and registers are specified
+in ``interface.rst``, and the design in ``spec.rst``.
+
+The block is not signed off. What is open is listed in section 9. Figures
+in these notes name the run in ``runs/`` that gave them, and each table of
+figures is refreshed after the next whole sign-off run of its level.
+
+2 Outline and placement
+=======================
+
+2.1 Top
+-------
+
+The die measures 4,209.12 um by 2,105.46 um (run top-06-signoff). The core
+is inset 10.08 um on the west, east and south sides and 5.04 um on the
+north, where the sample bus buffers have rows above the partitions. The
+block is placed R0. Its abstract obstructs Metal1 to TopMetal2 over the
+whole die, so the SoC routes nothing across it. Signals route inside on
+Metal2 to TopMetal1, and TopMetal2 carries only the supply straps.
+
+The pins are placed as follows:
+
+* ``clk`` on Metal5 at the southwest corner, 20.16 um up the west edge.
+* The resets, the ring, the result stream and the scan ports on Metal3,
+  northwards from ``clk`` at a pitch of about 4 um.
+* ``smp_data`` on Metal4 along the north edge, each bit straight above the
+  partition pin that it feeds, and ``smp_valid`` above the centre channel.
+
+The order and position of every pin are given in
+``views/rx_top/rx_top.pins.txt``. The instances inside the top are listed in
+the following table (floorplan of the routed top of run top-06-signoff,
+lower left corners).
+
+============ ================================= =================== ============= ======================
+Instance     Cell                              Position (um)       Orientation   Size (um)
+============ ================================= =================== ============= ======================
+``u_part0``  ``rx_partition``                  20.16, 566.16       R0            1,012.32 x 1,519.56
+``u_part1``  ``rx_partition``                  1,072.32, 566.16    R0            1,012.32 x 1,519.56
+``u_part2``  ``rx_partition``                  2,124.48, 566.16    R0            1,012.32 x 1,519.56
+``u_part3``  ``rx_partition``                  3,176.64, 566.16    R0            1,012.32 x 1,519.56
+``u_comb``   RM_IHPSG13_2P_512x32_c2_bm_bist   1,533.68, 11.34     MX            685.49 x 219.77
+``u_prof``   RM_IHPSG13_1P_512x32_c2_bm_bist   2,259.30, 11.34     MX            416.64 x 191.34
+============ ================================= =================== ============= ======================
+
+The channels between partitions are 39.84 um wide, the north margin is
+19.74 um and the spine is 566.16 um tall. Rows stop 10 um short of each
+memory side and 2 um short of its top and bottom, and a further 10 um is kept
+clear in front of each memory's pin edge.
+
+2.2 Partition
+-------------
+
+The partition measures 1,012.32 um by 1,519.56 um, and its die equals its
+core. It is placed R0 only, because its clock pin and trunk lane sit at the
+east end of the south edge and its scan chains run west to east. Its
+abstract obstructs Metal1 to TopMetal1 over the whole block, pins included,
+so the top reaches each pin through a lane that its own flow opens in a copy
+of the abstract. TopMetal2 above the partition carries the top's supply
+straps. Signals inside route on Metal1 to Metal5.
+
+The pins are placed as follows:
+
+* ``clk`` on Metal4 at 799.36 um on the south edge, under the trunk lane.
+* The ``ctl_``, ``cfg_`` and ``bin_`` ports, ``rst_n``, ``scan_en`` and
+  ``scan_mode`` on Metal4 along the south edge of the east strip.
+* ``smp_data`` on Metal4 along the north edge of the east strip.
+* ``scan_in`` on Metal3 on the west edge and ``scan_out`` on Metal3 on the
+  east edge, both in band C.
+
+The memories stand against the west edge, as listed in the following table
+(routed partition of run partition-11-signoff, lower left corners).
+
+============ ================================= =================== =============
+Instance     Macro                             Position (um)       Orientation
+============ ================================= =================== =============
+``u_sbuf0``  RM_IHPSG13_1P_512x64_c2_bm_bist   0.42, 1,326.78      R0
+``u_sbuf1``  RM_IHPSG13_1P_512x64_c2_bm_bist   0.42, 846.72        MX
+``u_work0``  RM_IHPSG13_1P_256x64_c2_bm_bist   0.42, 718.20        R0
+``u_work1``  RM_IHPSG13_1P_256x64_c2_bm_bist   0.42, 215.46        MX
+============ ================================= =================== =============
+
+Rows stop 10 um short of every memory. The east strip is about 227 um wide,
+and its clock trunk lane (795.36 um to 803.36 um) holds the pre-routed
+vertical Metal5 trunk and no grid shape on Metal5.
+
+3 Clocks
+========
+
+3.1 Clock pins
+--------------
+
+The clock pins are listed in the following table.
+
+============ ========== ========== ===================================================
+Pin          Level      Frequency  Source and tree
+============ ========== ========== ===================================================
+``clk``      top        120 MHz    SoC clock buffer at the southwest corner, Metal5
+                                   trunk east along the spine, TopMetal1 H to the
+                                   four partition clock pins
+``ring_clk`` top        25 MHz     asynchronous to ``clk``, own tree in the ring domain
+``clk``      partition  120 MHz    a leaf of the top's H, Metal5 trunk north in the
+                                   east strip, branches west into bands A, B and C
+============ ========== ========== ===================================================
+
+In the shift mode both top clocks run at 40 ns. The definitions of insertion
+and skew are those of specification 4.2.
+
+3.2 Insertion and skew at the top
+---------------------------------
+
+The figures of ``clk`` across the hierarchy, with every flop and memory of
+the partitions as sinks, are given below. The mean register arrival is the
+sign-off figure for the top's own registers. The earliest sink is the latest
+less the skew.
+
+============================== =========== =========== =========== ================================
+Figure (ns)                    Slow        Typical     Fast        Run
+============================== =========== =========== =========== ================================
+Mean register arrival          2.473       1.556       1.068       top-06-signoff
+Latest sink                    2.822       1.741       1.218       top-06 (slow), top-05 (others)
+Earliest sink                  2.349       1.456       1.014       top-06 (slow), top-05 (others)
+Skew across the hierarchy      0.473       0.285       0.204       top-06 (slow), top-05 (others)
+Skew, top registers only       0.292       \-          \-          top-06-signoff
+Result registers               3.129       1.892       1.293       top-06 (slow), top-05 (others)
+Mean arrival of ``ring_clk``   0.593       0.371       0.253       top-06-signoff
+============================== =========== =========== =========== ================================
+
+The limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
+result registers are read with the late derate.
+
+3.3 Insertion and skew in the partition
+---------------------------------------
+
+The figures of the partition's ``clk``, counted from its clock pin, are
+given below.
+
+============================== =========== =========== =========== ================================
+Figure (ns)                    Slow        Typical     Fast        Run
+============================== =========== =========== =========== ================================
+Mean register arrival          1.316       0.812       0.544       partition-11-signoff
+Latest sink                    1.487       \-          \-          partition-09-taps
+Skew, registers                0.272       \-          \-          partition-11-signoff
+Skew, with memories            0.423       \-          \-          partition-09-taps
+============================== =========== =========== =========== ================================
+
+Figures marked with a dash were not recorded by these runs. The budgets are
+1.3 ns from the partition pin to the leaves and 0.25 ns of skew inside a
+partition, and both are missed (section 9).
+
+3.4 Latency and port budgets
+----------------------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, as sign-off times it. The SoC therefore balances the ``clk`` pin
+of ``rx_top`` as a sink with the mean register arrival of section 3.2 as its
+insertion, and the ``ring_clk`` pin alike, so that its launching and
+capturing registers see the edge when the block's registers do. Inside the
+top the same rule holds for the partitions, with the arrival of section 3.3.
+
+The result stream is also timed from the ``clk`` pin itself, with no latency
+credit, in the project's own flat check, because the SoC promises no clock
+latency at that port. This check meets at the typical and fast corners and
+misses by 0.20 ns at the slow corner (section 9).
+
+The budgets of the top's ports are given in the following table. The
+minimum input delay is the hold budget.
+
+============================================ ======== =========== =========== =========================
+Ports                                        Clock    Input (ns)  Output (ns) Counted from
+============================================ ======== =========== =========== =========================
+``smp_valid``, ``smp_data``                  clk      0.0 to 3.3  \-          mean arrival
+``res_ready``                                clk      0.0 to 4.2  \-          mean arrival
+``res_valid``, ``res_data``                  clk      \-          0.0 to 4.2  mean arrival, and the pin
+``ring_si``, ``ring_en``, ``ring_upd``       ring_clk 0.0 to 18.0 \-          mean arrival
+``ring_so``                                  ring_clk \-          0.0 to 18.0 mean arrival
+``scan_in[7:0]``, ``scan_en``, ``scan_mode`` clk      0.0 to 4.0  \-          mean arrival
+``scan_out[7:0]``                            clk      \-          0.0 to 4.0  mean arrival
+``scan_in[8]``, ``scan_out[8]``              ring_clk 0.0 to 18.0 0.0 to 18.0 mean arrival
+``rst_n``, ``ring_rst_n``                    none     8.0 at most \-          to the synchronizers
+============================================ ======== =========== =========== =========================
+
+Every partition input has 0.2 ns to 4.0 ns and every output 0.0 ns to 4.0 ns,
+counted from the partition's own mean register arrival, with a
+``sg13g2_buf_4`` as driver and 20 fF as load.
+
+4 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its own clock. Either reset may
+be asserted alone, and both may be asserted together in any order. At
+power-up both are held low for at least the minimum length while both
+clocks run. The resets are listed in the
+following table.
+
+===================== ============ =================== ============ ========================================
+Reset                 Clock        Synchronizer        Minimum      Outcome alone
+===================== ============ =================== ============ ========================================
+``rst_n``             clk          ``u_core_reset``    160 ns       all ``clk`` logic of the top and the
+                                                                    four partitions cleared, ring accesses
+                                                                    refused and any access in flight
+                                                                    reported aborted
+``ring_rst_n``        ring_clk     ``u_ring_reset``    160 ns       ring shift register, request and ring
+                                                                    state cleared, ``clk`` logic unchanged
+partition ``rst_n``   clk          the top's           160 ns       all partition logic cleared, memories
+                                   ``u_core_reset``                 keep their contents
+===================== ============ =================== ============ ========================================
+
+The minimum length of four ``ring_clk`` periods and its derivation are given
+in section 4.5 of ``interface.rst``, and it applies at both pins. After
+``rst_n`` is released, the synchronized reset rises at the second ``clk``
+edge, and a beat in the cycle that follows that edge is taken, and ring updates are refused until the ring side has seen
+the core leave reset, two or three ``ring_clk`` edges later. After
+``ring_rst_n`` is released, updates are refused at the first two
+``ring_clk`` edges. While ``scan_mode`` is 1 both synchronizers are
+bypassed, so the reset pins reach the flops directly.
+
+5 Register ring
+===============
+
+The ring is a daisy chain of 43-bit words in ``ring_clk``, with the word
+format, the host procedure and the handshake given in section 4 of
+``interface.rst``. Its pins are sampled at the rising edge of ``ring_clk``,
+and ``ring_so`` leaves a flop. Inside the block every path between the two
+clocks is bounded to one ``clk`` period (section 4.7 of ``interface.rst``).
+The access times that follow from the bound of
+section 4.3 are given in the following table.
+
+=========================================== =================== =====================
+Access                                      clk cycles D        ring_clk cycles
+=========================================== =================== =====================
+Register read or write                      2                   15 at most
+``MEM_DATA`` read, memory free              6 or 7              16 at most
+``MEM_DATA`` read of ``u_prof``, running    about 560           about 130
+``MEM_DATA`` read of ``u_comb``, running    about 3,510         about 745
+=========================================== =================== =====================
+
+6 Scan
+======
+
+Every flop is a scan flop, and every clock gate opens while ``scan_en`` is
+1. The chains are listed in the following table.
+
+=========== =================== ================== =========== ======================================
+Chain       Input               Output             Clock       Path
+=========== =================== ================== =========== ======================================
+0 to 7      ``scan_in[i]``      ``scan_out[i]``    clk         west pin, chain i of ``u_part0`` to
+                                                               ``u_part3`` west to east through the
+                                                               channels, back along the spine through
+                                                               the top's own segment
+8           ``scan_in[8]``      ``scan_out[8]``    ring_clk    the ring domain
+=========== =================== ================== =========== ======================================
+
+The partition has eight chains of its own, from ``scan_in`` on its west
+edge to ``scan_out`` on its east edge. It holds 2,747 registers (run
+partition-11-signoff), and the top's own logic 3,397 (run top-06-signoff).
+No chain ends on a synchronizer's first stage.
+
+The two modes are given in the following table.
+
+=========== =========== ============= ================================================
+Mode        ``scan_en`` ``scan_mode`` Clocks and resets
+=========== =========== ============= ================================================
+func        0           0             ``clk`` 120 MHz, ``ring_clk`` 25 MHz, resets
+                                      through their synchronizers
+shift       1           1             both clocks at 40 ns, resets straight from the
+                                      pins, held high by the tester while shifting
+=========== =========== ============= ================================================
+
+7 Power
+=======
+
+7.1 Supply pins
+---------------
+
+Each level has one supply pair, ``VDD`` and ``VSS``, which also feeds the
+memories' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The pins and grids are
+given in the following table.
+
+=========== ============================== ===================================================
+Level       Supply pins                    Grid inside
+=========== ============================== ===================================================
+Top         TopMetal2 straps across the    TopMetal1 straps of 5 um at a 50 um pitch in the
+            die, east to west, 10 um wide  spine, joined to the partitions' TopMetal1 pins by
+            at a 100 um pitch for each     the TopMetal2 straps, Metal5 straps over the
+            net                            memories
+Partition   TopMetal1 straps north to      Metal1 rails, Metal5 straps of 2.2 um at a
+            south, 3 um wide at a 15 um    30.24 um pitch over the memories
+            pitch for each net
+=========== ============================== ===================================================
+
+7.2 Static drop and power
+-------------------------
+
+The static drop limit of 3% for each rail is shared between the levels,
+because their drops add. The partition may drop 1.5% from its TopMetal1 pins
+to any cell, and the top 1.5% from its TopMetal2 pins to the partition pins
+and its own cells. The SoC's grid must hold its own drop to the top's pins
+within the SoC's budget. The measured figures on each level's workload are
+given below.
+
+=========== =============== ================= ========================= ======================
+Level       Drop limit      Drop measured     Power on the workload     Run
+=========== =============== ================= ========================= ======================
+Partition   1.5%            0.02%             26.3 mW                   partition-11-signoff
+Top         1.5%            0.33%             116.8 mW                  top-06-signoff
+=========== =============== ================= ========================= ======================
+
+The top's power counts each partition with the 26.3 mW of its own run, and
+its drop is read with the partitions and memories as black boxes.
+
+8 Hand-off views
+================
+
+``make views`` builds the views of both levels under ``build/views/<level>/``
+from the routed databases, and ``make views-commit`` copies the small ones
+into ``views/<level>/``. These views are being written now, and no figure
+is quoted from them here. They are listed in the following table.
+
+============================================ =========================================== =========
+View                                         Files                                       Committed
+============================================ =========================================== =========
+Merged layout                                ``<level>.gds``                             no
+Abstract                                     ``<level>.lef``                             yes
+Timing, slow corner with the long-life grade ``<level>_slow.lib``                        yes
+Timing, typical and fast corners             ``<level>_typ.lib``, ``<level>_fast.lib``   yes
+Netlist with and without supply connections  ``<level>.pg.v``, ``<level>.v``             no
+Parasitics, each corner                      ``<level>_<corner>.spef``                   no
+Constraints, each mode, with clock insertion ``<level>.func.sdc``, ``<level>.shift.sdc`` yes
+Pin order                                    ``<level>.pins.txt``                        yes
+Clock layers and widths                      ``<level>.clock_layers.txt``                yes
+============================================ =========================================== =========
+
+Each timing view is written in a session with only its corner loaded, from
+constraints without a driving cell, so the SoC's own drivers time the ports.
+The top's views read the partition's view of the same corner.
+
+9 Open items
+============
+
+The design is not signed off. The items below are open, each with its
+figure, and each stands in ``signoff/pending`` or in section 2 of
+``design_review.rst`` until it is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Item
+     - Figure and cause
+     - Tracked in
+   * - Partition mutant bar
+     - 25 of 30 mutants caught against 26. The five survivors change no
+       port under any legal input as far as analysis and a random
+       differential run show, and the prover did not decide them.
+     - ``rx_partition:mutants``
+   * - Top levels check
+     - Open while the partition's own whole run is open.
+     - ``rx_top:levels``
+   * - Clock trunk width at vias
+     - The router tapers the trunk off the double-width rule at a via onto
+       a buffer pin (0.9 um of TopMetal1 at 1.64 um on each arm) and at the
+       clock pin (0.8 um of Metal5 at 0.2 um).
+     - ``clock_layers/rx_top``
+   * - Result port against the clock pin
+     - Slack -0.20 ns at the slow corner, with the result registers clocked
+       at 3.13 ns with the late derate against 3.0 ns in the budget.
+     - ``flat/rx_top/func/slow``
+   * - Boundary slack on the planned view
+     - 0.998 ns into a partition at placement in CI, against 1.0 ns. The
+       routed top keeps 1.206 ns on the partition's own views (top-04).
+     - ``floorplan/top/slack/into``
+   * - Partition clock budget
+     - 1.32 ns of insertion and 0.27 ns of register skew against budgets of
+       1.3 ns and 0.25 ns.
+     - design review, section 2
+   * - Top logic size
+     - 15,482 cells against the planned 11,000, under the ceiling of
+       22,000.
+     - design review, section 2
+   * - Doppler pull-in near one step
+     - True ratios of 0.995 and 1.005 from a common ratio of 1.0 at a step
+       of 0.005 settle in only 2 of 5 seeds in the model sweep.
+     - design review, section 2
+   * - Decision slip during pull-in
+     - Decisions after pull-in carry a constant offset (three symbol values
+       in the pull-in run).
+     - design review, section 2
+   * - Held ring word without reset
+     - The 41 flops of the held word are undefined after a random start
+       until the first update.
+     - design review, section 2
+   * - ``RATIO`` write in the cycle of a start decision
+     - The symbol applies the written ratio but is not marked first, against
+       the first-symbol rule (``interface.rst`` rule 5.1.3).
+     - ``interface.rst`` 5.1.3
