@@ -172,6 +172,17 @@ $(PART)/clock.png: $(STAMPS)/partition-clock-image.hash
 
 $(STAMPS)/partition-clock-image.hash: $(PART)/final.def flow/common/image_clock.tcl
 
+# Complete proofs that two mutant survivors change no output or memory pin,
+# and a control mutant that the proof must reject
+.PHONY: prove-mutants
+prove-mutants:
+	$(PYTHON) tests/mutants/prove_mutant.py --patch tests/mutants/result_valid_unreset.patch \
+	    --free u_fft.result_valid --out build/mutants/result_valid
+	$(PYTHON) tests/mutants/prove_mutant.py --patch tests/mutants/lane_hold_at_start.patch \
+	    --shadow u_farrow.lane_q --out build/mutants/lane_hold
+	$(PYTHON) tests/mutants/prove_mutant.py --patch tests/mutants/out_valid_unreset.patch \
+	    --free power_valid --expect counterexample --out build/mutants/out_valid_control
+
 # =============================================================================
 # Content stamps
 # =============================================================================

@@ -30,11 +30,16 @@ TOP_MEMORIES     := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_b
 # Partition views
 # ----------------------------------------------------------------------------
 
-# Until the partition flow writes its abstract, the top is built on the
-# planned outline and a timing view made from the port budgets.
-PARTITION_VIEWS  ?= planned
+# The top is built on one of three partition views: the committed hand-off
+# views of the routed partition (the default, so that a build without the
+# partition's layout carries its measured timing), the views that the
+# partition flow has just written (built, for sign-off), or the planned
+# outline with a timing view made from the port budgets (planned).
+PARTITION_VIEWS  ?= committed
 ifeq ($(PARTITION_VIEWS),planned)
 PARTITION_VIEW_DIR := $(TOP_BUILD)
+else ifeq ($(PARTITION_VIEWS),committed)
+PARTITION_VIEW_DIR := views/rx_partition
 else
 PARTITION_VIEW_DIR := $(PARTITION_BUILD)/views
 endif
@@ -191,7 +196,7 @@ CI_FUNCTION      ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS     ?= $(THREADS)
 SIGNOFF_OUT      := $(BUILD)/signoff_runs
 
-.PHONY: ci ci-function ci-partition ci-early ci-checks signoff
+.PHONY: ci ci-function ci-partition ci-early ci-checks signoff signoff-levels
 ci-function:
 	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_partition.function -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top.function -j $(SIGNOFF_JOBS)
@@ -209,7 +214,13 @@ ci-checks: ci-partition $(TOP_BUILD)/5_place.def
 
 ci: ci-partition ci-early check-floorplan ci-checks ci-function
 
-signoff: $(PARTITION_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final/summary.txt
-	$(SIGNOFF) run signoff/rx_partition.toml
+# Both levels from the partition's own new views, to GDS and hand-off views,
+# then each level's sign-off and the project's own checks
+signoff:
+	$(MAKE) PARTITION_VIEWS=built signoff-levels
+
+signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_BUILD)/final.gds \
+                $(TOP_BUILD)/reports/final/summary.txt views
+	$(SIGNOFF) run signoff/rx_partition.toml --out $(BUILD)/signoff/rx_partition -j $(THREADS)
 	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan checks check-pin-order

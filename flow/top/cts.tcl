@@ -249,7 +249,22 @@ foreach inst [$block getInsts] {
 }
 
 # The delay buffers are held like the trunk's cells, so that later repair
-# and legalisation leave the balance alone.
+# and legalisation leave the balance alone. Those ahead of an arm go into the
+# row under it, side by side, where the hub's run lies, so that the drawn
+# half of the H in the row above it passes no other net's input.
+foreach arm $arms {
+  lassign [$arm getLocation] arm_x arm_y
+  set input [$arm findITerm A]
+  set index 0
+  while {1} {
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {![string match clk_arm_*_delay_* [$driver getName]]} break
+    $driver setLocation [expr {$arm_x + $index * [[$driver getMaster] getWidth]}] [expr {$arm_y - [[$arm getMaster] getHeight]}]
+    hold_in_row $driver
+    set input [$driver findITerm A]
+    incr index
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} {

@@ -20,6 +20,62 @@ set micron [$block getDbUnitsPerMicron]
 global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Result registers at their pins
+# ----------------------------------------------------------------------------
+
+# The result stream is timed from the clk pin itself, with no latency
+# credit, so each register that drives a result pin is held in the row of
+# that pin on the west edge, before the scan chains are stitched by place,
+# and drives the pin through one strong buffer.
+proc port_register {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "$port has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      error "$port is driven by $master, not by a register"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set result_ports [concat res_valid [lsort -dictionary [lmap port [get_ports res_data*] {get_full_name $port}]]]
+set core [$block getCoreArea]
+set row_height 3780
+set site_width 480
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set taken [dict create]
+set result_registers {}
+foreach port $result_ports {
+  set register [port_register $port]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [expr {int(($pin_y - [$core yMin]) / $row_height)}]
+  set x [expr {[dict exists $taken $row] ? [dict get $taken $row] : [$core xMin] + 14 * $site_width}]
+  set row_y [expr {[$core yMin] + $row * $row_height}]
+  $register setOrient [dict get $row_orient $row_y]
+  $register setLocation $x $row_y
+  $register setPlacementStatus FIRM
+  dict set taken $row [expr {$x + [[$register getMaster] getWidth] + $site_width}]
+  lappend result_registers $register
+}
+puts "result registers at their pins: [llength $result_registers]"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -199,49 +255,6 @@ foreach entry $partitions index {0 1 2 3} {
 set_dont_touch [get_cells $held]
 set_dont_touch [get_nets [lmap name $held {string cat $name _n}]]
 puts "partition reset chain from [$root getName]"
-
-# ----------------------------------------------------------------------------
-# Result registers at their pins
-# ----------------------------------------------------------------------------
-
-# The result stream is timed from the clk pin itself, with no latency
-# credit, so each register that drives a result pin goes into the row beside
-# that pin on the west edge, and drives it through one strong buffer.
-proc port_register {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "$port has no driver"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-      return $driver
-    }
-    if {![string match sg13g2_buf_* $master]} {
-      error "$port is driven by $master, not by a register"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-set result_ports [concat res_valid [lsort -dictionary [lmap port [get_ports res_data*] {get_full_name $port}]]]
-set core_west [expr {[[$block getCoreArea] xMin] / double($micron)}]
-set result_registers {}
-foreach port $result_ports {
-  set register [port_register $port]
-  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  $register setLocation [expr {round(($core_west + 14.0) * $micron)}] [expr {round(($pin_y - 1.9) * $micron)}]
-  $register setPlacementStatus PLACED
-  lappend result_registers $register
-}
-puts "result registers at their pins: [llength $result_registers]"
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation
