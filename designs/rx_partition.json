@@ -30,8 +30,7 @@
   "bench": {
     "top": "rx_partition_tb",
     "files": [
-      "tb/rx_partition_tb.sv",
-      "tb/rx_partition_rules.sv"
+      "tb/rx_partition_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -56,9 +56,7 @@
   "bench": {
     "top": "rx_top_tb",
     "files": [
-      "tb/rx_top_tb.sv",
-      "tb/rx_top_rules.sv",
-      "tb/rx_partition_rules.sv"
+      "tb/rx_top_tb.sv"
     ],
     "inc": [],
     "data": [

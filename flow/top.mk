@@ -210,9 +210,9 @@ ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def
 # The project's own checks that need no routed layout, each after its own
 # bad-input test
 ci-checks: ci-partition $(TOP_BUILD)/5_place.def
-	$(MAKE) check-bad-inputs check-reset check-scan check-grade
+	$(MAKE) check-bad-inputs check-reset check-scan check-grade check-rules
 
-ci: ci-partition ci-early check-floorplan ci-checks ci-function
+ci: ci-partition ci-early check-floorplan ci-checks prove-mutants ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
 # then each level's sign-off and the project's own checks

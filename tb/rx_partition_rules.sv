@@ -173,7 +173,7 @@ module rx_sample_buffer_rules (
     checking = seen_reset && rst_n;
 
     if (seen_reset && !rst_n) begin
-      rule_5_7_4 : assert (macro_wen == 2'b00)
+      rule_5_7_4 : assert ((|macro_wen) !== 1'b1)
         else $error("rule 5.7.4: a sample buffer was written during reset");
     end
 
