@@ -43,9 +43,9 @@ TOP_ROUTED         ?= $(TOP_BUILD)/final.def
 # Checks
 # =============================================================================
 
-.PHONY: checks check-reset check-scan check-grade check-flat check-clock-layers check-bad-inputs
+.PHONY: checks check-reset check-scan check-grade check-flat check-clock-layers check-rules check-bad-inputs
 
-checks: check-reset check-scan check-grade check-flat check-clock-layers check-bad-inputs
+checks: check-reset check-scan check-grade check-flat check-clock-layers check-rules check-bad-inputs
 
 check-reset:
 	$(PYTHON) scripts/check_reset.py --level rx_partition --simulator '$(CHECK_SIM)' \
@@ -79,6 +79,12 @@ check-flat:
 check-clock-layers:
 	$(PYTHON) scripts/check_clock_layers.py --def $(PARTITION_ROUTED) --report $(CHECKS)/clock_layers_rx_partition.txt
 	$(PYTHON) scripts/check_clock_layers.py --def $(TOP_ROUTED) --report $(CHECKS)/clock_layers_rx_top.txt
+
+# The benches again, with the interface rules bound into the RTL units,
+# which the sign-off's bench check does not allow
+check-rules:
+	$(PYTHON) scripts/check_rules.py --level rx_partition --simulator '$(CHECK_SIM)' --out $(CHECKS)/rules/rx_partition
+	$(PYTHON) scripts/check_rules.py --level rx_top --simulator '$(CHECK_SIM)' --out $(CHECKS)/rules/rx_top
 
 # Each check must fail on its own bad input.
 check-bad-inputs:
