@@ -139,11 +139,13 @@ keep_trunk_layers [lmap net [$block getNets] {
   $net getName
 }] Metal5-TopMetal1
 
+# Metal5 holds the drawn trunk and few other wires, so it keeps most of its
+# tracks for the crowded strip under the partitions' pins.
 set layer_adjustment {
   Metal2    0.20
   Metal3    0.20
   Metal4    0.05
-  Metal5    0.10
+  Metal5    0.05
   TopMetal1 0.10
 }
 foreach {layer adjustment} $layer_adjustment {

@@ -265,16 +265,37 @@ buffer_ports
 # hold against the mean clock arrival is met by clock-to-output alone (about
 # 0.1 ns at the fast corner), and a repair margin would pad the very path
 # that the pin's setup budget keeps short.
-foreach port $result_ports {
+# The register's other loads (its scan neighbour) go behind a buffer of
+# their own, so that hold repair of the scan path pads that branch and not
+# the register's output.
+set isolation [[ord::get_db] findMaster sg13g2_buf_1]
+foreach port $result_ports index [lsearch -all $result_ports *] {
   set net [[$block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-      replace_cell [get_cells [$buffer getName]] sg13g2_buf_4
-      set_dont_touch [get_cells [$buffer getName]]
-      set_dont_touch [get_nets [list [$net getName] [[[$buffer findITerm A] getNet] getName]]]
+  set buffer [[$net getFirstOutput] getInst]
+  replace_cell [get_cells [$buffer getName]] sg13g2_buf_4
+  set output [[$buffer findITerm A] getNet]
+  set others [lmap iterm [$output getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} continue
+    set iterm
+  }]
+  if {[llength $others]} {
+    set register [[$output getFirstOutput] getInst]
+    lassign [$register getLocation] x y
+    set branch [odb::dbInst_create $block $isolation result_scan_$index]
+    $branch setLocation $x $y
+    $branch setPlacementStatus PLACED
+    [$branch findITerm A] connect $output
+    set branch_net [odb::dbNet_create $block result_scan_${index}_n]
+    [$branch findITerm X] connect $branch_net
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $branch_net
     }
   }
+  foreach held [list $net $output] {
+    $held setDoNotTouch 1
+  }
+  $buffer setDoNotTouch 1
 }
 
 # The broadcasts to the partitions cross up to 3 mm of spine. Repeaters every
@@ -286,6 +307,35 @@ repair_design -max_wire_length 400
 # legalisation takes some of it back, so setup is repaired to a 1.2 ns margin
 # here rather than after the tree alone.
 repair_timing -setup -setup_margin 1.2 -skip_last_gasp
+
+# Repair still puts buffers between a result register and its pin's buffer,
+# which the held net does not stop. They are taken out again here.
+set bypassed 0
+foreach port $result_ports {
+  set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
+  while {1} {
+    set middle [$input getNet]
+    set driver [[$middle getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    $middle setDoNotTouch 0
+    $upstream setDoNotTouch 0
+    foreach iterm [$middle getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $middle
+    incr bypassed
+  }
+  [$input getNet] setDoNotTouch 1
+  $buffer setDoNotTouch 1
+}
+puts "result path buffers taken out: $bypassed"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
