@@ -224,3 +224,14 @@ signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_
 	$(SIGNOFF) run signoff/rx_partition.toml --out $(BUILD)/signoff/rx_partition -j $(THREADS)
 	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
 	$(MAKE) check-floorplan checks check-pin-order
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The routed top and its clock wiring, for the run records
+.PHONY: top-image
+top-image: $(TOP_BUILD)/final.def $(PARTITION_LEF) flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(PARTITION_LEF) IMAGE_DEF=$(TOP_BUILD)/final.def \
+	    IMAGE_PNG=$(abspath $(TOP_BUILD)/top.png) IMAGE_CLOCK_PNG=$(abspath $(TOP_BUILD)/clock.png) \
+	    openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
