@@ -26,6 +26,7 @@ partition-08-signoff      33ef3bd      sign-off run        +0.44     0.00  +0.09
 partition-09-taps         33ef3bd      GDS and views       +0.41     0.00  +0.09      0         0    839,871
 partition-10-signoff      1c687d8      sign-off run        +0.33     0.00  +0.08      0         0    839,871
 partition-11-signoff      7316032      sign-off run        +0.33     0.00  +0.08      0         0    839,871
+partition-12-signoff      71fbcc8      sign-off run        +0.33     0.00  +0.08      0         0    839,871
 top-01-boundary           79c8ffc      detailed placement  +0.32     0.00  -0.58      n/a       n/a  7,266,192
 top-03-tree               46a25d4      repair after tree   +0.28     0.00  +0.10      n/a       n/a  6,787,027
 top-04-route              46a25d4      GDS                 +0.34     0.00  +0.10      0         0    6,811,674
