@@ -156,7 +156,7 @@ top bench).
        of 5 seeds at 0.995 and 1.005 (model sweep, doc/spec/top.rst 3.6),
        which stands open.
      - top: pull-in run at 1.0125 (every decision from symbol 4 on equals
-       the data plus one constant); tests/unit/top repeat case
+       the data plus one constant); tests/unit/top share case
    * - S2
      - medium
      - M = 8, energy 10,000 in bin 100 and noise of 1 in bin 107: the window
@@ -195,6 +195,138 @@ top bench).
        is held in all four resamplers.
      - top: freeze-and-release run
 
+The loop rule of the first RTL was read again by a reader who had only the
+requirements and the rule (R16 to R20). Each finding was reproduced on the
+model first, and the committed sweep of ``tests/unit/loop`` fails on that
+rule (121 of 230 runs pass, run loop-01). The revised rule passes 230 of 230
+and is the one in the specification (sections 3.5, 3.6 and 3.13) and the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - high
+     - Below a step of about 256 units the window sums hardly differ between
+       hypotheses, so a repeated noise winner added up to three steps of
+       offset and lock was lost in tracking (step 160 near lock: 11 of 20
+       runs lost lock).
+     - Hypotheses are compared by concentration Q = W x 2^10 / E, and a jump
+       is taken only beyond the drift's reach (256 units) with a margin of
+       one eighth over hypothesis 4. No winner is kept between symbols.
+     - loop sweep (tests/unit/loop), acquisition at steps 40, 160 and 327
+   * - R17
+     - high
+     - The drift read a residual of +2 as -2: a true ratio 100 units below
+       the start swung from 65456 to 65712 and never settled, while the
+       mirror case settled.
+     - A residual of 2 takes the sign of the last tracked drift, or 0.
+     - loop sweep, both sides of the start; tests/unit/top share case
+   * - R18
+     - high
+     - The half step of a repeated neighbour parked the ratio on the boundary
+       between hypotheses 4 and 5, 164 units from the truth at step 327,
+       beyond the drift's reach.
+     - An early-late term of s / 8 or s / 16 from Q(5) against Q(3) on each
+       tracking symbol replaces the half step.
+     - loop sweep at 0.5 to 3 steps
+   * - R19
+     - medium
+     - The repeat test trusted undetected symbols and survived a step
+       rewrite, so a fade near lock kicked the ratio half a step (6 of 15
+       fades and 4 of 15 rewrites passed).
+     - Nothing about the winner is kept between symbols, and a symbol without
+       an update returns the ratio to the integrator.
+     - loop sweep, fade of four symbols and step rewritten mid-stream
+   * - R20
+     - medium
+     - Detection used the best hypothesis's window while the drift came from
+       hypothesis 4, so an undetected hypothesis 4 fed random drifts to the
+       filter in the pull-in vector.
+     - The drift terms need hypothesis 4's own window above the threshold and
+       no jump in the same symbol.
+     - loop sweep, noise alone; top: pullin
+
+The revised rule was then read by two more readers, given only the
+requirements and the rule, who worked cases through it by hand and with
+models of their own. Their findings are listed below. None has been fixed
+yet. Where a reader's own model disagrees with the project's sweep, the
+case is listed as the reader showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 40 48
+
+   * - Id
+     - Severity
+     - Case
+     - Proposed fix
+   * - R21
+     - high
+     - The drift register e' takes every tracked drift, so a residual of 0
+       clears it, and a timing that wanders to a residual of 2 then reads
+       no drift at all (reader's model, step 327, half a step, fade: the
+       decision offset changes across the fade). A residual of 2 with e' = 0
+       also contradicts the definition of e.
+     - Update e' only with a drift that is not 0, and state the exception
+       in the definition.
+   * - R22
+     - high
+     - At step 327 the early-late term enters the integrator at 20 or 40
+       units on up to 23 of 30 locked symbols, while the drift pushes back
+       by at most 32, so the integrator wanders by up to 112 units and a
+       four-symbol fade slips a symbol in 2 of 5 runs of the reader's
+       model. The project's sweep passes 15 of 15 fades.
+     - Apply F only after two symbols without drift, or at s / 32 while
+       Q(4) is the highest.
+   * - R23
+     - high
+     - The rule does not state whether the loop of symbol n sets the frame
+       of symbol n + 1 or of n + 2. With the later framing the reader's
+       linear loop has a pole of 0.97 and fails 19 of 30 pull-ins at step
+       160.
+     - State the latency from a new ratio to the framing and the
+       resampling, and size the gains for it.
+   * - R24
+     - medium
+     - On noise alone Q(h) is 11 to 14, so the margin of one eighth is one
+       LSB and a detected noise symbol jumps in 23 to 31% of cases. Only
+       ``THRESHOLD`` guards against it, and its margin over the noise is not
+       derived.
+     - Require a least Q(t), such as 64, before a jump or F acts, and
+       derive ``THRESHOLD`` from a stated false detection rate.
+   * - R25
+     - medium
+     - With the common ratio at a clamp and step 327, hypothesis 0 or 7
+       runs at 0.960 or 1.035, outside the ratio range.
+     - Clamp each hypothesis's ratio, or limit the step by the distance to
+       the clamp.
+   * - R26
+     - medium
+     - The drift measures timing modulo four bins, so an error of 256 to
+       512 units reads with the wrong sign. With jumps and F off, step 327
+       at one step settles falsely at 440 to 600 units. Pull-in at step 327
+       relies on the jump margin and F.
+     - Allow neighbour jumps with a smaller margin, or cap the step at 255.
+   * - R27
+     - low
+     - Ties in Q go to the lowest hypothesis, which is asymmetric (at step
+       327 and -1.5 steps the jump overshoots, at +1.5 it falls short), and
+       a written ratio is not clamped.
+     - Break ties toward hypothesis 4 and clamp a written ratio.
+   * - R28
+     - low
+     - Unstated widths and sources: the ratio and sum registers, whether
+       the step and gains come from the shadow registers, the reset value
+       of e', and the slot range of section 3.4 (j up to 6, not 7).
+     - State each in sections 3.4 to 3.7.
+
 2 Known weaknesses
 ==================
 
@@ -208,13 +340,12 @@ the review. Each stays listed until a fix lands.
    * - Weakness
      - Case and figure
      - Where it is tracked
-   * - Doppler pull-in near one step
-     - From a common ratio of 1.0 at a step of 0.005, true ratios of 0.995
-       and 1.005 settle in only 2 of 5 seeds in the model sweep, because a
-       repeated neighbour's half step lands about 160 units of 2^-16 from the
-       truth, beyond the drift's reach of about 130. A frequency term from
-       successive drifts would be needed.
-     - doc/spec/top.rst 3.6
+   * - Doppler loop rule
+     - The revised rule passes the sweep (230 of 230 runs, run loop-01),
+       but 2 of 690 runs with 15 seeds miss at step 327 near lock (a slip
+       at symbol 36, and 132 units after a fade), and the second reading
+       found R21 to R28, which are not fixed.
+     - doc/design_review.rst 1 (R21 to R28)
    * - Decision slip during pull-in
      - While frames are spaced at the old ratio, the frame start slips, so
        decisions after pull-in carry a constant offset (three symbol values
@@ -230,20 +361,24 @@ the review. Each stays listed until a fix lands.
      - The partition's tree measures 1.32 ns of insertion and 0.27 ns of
        register skew at sign-off, against budgets of 1.3 ns and 0.25 ns.
      - doc/spec.rst 4.2
-   * - Top logic size
-     - The top's own logic is 15,482 cells against the planned 11,000,
-       mostly in the profile's per-window peak tracking.
-     - doc/spec.rst 8
    * - Mutant survivors
      - Five partition mutants survive (the resampler's lane register start
        condition, three lost resets of registers flushed in the first clock
        of reset, and a pass counter bit flipped only while idle), so the
-       partition reaches 25 of 30 against the bar of 26. At the top, a
+       partition reaches 25 of 30 against the bar of 26. Survivors 13 and
+       30 are proved to change no output by the project's own complete
+       proof (make prove-mutants); 14, 18 and 33 are not proved. At the top, a
        mutant that pins the older-frame flag to 0 survives because the
        freeze run holds the older frame only in buffer 0.
      - signoff/pending (rx_partition:mutants)
-   * - Result port against the clock pin
-     - The result registers are clocked at 3.13 ns with the late derate
-       against the 3.0 ns of the budget, so the result port misses by
-       0.20 ns when timed from the clock pin with no latency credit.
-     - signoff/pending (flat/rx_top/func/slow)
+   * - Ratio write at the start decision
+     - A ``RATIO`` write that the core takes in the start-decision cycle is
+       applied to that symbol, but the symbol is not marked first, against
+       section 3.5. No bench run hits that cycle, and the rule's assertion
+       fails when the case is forced.
+     - doc/interface.rst 5.1.3
+   * - Top logic size after the loop revision
+     - The revised loop adds about 1,850 cells (divider and shares), so
+       the top's own logic is 17,124 cells against the planned 11,000 and
+       the ceiling of 22,000.
+     - doc/spec.rst 8

@@ -212,7 +212,12 @@ ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def
 ci-checks: ci-partition $(TOP_BUILD)/5_place.def
 	$(MAKE) check-bad-inputs check-reset check-scan check-grade check-rules
 
-ci: ci-partition ci-early check-floorplan ci-checks prove-mutants ci-function
+# The Doppler loop's acquisition and tracking sweep on the reference model
+.PHONY: check-loop
+check-loop:
+	JOBS=$(THREADS) tests/unit/loop/run.sh
+
+ci: ci-partition ci-early check-floorplan ci-checks prove-mutants check-loop ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
 # then each level's sign-off and the project's own checks

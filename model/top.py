@@ -22,6 +22,8 @@ Symbols::
     top.symbol(energies, dropped=True, overrun=False, lost=False)
                                      # event flags that the beat carries
     top.comb, top.prof               # last hypothesis's memory contents
+    top.decide(best)                 # loop rule alone, best[h] = Best(sum, window,
+                                     # peak, energy) of hypothesis h
 
 Settings are the attributes step, kp, ki (signed), threshold and window; set
 them before the symbol that uses them.
@@ -31,11 +33,17 @@ ratio write) does not update the loop. ``framing_arithmetic(ratio, frames)``
 lists the frame starts S for a fixed ratio.
 """
 
+from collections import namedtuple
+
 RATIO_MIN = 64226
 RATIO_MAX = 66846
 STEP_MAX = 327
 MAX32 = (1 << 32) - 1
 BINS = 512
+HYPOTHESES = 8
+COMMON = 4
+JUMP_HYPOTHESES = 7
+JUMP_REACH = 256
 
 
 # ----------------------------------------------------------------------------
@@ -197,6 +205,10 @@ class Result:
         self.__dict__.update(fields)
 
 
+# best window of one hypothesis: sum, window index k, peak bin, pass energy
+Best = namedtuple("Best", "sum window peak energy")
+
+
 def result_beat(window_sum, peak_bin, hypothesis, decision, drift, flags):
     return ((window_sum << 32) | (peak_bin << 23) | (hypothesis << 20) |
             (decision << 13) | ((drift & 7) << 10) | flags)
@@ -217,6 +229,26 @@ def windows(total, size):
     return sums, peaks
 
 
+def concentration(best):
+    """Q = floor(W x 2^10 / E), the share of the pass energy in the best
+    window, or 0 for a pass without energy."""
+    if best.energy == 0:
+        return 0
+    return (best.sum << 10) // best.energy
+
+
+def drift_of(peak_bin, last_drift):
+    """Drift e and decision D from the peak bin of hypothesis 4."""
+    residual = peak_bin & 3
+    if residual == 2:
+        drift = 2 if last_drift > 0 else -2 if last_drift < 0 else 0
+    else:
+        drift = residual - 4 if residual == 3 else residual
+    tie_up = 2 if residual == 2 and drift == 0 else 0
+    decision = ((peak_bin - drift + tie_up) >> 2) & 127
+    return drift, decision
+
+
 class TopModel:
     def __init__(self, step=0, kp=0, ki=0, threshold=0, window=1,
                  ratio=65536):
@@ -228,7 +260,7 @@ class TopModel:
         self.ratio = ratio
         self.integrator = ratio << 4
         self.first = True
-        self.previous = 4
+        self.last_drift = 0
         self.comb = [0] * BINS
         self.prof = [0] * BINS
 
@@ -237,14 +269,6 @@ class TopModel:
             self.ratio = ratio
             self.integrator = ratio << 4
         self.first = True
-
-    def offset(self, hypothesis):
-        step = min(self.step, STEP_MAX)
-        if hypothesis != self.previous or hypothesis == 4:
-            return 0
-        if abs(hypothesis - 4) == 1:
-            return (hypothesis - 4) * (step >> 1)
-        return (hypothesis - 4) * step
 
     def filter(self, offset, drift):
         low = RATIO_MIN << 4
@@ -256,8 +280,8 @@ class TopModel:
 
     def symbol(self, energies, dropped=False, overrun=False, lost=False):
         size = clamp(self.window, 1, 8)
-        best = None
-        for h in range(8):
+        best = []
+        for h in range(HYPOTHESES):
             part_a = energies[2 * h]
             part_b = energies[2 * h + 1]
             total = []
@@ -270,31 +294,72 @@ class TopModel:
             for k in range(1, BINS):
                 if sums[k] > sums[top]:
                     top = k
-            if best is None or sums[top] > best[0]:
-                best = (sums[top], h, top, peaks[top], total[peaks[top]])
-            if h == 4:
-                peak_bin = peaks[top]
+            best.append(Best(sums[top], top, peaks[top], sum(total)))
             self.comb = total
             self.prof = sums
+        return self.decide(best, dropped=dropped, overrun=overrun, lost=lost)
 
-        window_sum, hypothesis, _, _, _ = best
-        decision = ((peak_bin + 2) >> 2) & 127
-        drift = ((peak_bin + 2) & 3) - 2
+    def decide(self, best, dropped=False, overrun=False, lost=False):
+        """Decision and loop update from the best window of each hypothesis."""
+        step = min(self.step, STEP_MAX)
+        if self.first:
+            self.last_drift = 0
+
+        # best hypothesis, soft metric and detection
+        hypothesis = 0
+        for h in range(1, HYPOTHESES):
+            if best[h].sum > best[hypothesis].sum:
+                hypothesis = h
+        window_sum = best[hypothesis].sum
         detect = window_sum > self.threshold
-        update = detect and not self.first
+        common = best[COMMON].sum > self.threshold
 
-        offset = self.offset(hypothesis) if update else 0
+        # decision and drift from hypothesis 4
+        peak_bin = best[COMMON].peak
+        drift, decision = drift_of(peak_bin, self.last_drift)
+
+        # jump to the most concentrated of hypotheses 0 to 6
+        share = [concentration(b) for b in best]
+        target = 0
+        for h in range(1, JUMP_HYPOTHESES):
+            if share[h] > share[target]:
+                target = h
+        distance = target - COMMON
+        jump = (detect and not self.first and
+                abs(distance) * step >= JUMP_REACH and
+                share[target] > share[COMMON] + (share[COMMON] >> 3))
+        track = common and not self.first and not jump
+
+        # early-late term from the neighbours of hypothesis 4
+        early = 0
+        if track:
+            lower = share[COMMON - 1]
+            upper = share[COMMON + 1]
+            gap = abs(upper - lower)
+            if gap > share[COMMON] >> 4 and max(lower, upper) > share[COMMON]:
+                early = step >> 3
+            elif gap > share[COMMON] >> 3:
+                early = step >> 4
+            if lower > upper:
+                early = -early
+
+        offset = distance * step if jump else 0
+        update = jump or track
         if update:
-            self.filter(offset, drift)
+            self.filter(offset + early, drift if track else 0)
+        else:
+            self.ratio = self.integrator >> 4
+        if track:
+            self.last_drift = drift
 
         flags = (int(detect) | int(update) << 1 | int(self.first) << 2 |
                  int(window_sum == MAX32) << 3 | int(dropped) << 4 |
                  int(overrun) << 5 | int(lost) << 6)
         self.first = False
-        self.previous = hypothesis
         beat = result_beat(window_sum, peak_bin, hypothesis, decision, drift,
                            flags)
         return Result(beat=beat, ratio=self.ratio, window_sum=window_sum,
                       hypothesis=hypothesis, peak_bin=peak_bin,
                       decision=decision, drift=drift, update=update,
-                      offset=offset)
+                      offset=offset + early, jump=jump, target=target,
+                      integrator=self.integrator)

@@ -154,30 +154,45 @@ Window sums W(k) for k = M - 1 to 511 are written to ``u_prof`` as they form,
 and the wrapped windows 0 to M - 2 are written in the cycles after bin 511,
 so after a symbol ``u_prof`` holds W(k) of hypothesis 7.
 
+The profile also adds up the combined energies of every B pass into the pass
+energy E, which the loop uses to judge how concentrated each hypothesis is
+(section 3.6).
+
 3.5 Decision and drift
 ----------------------
 
 The best hypothesis has the largest best-window sum, and the lowest
 hypothesis wins a tie. Its best window gives the soft metric, the window sum
-W. The decision and the drift are taken from the best window of hypothesis 4,
-which resamples at the common ratio, and its peak bin P is the strongest bin
-inside that window. Decisions use every fourth bin, so 128 symbol values are
-possible. The decision and the drift are given below.
+W, and detection. The decision and the drift are taken from the best window
+of hypothesis 4, which resamples at the common ratio, and its peak bin P is
+the strongest bin inside that window. Decisions use every fourth bin, so 128
+symbol values are possible, and the drift e is the offset of P from the
+decided bin 4D. The drift register e' holds the drift of
+the last symbol that tracked (section 3.6) and is cleared by a first symbol.
+The decision and the drift follow from the residual P mod 4 as given below.
 
-=================== =========================================================
-Quantity            Definition
-=================== =========================================================
-Decision D          ((P + 2) >> 2) mod 128
-Drift e             ((P + 2) mod 4) - 2, which is -2, -1, 0 or 1 bin
-Detection           W > ``THRESHOLD``
-Loop update         detection, and not the first symbol after a start
-=================== =========================================================
+============ ============ ======================= ==================================
+P mod 4      Condition    Drift e                 Decision D
+============ ============ ======================= ==================================
+0                         0                       (P >> 2) mod 128
+1                         +1                      ((P - 1) >> 2) mod 128
+3                         -1                      ((P + 1) >> 2) mod 128
+2            e' > 0       +2                      ((P - 2) >> 2) mod 128
+2            e' < 0       -2                      ((P + 2) >> 2) mod 128
+2            e' = 0       0                       ((P + 2) >> 2) mod 128
+============ ============ ======================= ==================================
 
-The peak of hypothesis h lies about (h - 4) x step / 256 bins from that of
-hypothesis 4, because the position error of a resampled frame grows across
-the symbol. Near lock a neighbouring hypothesis often wins on noise, and its
-peak would move the decision and the drift by one or two bins, so neither is
-taken from the best hypothesis.
+A residual of 2 lies halfway between two symbol values and carries no sign,
+so it takes the sign of the last tracked drift. The frame timing moves
+steadily while the loop pulls in, and a fixed sign at this point would push
+the loop the wrong way on every second crossing.
+
+Hypothesis h resamples at the common ratio plus (h - 4) x step, and its peak
+lies about (h - 4) x step / 256 bins from that of hypothesis 4, because the
+position error of a resampled frame grows across the symbol. Near lock a
+neighbouring hypothesis often has the largest sum, and its peak would move the
+decision and the drift by one or two bins, so neither is taken from the best
+hypothesis.
 
 The first symbol after reset, the symbol to which a ratio write is applied
 and the first symbol after the freeze bit was set are not used by the loop,
@@ -189,40 +204,82 @@ because their frame start is not yet tracked.
 The loop is a proportional and integral filter with signed 16-bit gains
 ``LOOP_KP`` and ``LOOP_KI`` in units of 2^-20 ratio per bin of drift. The
 integrator I holds the ratio in units of 2^-20 (UQ2.20). The drift tracks the
-frame timing, and the hypothesis offset O pulls the ratio in from errors that
-the drift cannot see. O is added to the integrator and to the new ratio. On a
-loop update the registers change as follows, and otherwise they keep their
-values.
+frame timing. Two frequency terms, the hypothesis jump O and the early-late
+term F, pull the ratio in from errors that the drift cannot see. Both are
+taken from the concentration of each hypothesis, the share of the pass energy
+that lies in its best window.
 
-======================= ======================================================================
+For every B pass the profile adds up the combined energies of all 512 bins,
+E(h) = C(0) + ... + C(511), exactly in 41 bits. With W(h) the best-window
+sum of hypothesis h, the concentration is Q(h) = floor(W(h) x 2^10 / E(h)),
+or 0 when E(h) is 0. W(h) never exceeds E(h), so Q(h) lies from 0 to 1024
+and takes 11 bits. The loop's quantities are given in the following table. s
+is the step, and THRESHOLD is compared with unsigned 32-bit sums.
+
+======================= ==========================================================================
 Quantity                Definition
-======================= ======================================================================
+======================= ==========================================================================
 Step s                  min(``STEP``, 327), in units of 2^-16
-Repeated winner         h is not 4, and h was also the best hypothesis of the previous symbol
-Offset O                (h - 4) x s for h = 0 to 2 and 6, 7, (h - 4) x (s >> 1) for h = 3
-                        and 5, each only for a repeated winner, else 0
-Integrator sum Si       I + (O << 4) + KI x e
-Proportional sum Sp     Si + KP x e
-New integrator          clamp(Si, 64226 << 4, 66846 << 4)
-New ratio               clamp(Sp >> 4, 64226, 66846), with an arithmetic shift
-======================= ======================================================================
+Detection               W > ``THRESHOLD``, with W the best hypothesis's window sum
+Common detection        W(4) > ``THRESHOLD``
+Target t                hypothesis of 0 to 6 with the largest Q(h), the lowest h wins a tie
+Jump                    detection, not a first symbol, abs(t - 4) x s >= 256 and
+                        Q(t) > Q(4) + (Q(4) >> 3)
+Track                   common detection, not a first symbol and no jump
+Offset O                (t - 4) x s on a jump, else 0
+Neighbour gap G         abs(Q(5) - Q(3))
+Early-late size         s >> 3 if G > (Q(4) >> 4) and max(Q(3), Q(5)) > Q(4),
+                        else s >> 4 if G > (Q(4) >> 3), else 0
+Early-late term F       on a tracking symbol, the size with the sign of Q(5) - Q(3), else 0
+Filter drift d          e on a tracking symbol, else 0
+Integrator sum Si       I + ((O + F) << 4) + KI x d
+Proportional sum Sp     Si + KP x d
+======================= ==========================================================================
 
-The previous symbol's best hypothesis is kept for every symbol, including
-symbols that do not update the loop, and is 4 after reset.
+The registers change at the end of every loop as given below. A ratio write
+applied at a symbol start, and reset, set the ratio to the written value R
+(65536 after reset) and the integrator to R << 4.
 
-The offset is limited because neighbouring hypotheses differ little in
-window sum. At a step of 327 and a window of four bins, a true ratio between
-two hypotheses lets each of them win about as often, and noise alone makes a
-hypothesis two steps away win now and then. A full step added on every win
-moved the ratio across the true value and back. For a true scale of 1.0125
-from a start at 1.0, the ratio cycled through 66126, 66437, 66581 and 66270
-around 66355, because the drift adds at most 32 units of 2^-16 to the
-integrator in a symbol at a ``LOOP_KI`` of -256, against 327 from one offset.
-A single win on noise therefore moves nothing, and a neighbour moves the
-ratio by half a step, which leaves the last part of the pull-in to the drift.
+======================= ========================================== ======================================
+Register                Jump or track (loop update)                Neither
+======================= ========================================== ======================================
+Integrator I            clamp(Si, 64226 << 4, 66846 << 4)          unchanged
+Ratio                   clamp(Sp >> 4, 64226, 66846), arithmetic   I >> 4
+                        shift
+Drift register e'       e on a tracking symbol, else unchanged     unchanged, cleared by a first symbol
+======================= ========================================== ======================================
 
-Reset and an applied ratio write R set the ratio to R (65536 after reset)
-and the integrator to R << 4.
+The proportional part of the ratio is a timing correction for one frame, so
+a symbol that updates nothing (a fade, noise, a first symbol) returns the
+ratio to the integrator. Otherwise the correction would go on moving the frame
+timing for every frame of the fade.
+
+Window sums cannot be compared between hypotheses directly. With two
+interpolator taps the resampler's gain over a full-band chirp is
+1 - 2mu(1 - mu) at fractional position mu, from 1 at whole samples to 0.5
+halfway between them. A hypothesis whose ratio lies within about 128 units of
+65536 keeps mu nearly constant over the frame, so its sums carry that gain,
+while the other hypotheses average it to about 2/3. After reset the common
+ratio is exactly 65536 and the frame phase 0, so hypothesis 4 gains half again
+over every other hypothesis, and at a phase of one half it loses a quarter.
+The same gain scales E(h), so the concentration Q(h) does not depend on it.
+
+A jump is only taken where the drift cannot reach, at 256 units (two bins a
+symbol) or more, and only to a hypothesis that is clearly more concentrated
+than hypothesis 4. At a step of 40 no jump is possible, and at 327 a
+neighbour may jump. Below that reach the drift and the early-late term pull
+in. The early-late term compares the two neighbours of hypothesis 4, which
+lie symmetrically about it. Its full size needs the stronger neighbour to
+beat hypothesis 4 as well, because near lock the gap alone exceeds
+Q(4) / 16 now and then, and a kick of s / 8 at a step of 327 moves the ratio
+by 40 units. Hypothesis 7 is left out of the jump because its concentration
+is known only after the last pass, too late for a division within the loop.
+A true ratio three steps above is reached by a jump to hypothesis 6 and then
+by a neighbour jump or the early-late term.
+
+The loop keeps no winner from one symbol to the next, so no rewrite of the
+step, fade or first frame leaves a stale comparison behind. Only the drift
+register e' crosses symbols.
 
 3.7 Doppler loop stages
 -----------------------
@@ -243,22 +300,50 @@ Cycle Register                               Stage
 4     ``u_profile.wrap_*_q``                 wrapped windows 0 to M - 2
 5     ``u_profile.cand_*``                   nine candidates of the pass reduced to three
 6     ``u_loop.best_*_q``                    best window of the pass and of the earlier hypotheses
-7     ``u_loop.result_*``, ``*_product_q``   decision, detection, filter products, hypothesis offset
+7     ``u_loop.result_*``, ``*_product_q``   decision, detection, jump and track, filter products
+                                             (zero unless the symbol tracks), selected offset O + F
 8     ``u_loop.sum_i_q``, ``sum_p_q``        filter sums with the integrator
-9     ``u_loop.ratio``, ``integrator_q``     clamp, new ratio
+9     ``u_loop.ratio``, ``integrator_q``     clamp, new ratio, or the integrator's ratio
 10    ``bcast_ratio_q``                      broadcast register near the partition row
 11    ``u_partN.ctl_ratio_q``                partition port register
 12    ``u_partN.u_farrow.ratio_q``           resampler ratio register
 ===== ====================================== =====================================================
 
-The drift is read from bits 1:0 of the peak bin, so the filter multiply
-starts from a register in cycle 7 and takes two stages, the products and
-then their sum with the integrator. The peak of hypothesis 4
-(``u_loop.common_bin_q``) is registered when pass 4 ends, long before cycle
-0, and the offset rule adds one 3-bit compare to cycle 7, so the loop keeps
-its 12 cycles. The loop reports its end in cycle 12, and the sequencer can
-pulse ``load`` for the next symbol from cycle 14. No ring access delays any
-of these stages.
+Everything that the frequency terms need comes from hypotheses 0 to 6, whose
+passes end at least two passes (about 5,800 cycles) before cycle 0. The
+following registers are added to hold it.
+
+=========================== ======= ============================================================
+Register                    Bits    Content and when it is written
+=========================== ======= ============================================================
+``u_profile.energy_low_q``  32      E(h), low bits accumulated over each B pass, cleared at its
+                                    first bin
+``u_profile.energy_high_q`` 9       E(h), high bits, which take the low bits' carry
+                                    (``energy_carry_q``) one cycle later
+divider state               53      remainder (``remainder_q``, loaded with W(h) as the pass
+                                    ends) and quotient of Q(h), 11 steps after each pass end
+``u_loop.share_*_q``        3 x 11  Q(3), Q(4), Q(5) (``share_lower_q``, ``share_common_q``,
+                                    ``share_upper_q``), written as each of those passes ends
+``u_loop.target_q``         3 + 11  t and Q(t) (``target_share_q``), updated after each pass 0
+                                    to 6
+``u_loop.common_q``         1       W(4) > ``THRESHOLD``, written when pass 4 ends
+``u_loop.jump_offset_q``    13      O of a jump, with its distance and margin test
+                                    (``jump_ready_q``), after pass 6
+``u_loop.early_q``          13      F of a tracking symbol, two cycles after pass 5's quotient,
+                                    through ``early_gap_q``, ``early_fall_q`` and
+                                    ``early_strong_q``
+``u_loop.drift_q``          3       drift register e'
+=========================== ======= ============================================================
+
+The drift is read from the peak of hypothesis 4 (``u_loop.common_bin_q``),
+registered when pass 4 ends, with e' for the tie. The jump offset and the
+early-late term are ready long before cycle 0, so cycle 7 only selects among
+them with detection, which adds a gate after the existing threshold compare
+and replaces the former offset multiply. In cycle 7 the drift products are
+registered as zero unless the symbol tracks, and in cycle 9 a loop without an update
+loads the integrator's bits 21:4 into the ratio. The loop keeps its 12
+cycles. It reports its end in cycle 12, and the sequencer can pulse ``load``
+for the next symbol from cycle 14. No ring access delays any of these stages.
 
 3.8 Result beat
 ---------------
@@ -273,14 +358,14 @@ Bits     Field            Meaning
 31:23    peak bin         P, the peak of the best window of hypothesis 4
 22:20    hypothesis       best hypothesis h
 19:13    decision         D
-12:10    drift            e, two's complement
+12:10    drift            e, -2 to +2, two's complement
 9:7      reserved         zero
 6        lost             results were lost to a full queue since the previous beat
 5        overrun          beats arrived too fast since the previous beat
 4        dropped          frames were dropped since the previous beat
 3        saturated        the window sum is 2^32 - 1
 2        first            first symbol after a start, not used by the loop
-1        update           the loop updated the ratio with this symbol
+1        update           the symbol jumped or tracked (section 3.6)
 0        detect           W is above ``THRESHOLD``
 ======== ================ ===============================================================
 
@@ -364,4 +449,61 @@ the last symbol for a complete read.
 ratio change, symbol end and freeze) and the symbol model (``TopModel``, one
 call per symbol with the 16 x 4 x 512 partition energies), which returns the
 result beat and the new ratio and keeps the contents of ``u_comb`` and
-``u_prof``. The unit tests in ``tests/unit/top/`` compare the RTL against it.
+``u_prof``. ``TopModel.decide`` holds the loop rule of sections 3.5 and 3.6
+on its own, from the best window of each hypothesis. The unit tests in
+``tests/unit/top/`` compare the RTL against the model.
+
+3.13 Loop acquisition and tracking
+----------------------------------
+
+The loop must pull in from any true ratio within three steps of the common
+ratio at the start, because the hypotheses cover three steps on either side,
+and must then hold lock. It is judged on the model, through the same
+transmit, multipath, Doppler and noise chain that generates the top
+testbench's vectors, under the conditions below.
+
+=========================== ========================================================
+Condition                   Value
+=========================== ========================================================
+Common ratio at the start   65536, applied as a ratio write (first symbol)
+True ratio                  start + k x step, k = 0, +-0.25, +-0.5, +-1, +-1.5, +-2, +-3
+``STEP``                    40, 160 and 327
+Signal                      three paths (delays 0, 1 and 2.5 samples, gains 1, 0.5
+                            and 0.3), amplitude 5,000, noise 800 rms per rail
+Settings                    ``WINDOW`` 4, ``LOOP_KP`` -1024, ``LOOP_KI`` -256,
+                            ``THRESHOLD`` 2^20, ``SHIFT`` 20
+Symbols                     40 a run, random data, five seeds per point
+=========================== ========================================================
+
+Symbols are counted from 0, the first symbol after the start. The ratio error
+is the magnitude of the ratio after a symbol minus the true ratio, in units
+of 2^-16. A
+decision slip is a change of the difference between decision and data
+(modulo 128) from one data symbol to the next. A run passes when it meets the
+criteria in the following table.
+
+=========================== ========================================================
+Criterion                   Limit
+=========================== ========================================================
+Settled                     at some symbol s of 0 to 16 the ratio error is at most
+                            64, and from s on every criterion below holds
+Lock                        ratio error at most 128 after every symbol from s on
+Decisions                   no decision slip from s on
+Track length                at least 24 symbols from s to the end of the run
+=========================== ========================================================
+
+A ratio error of 128 moves the frame timing by one bin a symbol, half the
+reach of the drift. A slip during the pull-in is allowed, because without a
+preamble no receiver can tell a frame timing that is off by whole symbol
+values.
+
+Three kinds of special run are made at five seeds each and held to the same
+criteria. At each of the three steps a fade of four symbols (20 to 23)
+carries noise alone, with the true ratio half a step from the start. The
+decisions of faded symbols are not judged, and the difference between
+decision and data must be the same after the fade as before it. ``STEP`` is
+rewritten in the middle of symbol 20 from 160 to 40, from 40 to 327 and from
+327 to 160, with the true ratio one step from the start. Runs of noise alone
+(twelve symbols, ``STEP`` 160) must not move the ratio at all.
+
+``tests/unit/loop/run.sh`` runs every case and fails if any run fails.
