@@ -21,6 +21,7 @@ module rx_doppler_loop (
   input  logic [2:0]  cand_valid,
   input  logic [95:0] cand_sum,
   input  logic [26:0] cand_bin,
+  input  logic [40:0] pass_energy,
 
   output logic [17:0] ratio,
   output logic        loop_done,
@@ -112,14 +113,15 @@ module rx_doppler_loop (
   end
 
   // ==========================================================================
-  // Peak of hypothesis 4 alone
+  // Peak and window sum of this pass alone
   // ==========================================================================
   // The decision and drift use the common ratio's own window, because a
   // neighbouring hypothesis that wins on noise moves its peak by about
   // step / 256 bins.
-  logic [2:0] pass_wins;
-  logic [8:0] pass_bin;
-  logic [8:0] common_bin_q;
+  logic [2:0]  pass_wins;
+  logic [8:0]  pass_bin;
+  logic [31:0] pass_sum;
+  logic [8:0]  common_bin_q;
 
   assign pass_wins[0] = keeps[1][2] && keeps[1][3];
   assign pass_wins[1] = !keeps[1][2] && keeps[2][3];
@@ -127,8 +129,10 @@ module rx_doppler_loop (
 
   always_comb begin
     pass_bin = '0;
+    pass_sum = '0;
     for (int i = 0; i < 3; i++) begin
       pass_bin = pass_bin | ({9{pass_wins[i]}} & cand_bin[9*i +: 9]);
+      pass_sum = pass_sum | ({32{pass_wins[i]}} & cand_sum[32*i +: 32]);
     end
   end
 
@@ -141,39 +145,208 @@ module rx_doppler_loop (
   end
 
   // ==========================================================================
-  // Decision, drift, threshold and filter products (cycle 7)
+  // Concentration of passes 0 to 6, one quotient bit a cycle
   // ==========================================================================
-  // The drift is bits 1:0 of the peak bin read as {P[1], P[1:0]}, so the
-  // products start from a register and share the stage with the decision.
+  // The window sum never exceeds the pass energy, so the first step gives
+  // bit 10 and the remainder stays below the divisor. A pass without energy
+  // would give 2047 and is forced to 0. The profile holds the pass energy
+  // until the next B pass begins, so it is used in place as the divisor.
+  logic [3:0]  divide_count_q;
+  logic [2:0]  divide_hypothesis_q;
+  logic        divide_zero_q;
+  logic [41:0] remainder_q;
+  logic [10:0] quotient_q;
+  logic [41:0] difference;
+  logic        quotient_bit;
+  logic        divide_end_q;
+
+  // The remainder stays below twice the divisor, so bit 41 of the
+  // difference is set exactly when the subtraction borrows.
+  assign difference   = remainder_q - {1'b0, pass_energy};
+  assign quotient_bit = !difference[41];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_count_q      <= '0;
+      divide_hypothesis_q <= '0;
+      divide_zero_q       <= 1'b0;
+      remainder_q         <= '0;
+      quotient_q          <= '0;
+      divide_end_q        <= 1'b0;
+    end else begin
+      divide_end_q <= (divide_count_q == 4'd1);
+      if (pass_valid && (pass_hypothesis != 3'd7)) begin
+        divide_count_q      <= 4'd11;
+        divide_hypothesis_q <= pass_hypothesis;
+        divide_zero_q       <= (pass_energy == 41'd0);
+        remainder_q         <= {10'd0, pass_sum};
+        quotient_q          <= '0;
+      end else if (divide_count_q != 4'd0) begin
+        divide_count_q <= divide_count_q - 4'd1;
+        remainder_q    <= {quotient_bit ? difference[40:0] : remainder_q[40:0], 1'b0};
+        quotient_q     <= {quotient_q[9:0], quotient_bit};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Shares, target and common detection
+  // ==========================================================================
+  logic [10:0] share;
+  logic [10:0] share_lower_q;
+  logic [10:0] share_common_q;
+  logic [10:0] share_upper_q;
+  logic [2:0]  target_q;
+  logic [10:0] target_share_q;
+  logic        common_q;
+  logic        settle_q;
+
+  assign share = divide_zero_q ? 11'd0 : quotient_q;
+
+  // The remainder still holds W in the first divider step.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      common_q <= 1'b0;
+    end else if ((divide_count_q == 4'd11) && (divide_hypothesis_q == 3'd4)) begin
+      common_q <= remainder_q[31:0] > cfg_threshold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_lower_q  <= '0;
+      share_common_q <= '0;
+      share_upper_q  <= '0;
+      target_q       <= '0;
+      target_share_q <= '0;
+      settle_q       <= 1'b0;
+    end else begin
+      settle_q <= divide_end_q;
+      if (divide_end_q) begin
+        if (divide_hypothesis_q == 3'd3) begin
+          share_lower_q <= share;
+        end
+        if (divide_hypothesis_q == 3'd4) begin
+          share_common_q <= share;
+        end
+        if (divide_hypothesis_q == 3'd5) begin
+          share_upper_q <= share;
+        end
+        if ((divide_hypothesis_q == 3'd0) || (share > target_share_q)) begin
+          target_q       <= divide_hypothesis_q;
+          target_share_q <= share;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Jump offset and early-late term, ready before cycle 0
+  // ==========================================================================
+  logic [8:0]         step;
+  logic signed [3:0]  distance;
+  logic signed [12:0] jump_offset;
+  logic               far;
+  logic [11:0]        margin;
+  logic               jump_ready;
+  logic [10:0]        gap;
+  logic               settle_late_q;
+  logic [10:0]        early_gap_q;
+  logic               early_fall_q;
+  logic               early_strong_q;
+  logic [7:0]         early_size;
+  logic signed [12:0] jump_offset_q;
+  logic               jump_ready_q;
+  logic signed [12:0] early_q;
+
+  assign step = (cfg_step > STEP_MAX) ? STEP_MAX : cfg_step;
+
+  // jump test
+  assign distance    = $signed({1'b0, target_q}) - 4'sd4;
+  assign jump_offset = 13'(distance * $signed({1'b0, step}));
+  assign far         = (jump_offset >= 13'sd256) || (jump_offset <= -13'sd256);
+  assign margin      = {1'b0, share_common_q} + {4'd0, share_common_q[10:3]};
+  assign jump_ready  = far && ({1'b0, target_share_q} > margin);
+
+  // early-late gap, then its size one cycle later
+  assign gap = (share_upper_q > share_lower_q) ? share_upper_q - share_lower_q : share_lower_q - share_upper_q;
+
+  always_comb begin
+    if ((early_gap_q > {4'd0, share_common_q[10:4]}) && early_strong_q) begin
+      early_size = {2'd0, step[8:3]};
+    end else if (early_gap_q > {3'd0, share_common_q[10:3]}) begin
+      early_size = {3'd0, step[8:4]};
+    end else begin
+      early_size = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_late_q  <= 1'b0;
+      early_gap_q    <= '0;
+      early_fall_q   <= 1'b0;
+      early_strong_q <= 1'b0;
+      early_q        <= '0;
+      jump_ready_q   <= 1'b0;
+      jump_offset_q  <= '0;
+    end else begin
+      settle_late_q <= settle_q;
+      if (settle_q && (divide_hypothesis_q == 3'd5)) begin
+        early_gap_q    <= gap;
+        early_fall_q   <= share_lower_q > share_upper_q;
+        early_strong_q <= (share_lower_q > share_common_q) || (share_upper_q > share_common_q);
+      end
+      if (settle_late_q && (divide_hypothesis_q == 3'd5)) begin
+        early_q <= early_fall_q ? -$signed({5'd0, early_size}) : $signed({5'd0, early_size});
+      end
+      if (settle_q && (divide_hypothesis_q == 3'd6)) begin
+        jump_ready_q  <= jump_ready;
+        jump_offset_q <= jump_offset;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decision, drift, detection and filter products (cycle 7)
+  // ==========================================================================
+  // A residual of 2 takes the sign of the last tracked drift, which a first
+  // symbol treats as 0.
   logic               first_q;
   logic               c7_q;
   logic               update7_q;
-  logic [8:0]         step;
+  logic signed [2:0]  drift_q;
+  logic signed [2:0]  last_drift;
+  logic [1:0]         residual;
+  logic               round_up;
   logic [6:0]         decision;
   logic               detect;
+  logic               jump;
+  logic               track;
   logic signed [2:0]  drift;
-  logic signed [3:0]  hypothesis_offset;
-  logic signed [13:0] offset7_q;
+  logic signed [12:0] offset7_q;
   logic signed [19:0] sum_product_q;
   logic signed [18:0] ki_product_q;
   logic signed [16:0] gain_sum_q;
 
-  logic [2:0]         previous_hypothesis_q;
-  logic               repeated;
-  logic               neighbour;
-  logic [8:0]         offset_step;
+  assign last_drift = first_q ? 3'sd0 : drift_q;
+  assign residual   = common_bin_q[1:0];
 
-  assign step     = (cfg_step > STEP_MAX) ? STEP_MAX : cfg_step;
-  assign decision = common_bin_q[8:2] + {6'd0, common_bin_q[1]};
-  assign detect   = best_sum_q > cfg_threshold;
-  assign drift    = $signed({common_bin_q[1], common_bin_q[1:0]});
+  always_comb begin
+    case (residual)
+      2'd1:    drift = 3'sd1;
+      2'd2:    drift = (last_drift > 3'sd0) ? 3'sd2 : (last_drift < 3'sd0) ? -3'sd2 : 3'sd0;
+      2'd3:    drift = -3'sd1;
+      default: drift = 3'sd0;
+    endcase
+  end
 
-  assign hypothesis_offset = $signed({1'b0, best_hypothesis_q}) - 4'sd4;
+  assign round_up = (residual == 2'd3) || ((residual == 2'd2) && (last_drift <= 3'sd0));
+  assign decision = common_bin_q[8:2] + {6'd0, round_up};
 
-  // hypothesis offset rule
-  assign repeated    = best_hypothesis_q == previous_hypothesis_q;
-  assign neighbour   = (best_hypothesis_q == 3'd3) || (best_hypothesis_q == 3'd5);
-  assign offset_step = neighbour ? {1'b0, step[8:1]} : step;
+  assign detect = best_sum_q > cfg_threshold;
+  assign jump   = detect && !first_q && jump_ready_q;
+  assign track  = common_q && !first_q && !jump;
 
   // The shadows hold still during a symbol, so the gain sum is ready long
   // before the products need it.
@@ -197,6 +370,16 @@ module rx_doppler_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      drift_q <= '0;
+    end else if (decide_q && first_q) begin
+      drift_q <= '0;
+    end else if (decide_q && track) begin
+      drift_q <= drift;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       c7_q              <= 1'b0;
       update7_q         <= 1'b0;
       offset7_q         <= '0;
@@ -211,26 +394,18 @@ module rx_doppler_loop (
     end else begin
       c7_q <= decide_q;
       if (decide_q) begin
-        update7_q         <= detect && !first_q;
-        // The zero must be signed, or the conditional turns the product unsigned.
-        offset7_q         <= repeated ? hypothesis_offset * $signed({1'b0, offset_step}) : 14'sd0;
-        sum_product_q     <= gain_sum_q * drift;
-        ki_product_q      <= $signed(cfg_ki) * drift;
+        update7_q         <= jump || track;
+        offset7_q         <= jump ? jump_offset_q : track ? early_q : 13'sd0;
+        // The zeros must be signed, or the conditional turns the products unsigned.
+        sum_product_q     <= track ? gain_sum_q * drift : 20'sd0;
+        ki_product_q      <= track ? $signed(cfg_ki) * drift : 19'sd0;
         result_sum        <= best_sum_q;
         result_bin        <= common_bin_q;
         result_hypothesis <= best_hypothesis_q;
         result_decision   <= decision;
         result_drift      <= drift;
-        result_flags      <= {best_sum_q == 32'hFFFF_FFFF, first_q, detect && !first_q, detect};
+        result_flags      <= {best_sum_q == 32'hFFFF_FFFF, first_q, jump || track, detect};
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_hypothesis_q <= 3'd4;
-    end else if (decide_q) begin
-      previous_hypothesis_q <= best_hypothesis_q;
     end
   end
 
@@ -248,7 +423,7 @@ module rx_doppler_loop (
   logic signed [23:0] sum_i_q;
   logic signed [23:0] sum_p_q;
 
-  assign offset_wide = {{10{offset7_q[13]}}, offset7_q};
+  assign offset_wide = {{11{offset7_q[12]}}, offset7_q};
   assign both_wide   = {{4{sum_product_q[19]}}, sum_product_q};
   assign ki_wide     = {{5{ki_product_q[18]}}, ki_product_q};
 
@@ -307,6 +482,8 @@ module rx_doppler_loop (
     end else if (c8_q && update8_q) begin
       ratio        <= ratio_next;
       integrator_q <= integrator_next;
+    end else if (c8_q) begin
+      ratio <= integrator_q[21:4];
     end
   end
 

@@ -23,6 +23,7 @@ module rx_profile (
   output logic [2:0]  cand_valid,
   output logic [95:0] cand_sum,
   output logic [26:0] cand_bin,
+  output logic [40:0] pass_energy,
 
   output logic        prof_men,
   output logic        prof_wen,
@@ -129,6 +130,44 @@ module rx_profile (
   end
 
   // ==========================================================================
+  // Pass energy
+  // ==========================================================================
+  // The sum is exact, so 512 saturated energies need 41 bits. The carry out
+  // of the low word is added to the high bits one cycle later to keep the
+  // adder as short as the slot sums. The total holds from the cycle after
+  // the last bin of a B pass until the first bin of the next one.
+  logic [31:0] energy_low_q;
+  logic [8:0]  energy_high_q;
+  logic        energy_carry_q;
+  logic [32:0] energy_next;
+
+  assign energy_next = {1'b0, pass_head ? 32'd0 : energy_low_q} + {1'b0, total};
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_low_q <= '0;
+    end else begin
+      energy_low_q <= energy_next[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_carry_q <= 1'b0;
+      energy_high_q  <= '0;
+    end else begin
+      energy_carry_q <= b_valid && energy_next[32];
+      if (b_valid && pass_head) begin
+        energy_high_q <= '0;
+      end else begin
+        energy_high_q <= energy_high_q + {8'd0, energy_carry_q};
+      end
+    end
+  end
+
+  assign pass_energy = {energy_high_q, energy_low_q};
+
+  // ==========================================================================
   // Current window (slot 7)
   // ==========================================================================
   logic        v3_q;
@@ -171,7 +210,7 @@ module rx_profile (
     logic        head_take;
     logic        head_clk;
     logic [31:0] sum_q;
-    logic [31:0] energy_q;
+    logic [31:0] peak_q;
     logic [2:0]  bin_q;
 
     assign head_take = v3_q && (3'(j) >= first_slot) && (index3_q == 9'(6 - j));
@@ -186,17 +225,17 @@ module rx_profile (
     always_ff @(posedge head_clk or negedge rst_n) begin
       if (!rst_n) begin
         sum_q    <= '0;
-        energy_q <= '0;
+        peak_q   <= '0;
         bin_q    <= '0;
       end else begin
         sum_q    <= window_sum;
-        energy_q <= window_energy;
+        peak_q   <= window_energy;
         bin_q    <= window_bin[2:0];
       end
     end
 
     assign head_sum[j]    = sum_q;
-    assign head_energy[j] = energy_q;
+    assign head_energy[j] = peak_q;
     assign head_bin[j]    = bin_q;
   end
 

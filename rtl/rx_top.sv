@@ -417,6 +417,7 @@ module rx_top (
   logic [2:0]  cand_valid;
   logic [95:0] cand_sum;
   logic [26:0] cand_bin;
+  logic [40:0] pass_energy;
   logic        prof_men;
   logic        prof_wen;
   logic        prof_ren;
@@ -443,6 +444,7 @@ module rx_top (
     .cand_valid        (cand_valid),
     .cand_sum          (cand_sum),
     .cand_bin          (cand_bin),
+    .pass_energy       (pass_energy),
     .prof_men          (prof_men),
     .prof_wen          (prof_wen),
     .prof_ren          (prof_ren),
@@ -486,6 +488,7 @@ module rx_top (
     .cand_valid        (cand_valid),
     .cand_sum          (cand_sum),
     .cand_bin          (cand_bin),
+    .pass_energy       (pass_energy),
     .ratio             (ratio),
     .loop_done         (loop_done),
     .result_valid      (result_valid),

@@ -94,17 +94,46 @@ def run_reset(rng):
     return symbols
 
 
-def run_repeat(rng):
-    """The winner moves the ratio only when it also won the previous symbol,
-    by half a step from hypotheses 3 and 5 and a full step from the others.
-    The decision follows hypothesis 4 in bin 100 throughout."""
-    base = dict(window=1, step=100, kp=0, ki=0, threshold=0, ratio=-1)
+def run_share(rng):
+    """Jumps, tracking with both early-late sizes, drift ties of both signs,
+    a fade and passes without energy. The other hypotheses spread their
+    energy or gather it into one bin."""
+    base = dict(window=2, step=327, kp=(-1024) & 0xFFFF, ki=(-256) & 0xFFFF,
+                threshold=1 << 16, ratio=-1)
     symbols = []
-    for winner in [5, 5, 6, 6, 3, 3, 4]:
-        energies = flat(0)
-        energies[2 * 4][1][100] = 0x100000
-        energies[2 * winner][2][200 + winner] += 0x200000
-        symbols.append((dict(base), energies))
+
+    def symbol(peak, gathered, spread_level, config):
+        energies = noise(rng, 64)
+        plant(energies, 4, peak, 1 << 18, spread=2)
+        for h, level in gathered:
+            plant(energies, h, 300, level, spread=0)
+        for h in spread_level:
+            for side in (0, 1):
+                for p in range(4):
+                    for k in range(BINS):
+                        energies[2 * h + side][p][k] += spread_level[h]
+        symbols.append((config, energies))
+
+    # first symbol, a jump to hypothesis 6, then a drift of +1
+    symbol(100, [], {}, dict(base, ratio=65536))
+    symbol(100, [(6, 1 << 21)], {4: 2000}, dict(base))
+    symbol(101, [], {}, dict(base, step=160))
+
+    # tracking with both sizes of the early-late term and both tie signs
+    symbol(102, [(5, 1 << 18)], {}, dict(base, step=160))
+    symbol(103, [(3, 1 << 16)], {5: 40}, dict(base, step=160))
+    symbol(102, [], {5: 40}, dict(base, step=160))
+    plant(symbols[-1][1], 5, 102, 1 << 18, spread=2)
+
+    # a fade returns the ratio to the integrator
+    energies = noise(rng, 64)
+    symbols.append((dict(base), energies))
+
+    # passes without energy, and a far target too weak to jump
+    energies = flat(0)
+    plant(energies, 4, 202, 1 << 18, spread=1)
+    plant(energies, 0, 10, (1 << 18) + (1 << 14), spread=1)
+    symbols.append((dict(base, step=100), energies))
     return symbols
 
 
@@ -159,7 +188,7 @@ def main():
     write(os.path.join(out, "quiet"), run_quiet(rng))
     write(os.path.join(out, "backpressure"), run_backpressure(rng), held=6)
     write(os.path.join(out, "reset"), run_reset(rng), reset_after=2)
-    write(os.path.join(out, "repeat"), run_repeat(rng))
+    write(os.path.join(out, "share"), run_share(rng))
 
 
 if __name__ == "__main__":

@@ -44,8 +44,8 @@ module loop_tb;
   // ==========================================================================
   // Beats with a tone on every hydrophone, one every 96 cycles
   // ==========================================================================
-  // The tone sits in bin 1, so the drift is 1 and every symbol moves the
-  // ratio whether or not a hypothesis offset is used.
+  // The tone sits in bin 1, so the drift is 1 and every symbol after the
+  // first tracks and moves the ratio.
   int  beat;
   real angle;
 

@@ -6,7 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/top
-work=$root/build/top/unit
+work=${UNIT_WORK:-$root/build/top/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
@@ -58,7 +58,7 @@ top_files=(
 verilator --binary -j 1 --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   "$here/top_tb.sv" "$here"/doubles/*.sv "${top_files[@]}" "${models[@]}" \
   --top-module top_tb -Mdir "$work/top" > "$work/top.log" 2>&1
-for case in tracking wrap quiet backpressure reset repeat; do
+for case in tracking wrap quiet backpressure reset share; do
   extra=""
   if [ "$case" = tracking ]; then
     extra=+need_latency
