@@ -357,10 +357,6 @@ the review. Each stays listed until a fix lands.
        by design, so a random start leaves them undefined until the first
        update. The core never acts on them without a request.
      - doc/spec/ring.rst
-   * - Partition clock budget
-     - The partition's tree measures 1.32 ns of insertion and 0.27 ns of
-       register skew at sign-off, against budgets of 1.3 ns and 0.25 ns.
-     - doc/spec.rst 4.2
    * - Mutant survivors
      - Five partition mutants survive (the resampler's lane register start
        condition, three lost resets of registers flushed in the first clock

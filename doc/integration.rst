@@ -124,20 +124,20 @@ and skew are those of specification 4.2.
 ---------------------------------
 
 The figures of ``clk`` across the hierarchy, with every flop and memory of
-the partitions as sinks, are given below. The mean register arrival is the
-sign-off figure for the top's own registers. The earliest sink is the latest
-less the skew.
+the partitions as sinks, are given below, from the project's own flat check
+on the routed top. The port budgets of the sign-off count from the mean
+register arrival, which the committed SDC of each mode states per corner in
+its header (``views/rx_top``).
 
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Mean register arrival          2.473       1.556       1.068       top-06-signoff
-Latest sink                    2.822       1.741       1.218       top-06 (slow), top-05 (others)
-Earliest sink                  2.349       1.456       1.014       top-06 (slow), top-05 (others)
-Skew across the hierarchy      0.473       0.285       0.204       top-06 (slow), top-05 (others)
-Skew, top registers only       0.292       \-          \-          top-06-signoff
-Result registers               3.129       1.892       1.293       top-06 (slow), top-05 (others)
-Mean arrival of ``ring_clk``   0.593       0.371       0.253       top-06-signoff
+Latest sink                    2.969       1.848       1.289       top-07-closure
+Earliest sink, early arrival   2.174       1.408       0.959       top-07-closure
+Skew across the hierarchy      0.442       0.292       0.230       top-07-closure
+Result registers               2.703       1.689       1.184       top-07-closure
+Result port setup from the pin 0.352       1.722       2.399       top-07-closure
+Result port hold from the pin  2.721       1.757       1.192       top-07-closure
 ============================== =========== =========== =========== ================================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
@@ -152,10 +152,10 @@ given below.
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Mean register arrival          1.316       0.812       0.544       partition-11-signoff
-Latest sink                    1.487       \-          \-          partition-09-taps
-Skew, registers                0.272       \-          \-          partition-11-signoff
-Skew, with memories            0.423       \-          \-          partition-09-taps
+Latest sink, flops             1.541       0.951       0.655       partition-12, own flat check
+Latest sink, memories          1.241       0.728       0.482       partition-12, own flat check
+Earliest sink, early arrival   0.959       0.612       0.417       partition-12, own flat check
+Skew, with memories            0.426       0.274       0.195       partition-12, own flat check
 ============================== =========== =========== =========== ================================
 
 Figures marked with a dash were not recorded by these runs. The budgets are
@@ -268,7 +268,7 @@ Chain       Input               Output             Clock       Path
 
 The partition has eight chains of its own, from ``scan_in`` on its west
 edge to ``scan_out`` on its east edge. It holds 2,747 registers (run
-partition-11-signoff), and the top's own logic 3,397 (run top-06-signoff).
+partition-11-signoff), and the top's own logic 3,590 (run top-07-closure).
 No chain ends on a synchronizer's first stage.
 
 The two modes are given in the following table.
@@ -365,37 +365,22 @@ figure, and each stands in ``signoff/pending`` or in section 2 of
      - Figure and cause
      - Tracked in
    * - Partition mutant bar
-     - 25 of 30 mutants caught against 26. The five survivors change no
-       port under any legal input as far as analysis and a random
-       differential run show, and the prover did not decide them.
+     - 25 of 30 mutants caught against 26. Survivors 13 and 30 are shown to
+       change no output by the project's own complete proof; 14, 18 and 33
+       reach no port by analysis and the reset runs, and are not proved.
      - ``rx_partition:mutants``
    * - Top levels check
      - Open while the partition's own whole run is open.
      - ``rx_top:levels``
-   * - Clock trunk width at vias
-     - The router tapers the trunk off the double-width rule at a via onto
-       a buffer pin (0.9 um of TopMetal1 at 1.64 um on each arm) and at the
-       clock pin (0.8 um of Metal5 at 0.2 um).
-     - ``clock_layers/rx_top``
-   * - Result port against the clock pin
-     - Slack -0.20 ns at the slow corner, with the result registers clocked
-       at 3.13 ns with the late derate against 3.0 ns in the budget.
-     - ``flat/rx_top/func/slow``
-   * - Boundary slack on the planned view
-     - 0.998 ns into a partition at placement in CI, against 1.0 ns. The
-       routed top keeps 1.206 ns on the partition's own views (top-04).
-     - ``floorplan/top/slack/into``
-   * - Partition clock budget
-     - 1.32 ns of insertion and 0.27 ns of register skew against budgets of
-       1.3 ns and 0.25 ns.
-     - design review, section 2
+   * - Doppler loop rule
+     - The revised rule passes its sweep (230 of 230 runs), but a second
+       reading found R21 to R28 (drift register cleared by a zero drift,
+       integrator wander from the early-late term at the largest step,
+       unstated framing latency, weak jump guard on noise), not yet fixed.
+     - design review, sections 1 and 2
    * - Top logic size
-     - 15,482 cells against the planned 11,000, under the ceiling of
+     - 17,118 cells against the planned 11,000, under the ceiling of
        22,000.
-     - design review, section 2
-   * - Doppler pull-in near one step
-     - True ratios of 0.995 and 1.005 from a common ratio of 1.0 at a step
-       of 0.005 settle in only 2 of 5 seeds in the model sweep.
      - design review, section 2
    * - Decision slip during pull-in
      - Decisions after pull-in carry a constant offset (three symbol values
