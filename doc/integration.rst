@@ -318,7 +318,7 @@ given below.
 Level       Drop limit      Drop measured     Power on the workload     Run
 =========== =============== ================= ========================= ======================
 Partition   1.5%            0.02%             26.3 mW                   partition-11-signoff
-Top         1.5%            0.33%             116.8 mW                  top-06-signoff
+Top         1.5%            0.38%             118.2 mW                  top-07-closure
 =========== =============== ================= ========================= ======================
 
 The top's power counts each partition with the 26.3 mW of its own run, and

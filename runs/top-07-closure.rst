@@ -60,7 +60,12 @@ The whole sign-off of the first attempt ran at commit e7f67e7 and took 13
 minutes on ten cores. Every group passed except ``levels``, which takes the
 partition's open verdict, and ``record``, because the revised loop moved
 the cell count (17,118 against 15,274), the cell area, the wire length and
-the timed and excepted endpoints. The run was repeated with ``--record``.
+the timed and excepted endpoints. The run was repeated with ``--record``
+(13 minutes on twelve cores), which ended ``SIGNOFF OPEN`` with 30 groups
+passed and only ``levels`` open, and wrote ``runs/signoff.csv``. It reads
+a static drop of 0.38% on VSS and 0.05% on VDD, catches 27 of 30 mutants and
+16 of 20 in control logic, and gives a mean clock arrival of 2.581 ns at the
+slow corner.
 
 .. code-block:: text
 
