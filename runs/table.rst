@@ -33,4 +33,5 @@ top-04-route              46a25d4      GDS                 +0.34     0.00  +0.10
 top-05-signoff            46a25d4      sign-off run        +0.43     0.00  +0.09      0         0    6,805,291
 top-06-signoff            5d38e56      sign-off run        +0.41     0.00  +0.09      0         0    6,805,291
 top-07-closure            e7f67e7      sign-off run        +0.30     0.00  +0.09      0         0    6,796,453
+build-01-clean            6d6f491      both sign-offs      +0.30     0.00  +0.09      0         0    6,796,453
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
