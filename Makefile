@@ -188,11 +188,12 @@ prove-mutants:
 # =============================================================================
 
 # A stamp changes only when the content of its inputs or its settings change,
-# so a stage is redone for a real change and never for a touched file.
+# so a stage is redone for a real change and never for a touched file. Its
+# lines run under make -n too, so that a dry run lists only real changes.
 $(STAMPS)/%.hash: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(settings_$*)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(settings_$*)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 .PHONY: FORCE
 FORCE:

@@ -4,13 +4,29 @@
 
 BUILD            ?= build
 TOP_BUILD        ?= $(BUILD)/top_flow
-PARTITION_BUILD  ?= $(BUILD)/partition
+PARTITION_BUILD  ?= $(PART)
 KIT_ROOT         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TECH_LEF     ?= $(KIT_ROOT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_CORNER       ?= slow_1p08V_125C
 KIT_CELL_LIB     ?= $(KIT_ROOT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(KIT_CORNER).lib
 PYTHON           ?= python3
 SIGNOFF          ?= signoff
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# The top keeps its stamps in its own build folder, since their hashes name
+# files of that folder and would flip between two builds sharing one stamp.
+TOP_STAMPS       := $(TOP_BUILD)/stamps
+
+# The stamp lines run under make -n too, so that a dry run compares content
+# instead of listing every stage behind a stamp. A checkpoint that the dry
+# run has not built yet is left out of its hash there.
+$(TOP_STAMPS)/%.hash: FORCE
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(sort $(filter-out FORCE,$^)) 2> /dev/null; echo '$(settings_$*)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -51,16 +67,20 @@ PARTITION_PLACED ?= $(PARTITION_BUILD)/6_dpl.def
 # The detailed placement stage writes its DEF and netlist beside its database.
 $(PARTITION_BUILD)/6_dpl.def $(PARTITION_BUILD)/6_dpl.v: $(PARTITION_BUILD)/6_dpl.$(PNR_DB_EXT) ;
 
-$(addprefix $(TOP_BUILD)/rx_partition,.lef _slow.lib _typ.lib _fast.lib) &: flow/top/abstract.tcl
+$(addprefix $(TOP_BUILD)/rx_partition,.lef _slow.lib _typ.lib _fast.lib) &: $(TOP_STAMPS)/top-abstract.hash
 	mkdir -p $(TOP_BUILD)
 	tclsh flow/top/abstract.tcl $(TOP_BUILD)
+
+$(TOP_STAMPS)/top-abstract.hash: flow/top/abstract.tcl
 
 # The abstract blocks every layer over the whole partition, its pins too, so
 # the top's copy opens a lane to each pin through the obstruction of its
 # layer.
-$(PARTITION_LEF): $(PARTITION_ABSTRACT) flow/top/abstract_access.py
+$(PARTITION_LEF): $(TOP_STAMPS)/top-access.hash
 	mkdir -p $(TOP_BUILD)
 	$(PYTHON) flow/top/abstract_access.py --lef $(PARTITION_ABSTRACT) --out $@
+
+$(TOP_STAMPS)/top-access.hash: $(PARTITION_ABSTRACT) flow/top/abstract_access.py
 
 # ----------------------------------------------------------------------------
 # Top stages
@@ -71,58 +91,101 @@ TOP_LIBS         := $(KIT_CELL_LIB) \
                     $(PARTITION_LIB)
 TOP_STAGE_ENV     = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) \
                     PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) THREADS=$(THREADS)
-TOP_COMMON       := flow/top/load.tcl flow/common/kit.tcl constraints/grade.tcl $(TOP_SDC)
 
-$(TOP_BUILD)/synth.v: $(TOP_OWN_RTL) $(TOP_SDC) $(PARTITION_LIB)
+# Every stage loads the partition views and the constraints. The stages up to
+# the tree, and the fill, time the slow corner alone.
+TOP_COMMON       := flow/top/load.tcl constraints/grade.tcl $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) \
+                    tools/tools.mk
+TOP_SLOW_ONLY    := $(TOP_COMMON) flow/common/kit.tcl
+
+# The other stages time the slow and fast corners with every partition view.
+TOP_LATE         := $(TOP_COMMON) flow/common/corners.tcl $(PARTITION_VIEW_DIR)/rx_partition_fast.lib
+
+# Synthesis
+$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/top-synth.hash
 	mkdir -p $(TOP_BUILD)
 	$(call synthesize,rx_top,$(TOP_OWN_RTL),$(TOP_SDC),$(TOP_LIBS),,$@,$(TOP_BUILD)/synth.log)
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(PARTITION_LEF) flow/top/floorplan.tcl $(TOP_COMMON)
+$(TOP_STAMPS)/top-synth.hash: $(TOP_OWN_RTL) $(TOP_SDC) constraints/grade.tcl designs/rx_top.json $(PARTITION_LIB) \
+                              $(SYNTH_SCRIPT) tools/tools.mk
+settings_top-synth = $(TOP_OWN_RTL) $(TOP_LIBS) $(KIT_TECH_LEF)
+
+# Floorplan to placement
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/top-floorplan.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
 
-$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pins.tcl
+$(TOP_STAMPS)/top-floorplan.hash: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_SLOW_ONLY)
+
+$(TOP_BUILD)/2_pins.odb: $(TOP_STAMPS)/top-pins.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/pins.tcl,$(TOP_BUILD)/2_pins.log)
 
-$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_pins.odb flow/top/scan.tcl
+$(TOP_STAMPS)/top-pins.hash: $(TOP_BUILD)/1_floorplan.odb flow/top/pins.tcl $(TOP_SLOW_ONLY)
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_STAMPS)/top-scan.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/scan.tcl,$(TOP_BUILD)/3_scan.log)
 
-$(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl
+$(TOP_STAMPS)/top-scan.hash: $(TOP_BUILD)/2_pins.odb flow/top/scan.tcl $(TOP_SLOW_ONLY)
+
+$(TOP_BUILD)/4_pdn.odb: $(TOP_STAMPS)/top-pdn.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/pdn.tcl,$(TOP_BUILD)/4_pdn.log)
 
-$(TOP_BUILD)/5_place.def: $(TOP_BUILD)/4_pdn.odb flow/top/place.tcl
+$(TOP_STAMPS)/top-pdn.hash: $(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl $(TOP_SLOW_ONLY)
+
+$(TOP_BUILD)/5_place.def $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.v &: $(TOP_STAMPS)/top-place.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/5_place.log)
 
-# Stages from the tree on time the slow and fast corners with every
-# partition view.
-TOP_LATE         := flow/top/clock.tcl flow/top/reports.tcl flow/common/corners.tcl \
-                    $(PARTITION_VIEW_DIR)/rx_partition_fast.lib
+$(TOP_STAMPS)/top-place.hash: $(TOP_BUILD)/4_pdn.odb flow/top/place.tcl $(TOP_SLOW_ONLY)
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.def flow/top/cts.tcl flow/top/clock.tcl tools/hooks/cts.tcl
+# Clock tree to routing
+$(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts.def &: $(TOP_STAMPS)/top-cts.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/6_cts.log)
 
-$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/6_cts.odb flow/top/repair.tcl $(TOP_LATE)
+$(TOP_STAMPS)/top-cts.hash: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock.tcl tools/hooks/cts.tcl $(TOP_SLOW_ONLY)
+
+$(TOP_BUILD)/7_repair.odb: $(TOP_STAMPS)/top-repair.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/repair.tcl,$(TOP_BUILD)/7_repair.log)
 
-$(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/7_repair.odb flow/top/grt.tcl flow/top/trunk_wires.tcl tools/hooks/trunk.tcl $(TOP_LATE)
+$(TOP_STAMPS)/top-repair.hash: $(TOP_BUILD)/6_cts.odb flow/top/repair.tcl flow/top/clock.tcl flow/top/reports.tcl $(TOP_LATE)
+
+$(TOP_BUILD)/8_grt.odb: $(TOP_STAMPS)/top-grt.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/grt.tcl,$(TOP_BUILD)/8_grt.log)
 
-$(TOP_BUILD)/9_shift.odb: $(TOP_BUILD)/8_grt.odb flow/top/shift.tcl constraints/rx_top.shift.sdc tools/hooks/trunk.tcl $(TOP_LATE)
+$(TOP_STAMPS)/top-grt.hash: $(TOP_BUILD)/7_repair.odb flow/top/grt.tcl flow/top/clock.tcl flow/top/reports.tcl \
+                            flow/top/trunk_wires.tcl tools/hooks/trunk.tcl $(TOP_LATE)
+
+$(TOP_BUILD)/9_shift.odb: $(TOP_STAMPS)/top-shift.hash
 	$(TOP_STAGE_ENV) TOP_SHIFT_SDC=constraints/rx_top.shift.sdc $(call place_and_route,flow/top/shift.tcl,$(TOP_BUILD)/9_shift.log)
 
-$(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_shift.odb flow/top/drt.tcl
+$(TOP_STAMPS)/top-shift.hash: $(TOP_BUILD)/8_grt.odb flow/top/shift.tcl flow/top/reports.tcl constraints/rx_top.shift.sdc \
+                              tools/hooks/trunk.tcl $(TOP_LATE)
+
+$(TOP_BUILD)/10_drt.odb $(TOP_BUILD)/10_drt.def &: $(TOP_STAMPS)/top-drt.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/drt.tcl,$(TOP_BUILD)/10_drt.log)
 
-$(TOP_BUILD)/11_antennas.odb: $(TOP_BUILD)/10_drt.odb flow/top/antennas.tcl
+$(TOP_STAMPS)/top-drt.hash: $(TOP_BUILD)/9_shift.odb flow/top/drt.tcl $(TOP_LATE)
+
+# Repair after routing, fill and the final reports
+$(TOP_BUILD)/11_antennas.odb: $(TOP_STAMPS)/top-antennas.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/antennas.tcl,$(TOP_BUILD)/11_antennas.log)
 
-$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_antennas.odb flow/top/eco.tcl tools/hooks/trunk.tcl $(TOP_LATE)
+$(TOP_STAMPS)/top-antennas.hash: $(TOP_BUILD)/10_drt.odb flow/top/antennas.tcl $(TOP_LATE)
+
+$(TOP_BUILD)/12_eco.odb: $(TOP_STAMPS)/top-eco.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/12_eco.log)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/12_eco.odb flow/top/fill.tcl
+$(TOP_STAMPS)/top-eco.hash: $(TOP_BUILD)/11_antennas.odb flow/top/eco.tcl flow/top/clock.tcl flow/top/reports.tcl \
+                            tools/hooks/trunk.tcl $(TOP_LATE)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v &: $(TOP_STAMPS)/top-fill.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/fill.tcl,$(TOP_BUILD)/final.log)
 
-$(TOP_BUILD)/reports/final/summary.txt: $(TOP_BUILD)/final.def flow/top/final_reports.tcl $(TOP_LATE)
+$(TOP_STAMPS)/top-fill.hash: $(TOP_BUILD)/12_eco.odb flow/top/fill.tcl $(TOP_SLOW_ONLY)
+
+$(TOP_BUILD)/reports/final/summary.txt: $(TOP_STAMPS)/top-final.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/final_reports.tcl,$(TOP_BUILD)/final_reports.log)
+
+$(TOP_STAMPS)/top-final.hash: $(TOP_BUILD)/final.odb flow/top/final_reports.tcl flow/top/clock.tcl flow/top/reports.tcl \
+                              $(TOP_LATE)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -135,10 +198,13 @@ TOP_GDS_LAYOUTS  := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
                     $(foreach memory,$(TOP_MEMORIES),$(KIT_ROOT)/sg13g2_sram/gds/$(memory).gds) \
                     $(PARTITION_BUILD)/final.gds
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds flow/common/merge_gds.py
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/top-gds.hash
 	$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP_BUILD)/final.def --out $@ \
 	    --tech $(KIT_PLATFORM)/sg13g2.lyt --lef $(TOP_GDS_LEFS) --gds $(TOP_GDS_LAYOUTS) \
 	    > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; false; }
+
+$(TOP_STAMPS)/top-gds.hash: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(PARTITION_LEF) flow/common/merge_gds.py
+settings_top-gds = $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS)
 
 .PHONY: top-synth top-floorplan top-pins top-scan top-pdn top-place top-cts top-repair top-grt top-shift top-drt \
         top-antennas top-eco top-fill top-reports top-gds

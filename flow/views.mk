@@ -8,6 +8,10 @@ VIEW_LEVELS      := rx_partition rx_top
 PARTITION_RAW    := $(PART)/views
 TOP_RAW          := $(TOP_BUILD)/views
 
+# The top's views are stamped in its own build folder, as its stages are.
+VIEW_STAMPS_rx_partition := $(STAMPS)
+VIEW_STAMPS_rx_top       := $(TOP_STAMPS)
+
 # The set handed over for a level, and the part of it that is committed
 handoff_files     = $(1).gds $(1).lef $(1).v $(1).pg.v \
                     $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -30,7 +34,7 @@ views-top: $(addprefix $(VIEWS)/rx_top/,$(call handoff_files,rx_top))
 TOP_VIEW_ENV      = TOP_BUILD=$(TOP_BUILD) VIEW_DIR=$(TOP_RAW) PARTITION_VIEW_DIR=$(PARTITION_RAW) \
                     PARTITION_LEF=$(PARTITION_LEF)
 
-$(TOP_RAW)/rx_top_%.lib: $(STAMPS)/views-rx_top-%.hash
+$(TOP_RAW)/rx_top_%.lib: $(TOP_STAMPS)/views-rx_top-%.hash
 	@mkdir -p $(TOP_RAW)
 	VIEW_CORNER=$* $(TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(TOP_RAW)/$*.log)
 
@@ -39,7 +43,7 @@ $(TOP_RAW)/rx_top.lef: $(TOP_RAW)/rx_top_slow.lib ;
 define top_view
 $(TOP_RAW)/rx_top_$(1).spef: $(TOP_RAW)/rx_top_$(1).lib ;
 
-$(STAMPS)/views-rx_top-$(1).hash: $(TOP_BUILD)/final.def $(PARTITION_RAW)/rx_partition_$(1).lib $(PARTITION_LEF) \
+$(TOP_STAMPS)/views-rx_top-$(1).hash: $(TOP_BUILD)/final.def $(PARTITION_RAW)/rx_partition_$(1).lib $(PARTITION_LEF) \
                                   flow/top/views.tcl flow/common/view_corner.tcl constraints/rx_top.func.sdc constraints/grade.tcl
 endef
 
@@ -56,11 +60,11 @@ $(foreach corner,$(VIEW_CORNERS),$(PARTITION_RAW)/rx_partition_$(corner).spef): 
 # constraints, and the slow functional one the netlists.
 # $(call handoff_session,LEVEL,RAW,LAYOUT,CORNER,MODE,ENV,INPUTS)
 define handoff_session
-$(2)/$(1)_$(4)_$(5).insertion: $(STAMPS)/views-$(1)-$(4)-$(5).hash
+$(2)/$(1)_$(4)_$(5).insertion: $(VIEW_STAMPS_$(1))/views-$(1)-$(4)-$(5).hash
 	VIEW_LEVEL=$(1) VIEW_CORNER=$(4) VIEW_MODE=$(5) VIEW_DIR=$(2) VIEW_DB=$(basename $(3)).odb $(6) \
 	    $$(call place_and_route,flow/common/handoff.tcl,$(2)/handoff_$(4)_$(5).log)
 
-$(STAMPS)/views-$(1)-$(4)-$(5).hash: $(3) $(2)/$(1)_$(4).spef $(2)/$(1)_$(4).lib flow/common/handoff.tcl \
+$(VIEW_STAMPS_$(1))/views-$(1)-$(4)-$(5).hash: $(3) $(2)/$(1)_$(4).spef $(2)/$(1)_$(4).lib flow/common/handoff.tcl \
                                      flow/common/view_corner.tcl constraints/$(1).$(5).sdc constraints/grade.tcl $(7)
 endef
 
@@ -81,11 +85,11 @@ $(TOP_RAW)/rx_top.shift.sdc: $(TOP_RAW)/rx_top_slow_shift.insertion ;
 
 # $(call handoff_set,LEVEL,RAW,LAYOUT)
 define handoff_set
-$(addprefix $(VIEWS)/$(1)/,$(call handoff_files,$(1))) &: $(STAMPS)/views-$(1).hash
+$(addprefix $(VIEWS)/$(1)/,$(call handoff_files,$(1))) &: $(VIEW_STAMPS_$(1))/views-$(1).hash
 	$(PYTHON) flow/common/handoff.py --level $(1) --raw $(2) --gds $(basename $(3)).gds \
 	    --source $(basename $(3)).odb --out $(VIEWS)/$(1)
 
-$(STAMPS)/views-$(1).hash: flow/common/handoff.py $(basename $(3)).gds \
+$(VIEW_STAMPS_$(1))/views-$(1).hash: flow/common/handoff.py $(basename $(3)).gds \
     $(addprefix $(2)/$(1),.lef .v .pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef \
         $(foreach mode,$(VIEW_MODES),_$(corner)_$(mode).insertion)) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
 endef
@@ -99,10 +103,10 @@ $(eval $(call handoff_set,rx_top,$(TOP_RAW),$(TOP_BUILD)/final.def))
 
 # $(call layout_report,LEVEL,LAYOUT,NAME,SCRIPT)
 define layout_report
-$(VIEWS)/$(1)/$(1).$(3).txt: $(STAMPS)/views-$(1)-$(3).hash
+$(VIEWS)/$(1)/$(1).$(3).txt: $(VIEW_STAMPS_$(1))/views-$(1)-$(3).hash
 	$(PYTHON) $(4) --def $(2) --level $(1) --out $$@
 
-$(STAMPS)/views-$(1)-$(3).hash: $(2) $(4) scripts/check_clock_layers.py
+$(VIEW_STAMPS_$(1))/views-$(1)-$(3).hash: $(2) $(4) scripts/check_clock_layers.py
 endef
 
 $(eval $(call layout_report,rx_partition,$(PART)/final.def,pins,scripts/pin_order.py))
