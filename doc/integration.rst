@@ -94,6 +94,21 @@ Instance     Macro                             Position (um)       Orientation
 ``u_work1``  RM_IHPSG13_1P_256x64_c2_bm_bist   0.42, 215.46        MX
 ============ ================================= =================== =============
 
+Some shapes of the partition's abstract reach past its outline, by at most
+0.63 um, as listed in the following table (``views/rx_partition/rx_partition.lef``).
+The top's channels of 39.84 um keep them clear of every other shape. An
+integrator who places the partition elsewhere must keep 1 um free around
+it.
+
+========= ============= ==================================================
+Pin       Layer         Shapes past the outline
+========= ============= ==================================================
+``clk``   Metal4        0.36 um past the south edge
+``VDD``   TopMetal1     strap ends, 0.22 um past the south and north edges
+``VSS``   TopMetal1     strap ends, up to 0.63 um past the south and north edges
+``VSS``   Metal1        end rails, 0.22 um past the south and north edges
+========= ============= ==================================================
+
 Rows stop 10 um short of every memory. The east strip is about 227 um wide,
 and its clock trunk lane (795.36 um to 803.36 um) holds the pre-routed
 vertical Metal5 trunk and no grid shape on Metal5.
@@ -329,8 +344,10 @@ its drop is read with the partitions and memories as black boxes.
 
 ``make views`` builds the views of both levels under ``build/views/<level>/``
 from the routed databases, and ``make views-commit`` copies the small ones
-into ``views/<level>/``. These views are being written now, and no figure
-is quoted from them here. They are listed in the following table.
+into ``views/<level>/``. Each level's sign-off configuration lists the
+committed ones under ``[[rebuilt]]``, so every whole sign-off run shows
+that they equal the views just built. The views are listed in the
+following table.
 
 ============================================ =========================================== =========
 View                                         Files                                       Committed
