@@ -128,12 +128,10 @@ in the following table.
        was pending before the write, if there was one.
    * - 5.1.3
      - ``RATIO`` write in the cycle of the start decision
-     - The load in the next cycle applies the written value to the loop. The
-       symbol's first-symbol mark is formed in the decision cycle from the
-       pending bit as it stood before the write, so the symbol is marked
-       first only if it is first for another reason. Its result beat then
-       has flag 2 low, and the loop may update from it. This breaks the
-       first-symbol rule of specification 3.5 and is open.
+     - The load in the next cycle applies the written value to the loop, and
+       the symbol is marked first, because the mark takes the pending bit in
+       the cycle of ``load``. Its result beat has flag 2 high, and the loop
+       does not update from it.
    * - 5.1.4
      - ``RATIO`` write against a loop update
      - The order is free. The write changes only ``RATIO`` and the pending

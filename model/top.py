@@ -42,8 +42,9 @@ MAX32 = (1 << 32) - 1
 BINS = 512
 HYPOTHESES = 8
 COMMON = 4
-JUMP_HYPOTHESES = 7
 JUMP_REACH = 256
+SHARE_MIN = 64
+TARGET_ORDER = (4, 3, 5, 2, 6, 1, 0)
 
 
 # ----------------------------------------------------------------------------
@@ -266,8 +267,8 @@ class TopModel:
 
     def restart(self, ratio=None):
         if ratio is not None:
-            self.ratio = ratio
-            self.integrator = ratio << 4
+            self.ratio = clamp(ratio, RATIO_MIN, RATIO_MAX)
+            self.integrator = self.ratio << 4
         self.first = True
 
     def filter(self, offset, drift):
@@ -318,21 +319,22 @@ class TopModel:
         peak_bin = best[COMMON].peak
         drift, decision = drift_of(peak_bin, self.last_drift)
 
-        # jump to the most concentrated of hypotheses 0 to 6
+        # jump to the most concentrated of hypotheses 0 to 6, ties nearest 4
         share = [concentration(b) for b in best]
-        target = 0
-        for h in range(1, JUMP_HYPOTHESES):
+        target = COMMON
+        for h in TARGET_ORDER:
             if share[h] > share[target]:
                 target = h
         distance = target - COMMON
-        jump = (detect and not self.first and
+        concentrated = share[target] >= SHARE_MIN
+        jump = (detect and not self.first and concentrated and
                 abs(distance) * step >= JUMP_REACH and
                 share[target] > share[COMMON] + (share[COMMON] >> 3))
         track = common and not self.first and not jump
 
         # early-late term from the neighbours of hypothesis 4
         early = 0
-        if track:
+        if track and concentrated:
             lower = share[COMMON - 1]
             upper = share[COMMON + 1]
             gap = abs(upper - lower)

@@ -38,6 +38,7 @@ module rx_doppler_loop (
   localparam logic [17:0] RATIO_MIN = 18'd64226;
   localparam logic [17:0] RATIO_MAX = 18'd66846;
   localparam logic [8:0]  STEP_MAX  = 9'd327;
+  localparam logic [10:0] SHARE_MIN = 11'd64;
 
   localparam logic signed [23:0] INTEGRATOR_MIN = 24'sd1027616;
   localparam logic signed [23:0] INTEGRATOR_MAX = 24'sd1069536;
@@ -193,6 +194,7 @@ module rx_doppler_loop (
   // Shares, target and common detection
   // ==========================================================================
   logic [10:0] share;
+  logic        closer;
   logic [10:0] share_lower_q;
   logic [10:0] share_common_q;
   logic [10:0] share_upper_q;
@@ -202,6 +204,10 @@ module rx_doppler_loop (
   logic        settle_q;
 
   assign share = divide_zero_q ? 11'd0 : quotient_q;
+
+  // tie order 4, 3, 5, 2, 6, 1, 0
+  assign closer = (divide_hypothesis_q <= 3'd4) ||
+                  (({1'b0, target_q} + {1'b0, divide_hypothesis_q}) < 4'd8);
 
   // The remainder still holds W in the first divider step.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,7 +238,8 @@ module rx_doppler_loop (
         if (divide_hypothesis_q == 3'd5) begin
           share_upper_q <= share;
         end
-        if ((divide_hypothesis_q == 3'd0) || (share > target_share_q)) begin
+        if ((divide_hypothesis_q == 3'd0) || (share > target_share_q) ||
+            ((share == target_share_q) && closer)) begin
           target_q       <= divide_hypothesis_q;
           target_share_q <= share;
         end
@@ -249,6 +256,7 @@ module rx_doppler_loop (
   logic               far;
   logic [11:0]        margin;
   logic               jump_ready;
+  logic               concentrated;
   logic [10:0]        gap;
   logic               settle_late_q;
   logic [10:0]        early_gap_q;
@@ -257,16 +265,18 @@ module rx_doppler_loop (
   logic [7:0]         early_size;
   logic signed [12:0] jump_offset_q;
   logic               jump_ready_q;
+  logic               concentrated_q;
   logic signed [12:0] early_q;
 
   assign step = (cfg_step > STEP_MAX) ? STEP_MAX : cfg_step;
 
   // jump test
-  assign distance    = $signed({1'b0, target_q}) - 4'sd4;
-  assign jump_offset = 13'(distance * $signed({1'b0, step}));
-  assign far         = (jump_offset >= 13'sd256) || (jump_offset <= -13'sd256);
-  assign margin      = {1'b0, share_common_q} + {4'd0, share_common_q[10:3]};
-  assign jump_ready  = far && ({1'b0, target_share_q} > margin);
+  assign distance     = $signed({1'b0, target_q}) - 4'sd4;
+  assign jump_offset  = 13'(distance * $signed({1'b0, step}));
+  assign far          = (jump_offset >= 13'sd256) || (jump_offset <= -13'sd256);
+  assign margin       = {1'b0, share_common_q} + {4'd0, share_common_q[10:3]};
+  assign concentrated = target_share_q >= SHARE_MIN;
+  assign jump_ready   = far && concentrated && ({1'b0, target_share_q} > margin);
 
   // early-late gap, then its size one cycle later
   assign gap = (share_upper_q > share_lower_q) ? share_upper_q - share_lower_q : share_lower_q - share_upper_q;
@@ -289,6 +299,7 @@ module rx_doppler_loop (
       early_strong_q <= 1'b0;
       early_q        <= '0;
       jump_ready_q   <= 1'b0;
+      concentrated_q <= 1'b0;
       jump_offset_q  <= '0;
     end else begin
       settle_late_q <= settle_q;
@@ -301,8 +312,9 @@ module rx_doppler_loop (
         early_q <= early_fall_q ? -$signed({5'd0, early_size}) : $signed({5'd0, early_size});
       end
       if (settle_q && (divide_hypothesis_q == 3'd6)) begin
-        jump_ready_q  <= jump_ready;
-        jump_offset_q <= jump_offset;
+        jump_ready_q   <= jump_ready;
+        concentrated_q <= concentrated;
+        jump_offset_q  <= jump_offset;
       end
     end
   end
@@ -395,7 +407,7 @@ module rx_doppler_loop (
       c7_q <= decide_q;
       if (decide_q) begin
         update7_q         <= jump || track;
-        offset7_q         <= jump ? jump_offset_q : track ? early_q : 13'sd0;
+        offset7_q         <= jump ? jump_offset_q : (track && concentrated_q) ? early_q : 13'sd0;
         // The zeros must be signed, or the conditional turns the products unsigned.
         sum_product_q     <= track ? gain_sum_q * drift : 20'sd0;
         ki_product_q      <= track ? $signed(cfg_ki) * drift : 19'sd0;

@@ -212,6 +212,7 @@ module rx_seq (
   logic [2:0] delay_q;
   logic       read_buffer_q;
   logic       first_q;
+  logic       first_mark_q;
   logic       start_buffer;
   logic       start_ready;
 
@@ -226,7 +227,7 @@ module rx_seq (
       delay_q       <= '0;
       read_buffer_q <= 1'b0;
       load          <= 1'b0;
-      load_first    <= 1'b0;
+      first_mark_q  <= 1'b0;
       ctl_start     <= 1'b0;
       ctl_rbuf      <= 1'b0;
       ctl_phase     <= '0;
@@ -246,7 +247,7 @@ module rx_seq (
             delay_q       <= 3'(START_DELAY);
             read_buffer_q <= start_buffer;
             load          <= 1'b1;
-            load_first    <= first_q || ratio_pending;
+            first_mark_q  <= first_q;
             first_q       <= 1'b0;
           end
         end
@@ -323,6 +324,11 @@ module rx_seq (
       overrun_event <= beat_q && had_beat_q && (gap_q < 7'd96);
     end
   end
+
+  // The mark takes the pending bit in the load cycle, not at the decision,
+  // so that a RATIO write taken in the decision cycle marks the symbol that
+  // its load applies it to.
+  assign load_first = first_mark_q || ratio_pending;
 
   assign running     = (mode_q != IDLE);
   assign buffer_full = {state_q[1] == FULL, state_q[0] == FULL};

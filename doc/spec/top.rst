@@ -109,6 +109,20 @@ new values. The next symbol waits for the end of the Doppler loop (section
 3.7), which is the cycle in which the new ratio is held in all four
 resamplers. The loop therefore never changes the ratio of a running load.
 
+A symbol is marked first when it is the first after reset or after the
+freeze bit was set, or when its load applies a ratio write. The mark takes
+the pending bit in the cycle of ``load``, so a ``RATIO`` write that the core
+takes in the cycle of the start decision is applied to that symbol and marks
+it first.
+
+The ratio set by the loop of symbol n resamples symbol n + 1, which loads it
+at its start. Its frame n + 1 has already started, so the new ratio first
+sets a frame start at frame n + 2, S(n + 2) = S(n + 1) + (ratio << 9). This
+holds while beats are at least 96 cycles apart. Symbol n and its loop take
+about 484 beats and start at most 11 beats after frame n + 1 does, so the
+loop ends before the 501 beats of the shortest frame spacing. The loop
+gains of section 3.13 are judged with this latency.
+
 A symbol ends with the last bin of its sixteenth pass. Its buffer returns to
 free when the loop has finished.
 
@@ -144,8 +158,8 @@ wrap, so they include bins from the end of the pass.
 Eight slots follow the stream of a B pass, each holding a sum and its
 strongest bin. Slot 8 - M takes the newest bin alone and every higher slot
 adds the newest bin to the slot below, so slot j holds the last j + M - 7
-bins and slot 7 is the window ending at the newest bin. At bin 6 - j
-(j >= 8 - M) slot 7 holds the head of wrapped window 6 - j, which is kept.
+bins and slot 7 is the window ending at the newest bin. For j from 8 - M to
+6, slot 7 holds the head of wrapped window 6 - j at bin 6 - j, which is kept.
 After bin 511 slot j holds that window's tail, so every wrapped window is its
 kept head plus a fixed slot, and all of them are formed in one cycle.
 
@@ -167,8 +181,10 @@ W, and detection. The decision and the drift are taken from the best window
 of hypothesis 4, which resamples at the common ratio, and its peak bin P is
 the strongest bin inside that window. Decisions use every fourth bin, so 128
 symbol values are possible, and the drift e is the offset of P from the
-decided bin 4D. The drift register e' holds the drift of
-the last symbol that tracked (section 3.6) and is cleared by a first symbol.
+decided bin 4D, except that a residual of 2 with e' = 0 gives a drift of 0
+and rounds the decision up. The drift register e' holds the drift of the
+last symbol that tracked (section 3.6), a drift of 0 included. It is cleared
+by reset and by a first symbol.
 The decision and the drift follow from the residual P mod 4 as given below.
 
 ============ ============ ======================= ==================================
@@ -196,14 +212,17 @@ hypothesis.
 
 The first symbol after reset, the symbol to which a ratio write is applied
 and the first symbol after the freeze bit was set are not used by the loop,
-because their frame start is not yet tracked.
+because their frame start is not yet tracked. Section 3.2 gives the cycle in
+which the mark is formed.
 
 3.6 Loop filter
 ---------------
 
 The loop is a proportional and integral filter with signed 16-bit gains
 ``LOOP_KP`` and ``LOOP_KI`` in units of 2^-20 ratio per bin of drift. The
-integrator I holds the ratio in units of 2^-20 (UQ2.20). The drift tracks the
+integrator I holds the ratio in units of 2^-20 (UQ2.20). The step, the gains
+and ``THRESHOLD`` are read from the shadow registers, so they are those of
+the symbol's own start. The drift tracks the
 frame timing. Two frequency terms, the hypothesis jump O and the early-late
 term F, pull the ratio in from errors that the drift cannot see. Both are
 taken from the concentration of each hypothesis, the share of the pass energy
@@ -222,15 +241,18 @@ Quantity                Definition
 Step s                  min(``STEP``, 327), in units of 2^-16
 Detection               W > ``THRESHOLD``, with W the best hypothesis's window sum
 Common detection        W(4) > ``THRESHOLD``
-Target t                hypothesis of 0 to 6 with the largest Q(h), the lowest h wins a tie
-Jump                    detection, not a first symbol, abs(t - 4) x s >= 256 and
-                        Q(t) > Q(4) + (Q(4) >> 3)
+Target t                hypothesis of 0 to 6 with the largest Q(h), a tie goes to the
+                        hypothesis nearest 4, the lower one first (4, 3, 5, 2, 6, 1, 0)
+Concentrated            Q(t) >= 64
+Jump                    detection, not a first symbol, concentrated,
+                        abs(t - 4) x s >= 256 and Q(t) > Q(4) + (Q(4) >> 3)
 Track                   common detection, not a first symbol and no jump
 Offset O                (t - 4) x s on a jump, else 0
 Neighbour gap G         abs(Q(5) - Q(3))
 Early-late size         s >> 3 if G > (Q(4) >> 4) and max(Q(3), Q(5)) > Q(4),
                         else s >> 4 if G > (Q(4) >> 3), else 0
-Early-late term F       on a tracking symbol, the size with the sign of Q(5) - Q(3), else 0
+Early-late term F       on a concentrated tracking symbol, the size with the sign of
+                        Q(5) - Q(3), else 0
 Filter drift d          e on a tracking symbol, else 0
 Integrator sum Si       I + ((O + F) << 4) + KI x d
 Proportional sum Sp     Si + KP x d
@@ -238,7 +260,9 @@ Proportional sum Sp     Si + KP x d
 
 The registers change at the end of every loop as given below. A ratio write
 applied at a symbol start, and reset, set the ratio to the written value R
-(65536 after reset) and the integrator to R << 4.
+(65536 after reset) and the integrator to R << 4. ``RATIO`` is clamped to
+64226 to 66846 when it is written, so R lies in the same range as the loop's
+ratio.
 
 ======================= ========================================== ======================================
 Register                Jump or track (loop update)                Neither
@@ -248,6 +272,18 @@ Ratio                   clamp(Sp >> 4, 64226, 66846), arithmetic   I >> 4
                         shift
 Drift register e'       e on a tracking symbol, else unchanged     unchanged, cleared by a first symbol
 ======================= ========================================== ======================================
+
+The widths of the loop's registers are given below.
+
+======================= ======= ==============================================================
+Register                Bits    Format
+======================= ======= ==============================================================
+Ratio                   18      UQ2.16, 64226 to 66846
+Integrator I            24      signed, units of 2^-20, 64226 << 4 to 66846 << 4
+Sums Si and Sp          24      signed, units of 2^-20, before the clamp
+Offset O + F            13      signed, units of 2^-16
+Drift register e'       3       signed, -2 to +2
+======================= ======= ==============================================================
 
 The proportional part of the ratio is a timing correction for one frame, so
 a symbol that updates nothing (a fade, noise, a first symbol) returns the
@@ -264,6 +300,21 @@ ratio is exactly 65536 and the frame phase 0, so hypothesis 4 gains half again
 over every other hypothesis, and at a phase of one half it loses a quarter.
 The same gain scales E(h), so the concentration Q(h) does not depend on it.
 
+A jump and the early-late term need Q(t) of at least 64, so that a detected
+symbol of noise alone moves the ratio only through the drift. On noise every
+C(k) is the sum of eight hydrophone energies of similar size, so W(h) is
+about 2M/1024 of E(h) on average and the best window lies a few standard
+deviations above it. The sweep of section 3.13 gives Q(h) of 11 to 16 on
+faded symbols at ``WINDOW`` 4, and a simulation of noise alone gives at most
+25 at ``WINDOW`` 8. Detected signal symbols in the sweep have Q(4) of at
+least 321 and Q(t) of at least 756. The limit of 64 is 2.5 times the noise at
+the widest window and a fifth of the weakest signal.
+
+Each partition clamps the ratio of hypothesis h, the common ratio plus
+(h - 4) x s, to 64226 to 66846 before its pass. Near an end of the range the
+outer hypotheses therefore resample at the end ratio. The jump offset is
+still (t - 4) x s, and the clamp of the loop's ratio limits the result.
+
 A jump is only taken where the drift cannot reach, at 256 units (two bins a
 symbol) or more, and only to a hypothesis that is clearly more concentrated
 than hypothesis 4. At a step of 40 no jump is possible, and at 327 a
@@ -272,7 +323,9 @@ in. The early-late term compares the two neighbours of hypothesis 4, which
 lie symmetrically about it. Its full size needs the stronger neighbour to
 beat hypothesis 4 as well, because near lock the gap alone exceeds
 Q(4) / 16 now and then, and a kick of s / 8 at a step of 327 moves the ratio
-by 40 units. Hypothesis 7 is left out of the jump because its concentration
+by 40 units. A tie in Q goes to the hypothesis nearest hypothesis 4, so that
+a jump neither overshoots nor falls short more on one side than on the
+other. Hypothesis 7 is left out of the jump because its concentration
 is known only after the last pass, too late for a division within the loop.
 A true ratio three steps above is reached by a jump to hypothesis 6 and then
 by a neighbour jump or the early-late term.
@@ -325,9 +378,10 @@ divider state               53      remainder (``remainder_q``, loaded with W(h)
 ``u_loop.share_*_q``        3 x 11  Q(3), Q(4), Q(5) (``share_lower_q``, ``share_common_q``,
                                     ``share_upper_q``), written as each of those passes ends
 ``u_loop.target_q``         3 + 11  t and Q(t) (``target_share_q``), updated after each pass 0
-                                    to 6
+                                    to 6, a tie taken by the hypothesis nearest 4 (``closer``)
+``u_loop.concentrated_q``   1       Q(t) >= 64, after pass 6
 ``u_loop.common_q``         1       W(4) > ``THRESHOLD``, written when pass 4 ends
-``u_loop.jump_offset_q``    13      O of a jump, with its distance and margin test
+``u_loop.jump_offset_q``    13      O of a jump, with its distance, margin and concentration test
                                     (``jump_ready_q``), after pass 6
 ``u_loop.early_q``          13      F of a tracking symbol, two cycles after pass 5's quotient,
                                     through ``early_gap_q``, ``early_fall_q`` and

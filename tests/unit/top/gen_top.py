@@ -137,6 +137,70 @@ def run_share(rng):
     return symbols
 
 
+def run_rule(rng):
+    """Written ratios beyond both ends of the range, a residual of 2 after a
+    drift of 0, a tie of concentrations and detected symbols of low
+    concentration."""
+    base = dict(window=2, step=327, kp=(-1024) & 0xFFFF, ki=(-256) & 0xFFFF,
+                threshold=1 << 16, ratio=-1)
+    symbols = []
+
+    def common(peak, config):
+        energies = noise(rng, 64)
+        plant(energies, 4, peak, 1 << 18, spread=1)
+        symbols.append((config, energies))
+        return energies
+
+    # drifts +1 and 0, then a residual of 2 that the drift of 0 leaves unsigned
+    common(100, dict(base, ratio=70000, step=100))
+    common(101, dict(base, step=100))
+    common(100, dict(base, step=100))
+    common(102, dict(base, step=100))
+
+    # hypotheses 1 and 6 equally concentrated, above hypothesis 4
+    energies = common(102, dict(base))
+    for side in (0, 1):
+        for p in range(4):
+            for k in range(BINS):
+                energies[8 + side][p][k] += 600
+    for h in (1, 6):
+        for side in (0, 1):
+            for p in range(4):
+                energies[2 * h + side][p] = [0] * BINS
+    plant(energies, 1, 300, 1 << 18, spread=1)
+    plant(energies, 6, 300, 1 << 18, spread=1)
+
+    # detected noise, with hypothesis 2 (a jump) or 3 (the early-late term)
+    # ahead of hypothesis 4 but below the least concentration
+    for step, h in ((327, 2), (160, 3)):
+        energies = noise(rng, 1 << 20)
+        for side in (0, 1):
+            for p in range(4):
+                for k in range(0, BINS, 16):
+                    energies[2 * h + side][p][k] += 1 << 22
+        symbols.append((dict(base, step=step), energies))
+
+    common(103, dict(base, ratio=1000))
+    return symbols
+
+
+def run_decision(rng):
+    """RATIO write taken in the cycle of the start decision of symbol 2."""
+    base = dict(window=3, step=160, kp=(-1024) & 0xFFFF, ki=(-256) & 0xFFFF,
+                threshold=1 << 16, ratio=-1)
+    symbols = []
+    for s, peak in enumerate((100, 101, 103, 102)):
+        energies = noise(rng, 64)
+        plant(energies, 4, peak, 1 << 18, spread=1)
+        config = dict(base)
+        if s == 0:
+            config["ratio"] = 65536
+        if s == 2:
+            config["ratio"] = 65700
+        symbols.append((config, energies))
+    return symbols
+
+
 def expect(model, config, energies, lost=False):
     model.step = config["step"]
     model.kp = config["kp"] - (1 << 16) if config["kp"] & 0x8000 else config["kp"]
@@ -148,7 +212,7 @@ def expect(model, config, energies, lost=False):
     return model.symbol(energies, lost=lost)
 
 
-def write(directory, symbols, held=0, reset_after=0):
+def write(directory, symbols, held=0, reset_after=0, decision=-1):
     os.makedirs(directory, exist_ok=True)
     model = TopModel()
     with open(os.path.join(directory, "energies.hex"), "w") as handle:
@@ -176,6 +240,7 @@ def write(directory, symbols, held=0, reset_after=0):
     lines += [f"M {value:08x}" for value in model.prof]
     lines.append(f"H {held}")
     lines.append(f"T {reset_after}")
+    lines.append(f"W {decision}")
     with open(os.path.join(directory, "expect.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -189,6 +254,8 @@ def main():
     write(os.path.join(out, "backpressure"), run_backpressure(rng), held=6)
     write(os.path.join(out, "reset"), run_reset(rng), reset_after=2)
     write(os.path.join(out, "share"), run_share(rng))
+    write(os.path.join(out, "rule"), run_rule(rng))
+    write(os.path.join(out, "decision"), run_decision(rng), decision=2)
 
 
 if __name__ == "__main__":

@@ -58,7 +58,7 @@ top_files=(
 verilator --binary -j 1 --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   "$here/top_tb.sv" "$here"/doubles/*.sv "${top_files[@]}" "${models[@]}" \
   --top-module top_tb -Mdir "$work/top" > "$work/top.log" 2>&1
-for case in tracking wrap quiet backpressure reset share; do
+for case in tracking wrap quiet backpressure reset share rule decision; do
   extra=""
   if [ "$case" = tracking ]; then
     extra=+need_latency
@@ -78,4 +78,4 @@ verilator --binary -j 1 --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
 "$work/loop/Vloop_tb" | tee "$work/loop_run.log" | grep -E "loop_tb|FIGURE"
 grep -q "loop_tb PASSED" "$work/loop_run.log"
 
-echo "unit tests of the top: 8 passed, 0 failed"
+echo "unit tests of the top: 10 passed, 0 failed"

@@ -53,6 +53,8 @@ module top_tb;
   bit          expect_kept [$];
   int          held;
   int          reset_after;
+  int          decision_symbol = -1;
+  int          decision_writes;
   int          lost_expected;
   logic [31:0] expect_mem [$];
   int          errors;
@@ -93,6 +95,8 @@ module top_tb;
         code = $fscanf(file, "%d\n", held);
       end else if (op == "T") begin
         code = $fscanf(file, "%d\n", reset_after);
+      end else if (op == "W") begin
+        code = $fscanf(file, "%d\n", decision_symbol);
       end else begin
         code = $fscanf(file, "%d\n", a);
       end
@@ -132,7 +136,23 @@ module top_tb;
     write_reg(8'h08, 32'(config_kp[s]));
     write_reg(8'h09, 32'(config_ki[s]));
     write_reg(8'h07, 32'(config_threshold[s]));
-    if (config_ratio[s] >= 0) write_reg(8'h0A, 32'(config_ratio[s]));
+    if (config_ratio[s] >= 0 && s != decision_symbol) write_reg(8'h0A, 32'(config_ratio[s]));
+  endtask
+
+  // RATIO write taken by rx_regs in the cycle of the start decision
+  task automatic write_at_decision(input logic [31:0] data);
+    @(negedge clk);
+    while (!(dut.u_seq.start_ready && (dut.u_regs.phase_q == 2'd0))) @(negedge clk);
+    dut.u_ring_cdc.drive_write = 1'b1;
+    dut.u_ring_cdc.drive_addr  = 8'h0A;
+    dut.u_ring_cdc.drive_wdata = data;
+    dut.u_ring_cdc.drive_valid = 1'b1;
+    #1;
+    if (dut.u_regs.take && dut.u_seq.start_ready) decision_writes++;
+    do @(posedge clk); while (!dut.acc_done);
+    @(negedge clk);
+    dut.u_ring_cdc.drive_valid = 1'b0;
+    @(negedge clk);
   endtask
 
   // ==========================================================================
@@ -277,6 +297,7 @@ module top_tb;
         access(1'b0, 8'h21, 32'd0, value);
       end
       configure(s);
+      if (s == decision_symbol) write_at_decision(32'(config_ratio[s]));
     end
 
     limit = 0;
@@ -312,6 +333,11 @@ module top_tb;
     if (value != 32'(config_window.size())) begin
       errors++;
       $display("symbol counter %0d, expected %0d", value, config_window.size());
+    end
+
+    if (decision_symbol >= 0 && decision_writes != 1) begin
+      errors++;
+      $display("RATIO write missed the start decision of symbol %0d", decision_symbol);
     end
 
     $display("FIGURE loop_cycles %0d", latency_max);
