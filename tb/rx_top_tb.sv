@@ -269,6 +269,7 @@ module rx_top_tb;
   bit          results_free  = 1'b0;
   bit          results_quiet = 1'b0;
   int          free_results  = 0;
+  logic [63:0] free_last     = '0;
 
   always @(negedge rst_n) begin
     reset_seen = 1'b1;
@@ -332,6 +333,7 @@ module rx_top_tb;
     progress();
     if (results_free) begin
       free_results++;
+      free_last = data;
       return;
     end
     if (results_seen >= results_expected) begin
@@ -1289,6 +1291,249 @@ module rx_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Ratio write at the start decision
+  // --------------------------------------------------------------------------
+  // After a core reset frame f holds beats 512f to 512f + 511 at both sweep
+  // ratios, because 65537 moves the frame start by 1/128 beat a frame only.
+  // With STEP, LOOP_KP and LOOP_KI at their reset value of 0 the loop never
+  // moves the ratio, so CUR_RATIO after a result is the ratio of that symbol.
+  // The offsets fall from early to late writes, because a write that waits
+  // for the next symbol would mark that symbol first for another reason.
+  localparam int         DECISION_FIRST_OFFSET = 4;
+  localparam int         DECISION_OFFSETS      = 5;
+  localparam logic [7:0] ADDRESS_STATUS        = 8'h10;
+  localparam logic [7:0] ADDRESS_CUR_RATIO     = 8'h11;
+
+  bit     feeder_on       = 1'b0;
+  int     feeder_beats    = 0;
+  int     feeder_wait     = 0;
+  int     feeder_hold_at  = -1;
+  bit     feeder_armed    = 1'b0;
+  int     feeder_target   = 0;
+  int     rises_since_arm = 0;
+  realtime last_rise_ns   = 0.0;
+  realtime rise_period_ns = 0.0;
+
+  always @(posedge clk) begin
+    if (last_rise_ns > 0.0) begin
+      rise_period_ns = $realtime - last_rise_ns;
+    end
+    last_rise_ns = $realtime;
+    rises_since_arm++;
+  end
+
+  // One beat every 96 cycles. The beat numbered feeder_hold_at waits until
+  // it is armed and then goes out at rising edge feeder_target after the arm.
+  always @(negedge clk) begin
+    if (feeder_on) begin
+      smp_valid = 1'b0;
+      if (feeder_wait > 0) begin
+        feeder_wait--;
+      end
+      if (feeder_wait == 0 && (feeder_beats != feeder_hold_at
+                               || (feeder_armed && rises_since_arm == feeder_target - 1))) begin
+        smp_valid    = 1'b1;
+        smp_data     = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        if (debug && feeder_armed) begin
+          $display("held beat %0d at the rising edge of %0.3f ns", feeder_beats, $realtime + rise_period_ns / 2.0);
+        end
+        feeder_armed = 1'b0;
+        feeder_beats++;
+        feeder_wait  = 96;
+        progress();
+      end
+    end
+  end
+
+  // The update is taken at the second rising ring_clk edge after the arm,
+  // 60 ns later. The held beat goes out offset rising clk edges after that
+  // edge, or before it for an offset of 0 or less.
+  task automatic arm_update(input int offset);
+    realtime update_ns;
+    realtime next_rise_ns;
+    int      rises_before;
+
+    update_ns    = $realtime + 1.5 * RING_PERIOD_NS;
+    next_rise_ns = last_rise_ns + rise_period_ns;
+    rises_before = int'($floor((update_ns - next_rise_ns) / rise_period_ns)) + 1;
+    rises_since_arm = 0;
+    feeder_target   = rises_before + offset;
+    feeder_armed    = 1'b1;
+    @(negedge ring_clk);
+    ring_upd = 1'b1;
+    @(posedge ring_clk);
+    if (debug) begin
+      $display("update at %0.3f ns, %0d rising edges after the arm, held beat at edge %0d",
+               $realtime, rises_before, feeder_target);
+    end
+    @(negedge ring_clk);
+    ring_upd = 1'b0;
+  endtask
+
+  task automatic ratio_decision_sweep();
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+    logic [31:0] value;
+    logic [31:0] last_ratio;
+    logic [31:0] ratio;
+    logic [31:0] status_word;
+    logic [RING_WORD_BITS-1:0] shifted_out;
+    int          frame;
+    int          offset;
+    int          held_count;
+    int          applied_count;
+
+    $display("ratio write at the start decision: from cycle %0d", cycle);
+    results_free  = 1'b1;
+    ready_mode    = READY_RANDOM;
+    held_count    = 0;
+    applied_count = 0;
+    pulse_reset(2'b01, RESET_LENGTH_PS);
+    repeat (4) @(negedge clk);
+    last_ratio     = 32'd65536;
+    feeder_beats   = 0;
+    feeder_wait    = 0;
+    feeder_hold_at = 2 * 512 - 1;
+    feeder_on      = 1'b1;
+
+    for (int index = 0; index < DECISION_OFFSETS; index++) begin
+      frame  = index + 1;
+      offset = DECISION_FIRST_OFFSET - index;
+      value  = (index % 2 == 0) ? 32'd65537 : 32'd65536;
+
+      // word in place while the frame's last beat waits
+      wait (feeder_beats >= feeder_hold_at - 3);
+      @(negedge ring_clk);
+      host_shift(ring_pack(1'b1, ADDRESS_RATIO, value), shifted_out);
+      while (!(feeder_beats == feeder_hold_at && feeder_wait == 0)) begin
+        @(negedge ring_clk);
+      end
+      arm_update(offset);
+      host_poll(RING_SETTLE_CYCLES, status, rdata, name);
+      check_report($sformatf("ratio write at offset %0d", offset), status, rdata, name,
+                   status_set(RING_STATUS_DONE), 1'b1, ADDRESS_RATIO, value, 32'hFFFFFFFF);
+      wait (feeder_beats > feeder_hold_at);
+      feeder_hold_at = (frame + 2) * 512 - 1;
+
+      // result of the frame's symbol, then the ratio that it ran at
+      wait (free_results >= frame + 1);
+      host_access(1'b0, ADDRESS_STATUS, 0, status, status_word, name);
+      host_access(1'b0, ADDRESS_CUR_RATIO, 0, status, ratio, name);
+      $display("ratio write %0d at offset %0d: ratio %0d to %0d, pending %b, result %h",
+               value, offset, last_ratio, ratio, status_word[1], free_last);
+      if (status_word[1]) begin
+        held_count++;
+      end else begin
+        applied_count++;
+      end
+      if (ratio !== last_ratio && free_last[2] !== 1'b1) begin
+        fail($sformatf("ratio write at offset %0d: the symbol applied ratio %0d without the first mark (result %h)",
+                       offset, ratio, free_last));
+      end
+      last_ratio = ratio;
+    end
+
+    if (held_count == 0 || applied_count == 0) begin
+      fail($sformatf("the ratio writes do not straddle the start decision (%0d held, %0d applied)",
+                     held_count, applied_count));
+    end
+    feeder_on = 1'b0;
+    @(negedge clk);
+    smp_valid = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Combined-energy memory at a core reset
+  // --------------------------------------------------------------------------
+  // The same symbol is cut twice by a core reset in one clk cycle, once in
+  // each half of it, and with other samples the second time. The early cut
+  // comes 5 ns after a falling edge and the late one 1 ns after the next.
+  // Every memory write is taken at a rising clk edge, so both cuts must
+  // leave the same words of u_comb written. The count places the cuts among
+  // the bins of the first A pass, and the window holds the last bin written.
+  localparam int     CUT_CYCLES       = 2652;
+  localparam int     CUT_WINDOW_FIRST = 253;
+  localparam int     CUT_WINDOW_SIZE  = 7;
+  localparam longint CUT_EARLY_PS     = 5000;
+  localparam longint CUT_LATE_PS      = 1000;
+  localparam logic [7:0] ADDRESS_MEM_DATA = 8'h21;
+
+  task automatic read_comb_window(output logic [31:0] words [CUT_WINDOW_SIZE]);
+    int          status;
+    logic [31:0] rdata;
+    logic [8:0]  name;
+
+    for (int index = 0; index < CUT_WINDOW_SIZE; index++) begin
+      host_access(1'b1, ADDRESS_MEM_ADDR, CUT_WINDOW_FIRST + index, status, rdata, name);
+      host_access(1'b0, ADDRESS_MEM_DATA, 0, status, words[index], name);
+      check_report("u_comb read-back", status, words[index], name, status_set(RING_STATUS_DONE),
+                   1'b0, ADDRESS_MEM_DATA, 0, 32'h0);
+    end
+  endtask
+
+  // A core reset, one frame of small samples at one beat a cycle, and a
+  // second core reset delay_ps after the falling clk edge that ends the
+  // count of cycles.
+  task automatic cut_symbol(input int cycles, input longint delay_ps);
+    pulse_reset(2'b01, RESET_LENGTH_PS);
+    wait (clk_edges_after_core >= 4);
+    @(negedge clk);
+    for (int index = 0; index < 512; index++) begin
+      smp_valid = 1'b1;
+      for (int lane = 0; lane < 16; lane++) begin
+        smp_data[16 * lane +: 16] = 16'($signed($urandom_range(400, 0)) - 200);
+      end
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+    repeat (cycles) @(negedge clk);
+    #(real'(delay_ps) / 1000.0);
+    pulse_reset(2'b01, RESET_LENGTH_PS);
+    repeat (8) @(negedge ring_clk);
+    progress();
+  endtask
+
+  task automatic comb_write_at_reset();
+    logic [31:0] prior  [CUT_WINDOW_SIZE];
+    logic [31:0] late   [CUT_WINDOW_SIZE];
+    logic [31:0] early  [CUT_WINDOW_SIZE];
+    int          late_count;
+    int          early_count;
+    bit          same;
+
+    $display("u_comb at a core reset: from cycle %0d", cycle);
+    results_quiet = 1'b1;
+    read_comb_window(prior);
+    cut_symbol(CUT_CYCLES, CUT_LATE_PS);
+    read_comb_window(late);
+    cut_symbol(CUT_CYCLES - 1, CUT_EARLY_PS);
+    read_comb_window(early);
+    results_quiet = 1'b0;
+
+    late_count  = 0;
+    early_count = 0;
+    same        = 1'b1;
+    for (int index = 0; index < CUT_WINDOW_SIZE; index++) begin
+      if (debug) begin
+        $display("u_comb word %0d: %h, %h after the late cut, %h after the early cut",
+                 CUT_WINDOW_FIRST + index, prior[index], late[index], early[index]);
+      end
+      late_count  += (late[index] !== prior[index]);
+      early_count += (early[index] !== late[index]);
+      same &= ((late[index] !== prior[index]) == (early[index] !== late[index]));
+    end
+    $display("u_comb at a core reset: %0d words of the window written by the late cut, %0d by the early cut",
+             late_count, early_count);
+    if (late_count == 0 || late_count == CUT_WINDOW_SIZE) begin
+      fail($sformatf("the last write before the late cut is outside words %0d to %0d",
+                     CUT_WINDOW_FIRST, CUT_WINDOW_FIRST + CUT_WINDOW_SIZE - 1));
+    end else if (!same) begin
+      fail("u_comb: the cuts at both halves of one clk cycle leave different words written");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Reset runs
   // --------------------------------------------------------------------------
   task automatic run_reset_phases();
@@ -1323,6 +1568,8 @@ module rx_top_tb;
       random_state_reset(2'b01, 20000, 40000, 0);
       @(negedge ring_clk);
       random_state_reset(2'b11, 5000, 60000, 100);
+      @(negedge ring_clk);
+      comb_write_at_reset();
     end
     $display("reset phases end at cycle %0d, %0d results taken", cycle, free_results);
   endtask
@@ -1428,6 +1675,9 @@ module rx_top_tb;
     wait (results_seen >= results_expected);
     repeat (DRAIN_CYCLES) @(negedge clk);
     run_reset_phases();
+    if (test_name == "config") begin
+      ratio_decision_sweep();
+    end
 
     if (results_seen != results_expected) begin
       fail($sformatf("%0d results seen, %0d expected", results_seen, results_expected));

@@ -831,13 +831,14 @@ def config_run(seed=51):
     back at once: symbol 2 takes the new values.  The freeze bit set during
     symbol 3 holds both buffers full, the older frame in buffer 0, the
     memories are read over the ring, and the release starts the two held
-    symbols in order.  Memory reads are also made while they run.  A chirp
-    four bins higher moves every later decision down by one."""
+    symbols in order.  Memory reads are also made while they run.  A second
+    freeze during symbol 6 holds the older frame in buffer 1.  A chirp four
+    bins higher moves every later decision down by one."""
     rng = np.random.default_rng(seed)
     run = Run("config", DEFAULTS)
     configure(run, CONFIG_NAMES)
     run.stream_command(OP_WAIT_RING, len(run.ring))
-    data = [int(value) for value in rng.integers(0, 128, 7)]
+    data = [int(value) for value in rng.integers(0, 128, 9)]
     words = signal_beats(data, 1.0, rng)
     feeder = Feeder(run)
 
@@ -885,10 +886,25 @@ def config_run(seed=51):
     run.stream_command(OP_WAIT_RING, len(run.ring))
 
     # reads that wait for the pipeline while the held symbols run
-    feeder.send(words[6 * BINS:], MIN_GAP, first_gap=100000)
+    feeder.send(words[6 * BINS:7 * BINS + MID_SYMBOL], MIN_GAP, first_gap=100000)
     for memory in (0, 1):
         ring_write(run, "mem_addr", 3 | memory << 9)
         ring_read(run, "mem_data", 0, mask=0)
+
+    # Freeze in the middle of symbol 6, which reads buffer 0. Frame 7 fills
+    # buffer 1 and frame 8 the freed buffer 0, so the release must start
+    # buffer 1 first.
+    run.ring_command(OP_WAIT_BEATS, len(run.beats))
+    ring_write(run, "control", 1)
+    run.stream_command(OP_WAIT_RING, len(run.ring))
+    feeder.send(words[7 * BINS + MID_SYMBOL:9 * BINS], MIN_GAP)
+    if run.receiver.running is not None or framer.state != [2, 2] or framer.older != 1:
+        raise SystemExit("config: the second freeze does not hold two full buffers, the older in 1")
+    run.ring_command(OP_WAIT_BEATS, len(run.beats))
+    ring_read(run, "status", 0x1C)
+    ring_write(run, "control", 0)
+    run.stream_command(OP_WAIT_RING, len(run.ring))
+    feeder.send(words[9 * BINS:], MIN_GAP, first_gap=100000)
     feeder.drain()
 
     return run
