@@ -283,7 +283,12 @@ ci-checks: ci-partition $(TOP_BUILD)/5_place.def
 check-loop:
 	JOBS=$(THREADS) tests/unit/loop/run.sh
 
-ci: ci-partition ci-early check-floorplan ci-checks prove-mutants check-loop ci-function
+# The mutant proofs, side by side
+.PHONY: ci-proofs
+ci-proofs:
+	$(MAKE) -j$(THREADS) prove-mutants
+
+ci: ci-partition ci-early check-floorplan ci-checks ci-proofs check-loop ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
 # then each level's sign-off and the project's own checks
@@ -295,6 +300,18 @@ signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_
 	$(SIGNOFF) run signoff/rx_partition.toml --out $(BUILD)/signoff/rx_partition -j $(THREADS)
 	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
 	$(MAKE) check-floorplan checks check-pin-order
+
+# The release bars at both levels, after make signoff. An open item fails a
+# release run, so both levels run and the target then fails if either did.
+# Each run writes its figures to runs/signoff.csv.
+.PHONY: release
+release:
+	status=0; \
+	$(SIGNOFF) run signoff/rx_partition.toml --release --record --out $(BUILD)/signoff/rx_partition.release \
+	    -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/rx_top.toml --release --record --out $(BUILD)/signoff/rx_top.release \
+	    -j $(THREADS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -18,6 +18,7 @@ module rx_pass_ctrl_rules (
   input logic [3:0]  pass_q,
   input logic [4:0]  bins_q,
   input logic        pass_start,
+  input logic        bin_end,
   input logic [90:0] inputs,
   input logic [90:0] shadows
 );
@@ -41,6 +42,7 @@ module rx_pass_ctrl_rules (
   int unsigned after_last_count  = 0;
   int unsigned changed_count     = 0;
   int unsigned reset_count       = 0;
+  int unsigned bin_end_count     = 0;
 
   // the step is clamped as the shadow loads it
   function automatic logic [90:0] loaded(input logic [90:0] value);
@@ -99,6 +101,16 @@ module rx_pass_ctrl_rules (
       end
     end
 
+    // Bin 511 of a pass reaches the sequencer only while its symbol runs.
+    // The proof that bins_toggle_idle.patch changes no output assumes this.
+    if (checking) begin
+      idle_bin_end : assert (!(bin_end && state_q == IDLE))
+        else $error("a bin 511 reached the pass sequencer while it was idle");
+      if (bin_end) begin
+        bin_end_count++;
+      end
+    end
+
     if (take) begin
       taken_since_reset = 1'b1;
     end
@@ -117,6 +129,7 @@ module rx_pass_ctrl_rules (
              with_last_count, after_last_count);
     $display("RULE 5.7.2 setting changes during a symbol:    %0d", changed_count);
     $display("RULE 5.7.5 resets during a symbol:             %0d", reset_count);
+    $display("RULE idle  bin 511 ends while a symbol runs:   %0d", bin_end_count);
   end
 
 endmodule
@@ -244,6 +257,7 @@ bind rx_pass_ctrl rx_pass_ctrl_rules u_rules (
   .pass_q     (pass_q),
   .bins_q     (bins_q),
   .pass_start (pass_start),
+  .bin_end    (bin_end),
   .inputs     ({rbuf_in, phase_in, ratio_in, step_in, chirp_freq_in, chirp_rate_in, shift_in}),
   .shadows    ({rbuf_q, phase_q, ratio_q, step_q, chirp_freq_q, chirp_rate_q, shift_q})
 );

@@ -20,14 +20,14 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 # ============================================================================
 # Reading the two designs
 # ============================================================================
-def elaborate(rtl, out, yosys, kit_libs):
+def elaborate(rtl, out, yosys, kit_libs, top):
     files = json.loads((ROOT / "designs" / f"{TOP}.json").read_text())["files"]
     sources = " ".join(str(rtl / Path(name).name) for name in files)
     script = out.with_suffix(".ys")
     script.write_text(
         f"read_liberty -lib {' '.join(kit_libs)}\n"
-        f"read_slang --top {TOP} --ignore-timing --ignore-assertions {sources}\n"
-        f"hierarchy -top {TOP}\n"
+        f"read_slang --top {top} --ignore-timing --ignore-assertions {sources}\n"
+        f"hierarchy -top {top}\n"
         "proc\n"
         "flatten\n"
         "memory_map\n"
@@ -35,7 +35,7 @@ def elaborate(rtl, out, yosys, kit_libs):
         "opt_clean\n"
         f"write_json {out}\n")
     run([*yosys.split(), "-q", "-l", str(out.with_suffix(".log")), str(script)])
-    return json.loads(out.read_text())["modules"][TOP]
+    return json.loads(out.read_text())["modules"][top]
 
 
 def run(command, timeout=None):
@@ -133,6 +133,12 @@ def registers(module, gated):
 # it keeps itself. Every other register's next state and every output of
 # the mutant must equal the design's in every reachable state. By induction
 # the mutant then runs exactly as the design does, outputs included.
+#
+# A group of loose registers keeps only a flag in the mutant. While the flag
+# is clear the mutant's values are the design's, and while it is set they are
+# free inputs in every cycle. Every run of the mutant is one of these, so a
+# proof holds for the mutant, and the invariants that it needs are plain
+# clauses over the flag instead of equalities of two words.
 class Product:
     def __init__(self, first_bit):
         self.next_bit = first_bit
@@ -197,12 +203,25 @@ def shift_entry(entry, move):
     return moved
 
 
-def build_product(design, mutant, shadow, free):
+def condition(product, module, terms):
+    """A term NET=VALUE holds where the design's net has that value."""
+    found = []
+    for term in terms:
+        name, _, value = term.partition("=")
+        if name not in module["netnames"] or not value.isdigit():
+            sys.exit(f"FAIL: cannot read the condition {term}")
+        bits = module["netnames"][name]["bits"]
+        found += product.unary("$logic_not", product.differs(bits, constant(int(value), len(bits))), 1)
+    return product.unary("$reduce_and", found, 1)
+
+
+def build_product(design, mutant, shadow, free, never, groups, quiet):
     design_regs = registers(design, lower(design))
     mutant_regs = registers(mutant, lower(mutant))
     if set(design_regs) != set(mutant_regs):
         sys.exit(f"FAIL: registers differ: {sorted(set(design_regs) ^ set(mutant_regs))}")
-    for label in shadow:
+    loose = {label: index for index, group in enumerate(groups) for label in group}
+    for label in shadow | set(loose):
         if label not in design_regs:
             sys.exit(f"FAIL: no register {label}")
 
@@ -212,15 +231,23 @@ def build_product(design, mutant, shadow, free):
                     [p["bits"] for p in module["ports"].values()]:
             highest = max([highest] + [bit for bit in bits if isinstance(bit, int)])
     offset = highest + 1
-    product = Product(2 * offset + 2)
+    copies = 2 ** len(groups)
+    product = Product((copies + 1) * offset + 2)
 
     alias = {}
     for name, port in mutant["ports"].items():
         if port["direction"] == "input":
             alias.update(zip(port["bits"], design["ports"][name]["bits"]))
 
-    def move(bits):
-        return [alias.get(bit, bit + offset) if isinstance(bit, int) else bit for bit in bits]
+    # Copy c of the mutant's logic sees the loose registers of group g as
+    # free values where bit g of c is set, and as the design's elsewhere.
+    # Each copy where a group is clear is then built like the design, so
+    # the solver never has to prove two arithmetic cones equal.
+    def mover(copy):
+        def move(bits):
+            return [alias.get(bit, bit + (copy + 1) * offset) if isinstance(bit, int) else bit for bit in bits]
+        return move
+    moves = [mover(copy) for copy in range(copies)]
 
     cells = {}
     dropped = {entry["cell"] for entry in design_regs.values()}
@@ -228,26 +255,46 @@ def build_product(design, mutant, shadow, free):
         if name not in dropped:
             cells["design:" + name] = cell
     dropped = {entry["cell"] for entry in mutant_regs.values()}
-    for name, cell in mutant["cells"].items():
-        if name not in dropped:
-            moved = dict(cell)
-            moved["connections"] = {pin: move(bits) for pin, bits in cell["connections"].items()}
-            cells["mutant:" + name] = moved
+    for copy, move in enumerate(moves):
+        for name, cell in mutant["cells"].items():
+            if name not in dropped:
+                moved = dict(cell)
+                moved["connections"] = {pin: move(bits) for pin, bits in cell["connections"].items()}
+                cells[f"mutant{copy}:" + name] = moved
 
     ports = {name: port for name, port in design["ports"].items() if port["direction"] == "input"}
     in_reset = product.unary("$not", design["ports"]["rst_n"]["bits"], 1)
     compared = []
+    flags = [product.bits(1) for _ in groups]
+    flag_terms = [[] for _ in groups]
+
+    def select(values):
+        for flag in flags:
+            values = [product.mux(values[index], values[index + 1], flag) for index in range(0, len(values), 2)]
+        return values[0]
 
     for label, entry in design_regs.items():
-        other = shift_entry(mutant_regs[label], move)
+        others = [shift_entry(mutant_regs[label], move) for move in moves]
         width = len(entry["q"])
         state = product.bits(width)
         design_next = product.next_state(entry, state)
         product.add("$ff", {"WIDTH": width}, {"D": design_next, "Q": state})
         product.drive(product.visible(entry, state), entry["q"])
-        if label in shadow:
+        if label in loose:
+            group = loose[label]
+            value = product.bits(width)
+            ports["any_" + re.sub(r"[^A-Za-z0-9_]", "_", label)] = {"direction": "input", "bits": value}
+            nexts = []
+            for copy, other in enumerate(others):
+                seen = value if copy >> group & 1 else state
+                nexts.append(product.next_state(other, seen))
+                product.drive(product.visible(other, seen), other["q"])
+            flag_terms[group] += product.differs(select(nexts), design_next)
+            if label in free:
+                flag_terms[group] += in_reset
+        elif label in shadow:
             own = product.bits(width)
-            mutant_next = product.next_state(other, own)
+            mutant_next = select([product.next_state(other, own) for other in others])
             if label in free:
                 # Any reset may leave it at any value, as a reset that ends
                 # before the next edge leaves the old one.
@@ -255,16 +302,40 @@ def build_product(design, mutant, shadow, free):
                 ports["free_" + re.sub(r"[^A-Za-z0-9_]", "_", label)] = {"direction": "input", "bits": value}
                 mutant_next = product.mux(mutant_next, value, in_reset)
             product.add("$ff", {"WIDTH": width}, {"D": mutant_next, "Q": own})
-            product.drive(product.visible(other, own), other["q"])
+            for other in others:
+                product.drive(product.visible(other, own), other["q"])
         else:
-            compared += product.differs(design_next, product.next_state(other, state))
-            product.drive(product.visible(other, state), other["q"])
+            compared += product.differs(design_next, select([product.next_state(other, state) for other in others]))
+            for other in others:
+                product.drive(product.visible(other, state), other["q"])
+
+    for flag, terms in zip(flags, flag_terms):
+        product.add("$ff", {"WIDTH": 1}, {"D": product.unary("$reduce_or", terms, 1), "Q": flag})
 
     for name, port in design["ports"].items():
         if port["direction"] == "output":
-            compared += product.differs(port["bits"], move(mutant["ports"][name]["bits"]))
+            compared += product.differs(port["bits"], select([move(mutant["ports"][name]["bits"]) for move in moves]))
+
+    # Each lemma is proved together with the outputs, so it is no assumption.
+    for label, nets in quiet:
+        if label not in loose:
+            sys.exit(f"FAIL: {label} is not a loose register")
+        for net in nets:
+            if net not in design["netnames"]:
+                sys.exit(f"FAIL: no net {net}")
+            bits = design["netnames"][net]["bits"]
+            busy = product.unary("$reduce_or", bits, 1)
+            compared += product.unary("$reduce_and", flags[loose[label]] + busy, 1)
 
     bad = product.unary("$reduce_or", compared, 1)
+    if never:
+        # An assumed environment never shows any of these conditions. A
+        # difference counts only while none has been seen, this cycle included.
+        seen_now = product.unary("$reduce_or", [condition(product, design, terms)[0] for terms in never], 1)
+        seen_before = product.bits(1)
+        seen = product.unary("$reduce_or", seen_now + seen_before, 1)
+        product.add("$ff", {"WIDTH": 1}, {"D": seen, "Q": seen_before})
+        bad = product.unary("$reduce_and", bad + product.unary("$not", seen, 1), 1)
     ports["bad"] = {"direction": "output", "bits": bad}
     cells.update(product.cells)
     top = {"attributes": {"top": format(1, "032b")}, "ports": ports, "cells": cells, "netnames": {}}
@@ -278,7 +349,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True)
     parser.add_argument("--shadow", default="", help="registers the mutant keeps, comma-separated")
-    parser.add_argument("--free", default="", help="shadowed registers without reset")
+    parser.add_argument("--free", default="", help="shadowed or loose registers without reset")
+    parser.add_argument("--loose", action="append", default=[],
+                        help="group of registers of which the mutant keeps only a flag, comma-separated")
+    parser.add_argument("--quiet", action="append", default=[],
+                        help="lemma LOOSE=NET,NET: the nets are zero while the loose register differs")
+    parser.add_argument("--top", default=TOP, help="unit to prove, the partition by default")
+    parser.add_argument("--never", action="append", default=[],
+                        help="condition NET=VALUE,NET=VALUE that the unit's environment never shows")
     parser.add_argument("--expect", choices=["proof", "counterexample"], default="proof")
     parser.add_argument("--out", required=True)
     parser.add_argument("--yosys", default="yosys")
@@ -287,7 +365,9 @@ def main():
     args = parser.parse_args()
 
     free = {name for name in args.free.split(",") if name}
-    shadow = {name for name in args.shadow.split(",") if name} | free
+    groups = [[name for name in text.split(",") if name] for text in args.loose]
+    loose = {name for group in groups for name in group}
+    shadow = ({name for name in args.shadow.split(",") if name} | free) - loose
     out = Path(args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
     (out / "mutant").mkdir(parents=True)
@@ -305,9 +385,14 @@ def main():
         if not Path(lib).exists():
             sys.exit(f"FAIL: no library {lib}")
 
-    design = elaborate(ROOT / "rtl", out / "design.json", args.yosys, kit_libs)
-    mutant = elaborate(out / "mutant", out / "mutant.json", args.yosys, kit_libs)
-    netlist, count, compared = build_product(design, mutant, shadow, free)
+    never = [[term for term in text.split(",") if term] for text in args.never]
+    design = elaborate(ROOT / "rtl", out / "design.json", args.yosys, kit_libs, args.top)
+    mutant = elaborate(out / "mutant", out / "mutant.json", args.yosys, kit_libs, args.top)
+    quiet = []
+    for text in args.quiet:
+        label, _, nets = text.partition("=")
+        quiet.append((label, [net for net in nets.split(",") if net]))
+    netlist, count, compared = build_product(design, mutant, shadow, free, never, groups, quiet)
     (out / "product.json").write_text(json.dumps(netlist))
 
     # x constants read as 0 in both designs, and every register starts at 0
@@ -335,8 +420,9 @@ def main():
         outcome = "counterexample"
     else:
         outcome = "undecided"
-    print(f"{Path(args.patch).name}: {count} registers, shadow {sorted(shadow)}, "
-          f"free after reset {sorted(free)}, {compared} words compared: {outcome}")
+    print(f"{Path(args.patch).name}: {args.top}, {count} registers, shadow {sorted(shadow)}, "
+          f"loose {args.loose}, free after reset {sorted(free)}, never {args.never}, quiet {args.quiet}, "
+          f"{compared} words compared: {outcome}")
     if outcome != args.expect:
         sys.exit(f"FAIL: {args.expect} expected")
     print("PASS")

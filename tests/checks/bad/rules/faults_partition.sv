@@ -45,6 +45,14 @@ module fault_partition;
         do @(negedge rx_partition_tb.clk); while (!rx_partition_tb.rst_n);
         @(negedge rx_partition_tb.clk); force `P.u_pass_ctrl.pass_start_q = 1'b1;
       end
+      "idle_bin_end": begin
+        // bin 511 once more after the symbol has drained
+        do @(negedge rx_partition_tb.clk); while (!`P.bin_last);
+        do @(negedge rx_partition_tb.clk); while (`P.u_pass_ctrl.state_q != 2'd0);
+        force `P.u_pass_ctrl.bin_end = 1'b1;
+        $display("FAULT bin 511 while idle, %0t", $time);
+        @(negedge rx_partition_tb.clk); release `P.u_pass_ctrl.bin_end;
+      end
       default: ;
     endcase
   end
