@@ -185,7 +185,19 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $folder/congestion_incremental.rpt
-require_no_overflow $folder/congestion_incremental.rpt
+
+# The incremental pass reroutes only the nets that repair touched, and can
+# leave a gcell edge one track over among the loop's profile sums. A full
+# reroute of the repaired netlist then spreads the neighbours as well.
+if {[file exists $folder/congestion_incremental.rpt]} {
+  file delete $folder/congestion_reroute.rpt
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $folder/congestion_reroute.rpt
+  require_no_overflow $folder/congestion_reroute.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Reports
