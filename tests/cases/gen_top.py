@@ -553,8 +553,16 @@ def signal_beats(data, scale, rng, ratio=UNITY, amplitude=5000, noise=800, paths
 READBACK_BEATS = 462
 
 
+# Tie in concentration. From this ratio at a step of 255, hypotheses 5 and 6
+# both resample at the clamp of 66846, so their Q is exactly equal. Only the
+# tie order makes the target 5, whose offset of 255 is below the jump reach,
+# rather than 6. A window of 1 keeps Q(4) low enough for a jump to 6 to pass.
+TIE_SETTINGS = {"step": 255, "window": 1, "kp": 0, "ki": 0, "ratio": 66591}
+TIE_SYMBOLS = 6
+
+
 def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, pulled_in=None,
-                tolerance=128, readback=None):
+                tolerance=128, readback=None, tie=False):
     """Doppler-scaled symbols from a starting ratio.  The last ratios must lie
     within the tolerance of the true scale (128 units is one bin of drift a
     symbol), and every decision must be right.  A start far from the true
@@ -562,18 +570,31 @@ def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, pulled_in
     which no receiver sees without a known preamble, so with pulled_in set
     every decision from that symbol on must be the data plus one constant.
     A window of 0 counts as 1, and a step above 327 as 327.  With readback
-    set, the peak word of that symbol is read from u_comb while it runs."""
+    set, the peak word of that symbol is read from u_comb while it runs.
+    With tie set, the stream pauses before the last frame's symbol starts,
+    TIE_SETTINGS are written, and TIE_SYMBOLS more symbols follow."""
     rng = np.random.default_rng(seed)
     registers = dict(DEFAULTS, ratio=ratio, step=step, window=window)
     run = Run(name, registers)
     configure(run, CONFIG_NAMES)
     run.stream_command(OP_WAIT_RING, len(run.ring))
     data = rng.integers(0, 128, symbols).tolist()
+    extra = rng.integers(0, 128, TIE_SYMBOLS).tolist() if tie else []
     feeder = Feeder(run)
-    words = signal_beats(data, scale, rng, ratio)
-    feeder.send(words, MIN_GAP, mark_frames=(name == "workload"))
+    words = signal_beats(data + extra, scale, rng, ratio)
+    if tie:
+        cut = tie_cut(registers, words, symbols)
+        feeder.send(words[:cut], MIN_GAP)
+        feeder.drain()
+        run.ring_command(OP_RING_WAIT_RESULTS, symbols)
+        for setting, value in TIE_SETTINGS.items():
+            ring_write(run, setting, value)
+        run.stream_command(OP_WAIT_RING, len(run.ring))
+        feeder.send(words[cut:], MIN_GAP)
+    else:
+        feeder.send(words, MIN_GAP, mark_frames=(name == "workload"))
     feeder.drain()
-    results = run.receiver.results
+    results = run.receiver.results[:symbols]
     decisions = [result.decision for result in results]
     first = pulled_in or 0
     slips = {(decision - value) % 128 for decision, value in zip(decisions[first:], data[first:])}
@@ -590,9 +611,19 @@ def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, pulled_in
         ring_write(run, "mem_addr", peak)
         run.ring_command(OP_WAIT_BEATS, receiver.start_beats[readback] + READBACK_BEATS)
         ring_read(run, "mem_data", comb[peak])
+    results = run.receiver.results
     run.ring_command(OP_RING_WAIT_RESULTS, len(results))
     ring_read(run, "cur_ratio", results[-1].ratio)
     return run
+
+
+def tie_cut(registers, words, symbols):
+    """Beat count at which the stream pauses: eight beats before the symbol
+    of the given number starts, found on a separate model of the same beats."""
+    trial = Run("trial", registers)
+    configure(trial, CONFIG_NAMES)
+    Feeder(trial).send(words, MIN_GAP)
+    return trial.receiver.start_beats[symbols] - 8
 
 
 RING_PERIOD_PS = 40000
@@ -918,7 +949,8 @@ def build(names):
                                             window=0, readback=2),
         "pullin": lambda: doppler_run("pullin", 1.0125, UNITY, 12, 14, step=400, pulled_in=4),
         "range_low": lambda: doppler_run("range_low", 0.98, RATIO_MIN, 5, 15, step=327),
-        "range_high": lambda: doppler_run("range_high", 1.02, RATIO_MAX, 5, 16, step=327),
+        "range_high": lambda: doppler_run("range_high", 1.02, RATIO_MAX, 5, 16, step=327,
+                                          tie=True),
         "fullscale": fullscale_run,
         "noise": noise_run,
         "reset_ring": ring_reset_run,
