@@ -14,16 +14,16 @@ rx_partition,synth_cells,17357
 rx_partition,timed_endpoints,17196
 rx_partition,wire_length_um,1.11049e+06
 rx_top,bench_symbol_cycles,46289
-rx_top,cell_area_um2,437365
+rx_top,cell_area_um2,453038
 rx_top,core_area_um2,8.75635e+06
 rx_top,die_area_um2,8.86213e+06
-rx_top,excepted_endpoints,7430
+rx_top,excepted_endpoints,7432
 rx_top,exceptions,16
-rx_top,hold_slack_ns,0.092229
+rx_top,hold_slack_ns,0.097032
 rx_top,max_delays_ns,8
 rx_top,period_ns,8.333
-rx_top,power_mw,118.178
-rx_top,setup_slack_ns,0.303222
-rx_top,synth_cells,17118
-rx_top,timed_endpoints,23308
-rx_top,wire_length_um,2.26991e+06
+rx_top,power_mw,118.354
+rx_top,setup_slack_ns,0.262169
+rx_top,synth_cells,17048
+rx_top,timed_endpoints,23314
+rx_top,wire_length_um,2.3154e+06

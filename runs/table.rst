@@ -34,4 +34,5 @@ top-05-signoff            46a25d4      sign-off run        +0.43     0.00  +0.09
 top-06-signoff            5d38e56      sign-off run        +0.41     0.00  +0.09      0         0    6,805,291
 top-07-closure            e7f67e7      sign-off run        +0.30     0.00  +0.09      0         0    6,796,453
 build-01-clean            6d6f491      both sign-offs      +0.30     0.00  +0.09      0         0    6,796,453
+top-08-signoff            a65df01      sign-off run        +0.26     0.00  +0.10      0         0    6,812,126
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
