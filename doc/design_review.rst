@@ -255,18 +255,24 @@ RTL.
 
 The revised rule was then read by two more readers, given only the
 requirements and the rule, who worked cases through it by hand and with
-models of their own. Their findings are listed below. None has been fixed
-yet. Where a reader's own model disagrees with the project's sweep, the
-case is listed as the reader showed it.
+models of their own. Their findings are listed below with the outcome of
+each. Where a reader's own model disagrees with the project's sweep, the
+case is listed as the reader showed it. The fixes of R23 to R25, R27 and
+R28 are in the specification, the model and the RTL together, and each
+has a case in the top's unit tests (``tests/unit/top``, cases rule and
+decision) that fails on the rule before it. The sweep gives 230 of 230
+runs before and after them, and 688 of 690 runs with 15 seeds before and
+after, with the same two misses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 40 48
+   :widths: 5 7 32 30 26
 
    * - Id
      - Severity
      - Case
      - Proposed fix
+     - Outcome
    * - R21
      - high
      - The drift register e' takes every tracked drift, so a residual of 0
@@ -276,6 +282,10 @@ case is listed as the reader showed it.
        also contradicts the definition of e.
      - Update e' only with a drift that is not 0, and state the exception
        in the definition.
+     - Open. Alone, the change cures the fade miss of seed 12 but breaks
+       the sweep run settle 327 at -1 step, seed 3 (a stale e' of -1 signs a
+       residual of 2 wrongly, error up to 267 units), so it was not taken.
+       Specification 3.5 now states that e' takes every tracked drift.
    * - R22
      - high
      - At step 327 the early-late term enters the integrator at 20 or 40
@@ -285,6 +295,9 @@ case is listed as the reader showed it.
        model. The project's sweep passes 15 of 15 fades.
      - Apply F only after two symbols without drift, or at s / 32 while
        Q(4) is the highest.
+     - Open. Tried on the model with 15 seeds: F only after two symbols
+       without drift gives 683 of 690 runs, F at s / 32 gives 688 of 690 but
+       breaks settle 327 at -1 step, seed 3. The rule is unchanged.
    * - R23
      - high
      - The rule does not state whether the loop of symbol n sets the frame
@@ -293,6 +306,8 @@ case is listed as the reader showed it.
        160.
      - State the latency from a new ratio to the framing and the
        resampling, and size the gains for it.
+     - Stated in specification 3.2 and 3.7. The ratio of symbol n's loop
+       resamples symbol n + 1 and first sets the start of frame n + 2.
    * - R24
      - medium
      - On noise alone Q(h) is 11 to 14, so the margin of one eighth is one
@@ -301,12 +316,17 @@ case is listed as the reader showed it.
        derived.
      - Require a least Q(t), such as 64, before a jump or F acts, and
        derive ``THRESHOLD`` from a stated false detection rate.
+     - Fixed. A jump and F need Q(t) of at least 64, derived in
+       specification 3.6 (noise at most 25, detected symbols at least 756).
+       Unit test rule, symbols 5 and 6.
    * - R25
      - medium
      - With the common ratio at a clamp and step 327, hypothesis 0 or 7
        runs at 0.960 or 1.035, outside the ratio range.
      - Clamp each hypothesis's ratio, or limit the step by the distance to
        the clamp.
+     - Stated. Each hypothesis's pass ratio is already clamped to the
+       ratio range in the partition's sequencer (specification 3.6).
    * - R26
      - medium
      - The drift measures timing modulo four bins, so an error of 256 to
@@ -314,18 +334,25 @@ case is listed as the reader showed it.
        at one step settles falsely at 440 to 600 units. Pull-in at step 327
        relies on the jump margin and F.
      - Allow neighbour jumps with a smaller margin, or cap the step at 255.
+     - Open. A neighbour jump margin of 1/16 gives 687 of 690 runs; a step
+       cap at 255 was not tried, because it changes the step limit and the
+       pull-in criterion. The rule is unchanged.
    * - R27
      - low
      - Ties in Q go to the lowest hypothesis, which is asymmetric (at step
        327 and -1.5 steps the jump overshoots, at +1.5 it falls short), and
        a written ratio is not clamped.
      - Break ties toward hypothesis 4 and clamp a written ratio.
+     - Fixed. Ties go to hypothesis 4, then 3, 5, 2, 6, 1, 0, and the model
+       clamps a written ratio as the RTL does. Unit test rule, symbol 4.
    * - R28
      - low
      - Unstated widths and sources: the ratio and sum registers, whether
        the step and gains come from the shadow registers, the reset value
        of e', and the slot range of section 3.4 (j up to 6, not 7).
      - State each in sections 3.4 to 3.7.
+     - Stated in specification 3.4 to 3.7 (width table, shadow sources,
+       reset value of e', slots j = 8 - M to 6).
 
 2 Known weaknesses
 ==================
@@ -341,11 +368,11 @@ the review. Each stays listed until a fix lands.
      - Case and figure
      - Where it is tracked
    * - Doppler loop rule
-     - The revised rule passes the sweep (230 of 230 runs, run loop-01),
-       but 2 of 690 runs with 15 seeds miss at step 327 near lock (a slip
-       at symbol 36, and 132 units after a fade), and the second reading
-       found R21 to R28, which are not fixed.
-     - doc/design_review.rst 1 (R21 to R28)
+     - The revised rule passes the sweep (230 of 230 runs), but 2 of 690 runs
+       with 15 seeds miss at step 327 near lock (a slip at symbol 36, and
+       132 units after a fade), and R21, R22 and R26 of the second reading
+       are open (run loop-02).
+     - doc/design_review.rst 1 (R21, R22, R26)
    * - Decision slip during pull-in
      - While frames are spaced at the old ratio, the frame start slips, so
        decisions after pull-in carry a constant offset (three symbol values
@@ -361,18 +388,16 @@ the review. Each stays listed until a fix lands.
      - Five partition mutants survive (the resampler's lane register start
        condition, three lost resets of registers flushed in the first clock
        of reset, and a pass counter bit flipped only while idle), so the
-       partition reaches 25 of 30 against the bar of 26. Survivors 13 and
-       30 are proved to change no output by the project's own complete
-       proof (make prove-mutants); 14, 18 and 33 are not proved. At the top, a
-       mutant that pins the older-frame flag to 0 survives because the
-       freeze run holds the older frame only in buffer 0.
+       partition reaches 25 of 30 against the bar of 26. No legal stimulus
+       at the partition's ports reaches them. The project's own proofs
+       (make prove-mutants) show that 13, 14, 18 and 30 change no output
+       or memory pin, and 33 none under the rule that bin 511 never reaches
+       the idle pass sequencer, which the partition bench asserts
+       (idle_bin_end) but no proof covers. At the top, five survivors
+       remain (ring release, broadcast start and landing flags without
+       reset, a deferred store, a read enable stuck on), each shown by
+       analysis to reach no port.
      - signoff/pending (rx_partition:mutants)
-   * - Ratio write at the start decision
-     - A ``RATIO`` write that the core takes in the start-decision cycle is
-       applied to that symbol, but the symbol is not marked first, against
-       section 3.5. No bench run hits that cycle, and the rule's assertion
-       fails when the case is forced.
-     - doc/interface.rst 5.1.3
    * - Top logic size after the loop revision
      - The revised loop adds about 1,850 cells (divider and shares), so
        the top's own logic is 17,124 cells against the planned 11,000 and

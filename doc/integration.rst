@@ -382,18 +382,20 @@ figure, and each stands in ``signoff/pending`` or in section 2 of
      - Figure and cause
      - Tracked in
    * - Partition mutant bar
-     - 25 of 30 mutants caught against 26. Survivors 13 and 30 are shown to
-       change no output by the project's own complete proof; 14, 18 and 33
-       reach no port by analysis and the reset runs, and are not proved.
+     - 25 of 30 mutants caught against 26. No legal stimulus reaches the
+       five survivors. The project's own proofs show that four of them
+       change no output or memory pin, and the fifth none under a rule
+       that the bench asserts.
      - ``rx_partition:mutants``
    * - Top levels check
      - Open while the partition's own whole run is open.
      - ``rx_top:levels``
    * - Doppler loop rule
-     - The revised rule passes its sweep (230 of 230 runs), but a second
-       reading found R21 to R28 (drift register cleared by a zero drift,
-       integrator wander from the early-late term at the largest step,
-       unstated framing latency, weak jump guard on noise), not yet fixed.
+     - The rule passes its sweep (230 of 230 runs, and 688 of 690 with 15
+       seeds, run loop-02). Findings R21, R22 and R26 of its second reading
+       (drift register cleared by a zero drift, integrator wander from the
+       early-late term at the largest step, drift read modulo four bins)
+       are open, because each tried fix broke a sweep run.
      - design review, sections 1 and 2
    * - Top logic size
      - 17,118 cells against the planned 11,000, under the ceiling of
@@ -407,7 +409,3 @@ figure, and each stands in ``signoff/pending`` or in section 2 of
      - The 41 flops of the held word are undefined after a random start
        until the first update.
      - design review, section 2
-   * - ``RATIO`` write in the cycle of a start decision
-     - The symbol applies the written ratio but is not marked first, against
-       the first-symbol rule (``interface.rst`` rule 5.1.3).
-     - ``interface.rst`` 5.1.3
