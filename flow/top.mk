@@ -303,13 +303,14 @@ signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_
 
 # The release bars at both levels, after make signoff. An open item fails a
 # release run, so both levels run and the target then fails if either did.
-# Each run writes its figures to runs/signoff.csv.
+# A release run compares its figures with runs/signoff.csv and cannot
+# write them, so the record comes from a whole run of its own.
 .PHONY: release
 release:
 	status=0; \
-	$(SIGNOFF) run signoff/rx_partition.toml --release --record --out $(BUILD)/signoff/rx_partition.release \
+	$(SIGNOFF) run signoff/rx_partition.toml --release --out $(BUILD)/signoff/rx_partition.release \
 	    -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/rx_top.toml --release --record --out $(BUILD)/signoff/rx_top.release \
+	$(SIGNOFF) run signoff/rx_top.toml --release --out $(BUILD)/signoff/rx_top.release \
 	    -j $(THREADS) || status=1; \
 	exit $$status
 
