@@ -400,6 +400,6 @@ the review. Each stays listed until a fix lands.
      - signoff/pending (rx_partition:mutants)
    * - Top logic size after the loop revision
      - The revised loop adds about 1,850 cells (divider and shares), so
-       the top's own logic is 17,124 cells against the planned 11,000 and
+       the top's own logic is 17,048 cells (release-1.0) against the planned 11,000 and
        the ceiling of 22,000.
      - doc/spec.rst 8

@@ -147,12 +147,12 @@ its header (``views/rx_top``).
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink                    2.969       1.848       1.289       top-07-closure
-Earliest sink, early arrival   2.174       1.408       0.959       top-07-closure
-Skew across the hierarchy      0.442       0.292       0.230       top-07-closure
-Result registers               2.703       1.689       1.184       top-07-closure
-Result port setup from the pin 0.352       1.722       2.399       top-07-closure
-Result port hold from the pin  2.721       1.757       1.192       top-07-closure
+Latest sink                    2.969       1.848       1.289       release-1.0
+Earliest sink, early arrival   2.170       1.405       0.965       release-1.0
+Skew across the hierarchy      0.446       0.295       0.223       release-1.0
+Result registers               2.612       1.625       1.137       release-1.0
+Result port setup from the pin 0.504       1.825       2.469       release-1.0
+Result port hold from the pin  2.632       1.694       1.160       release-1.0
 ============================== =========== =========== =========== ================================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
@@ -283,7 +283,7 @@ Chain       Input               Output             Clock       Path
 
 The partition has eight chains of its own, from ``scan_in`` on its west
 edge to ``scan_out`` on its east edge. It holds 2,747 registers (run
-partition-11-signoff), and the top's own logic 3,590 (run top-07-closure).
+partition-11-signoff), and the top's own logic 3,590 (run release-1.0).
 No chain ends on a synchronizer's first stage.
 
 The two modes are given in the following table.
@@ -332,8 +332,8 @@ given below.
 =========== =============== ================= ========================= ======================
 Level       Drop limit      Drop measured     Power on the workload     Run
 =========== =============== ================= ========================= ======================
-Partition   1.5%            0.02%             26.3 mW                   partition-11-signoff
-Top         1.5%            0.38%             118.2 mW                  top-07-closure
+Partition   1.5%            0.02%             26.3 mW                   release-1.0
+Top         1.5%            0.36%             118.4 mW                  release-1.0
 =========== =============== ================= ========================= ======================
 
 The top's power counts each partition with the 26.3 mW of its own run, and
@@ -398,7 +398,7 @@ figure, and each stands in ``signoff/pending`` or in section 2 of
        are open, because each tried fix broke a sweep run.
      - design review, sections 1 and 2
    * - Top logic size
-     - 17,118 cells against the planned 11,000, under the ceiling of
+     - 17,048 cells against the planned 11,000, under the ceiling of
        22,000.
      - design review, section 2
    * - Decision slip during pull-in

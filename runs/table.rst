@@ -35,4 +35,5 @@ top-06-signoff            5d38e56      sign-off run        +0.41     0.00  +0.09
 top-07-closure            e7f67e7      sign-off run        +0.30     0.00  +0.09      0         0    6,796,453
 build-01-clean            6d6f491      both sign-offs      +0.30     0.00  +0.09      0         0    6,796,453
 top-08-signoff            a65df01      sign-off run        +0.26     0.00  +0.10      0         0    6,812,126
+release-1.0               5320e4b      release runs        +0.26     0.00  +0.10      0         0    6,812,126
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
