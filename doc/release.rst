@@ -160,7 +160,11 @@ The items below are open at the release, each with its reason.
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
 them out of a release of over 10,000 cells, and density was not checked at
-either level. The flow's option to build the top on the
+either level. The sign-off command does not count a driver that only a
+higher metal joins, so the kit's antenna deck was also run once by hand on
+the top's merged GDS of the release build in a stricter form, in which a
+diode counts only on its own net (KLayout, 928 s on one core). It found no
+marker, and it is not part of ``make signoff``. The flow's option to build the top on the
 planned partition outline (``PARTITION_VIEWS=planned``) stops at the placement
 stage's check of the result registers, which finds ``res_valid`` driven by
 an inverter there. The cause was not investigated, because that option

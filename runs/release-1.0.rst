@@ -68,6 +68,12 @@ layers, interface rules, pin order and 23 of 23 bad inputs.
    PASS  pin_order/rx_top  351 pins in build/views/rx_top/rx_top.pins.txt, 0 differences
    BAD INPUTS PASS: 23 of 23 failures seen
 
+The kit's antenna deck, changed so that a diode protects only its own net
+and no driver that only a higher metal joins is counted, was run by hand on
+``build/top_flow/final.gds`` of this build (928 s on one core). It read
+the whole layout (8,562,591 Activ polygons) and wrote no marker under any
+of its rules. This run is not part of ``make signoff``.
+
 4 Open
 ======
 
