@@ -225,6 +225,44 @@ a test enable, instantiated through ``rx_clock_gate`` and driven by
 ``scan_en``. Synchronizers use ``rx_sync_2ff``. No chain ends on a
 synchronizer's first stage.
 
+4.6 Gated register groups
+-------------------------
+
+A register group is clocked through ``rx_clock_gate`` only where the RTL
+gives it a load condition that is false in most cycles of the workload. The
+gate's enable is that load condition, taken from registers or ports of
+``clk``, and the rule below holds for every gated group.
+
+- The enable is asserted at every edge at which any member of the group
+  would change if it were clocked. This includes the clear of a pulse, the
+  return of a flag to idle, and the first edge after a reset, at which a
+  register that leaves its reset value on its own must be clocked.
+- A group whose load condition cannot be stated is either kept free-running
+  or gated on a change of its input (the enable is asserted when D differs
+  from Q), which holds exactly the values of a free-running group.
+- With the enable low, every member keeps its value, so the gated group and
+  its free-running form hold the same values at every edge, from reset on.
+- In scan shift the test enable holds every gate open.
+
+The following registers stay free-running whatever their activity, because
+a missed edge loses a value or a handshake:
+
+- the synchronizers (``rx_sync_2ff``) and the reset-release flags
+- handshake flags and one-cycle pulses (request, acknowledge, done)
+- valid and start strobes and their pipelines
+- the registers that read a memory's output in every cycle, which are
+  clocked from the memory's own leaf (section 4.1)
+
+A gate costs its own latch and a clock buffer of the gated branch, which
+toggle in every cycle. It saves the clock pin power of each member in every
+cycle in which the enable is low, so a group is gated only from eight
+flops on, one full leaf of the tree, with its enable low in most cycles of
+the workload.
+
+A memory's enable is asserted only in a cycle whose write is kept or whose
+read data is used. Every read whose data is used is still issued in its
+cycle.
+
 5 Floorplan
 ===========
 
