@@ -46,18 +46,17 @@ TOP_MEMORIES     := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_b
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The top is built on one of three partition views: the committed hand-off
+# The top is built on one of two partition views: the committed hand-off
 # views of the routed partition (the default, so that a build without the
-# partition's layout carries its measured timing), the views that the
-# partition flow has just written (built, for sign-off), or the planned
-# outline with a timing view made from the port budgets (planned).
+# partition's layout carries its measured timing), or the views that the
+# partition flow has just written (built, for sign-off).
 PARTITION_VIEWS  ?= committed
-ifeq ($(PARTITION_VIEWS),planned)
-PARTITION_VIEW_DIR := $(TOP_BUILD)
-else ifeq ($(PARTITION_VIEWS),committed)
+ifeq ($(PARTITION_VIEWS),committed)
 PARTITION_VIEW_DIR := views/rx_partition
-else
+else ifeq ($(PARTITION_VIEWS),built)
 PARTITION_VIEW_DIR := $(PARTITION_BUILD)/views
+else
+$(error PARTITION_VIEWS is committed or built, not $(PARTITION_VIEWS))
 endif
 PARTITION_ABSTRACT := $(PARTITION_VIEW_DIR)/rx_partition.lef
 PARTITION_LEF    := $(TOP_BUILD)/rx_partition_access.lef
@@ -66,12 +65,6 @@ PARTITION_PLACED ?= $(PARTITION_BUILD)/6_dpl.def
 
 # The detailed placement stage writes its DEF and netlist beside its database.
 $(PARTITION_BUILD)/6_dpl.def $(PARTITION_BUILD)/6_dpl.v: $(PARTITION_BUILD)/6_dpl.$(PNR_DB_EXT) ;
-
-$(addprefix $(TOP_BUILD)/rx_partition,.lef _slow.lib _typ.lib _fast.lib) &: $(TOP_STAMPS)/top-abstract.hash
-	mkdir -p $(TOP_BUILD)
-	tclsh flow/top/abstract.tcl $(TOP_BUILD)
-
-$(TOP_STAMPS)/top-abstract.hash: flow/top/abstract.tcl
 
 # The abstract blocks every layer over the whole partition, its pins too, so
 # the top's copy opens a lane to each pin through the obstruction of its
