@@ -339,6 +339,30 @@ Top         1.5%            0.36%             118.4 mW                  release-
 The top's power counts each partition with the 26.3 mW of its own run, and
 its drop is read with the partitions and memories as black boxes.
 
+7.3 Metal fill and density
+--------------------------
+
+Neither level's GDS carries metal fill. The rows are closed with the kit's
+filler cells, which hold only the Metal1 rails, and no fill shape is drawn
+on Activ, GatPoly or any metal layer. The kit's density rules were not run
+at either level, so the SoC's fill must bring every layer over the block to
+the kit's density windows.
+
+The sign-off parasitics were extracted without fill, so fill adds coupling
+to every signal and clock wire over the block. The SoC's fill over the block
+must therefore follow these rules:
+
+- Keep fill out of the clock trunks' spacing, which is twice the layer's
+  minimum on Metal5 and TopMetal1: the partition's trunk lane (795.36 um to
+  803.36 um from its west edge, Metal5, the full height), and the top's
+  Metal5 trunk along the spine and its TopMetal1 H to the four partition
+  clock pins. Insertion and skew were measured without fill there.
+- Use floating fill at the kit's default spacing to signal wires. Timing
+  margins left for fill are the release's slacks (setup +0.33 ns in the
+  partition and +0.26 ns at the top, hold +0.08 ns and +0.10 ns).
+- Leave the memory macros' own layout unchanged, since their GDS is the
+  kit's and was checked as placed.
+
 8 Hand-off views
 ================
 
