@@ -292,7 +292,21 @@ signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_
                 $(TOP_BUILD)/reports/final/summary.txt views
 	$(SIGNOFF) run signoff/rx_partition.toml --out $(BUILD)/signoff/rx_partition -j $(THREADS)
 	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
-	$(MAKE) check-floorplan checks check-pin-order
+	$(MAKE) check-floorplan checks check-pin-order power-report
+
+# Workload power of each level by unit and register class, from the
+# sign-off runs' power reports
+.PHONY: power-report
+power-report:
+	mkdir -p $(BUILD)/checks/power
+	$(PYTHON) scripts/power_breakdown.py --top rx_partition --netlist $(BUILD)/signoff/rx_partition/layout/final.v \
+	    --power $(BUILD)/signoff/rx_partition/power/instances.tsv \
+	    --activity $(BUILD)/signoff/rx_partition/activity/activity.tcl \
+	    --out $(BUILD)/checks/power/rx_partition.txt --registers $(BUILD)/checks/power/rx_partition_registers.txt
+	$(PYTHON) scripts/power_breakdown.py --top rx_top --clock clk --clock ring_clk \
+	    --netlist $(BUILD)/signoff/rx_top/layout/final.v --power $(BUILD)/signoff/rx_top/power/instances.tsv \
+	    --activity $(BUILD)/signoff/rx_top/activity/activity.tcl \
+	    --out $(BUILD)/checks/power/rx_top.txt --registers $(BUILD)/checks/power/rx_top_registers.txt
 
 # The release bars at both levels, after make signoff. An open item fails a
 # release run, so both levels run and the target then fails if either did.

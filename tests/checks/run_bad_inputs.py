@@ -110,6 +110,16 @@ CASES = [
     ("pin order, missing table",
      ["scripts/check_pin_order.py", "--level", "rx_partition", "--pins", f"{BAD}/absent.pins.txt"],
      [r"^FAIL  pin_order/rx_partition  cannot read"]),
+    ("power breakdown, flop without a clock",
+     ["scripts/power_breakdown.py", "--netlist", f"{BAD}/power/rx_partition.v", "--top", "rx_partition",
+      "--power", f"{BAD}/power/instances.tsv", "--activity", f"{BAD}/power/activity.tcl",
+      "--out", f"{OUT}/power.txt"],
+     [r"flop second_q has no clock from clk"]),
+    ("power breakdown, cut power report",
+     ["scripts/power_breakdown.py", "--netlist", f"{BAD}/power/rx_partition.v", "--top", "rx_partition",
+      "--power", f"{BAD}/power/instances_short.tsv", "--activity", f"{BAD}/power/activity.tcl",
+      "--out", f"{OUT}/power_short.txt"],
+     [r"instances_short.tsv:3: cannot parse"]),
 ]
 
 
