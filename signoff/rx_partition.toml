@@ -70,6 +70,16 @@ def   = "build/partition/final.def"
 gds   = "build/partition/final.gds"
 
 # ----------------------------------------------------------------------------
+# Release goals
+# ----------------------------------------------------------------------------
+
+# Release 1.1 takes the workload power down from release 1.0's 26.3 mW by
+# clock gating of the register groups that load rarely.
+[[goal]]
+figure = "power_mw"
+max    = 23.5
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

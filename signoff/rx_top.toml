@@ -125,6 +125,16 @@ def   = "build/top_flow/final.def"
 gds   = "build/top_flow/final.gds"
 
 # ----------------------------------------------------------------------------
+# Release goals
+# ----------------------------------------------------------------------------
+
+# Release 1.1 takes the workload power down from release 1.0's 118.4 mW by
+# clock gating of the register groups that load rarely.
+[[goal]]
+figure = "power_mw"
+max    = 104.0
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
