@@ -170,10 +170,19 @@ module rx_farrow #(
   // Ratio register
   // --------------------------------------------------------------------------
   // Resets to 1.0, the top's reset ratio, so that a start in the first
-  // cycles after reset runs at that ratio.
+  // cycles after reset runs at that ratio. It carries the Doppler loop, so
+  // it is clocked on every change of its input and never on a start.
+  logic        ratio_clk;
   logic [17:0] ratio_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_ratio_gate (
+    .clk         (clk),
+    .enable      (ratio_in != ratio_q),
+    .test_enable (scan_en),
+    .gated_clk   (ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio_q <= 18'd65536;
     end else begin
@@ -205,27 +214,60 @@ module rx_farrow #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running_q  <= 1'b0;
+      running_q <= 1'b0;
+    end else if (start) begin
+      running_q <= 1'b1;
+    end else if (emit) begin
+      running_q <= (count_q != 9'd511);
+    end
+  end
+
+  // Pass settings
+  logic pass_clk;
+
+  rx_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_q <= '0;
+      lane_q <= 1'b0;
+    end else begin
+      step_q <= pass_ratio;
+      lane_q <= lane;
+    end
+  end
+
+  // Position and fill counters
+  logic position_clk;
+
+  rx_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (start || shift || emit),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
       count_q    <= '0;
       position_q <= '0;
       fill_q     <= '0;
-      step_q     <= '0;
-      lane_q     <= 1'b0;
     end else if (start) begin
-      running_q  <= 1'b1;
       count_q    <= '0;
       position_q <= {10'(REACH), phase};
       fill_q     <= '0;
-      step_q     <= pass_ratio;
-      lane_q     <= lane;
-    end else if (running_q) begin
+    end else begin
       if (shift) begin
         fill_q <= fill_q + 10'd1;
       end
       if (emit) begin
         position_q <= position_q + 26'(step_q);
         count_q    <= count_q + 9'd1;
-        running_q  <= (count_q != 9'd511);
       end
     end
   end

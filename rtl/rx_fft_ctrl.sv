@@ -76,33 +76,25 @@ module rx_fft_ctrl (
 
   assign shift_next = flag_wide ? 2'd2 : (flag_medium ? 2'd1 : 2'd0);
 
+  logic       pass_begin;
+  logic       count_clk;
+
+  assign pass_begin = mode == MODE_IDLE && pass_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= MODE_IDLE;
-      stage <= '0;
-      arrivals <= '0;
       reading <= 1'b0;
       read_count <= '0;
-      stage_shift <= '0;
-      exponent <= '0;
     end else begin
-      if (mode == MODE_IDLE && pass_start) begin
+      if (pass_begin) begin
         mode <= MODE_LOAD;
-        arrivals <= '0;
-        exponent <= 4'd2;
-      end
-
-      if (ld_accept) begin
-        arrivals <= arrivals + 10'd1;
       end
 
       if (advance) begin
         mode <= MODE_STAGE;
-        stage <= next_stage;
         reading <= 1'b1;
         read_count <= 9'd1;
-        stage_shift <= shift_next;
-        exponent <= exponent + {2'b00, shift_next};
       end else if (reading) begin
         read_count <= read_count + 9'd1;
         if (last_read) begin
@@ -112,6 +104,38 @@ module rx_fft_ctrl (
 
       if (finish) begin
         mode <= MODE_IDLE;
+      end
+    end
+  end
+
+  // Stage, exponent and arrival count
+  rx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (pass_begin || ld_accept || advance),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+      arrivals <= '0;
+      stage_shift <= '0;
+      exponent <= '0;
+    end else begin
+      if (pass_begin) begin
+        arrivals <= '0;
+        exponent <= 4'd2;
+      end
+
+      if (ld_accept) begin
+        arrivals <= arrivals + 10'd1;
+      end
+
+      if (advance) begin
+        stage <= next_stage;
+        stage_shift <= shift_next;
+        exponent <= exponent + {2'b00, shift_next};
       end
     end
   end
@@ -453,7 +477,7 @@ module rx_fft_ctrl (
     if (!rst_n) begin
       flag_medium <= 1'b0;
       flag_wide <= 1'b0;
-    end else if (advance || (mode == MODE_IDLE && pass_start)) begin
+    end else if (advance || pass_begin) begin
       flag_medium <= 1'b0;
       flag_wide <= 1'b0;
     end else if (flag_update) begin
@@ -491,18 +515,33 @@ module rx_fft_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold <= '0;
       pending <= 1'b0;
+    end else begin
+      pending <= store_deferred || (stage_item && result_count[0]);
+    end
+  end
+
+  // Hold register and pending write
+  logic hold_clk;
+
+  rx_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (store_item || stage_item),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= '0;
       pending_work1 <= 1'b0;
       pending_addr <= '0;
     end else begin
-      pending <= 1'b0;
       if (store_item) begin
         if (!result_count[0]) begin
           hold[63:32] <= result_u;
         end else if (store_deferred) begin
           hold[31:0] <= result_u;
-          pending <= 1'b1;
           pending_work1 <= 1'b0;
           pending_addr <= {1'b0, result_count[7:1]};
         end
@@ -512,7 +551,6 @@ module rx_fft_ctrl (
           hold <= {result_u, result_v};
         end else begin
           hold <= {hold[31:0], result_v};
-          pending <= 1'b1;
           pending_work1 <= stage_work1;
           pending_addr <= result_count[7:0];
         end
@@ -587,22 +625,53 @@ module rx_fft_ctrl (
       wk0_wen <= 1'b0;
       wk0_ren <= 1'b0;
       wk0_addr <= '0;
-      wk0_din <= '0;
       wk1_men <= 1'b0;
       wk1_wen <= 1'b0;
       wk1_ren <= 1'b0;
       wk1_addr <= '0;
-      wk1_din <= '0;
     end else begin
       wk0_men <= port0_op != PORT_IDLE;
       wk0_wen <= port0_op == PORT_WRITE;
       wk0_ren <= port0_op == PORT_READ;
       wk0_addr <= port0_addr;
-      wk0_din <= port0_data;
       wk1_men <= port1_op != PORT_IDLE;
       wk1_wen <= port1_op == PORT_WRITE;
       wk1_ren <= port1_op == PORT_READ;
       wk1_addr <= port1_addr;
+    end
+  end
+
+  // Write data is loaded only for a write, because the memory ignores it
+  // otherwise. Holding it keeps the data pins still during reads.
+  logic write0_clk;
+  logic write1_clk;
+
+  rx_clock_gate u_write0_gate (
+    .clk         (clk),
+    .enable      (port0_op == PORT_WRITE),
+    .test_enable (scan_en),
+    .gated_clk   (write0_clk)
+  );
+
+  rx_clock_gate u_write1_gate (
+    .clk         (clk),
+    .enable      (port1_op == PORT_WRITE),
+    .test_enable (scan_en),
+    .gated_clk   (write1_clk)
+  );
+
+  always_ff @(posedge write0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wk0_din <= '0;
+    end else begin
+      wk0_din <= port0_data;
+    end
+  end
+
+  always_ff @(posedge write1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wk1_din <= '0;
+    end else begin
       wk1_din <= port1_data;
     end
   end

@@ -39,6 +39,8 @@ module rx_partition #(
   // --------------------------------------------------------------------------
   // Input port registers
   // --------------------------------------------------------------------------
+  // The word registers have no load condition, so each group is clocked on a
+  // change of its inputs and holds the values of a free-running register.
   // ctl_ratio_q resets to 1.0 like the resampler's ratio register.
   logic [63:0] smp_data_q;
   logic [1:0]  ctl_wr_en_q;
@@ -53,13 +55,87 @@ module rx_partition #(
   logic [17:0] cfg_chirp_rate_q;
   logic [4:0]  cfg_shift_q;
 
+  logic        sample_change;
+  logic        sample_changed_q;
+  logic        address_change;
+  logic        setting_change;
+
+  assign sample_change  = smp_data != smp_data_q;
+  assign address_change = ctl_wr_addr0 != ctl_wr_addr0_q || ctl_wr_addr1 != ctl_wr_addr1_q;
+  assign setting_change = ctl_rbuf != ctl_rbuf_q
+                       || ctl_phase != ctl_phase_q
+                       || ctl_ratio != ctl_ratio_q
+                       || cfg_step != cfg_step_q
+                       || cfg_chirp_freq != cfg_chirp_freq_q
+                       || cfg_chirp_rate != cfg_chirp_rate_q
+                       || cfg_shift != cfg_shift_q;
+
+  // Strobes and change flag
+  // sample_changed_q resets to 1, so that the beat delay registers are
+  // clocked in reset and also leave it cleared in a simulation that starts
+  // with reset already asserted. The extra loads change no value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      smp_data_q       <= '0;
       ctl_wr_en_q      <= '0;
-      ctl_wr_addr0_q   <= '0;
-      ctl_wr_addr1_q   <= '0;
       ctl_start_q      <= 1'b0;
+      sample_changed_q <= 1'b1;
+    end else begin
+      ctl_wr_en_q      <= ctl_wr_en;
+      ctl_start_q      <= ctl_start;
+      sample_changed_q <= sample_change;
+    end
+  end
+
+  // Sample word
+  logic sample_clk;
+
+  rx_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_change),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_data_q <= '0;
+    end else begin
+      smp_data_q <= smp_data;
+    end
+  end
+
+  // Write addresses
+  logic address_clk;
+
+  rx_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_change),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_wr_addr0_q <= '0;
+      ctl_wr_addr1_q <= '0;
+    end else begin
+      ctl_wr_addr0_q <= ctl_wr_addr0;
+      ctl_wr_addr1_q <= ctl_wr_addr1;
+    end
+  end
+
+  // Symbol settings
+  logic setting_clk;
+
+  rx_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (setting_change),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ctl_rbuf_q       <= 1'b0;
       ctl_phase_q      <= '0;
       ctl_ratio_q      <= 18'd65536;
@@ -68,11 +144,6 @@ module rx_partition #(
       cfg_chirp_rate_q <= '0;
       cfg_shift_q      <= '0;
     end else begin
-      smp_data_q       <= smp_data;
-      ctl_wr_en_q      <= ctl_wr_en;
-      ctl_wr_addr0_q   <= ctl_wr_addr0;
-      ctl_wr_addr1_q   <= ctl_wr_addr1;
-      ctl_start_q      <= ctl_start;
       ctl_rbuf_q       <= ctl_rbuf;
       ctl_phase_q      <= ctl_phase;
       ctl_ratio_q      <= ctl_ratio;
@@ -105,29 +176,30 @@ module rx_partition #(
   logic [63:0] sbuf1_dout;
 
   rx_sample_buffer u_sample_buffer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .beat       (smp_data_q),
-    .wr_en      (ctl_wr_en_q),
-    .wr_addr0   (ctl_wr_addr0_q),
-    .wr_addr1   (ctl_wr_addr1_q),
-    .rd_en      (rd_en),
-    .rd_buf     (rbuf),
-    .rd_addr    (rd_addr),
-    .rd_data    (rd_data),
-    .sbuf0_men  (sbuf0_men),
-    .sbuf0_wen  (sbuf0_wen),
-    .sbuf0_ren  (sbuf0_ren),
-    .sbuf0_addr (sbuf0_addr),
-    .sbuf0_din  (sbuf0_din),
-    .sbuf0_dout (sbuf0_dout),
-    .sbuf1_men  (sbuf1_men),
-    .sbuf1_wen  (sbuf1_wen),
-    .sbuf1_ren  (sbuf1_ren),
-    .sbuf1_addr (sbuf1_addr),
-    .sbuf1_din  (sbuf1_din),
-    .sbuf1_dout (sbuf1_dout)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .beat         (smp_data_q),
+    .beat_changed (sample_changed_q),
+    .wr_en        (ctl_wr_en_q),
+    .wr_addr0     (ctl_wr_addr0_q),
+    .wr_addr1     (ctl_wr_addr1_q),
+    .rd_en        (rd_en),
+    .rd_buf       (rbuf),
+    .rd_addr      (rd_addr),
+    .rd_data      (rd_data),
+    .sbuf0_men    (sbuf0_men),
+    .sbuf0_wen    (sbuf0_wen),
+    .sbuf0_ren    (sbuf0_ren),
+    .sbuf0_addr   (sbuf0_addr),
+    .sbuf0_din    (sbuf0_din),
+    .sbuf0_dout   (sbuf0_dout),
+    .sbuf1_men    (sbuf1_men),
+    .sbuf1_wen    (sbuf1_wen),
+    .sbuf1_ren    (sbuf1_ren),
+    .sbuf1_addr   (sbuf1_addr),
+    .sbuf1_din    (sbuf1_din),
+    .sbuf1_dout   (sbuf1_dout)
   );
 
   rx_sram_512x64 u_sbuf0 (
@@ -323,6 +395,7 @@ module rx_partition #(
   rx_power u_power (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (fft_valid),
     .in_i       (fft_i),
     .in_q       (fft_q),
@@ -346,15 +419,32 @@ module rx_partition #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin_valid_q  <= 1'b0;
+      bin_valid_q <= 1'b0;
+      bin_last_q  <= 1'b0;
+    end else begin
+      bin_valid_q <= power_valid;
+      bin_last_q  <= bin_end && final_pass;
+    end
+  end
+
+  // The power stage's result changes only at the edge that raises its
+  // out_valid, so power_valid covers every change of the bin word.
+  logic bin_clk;
+
+  rx_clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bin_energy_q <= '0;
       bin_index_q  <= '0;
-      bin_last_q   <= 1'b0;
     end else begin
-      bin_valid_q  <= power_valid;
       bin_energy_q <= power_energy;
       bin_index_q  <= power_index;
-      bin_last_q   <= bin_end && final_pass;
     end
   end
 

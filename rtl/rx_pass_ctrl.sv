@@ -104,36 +104,18 @@ module rx_pass_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q      <= IDLE;
-      pass_q       <= '0;
-      bins_q       <= '0;
-      offset_q     <= '0;
-      pass_ratio_q <= '0;
       pass_start_q <= 1'b0;
     end else begin
       pass_start_q <= 1'b0;
 
-      if (bin_end) begin
-        bins_q <= bins_q + 5'd1;
-      end
-
       case (state_q)
         IDLE: begin
           if (take) begin
-            state_q  <= PREPARE;
-            pass_q   <= '0;
-            bins_q   <= '0;
-            offset_q <= -signed'({1'b0, (step_in > STEP_MAX) ? STEP_MAX : step_in, 2'b00});
+            state_q <= PREPARE;
           end
         end
 
         PREPARE: begin
-          if (ratio_sum < signed'({2'b00, RATIO_MIN})) begin
-            pass_ratio_q <= RATIO_MIN;
-          end else if (ratio_sum > signed'({2'b00, RATIO_MAX})) begin
-            pass_ratio_q <= RATIO_MAX;
-          end else begin
-            pass_ratio_q <= ratio_sum[17:0];
-          end
           pass_start_q <= 1'b1;
           state_q      <= RUN;
         end
@@ -143,11 +125,7 @@ module rx_pass_ctrl (
             if (pass_q == 4'd15) begin
               state_q <= DRAIN;
             end else begin
-              pass_q  <= pass_q + 4'd1;
               state_q <= PREPARE;
-              if (pass_q[0]) begin
-                offset_q <= offset_q + signed'({3'b000, step_q});
-              end
             end
           end
         end
@@ -158,6 +136,52 @@ module rx_pass_ctrl (
           end
         end
       endcase
+    end
+  end
+
+  // Pass counters and hypothesis ratio
+  logic sequence_clk;
+
+  rx_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (take || bin_end || pass_done || state_q == PREPARE),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_q       <= '0;
+      bins_q       <= '0;
+      offset_q     <= '0;
+      pass_ratio_q <= '0;
+    end else begin
+      if (bin_end) begin
+        bins_q <= bins_q + 5'd1;
+      end
+
+      if (take) begin
+        pass_q   <= '0;
+        bins_q   <= '0;
+        offset_q <= -signed'({1'b0, (step_in > STEP_MAX) ? STEP_MAX : step_in, 2'b00});
+      end
+
+      if (state_q == PREPARE) begin
+        if (ratio_sum < signed'({2'b00, RATIO_MIN})) begin
+          pass_ratio_q <= RATIO_MIN;
+        end else if (ratio_sum > signed'({2'b00, RATIO_MAX})) begin
+          pass_ratio_q <= RATIO_MAX;
+        end else begin
+          pass_ratio_q <= ratio_sum[17:0];
+        end
+      end
+
+      if (state_q == RUN && pass_done && pass_q != 4'd15) begin
+        pass_q <= pass_q + 4'd1;
+        if (pass_q[0]) begin
+          offset_q <= offset_q + signed'({3'b000, step_q});
+        end
+      end
     end
   end
 

@@ -4,6 +4,7 @@
 module rx_power (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -34,20 +35,33 @@ module rx_power (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_0 <= 1'b0;
+    end else begin
+      valid_0 <= in_valid;
+    end
+  end
+
+  logic input_clk;
+
+  rx_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
       magnitude_i <= '0;
       magnitude_q <= '0;
       index_0 <= '0;
       exp_0 <= '0;
       shift_0 <= '0;
     end else begin
-      valid_0 <= in_valid;
-      if (in_valid) begin
-        magnitude_i <= magnitude_i_next;
-        magnitude_q <= magnitude_q_next;
-        index_0 <= in_index;
-        exp_0 <= in_exp;
-        shift_0 <= cfg_shift;
-      end
+      magnitude_i <= magnitude_i_next;
+      magnitude_q <= magnitude_q_next;
+      index_0 <= in_index;
+      exp_0 <= in_exp;
+      shift_0 <= cfg_shift;
     end
   end
 
@@ -86,20 +100,33 @@ module rx_power (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= valid_0;
+    end
+  end
+
+  logic square_clk;
+
+  rx_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (valid_0),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
       high_high <= '0;
       high_low <= '0;
       low_low <= '0;
       amount_1 <= '0;
       index_1 <= '0;
     end else begin
-      valid_1 <= valid_0;
-      if (valid_0) begin
-        high_high <= high_high_next;
-        high_low <= high_low_next;
-        low_low <= low_low_next;
-        amount_1 <= amount_next;
-        index_1 <= index_0;
-      end
+      high_high <= high_high_next;
+      high_low <= high_low_next;
+      low_low <= low_low_next;
+      amount_1 <= amount_next;
+      index_1 <= index_0;
     end
   end
 
@@ -118,16 +145,29 @@ module rx_power (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+    end
+  end
+
+  logic magnitude_clk;
+
+  rx_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
       magnitude <= '0;
       amount_2 <= '0;
       index_2 <= '0;
     end else begin
-      valid_2 <= valid_1;
-      if (valid_1) begin
-        magnitude <= magnitude_next;
-        amount_2 <= amount_1;
-        index_2 <= index_1;
-      end
+      magnitude <= magnitude_next;
+      amount_2 <= amount_1;
+      index_2 <= index_1;
     end
   end
 
@@ -157,14 +197,27 @@ module rx_power (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_2;
+    end
+  end
+
+  logic output_clk;
+
+  rx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_energy <= '0;
       out_index <= '0;
     end else begin
-      out_valid <= valid_2;
-      if (valid_2) begin
-        out_energy <= {6'd0, saturated ? 26'h3ffffff : window};
-        out_index <= index_2;
-      end
+      out_energy <= {6'd0, saturated ? 26'h3ffffff : window};
+      out_index <= index_2;
     end
   end
 

@@ -7,6 +7,7 @@ module rx_sample_buffer (
   input  logic        scan_en,
 
   input  logic [63:0] beat,
+  input  logic        beat_changed,
   input  logic [1:0]  wr_en,
   input  logic [8:0]  wr_addr0,
   input  logic [8:0]  wr_addr1,
@@ -36,15 +37,49 @@ module rx_sample_buffer (
   // --------------------------------------------------------------------------
   // The write command comes two cycles after its beat, so the beat waits in
   // two registers before it meets the command at the write register.
+  // beat_changed is high in reset and in the cycle after each change of the
+  // beat. A delay register can change only one edge after the register ahead
+  // of it, so each one is gated by that flag, delayed once per stage.
+  logic        beat_d1_clk;
+  logic        beat_d2_clk;
+  logic        beat_d1_changed_q;
   logic [63:0] beat_d1_q;
   logic [63:0] beat_d2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_d1_changed_q <= 1'b1;
+    end else begin
+      beat_d1_changed_q <= beat_changed;
+    end
+  end
+
+  rx_clock_gate u_beat_d1_gate (
+    .clk         (clk),
+    .enable      (beat_changed),
+    .test_enable (scan_en),
+    .gated_clk   (beat_d1_clk)
+  );
+
+  rx_clock_gate u_beat_d2_gate (
+    .clk         (clk),
+    .enable      (beat_d1_changed_q),
+    .test_enable (scan_en),
+    .gated_clk   (beat_d2_clk)
+  );
+
+  always_ff @(posedge beat_d1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_d1_q <= '0;
-      beat_d2_q <= '0;
     end else begin
       beat_d1_q <= beat;
+    end
+  end
+
+  always_ff @(posedge beat_d2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_d2_q <= '0;
+    end else begin
       beat_d2_q <= beat_d1_q;
     end
   end
