@@ -48,6 +48,8 @@ VIEW_CORNERS  := slow typ fast
 
 PARTITION_FLOW := flow/common/kit.tcl \
                   flow/common/checks.tcl \
+                  flow/common/control_tree.tcl \
+                  flow/common/net_trees.tcl \
                   flow/partition/settings.tcl \
                   constraints/grade.tcl \
                   $(PARTITION_SDC) \

@@ -87,7 +87,7 @@ TOP_STAGE_ENV     = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_
 
 # Every stage loads the partition views and the constraints. The stages up to
 # the tree, and the fill, time the slow corner alone.
-TOP_COMMON       := flow/top/load.tcl constraints/grade.tcl $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) \
+TOP_COMMON       := flow/top/load.tcl flow/common/control_tree.tcl flow/common/net_trees.tcl constraints/grade.tcl $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) \
                     tools/tools.mk
 TOP_SLOW_ONLY    := $(TOP_COMMON) flow/common/kit.tcl
 

@@ -239,5 +239,7 @@ report_clock_latency
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+file mkdir $build/reports/cts
+report_net_trees $build/reports/cts/net_trees.txt [control_nets]
 
 write_db $build/7_cts.odb

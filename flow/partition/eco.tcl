@@ -24,13 +24,9 @@ report_worst_slack -min
 # Repair
 # =============================================================================
 
-# Changed nets lose their wires and are routed again around the others. The
-# scan enable is freed of its case analysis for the slew repair, as after the
-# tree.
+# Changed nets lose their wires and are routed again around the others.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 repair_design
-read_constraints $sdc_func
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -5,6 +5,8 @@
 source flow/common/kit.tcl
 source flow/partition/settings.tcl
 source flow/common/checks.tcl
+source flow/common/control_tree.tcl
+source flow/common/net_trees.tcl
 
 read_db $build/4_pdn.odb
 
@@ -20,6 +22,12 @@ set block [ord::get_db_block]
 # =============================================================================
 # Placement
 # =============================================================================
+
+# The reset and the scan enable are held until their trees are planned, since
+# the timing-driven placer and repair would string their buffers into chains.
+foreach {label net} [control_nets] {
+    hold_control_net $net
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -100,28 +108,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 global_placement -timing_driven -routability_driven -density $place_density -incremental
 
 # =============================================================================
-# Reset tree
+# Control trees
 # =============================================================================
 
-# The timing-driven placer strings the reset's buffers into chains of up to
-# 14 stages. They are taken out and the tree is built again by fanout. Note
-# that remove_buffers strips every buffer of the design when its list is
-# empty, so it is only called with names.
-set reset_buffers {}
-set pending [list [[$block findBTerm rst_n] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend reset_buffers [$inst getName]
-            lappend pending [[$inst findITerm X] getNet]
-        }
-    }
-}
-if {[llength $reset_buffers]} {
-    remove_buffers {*}$reset_buffers
+foreach {label net} [control_nets] {
+    plan_control_tree $label $net
 }
 
 estimate_parasitics -placement
@@ -131,5 +122,8 @@ repair_design
 repair_timing -setup -setup_margin $boundary_margin
 
 require_constrained
+
+file mkdir $build/reports/gpl
+report_net_trees $build/reports/gpl/net_trees.txt [control_nets]
 
 write_db $build/5_gpl.odb

@@ -168,9 +168,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 repair_design
-read_constraints $sdc_func
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -22,13 +22,10 @@ estimate_parasitics -placement
 # Repair
 # =============================================================================
 
-# Both modes hold scan_en by case analysis, and repair leaves such a net
-# alone. The case is lifted while ports are buffered and slew and fanout are
-# repaired, so that the enable gets a buffer tree of its own.
-unset_case_analysis [get_ports scan_en]
+# The reset and scan enable keep the trees planned at placement, whose roots
+# serve as their port buffers.
 buffer_ports -inputs -outputs
 repair_design
-read_constraints $sdc_func
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

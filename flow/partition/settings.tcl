@@ -85,6 +85,20 @@ proc find_macro {prefix} {
     error "no macro instance under $prefix"
 }
 
+# The partition's reset and scan enable, each by its port
+proc control_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {rst_n scan_en} {
+        set term [$block findBTerm $port]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "no net on port $port"
+        }
+        lappend nets $port [$term getNet]
+    }
+    return $nets
+}
+
 # The trunk lane's x range in microns, at the west side of the east strip,
 # next to the macro column's halo, so that the Metal5 branches into the bands
 # stay short

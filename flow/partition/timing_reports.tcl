@@ -2,6 +2,8 @@
 # timing_reports.tcl : rx_partition timing and clock reports by stage
 # -----------------------------------------------------------------------------
 
+source flow/common/net_trees.tcl
+
 # Extraction of the routed wires, handed to the timer through SPEF
 proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
@@ -92,6 +94,7 @@ proc report_stage {stage} {
     }
 
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+    report_net_trees $reports/net_trees.txt [control_nets]
     close $summary
     puts [read [open $reports/summary.txt]]
 }

@@ -173,9 +173,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 repair_design
-read_constraints
 
 # The routed wires cost the long broadcasts to the far partitions about
 # 0.6 ns, which took them below the 1.0 ns that boundary paths keep, so setup

@@ -54,3 +54,42 @@ proc resume {stage {sdc ""}} {
   read_db $::build/$stage.odb
   read_constraints $sdc
 }
+
+# ----------------------------------------------------------------------------
+# Control nets
+# ----------------------------------------------------------------------------
+
+# The scan enable by its port, and the core reset by the output of its test
+# mode mux, which is the first cell past buffers behind the synchronizer's
+# last flop in u_core_reset
+proc core_reset_net {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_core_reset.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set pending [list [[$inst findITerm Q] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {![$iterm isInputSignal] || [$master isSequential]} continue
+        foreach output [$load getITerms] {
+          if {![$output isOutputSignal]} continue
+          if {[string match sg13g2_buf_* [$master getName]]} {
+            lappend pending [$output getNet]
+          } else {
+            return [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  error "no test mode mux behind u_core_reset"
+}
+
+proc control_nets {} {
+  set port [[ord::get_db_block] findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no net on port scan_en"
+  }
+  return [list core_reset [core_reset_net] scan_en [$port getNet]]
+}

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source flow/top/load.tcl
+source flow/common/control_tree.tcl
+source flow/common/net_trees.tcl
 resume 4_pdn
 
 # Signals stay at or below TopMetal1, the grid owns TopMetal2.
@@ -14,6 +16,12 @@ set micron [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+
+# The core reset and the scan enable are held until their trees are planned,
+# since the timing-driven placer would string their buffers into chains.
+foreach {label net} [control_nets] {
+  hold_control_net $net
+}
 
 # The spine is sparsely filled, so a low density keeps each unit close to
 # the pins and partitions that it serves.
@@ -212,6 +220,7 @@ set partitions [lsort -index 0 -real [lmap partition [get_cells -filter "ref_nam
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {[$box yMin] / double($micron)}] $pin
 }]]
 set root [[lindex $partitions 0 2] getNet]
+hold_control_net $root 0
 while {1} {
   set drivers {}
   foreach iterm [$root getITerms] {
@@ -255,6 +264,16 @@ foreach entry $partitions index {0 1 2 3} {
 set_dont_touch [get_cells $held]
 set_dont_touch [get_nets [lmap name $held {string cat $name _n}]]
 puts "partition reset chain from [$root getName]"
+
+# ----------------------------------------------------------------------------
+# Control trees
+# ----------------------------------------------------------------------------
+
+# The partitions' reset chain stays on the core reset's root net, beside the
+# planned tree of the top's own registers.
+foreach {label net} [control_nets] {
+  plan_control_tree $label $net [list partition_reset]
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation
@@ -350,6 +369,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+file mkdir $reports/place
+report_net_trees $reports/place/net_trees.txt [control_nets]
 
 # Paths between the top's registers and a partition need 1.0 ns of slack
 # here, because they carry the derates on about 3 ns of unshared clock path

@@ -19,18 +19,18 @@ estimate_parasitics -placement
 # Test port trees
 # ----------------------------------------------------------------------------
 
-# The functional mode holds scan_en and scan_mode by case analysis, and
-# repair leaves such nets alone. The cases are lifted while slew and fanout
-# are repaired, so that both get buffer trees of their own. The port buffer
-# of scan_mode is put in by hand, because buffer_ports passed it over under
-# its case.
+# The functional mode holds scan_mode by case analysis, and repair leaves
+# such a net alone. The case is lifted while slew and fanout are repaired, so
+# that it gets a buffer tree of its own. Its port buffer is put in by hand,
+# because buffer_ports passed it over under its case. The scan enable keeps
+# the tree planned at placement.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set box    [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
 set core   [$block getCoreArea]
 insert_buffer -buffer_cell sg13g2_buf_4 -net scan_mode -buffer_name scan_mode_port \
   -location [list [expr {[$core xMin] / double($micron) + 2.0}] [expr {[$box yMin] / double($micron)}]]
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports scan_mode]
 repair_design
 read_constraints
 

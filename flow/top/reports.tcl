@@ -2,6 +2,8 @@
 # reports.tcl : top timing summary after each late stage
 # ----------------------------------------------------------------------------
 
+source flow/common/net_trees.tcl
+
 proc worst_path_slack {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
@@ -63,6 +65,7 @@ proc report_stage {stage} {
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $folder/setup.rpt
   report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $folder/hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
+  report_net_trees $folder/net_trees.txt [control_nets]
   close $summary
   set file [open $folder/summary.txt]
   puts [read $file]
