@@ -4,6 +4,7 @@
 module rx_combiner (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [3:0]   bin_valid,
   input  logic [127:0] bin_energy,
@@ -40,18 +41,34 @@ module rx_combiner (
   logic [127:0] in_energy_q;
   logic [8:0]   in_index_q;
   logic         in_last_q;
+  logic         in_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid_q  <= 1'b0;
+      in_valid_q <= 1'b0;
+      in_last_q  <= 1'b0;
+    end else begin
+      in_valid_q <= bin_valid[0];
+      in_last_q  <= bin_valid[0] && bin_last[0];
+    end
+  end
+
+  // The partitions load their bin word only with its valid, so the word is
+  // taken on bin_valid[0] alone.
+  rx_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (bin_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_energy_q <= '0;
       in_index_q  <= '0;
-      in_last_q   <= 1'b0;
     end else begin
-      in_valid_q  <= bin_valid[0];
       in_energy_q <= bin_energy;
       in_index_q  <= bin_index[8:0];
-      in_last_q   <= bin_valid[0] && bin_last[0];
     end
   end
 
@@ -60,6 +77,8 @@ module rx_combiner (
     bin_valid == {4{bin_valid[0]}});
   lockstep_index : assert property (@(posedge clk) disable iff (!rst_n)
     !bin_valid[0] || ((bin_index == {4{bin_index[8:0]}}) && (bin_last == {4{bin_last[0]}})));
+  held_word : assert property (@(posedge clk) disable iff (!rst_n)
+    $changed({bin_energy, bin_index[8:0]}) |-> bin_valid[0]);
 
   // ==========================================================================
   // Pass counter
@@ -82,10 +101,18 @@ module rx_combiner (
   logic [8:0]  expect_q;
   logic [8:0]  expect_next;
   logic [31:0] stored_q;
+  logic        expect_clk;
 
   assign expect_next = in_valid_q ? in_index_q + 9'd1 : expect_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_expect_gate (
+    .clk         (clk),
+    .enable      (in_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (expect_clk)
+  );
+
+  always_ff @(posedge expect_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_q <= '0;
     end else begin
@@ -93,8 +120,14 @@ module rx_combiner (
     end
   end
 
-  assign comb_rd_en   = pass_q[0] || readback;
+  // Word 0 of a B pass is read at the edge that ends its A pass, and the
+  // macro holds it until bin 0 arrives, so a read-back must not fall in that
+  // window. The edge that ends a B pass reads nothing.
+  assign comb_rd_en   = readback || (in_valid_q && (pass_q[0] != (in_index_q == 9'd511)));
   assign comb_rd_addr = readback ? readback_addr : expect_next;
+
+  word_zero_held : assert property (@(posedge clk) disable iff (!rst_n)
+    readback |-> !pass_q[0] && !(in_valid_q && (in_index_q == 9'd511)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,23 +148,38 @@ module rx_combiner (
   logic [8:0]  index1_q;
   logic [3:0]  pass1_q;
   logic        last1_q;
+  logic        sum_clk;
 
   assign four_sum = {2'b00, in_energy_q[31:0]}  + {2'b00, in_energy_q[63:32]} +
                     {2'b00, in_energy_q[95:64]} + {2'b00, in_energy_q[127:96]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      v1_q     <= 1'b0;
+      v1_q    <= 1'b0;
+      last1_q <= 1'b0;
+    end else begin
+      v1_q    <= in_valid_q;
+      last1_q <= in_last_q;
+    end
+  end
+
+  // pass_q moves at the edge that ends bin 511, so v1_q covers it.
+  rx_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (in_valid_q || v1_q),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_q    <= '0;
       index1_q <= '0;
       pass1_q  <= '0;
-      last1_q  <= 1'b0;
     end else begin
-      v1_q     <= in_valid_q;
       sum_q    <= (four_sum[33:32] != 2'b00) ? 32'hFFFF_FFFF : four_sum[31:0];
       index1_q <= in_index_q;
       pass1_q  <= pass_q;
-      last1_q  <= in_last_q;
     end
   end
 
@@ -142,39 +190,71 @@ module rx_combiner (
   // Add the stored hydrophone-A energy (cycle 2)
   // ==========================================================================
   logic [32:0] pair_sum;
+  logic        total_clk;
 
   assign pair_sum = {1'b0, sum_q} + {1'b0, pass1_q[0] ? stored_q : 32'd0};
 
+  // total_first stays free-running because it leaves its reset value at the
+  // first edge. stored_q moves only in the cycle after a read, and a read
+  // of the pass is issued with in_valid_q, so v1_q or total_valid covers it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total_valid       <= 1'b0;
-      total             <= '0;
-      total_index       <= '0;
       total_first       <= 1'b0;
-      total_b_pass      <= 1'b0;
-      total_hypothesis  <= '0;
       total_symbol_last <= 1'b0;
     end else begin
       total_valid       <= v1_q;
-      total             <= pair_sum[32] ? 32'hFFFF_FFFF : pair_sum[31:0];
-      total_index       <= index1_q;
       total_first       <= (index1_q == 9'd0);
-      total_b_pass      <= pass1_q[0];
-      total_hypothesis  <= pass1_q[3:1];
       total_symbol_last <= last1_q;
+    end
+  end
+
+  rx_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (v1_q || total_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total            <= '0;
+      total_index      <= '0;
+      total_b_pass     <= 1'b0;
+      total_hypothesis <= '0;
+    end else begin
+      total            <= pair_sum[32] ? 32'hFFFF_FFFF : pair_sum[31:0];
+      total_index      <= index1_q;
+      total_b_pass     <= pass1_q[0];
+      total_hypothesis <= pass1_q[3:1];
     end
   end
 
   // ==========================================================================
   // Write-back (cycle 3)
   // ==========================================================================
+  logic write_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      comb_wr_en   <= 1'b0;
+      comb_wr_en <= 1'b0;
+    end else begin
+      comb_wr_en <= total_valid;
+    end
+  end
+
+  rx_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (total_valid || comb_wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       comb_wr_addr <= '0;
       comb_wr_data <= '0;
     end else begin
-      comb_wr_en   <= total_valid;
       comb_wr_addr <= total_index;
       comb_wr_data <= total;
     end

@@ -4,6 +4,7 @@
 module rx_doppler_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [8:0]  cfg_step,
   input  logic [15:0] cfg_kp,
@@ -96,20 +97,34 @@ module rx_doppler_loop (
   assign final_valid = entry_valid[0] || entry_valid[1] || entry_valid[2] || entry_valid[3];
 
   logic decide_q;
+  logic pass_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_valid_q      <= 1'b0;
-      best_sum_q        <= '0;
-      best_hypothesis_q <= '0;
-      decide_q          <= 1'b0;
+      best_valid_q <= 1'b0;
+      decide_q     <= 1'b0;
     end else begin
       decide_q <= pass_valid && pass_symbol_last;
       if (pass_valid) begin
-        best_valid_q      <= final_valid;
-        best_sum_q        <= final_sum;
-        best_hypothesis_q <= wins[0] ? best_hypothesis_q : pass_hypothesis;
+        best_valid_q <= final_valid;
       end
+    end
+  end
+
+  rx_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_sum_q        <= '0;
+      best_hypothesis_q <= '0;
+    end else begin
+      best_sum_q        <= final_sum;
+      best_hypothesis_q <= wins[0] ? best_hypothesis_q : pass_hypothesis;
     end
   end
 
@@ -137,10 +152,10 @@ module rx_doppler_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       common_bin_q <= '0;
-    end else if (pass_valid && (pass_hypothesis == 3'd4)) begin
+    end else if (pass_hypothesis == 3'd4) begin
       common_bin_q <= pass_bin;
     end
   end
@@ -160,33 +175,48 @@ module rx_doppler_loop (
   logic [41:0] difference;
   logic        quotient_bit;
   logic        divide_end_q;
+  logic        divide_start;
+  logic        divide_clk;
 
   // The remainder stays below twice the divisor, so bit 41 of the
   // difference is set exactly when the subtraction borrows.
   assign difference   = remainder_q - {1'b0, pass_energy};
   assign quotient_bit = !difference[41];
 
+  assign divide_start = pass_valid && (pass_hypothesis != 3'd7);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_end_q <= 1'b0;
+    end else begin
+      divide_end_q <= (divide_count_q == 4'd1);
+    end
+  end
+
+  rx_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_start || (divide_count_q != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_count_q      <= '0;
       divide_hypothesis_q <= '0;
       divide_zero_q       <= 1'b0;
       remainder_q         <= '0;
       quotient_q          <= '0;
-      divide_end_q        <= 1'b0;
-    end else begin
-      divide_end_q <= (divide_count_q == 4'd1);
-      if (pass_valid && (pass_hypothesis != 3'd7)) begin
-        divide_count_q      <= 4'd11;
-        divide_hypothesis_q <= pass_hypothesis;
-        divide_zero_q       <= (pass_energy == 41'd0);
-        remainder_q         <= {10'd0, pass_sum};
-        quotient_q          <= '0;
-      end else if (divide_count_q != 4'd0) begin
-        divide_count_q <= divide_count_q - 4'd1;
-        remainder_q    <= {quotient_bit ? difference[40:0] : remainder_q[40:0], 1'b0};
-        quotient_q     <= {quotient_q[9:0], quotient_bit};
-      end
+    end else if (divide_start) begin
+      divide_count_q      <= 4'd11;
+      divide_hypothesis_q <= pass_hypothesis;
+      divide_zero_q       <= (pass_energy == 41'd0);
+      remainder_q         <= {10'd0, pass_sum};
+      quotient_q          <= '0;
+    end else if (divide_count_q != 4'd0) begin
+      divide_count_q <= divide_count_q - 4'd1;
+      remainder_q    <= {quotient_bit ? difference[40:0] : remainder_q[40:0], 1'b0};
+      quotient_q     <= {quotient_q[9:0], quotient_bit};
     end
   end
 
@@ -202,6 +232,7 @@ module rx_doppler_loop (
   logic [10:0] target_share_q;
   logic        common_q;
   logic        settle_q;
+  logic        share_clk;
 
   assign share = divide_zero_q ? 11'd0 : quotient_q;
 
@@ -210,7 +241,7 @@ module rx_doppler_loop (
                   (({1'b0, target_q} + {1'b0, divide_hypothesis_q}) < 4'd8);
 
   // The remainder still holds W in the first divider step.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       common_q <= 1'b0;
     end else if ((divide_count_q == 4'd11) && (divide_hypothesis_q == 3'd4)) begin
@@ -220,29 +251,40 @@ module rx_doppler_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle_q <= 1'b0;
+    end else begin
+      settle_q <= divide_end_q;
+    end
+  end
+
+  rx_clock_gate u_share_gate (
+    .clk         (clk),
+    .enable      (divide_end_q),
+    .test_enable (scan_en),
+    .gated_clk   (share_clk)
+  );
+
+  always_ff @(posedge share_clk or negedge rst_n) begin
+    if (!rst_n) begin
       share_lower_q  <= '0;
       share_common_q <= '0;
       share_upper_q  <= '0;
       target_q       <= '0;
       target_share_q <= '0;
-      settle_q       <= 1'b0;
     end else begin
-      settle_q <= divide_end_q;
-      if (divide_end_q) begin
-        if (divide_hypothesis_q == 3'd3) begin
-          share_lower_q <= share;
-        end
-        if (divide_hypothesis_q == 3'd4) begin
-          share_common_q <= share;
-        end
-        if (divide_hypothesis_q == 3'd5) begin
-          share_upper_q <= share;
-        end
-        if ((divide_hypothesis_q == 3'd0) || (share > target_share_q) ||
-            ((share == target_share_q) && closer)) begin
-          target_q       <= divide_hypothesis_q;
-          target_share_q <= share;
-        end
+      if (divide_hypothesis_q == 3'd3) begin
+        share_lower_q <= share;
+      end
+      if (divide_hypothesis_q == 3'd4) begin
+        share_common_q <= share;
+      end
+      if (divide_hypothesis_q == 3'd5) begin
+        share_upper_q <= share;
+      end
+      if ((divide_hypothesis_q == 3'd0) || (share > target_share_q) ||
+          ((share == target_share_q) && closer)) begin
+        target_q       <= divide_hypothesis_q;
+        target_share_q <= share;
       end
     end
   end
@@ -267,6 +309,7 @@ module rx_doppler_loop (
   logic               jump_ready_q;
   logic               concentrated_q;
   logic signed [12:0] early_q;
+  logic               early_clk;
 
   assign step = (cfg_step > STEP_MAX) ? STEP_MAX : cfg_step;
 
@@ -293,7 +336,21 @@ module rx_doppler_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_late_q  <= 1'b0;
+      settle_late_q <= 1'b0;
+    end else begin
+      settle_late_q <= settle_q;
+    end
+  end
+
+  rx_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (settle_q || settle_late_q),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk or negedge rst_n) begin
+    if (!rst_n) begin
       early_gap_q    <= '0;
       early_fall_q   <= 1'b0;
       early_strong_q <= 1'b0;
@@ -302,7 +359,6 @@ module rx_doppler_loop (
       concentrated_q <= 1'b0;
       jump_offset_q  <= '0;
     end else begin
-      settle_late_q <= settle_q;
       if (settle_q && (divide_hypothesis_q == 3'd5)) begin
         early_gap_q    <= gap;
         early_fall_q   <= share_lower_q > share_upper_q;
@@ -340,6 +396,9 @@ module rx_doppler_loop (
   logic signed [19:0] sum_product_q;
   logic signed [18:0] ki_product_q;
   logic signed [16:0] gain_sum_q;
+  logic               refresh_q;
+  logic               gain_clk;
+  logic               decide_clk;
 
   assign last_drift = first_q ? 3'sd0 : drift_q;
   assign residual   = common_bin_q[1:0];
@@ -360,9 +419,27 @@ module rx_doppler_loop (
   assign jump   = detect && !first_q && jump_ready_q;
   assign track  = common_q && !first_q && !jump;
 
+  // Set in reset and after every load. The shadows change only at an edge
+  // with load high, and the filter sums leave their reset value at the first
+  // edge, so both groups below are clocked in the cycle that follows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_q <= 1'b1;
+    end else begin
+      refresh_q <= load;
+    end
+  end
+
   // The shadows hold still during a symbol, so the gain sum is ready long
   // before the products need it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (refresh_q),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_sum_q <= '0;
     end else begin
@@ -380,19 +457,33 @@ module rx_doppler_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide_q),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
     if (!rst_n) begin
       drift_q <= '0;
-    end else if (decide_q && first_q) begin
+    end else if (first_q) begin
       drift_q <= '0;
-    end else if (decide_q && track) begin
+    end else if (track) begin
       drift_q <= drift;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c7_q              <= 1'b0;
+      c7_q <= 1'b0;
+    end else begin
+      c7_q <= decide_q;
+    end
+  end
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update7_q         <= 1'b0;
       offset7_q         <= '0;
       sum_product_q     <= '0;
@@ -404,20 +495,17 @@ module rx_doppler_loop (
       result_drift      <= '0;
       result_flags      <= '0;
     end else begin
-      c7_q <= decide_q;
-      if (decide_q) begin
-        update7_q         <= jump || track;
-        offset7_q         <= jump ? jump_offset_q : (track && concentrated_q) ? early_q : 13'sd0;
-        // The zeros must be signed, or the conditional turns the products unsigned.
-        sum_product_q     <= track ? gain_sum_q * drift : 20'sd0;
-        ki_product_q      <= track ? $signed(cfg_ki) * drift : 19'sd0;
-        result_sum        <= best_sum_q;
-        result_bin        <= common_bin_q;
-        result_hypothesis <= best_hypothesis_q;
-        result_decision   <= decision;
-        result_drift      <= drift;
-        result_flags      <= {best_sum_q == 32'hFFFF_FFFF, first_q, jump || track, detect};
-      end
+      update7_q         <= jump || track;
+      offset7_q         <= jump ? jump_offset_q : (track && concentrated_q) ? early_q : 13'sd0;
+      // The zeros must be signed, or the conditional turns the products unsigned.
+      sum_product_q     <= track ? gain_sum_q * drift : 20'sd0;
+      ki_product_q      <= track ? $signed(cfg_ki) * drift : 19'sd0;
+      result_sum        <= best_sum_q;
+      result_bin        <= common_bin_q;
+      result_hypothesis <= best_hypothesis_q;
+      result_decision   <= decision;
+      result_drift      <= drift;
+      result_flags      <= {best_sum_q == 32'hFFFF_FFFF, first_q, jump || track, detect};
     end
   end
 
@@ -434,6 +522,8 @@ module rx_doppler_loop (
   logic               update8_q;
   logic signed [23:0] sum_i_q;
   logic signed [23:0] sum_p_q;
+  logic [2:0]         travel_q;
+  logic               sum_clk;
 
   assign offset_wide = {{11{offset7_q[12]}}, offset7_q};
   assign both_wide   = {{4{sum_product_q[19]}}, sum_product_q};
@@ -443,13 +533,29 @@ module rx_doppler_loop (
     if (!rst_n) begin
       c8_q      <= 1'b0;
       update8_q <= 1'b0;
-      sum_i_q   <= '0;
-      sum_p_q   <= '0;
     end else begin
       c8_q      <= c7_q;
       update8_q <= update7_q;
-      sum_i_q   <= integrator_q + (offset_wide <<< 4) + ki_wide;
-      sum_p_q   <= integrator_q + (offset_wide <<< 4) + both_wide;
+    end
+  end
+
+  // The sums follow the products, which load with c7_q rising, and the
+  // integrator, which loads at an edge with c8_q or load high. Those edges
+  // are followed by c7_q, travel_q[0] or refresh_q.
+  rx_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (c7_q || travel_q[0] || refresh_q),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i_q <= '0;
+      sum_p_q <= '0;
+    end else begin
+      sum_i_q <= integrator_q + (offset_wide <<< 4) + ki_wide;
+      sum_p_q <= integrator_q + (offset_wide <<< 4) + both_wide;
     end
   end
 
@@ -484,6 +590,9 @@ module rx_doppler_loop (
 
   assign integrator_load = load && ratio_apply;
 
+  // Kept on clk because the reset values are not zero. A two-state
+  // simulation starts with the reset already low and sees no edge of it, so
+  // a gated register would start at zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio        <= 18'd65536;
@@ -502,8 +611,6 @@ module rx_doppler_loop (
   // ==========================================================================
   // Completion, once the ratio has reached the resamplers (cycle 12)
   // ==========================================================================
-  logic [2:0] travel_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       travel_q  <= '0;

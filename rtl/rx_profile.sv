@@ -140,6 +140,7 @@ module rx_profile (
   logic [8:0]  energy_high_q;
   logic        energy_carry_q;
   logic [32:0] energy_next;
+  logic        carry_clk;
 
   assign energy_next = {1'b0, pass_head ? 32'd0 : energy_low_q} + {1'b0, total};
 
@@ -154,14 +155,25 @@ module rx_profile (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_carry_q <= 1'b0;
-      energy_high_q  <= '0;
     end else begin
       energy_carry_q <= b_valid && energy_next[32];
-      if (b_valid && pass_head) begin
-        energy_high_q <= '0;
-      end else begin
-        energy_high_q <= energy_high_q + {8'd0, energy_carry_q};
-      end
+    end
+  end
+
+  rx_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      ((b_valid && pass_head) || energy_carry_q),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_high_q <= '0;
+    end else if (b_valid && pass_head) begin
+      energy_high_q <= '0;
+    end else begin
+      energy_high_q <= energy_high_q + 9'd1;
     end
   end
 
@@ -285,10 +297,18 @@ module rx_profile (
   logic        best_valid_q;
   logic [31:0] best_sum_q;
   logic [8:0]  best_bin_q;
+  logic        best_clk;
 
   assign full_window = v3_q && (index3_q >= {6'd0, size_less_one}) && (index3_q != 9'd511);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (v3_q),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid_q <= 1'b0;
       best_sum_q   <= '0;
@@ -371,38 +391,48 @@ module rx_profile (
   logic       pass_end_q;
   logic [2:0] end_hypothesis_q;
   logic       end_symbol_last_q;
+  logic       result_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_end_q        <= 1'b0;
-      end_hypothesis_q  <= '0;
-      end_symbol_last_q <= 1'b0;
+      pass_end_q <= 1'b0;
+      pass_valid <= 1'b0;
     end else begin
       pass_end_q <= pass_end;
-      if (pass_end) begin
-        end_hypothesis_q  <= hypothesis3_q;
-        end_symbol_last_q <= symbol_last3_q;
-      end
+      pass_valid <= pass_end_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (pass_end || pass_end_q),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_valid       <= 1'b0;
+      end_hypothesis_q  <= '0;
+      end_symbol_last_q <= 1'b0;
+    end else if (pass_end) begin
+      end_hypothesis_q  <= hypothesis3_q;
+      end_symbol_last_q <= symbol_last3_q;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pass_hypothesis  <= '0;
       pass_symbol_last <= 1'b0;
       cand_valid       <= '0;
       cand_sum         <= '0;
       cand_bin         <= '0;
-    end else begin
-      pass_valid <= pass_end_q;
-      if (pass_end_q) begin
-        pass_hypothesis  <= end_hypothesis_q;
-        pass_symbol_last <= end_symbol_last_q;
-        cand_valid       <= {l2_valid[2], l2_valid[1], l2_valid[0]};
-        cand_sum         <= {l2_sum[2], l2_sum[1], l2_sum[0]};
-        cand_bin         <= {l2_bin[2], l2_bin[1], l2_bin[0]};
-      end
+    end else if (pass_end_q) begin
+      pass_hypothesis  <= end_hypothesis_q;
+      pass_symbol_last <= end_symbol_last_q;
+      cand_valid       <= {l2_valid[2], l2_valid[1], l2_valid[0]};
+      cand_sum         <= {l2_sum[2], l2_sum[1], l2_sum[0]};
+      cand_bin         <= {l2_bin[2], l2_bin[1], l2_bin[0]};
     end
   end
 
@@ -413,6 +443,7 @@ module rx_profile (
   logic [2:0]  tail_slot_q;
   logic        stream_write;
   logic [31:0] tail_word;
+  logic        port_clk;
 
   // wrapped window k is kept under 6 - k
   always_comb begin
@@ -441,33 +472,44 @@ module rx_profile (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prof_men  <= 1'b0;
-      prof_wen  <= 1'b0;
-      prof_ren  <= 1'b0;
+      prof_men <= 1'b0;
+      prof_wen <= 1'b0;
+      prof_ren <= 1'b0;
+    end else if (stream_write || tail_run_q) begin
+      prof_men <= 1'b1;
+      prof_wen <= 1'b1;
+      prof_ren <= 1'b0;
+    end else if (readback) begin
+      prof_men <= 1'b1;
+      prof_wen <= 1'b0;
+      prof_ren <= 1'b1;
+    end else begin
+      prof_men <= 1'b0;
+      prof_wen <= 1'b0;
+      prof_ren <= 1'b0;
+    end
+  end
+
+  rx_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (stream_write || tail_run_q || readback),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       prof_addr <= '0;
       prof_din  <= '0;
     end else if (stream_write) begin
-      prof_men  <= 1'b1;
-      prof_wen  <= 1'b1;
-      prof_ren  <= 1'b0;
       prof_addr <= index3_q;
       prof_din  <= window_sum;
     end else if (tail_run_q) begin
-      prof_men  <= 1'b1;
-      prof_wen  <= 1'b1;
-      prof_ren  <= 1'b0;
       prof_addr <= {6'd0, tail_slot_q};
       prof_din  <= tail_word;
-    end else if (readback) begin
-      prof_men  <= 1'b1;
-      prof_wen  <= 1'b0;
-      prof_ren  <= 1'b1;
+    end else begin
       prof_addr <= readback_addr;
       prof_din  <= '0;
-    end else begin
-      prof_men  <= 1'b0;
-      prof_wen  <= 1'b0;
-      prof_ren  <= 1'b0;
     end
   end
 

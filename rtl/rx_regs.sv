@@ -87,9 +87,11 @@ module rx_regs (
   logic [1:0] wait_q;
   logic       take;
   logic       write_now;
+  logic       mem_access;
 
-  assign take      = (phase_q == IDLE) && acc_valid;
-  assign write_now = take && acc_write;
+  assign take       = (phase_q == IDLE) && acc_valid;
+  assign write_now  = take && acc_write;
+  assign mem_access = !acc_write && (acc_addr == ADDR_MEM_DATA);
 
   // ==========================================================================
   // Configuration bank, clocked only on a write
@@ -178,34 +180,48 @@ module rx_regs (
   // Control, ratio and memory address
   // ==========================================================================
   logic [9:0] mem_addr_q;
+  logic       control_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      freeze        <= 1'b0;
-      ratio_pending <= 1'b0;
-      ratio_value   <= 18'd65536;
-      mem_addr_q    <= '0;
+      freeze     <= 1'b0;
+      mem_addr_q <= '0;
     end else begin
-      if (write_now && (acc_addr == ADDR_CONTROL)) begin
+      if (acc_addr == ADDR_CONTROL) begin
         freeze <= acc_wdata[0];
       end
 
-      if (write_now && (acc_addr == ADDR_RATIO)) begin
-        ratio_pending <= 1'b1;
-        if (acc_wdata[17:0] < RATIO_MIN) begin
-          ratio_value <= RATIO_MIN;
-        end else if (acc_wdata[17:0] > RATIO_MAX) begin
-          ratio_value <= RATIO_MAX;
-        end else begin
-          ratio_value <= acc_wdata[17:0];
-        end
-      end else if (load) begin
-        ratio_pending <= 1'b0;
-      end
-
-      if (write_now && (acc_addr == ADDR_MEM_ADDR)) begin
+      if (acc_addr == ADDR_MEM_ADDR) begin
         mem_addr_q <= acc_wdata[9:0];
       end
+    end
+  end
+
+  // The ratio stays on clk because its reset value is not zero. A two-state
+  // simulation starts with the reset already low and sees no edge of it, so
+  // a gated register would start at zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio_pending <= 1'b0;
+      ratio_value   <= 18'd65536;
+    end else if (write_now && (acc_addr == ADDR_RATIO)) begin
+      ratio_pending <= 1'b1;
+      if (acc_wdata[17:0] < RATIO_MIN) begin
+        ratio_value <= RATIO_MIN;
+      end else if (acc_wdata[17:0] > RATIO_MAX) begin
+        ratio_value <= RATIO_MAX;
+      end else begin
+        ratio_value <= acc_wdata[17:0];
+      end
+    end else if (load) begin
+      ratio_pending <= 1'b0;
     end
   end
 
@@ -220,8 +236,16 @@ module rx_regs (
   logic [15:0] dropped_q;
   logic [15:0] overruns_q;
   logic [15:0] lost_q;
+  logic        status_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rx_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (result_valid || dropped_event || overrun_event || lost_event),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_low_q <= '0;
       last_sum_q <= '0;
@@ -293,7 +317,6 @@ module rx_regs (
       phase_q       <= IDLE;
       wait_q        <= '0;
       acc_done      <= 1'b0;
-      acc_rdata     <= '0;
       comb_readback <= 1'b0;
       prof_readback <= 1'b0;
     end else begin
@@ -304,12 +327,11 @@ module rx_regs (
       case (phase_q)
         IDLE: begin
           if (take) begin
-            if (!acc_write && (acc_addr == ADDR_MEM_DATA)) begin
+            if (mem_access) begin
               phase_q <= MEM;
             end else begin
-              acc_done  <= 1'b1;
-              acc_rdata <= acc_write ? 32'd0 : read_value;
-              phase_q   <= HOLD;
+              acc_done <= 1'b1;
+              phase_q  <= HOLD;
             end
           end
         end
@@ -327,9 +349,8 @@ module rx_regs (
           if (!acc_valid) begin
             phase_q <= IDLE;
           end else if (wait_q == 2'd0) begin
-            acc_done  <= 1'b1;
-            acc_rdata <= mem_addr_q[9] ? prof_readback_data : comb_readback_data;
-            phase_q   <= HOLD;
+            acc_done <= 1'b1;
+            phase_q  <= HOLD;
           end else begin
             wait_q <= wait_q - 2'd1;
           end
@@ -340,6 +361,28 @@ module rx_regs (
           end
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+  logic rdata_clk;
+
+  rx_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (take || (phase_q == READ)),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_rdata <= '0;
+    end else if (take && !mem_access) begin
+      acc_rdata <= acc_write ? 32'd0 : read_value;
+    end else if ((phase_q == READ) && acc_valid && (wait_q == 2'd0)) begin
+      acc_rdata <= mem_addr_q[9] ? prof_readback_data : comb_readback_data;
     end
   end
 

@@ -4,6 +4,7 @@
 module rx_ring_cdc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_req,
   input  logic        ring_write,
   input  logic [7:0]  ring_addr,
@@ -47,28 +48,70 @@ module rx_ring_cdc (
   // --------------------------------------------------------------------------
   // Access and acknowledge
   // --------------------------------------------------------------------------
-  // The held word is copied when the synchronized request rises. It has been
-  // stable since the ring_clk edge that raised the request, at least two clk
-  // periods earlier.
+  logic take_word;
+  logic take_answer;
+
+  assign take_word   = req_sync && !acc_valid && !core_ack;
+  assign take_answer = req_sync && acc_valid && acc_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid  <= 1'b0;
-      acc_write  <= 1'b0;
-      acc_addr   <= '0;
-      acc_wdata  <= '0;
-      core_ack   <= 1'b0;
-      core_rdata <= '0;
+      acc_valid <= 1'b0;
+      core_ack  <= 1'b0;
     end else if (!req_sync) begin
       acc_valid <= 1'b0;
       core_ack  <= 1'b0;
-    end else if (!acc_valid && !core_ack) begin
+    end else if (take_word) begin
       acc_valid <= 1'b1;
+    end else if (take_answer) begin
+      acc_valid <= 1'b0;
+      core_ack  <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access word
+  // --------------------------------------------------------------------------
+  // The held word is copied when the synchronized request rises. It has been
+  // stable since the ring_clk edge that raised the request, at least two clk
+  // periods earlier.
+  logic word_clk;
+
+  rx_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (take_word),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_write <= 1'b0;
+      acc_addr  <= '0;
+      acc_wdata <= '0;
+    end else begin
       acc_write <= ring_write;
       acc_addr  <= ring_addr;
       acc_wdata <= ring_wdata;
-    end else if (acc_valid && acc_done) begin
-      acc_valid  <= 1'b0;
-      core_ack   <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+  logic answer_clk;
+
+  rx_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (take_answer),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rdata <= '0;
+    end else begin
       core_rdata <= acc_rdata;
     end
   end

@@ -4,6 +4,7 @@
 module rx_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic [17:0] ratio,
@@ -43,16 +44,27 @@ module rx_seq (
   // Beat input register and rate check
   // ==========================================================================
   logic       beat_q;
+  logic       beat_late_q;
   logic [6:0] gap_q;
   logic       had_beat_q;
+  logic       beat_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_q <= 1'b0;
+      beat_q      <= 1'b0;
+      beat_late_q <= 1'b0;
     end else begin
-      beat_q <= smp_valid;
+      beat_q      <= smp_valid;
+      beat_late_q <= beat_q;
     end
   end
+
+  rx_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_q),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +168,7 @@ module rx_seq (
   assign old_done = old_write && (old_write_address == 9'd511) && !old_write_drop;
   assign new_done = new_write && (new_write_address == 9'd511) && !new_write_drop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       started_q     <= 1'b0;
       position_q    <= '0;
@@ -168,7 +180,7 @@ module rx_seq (
       old_buffer_q  <= 1'b0;
       old_drop_q    <= 1'b0;
       old_address_q <= '0;
-    end else if (beat_q) begin
+    end else begin
       if (frame_start) begin
         started_q    <= 1'b1;
         fraction_q   <= next_fraction;
@@ -190,16 +202,33 @@ module rx_seq (
   // ==========================================================================
   // Write command register
   // ==========================================================================
+  logic address_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl_wr_en    <= '0;
-      ctl_wr_addr0 <= '0;
-      ctl_wr_addr1 <= '0;
+      ctl_wr_en <= '0;
     end else begin
       ctl_wr_en[0] <= (old_write && !old_write_drop && !old_write_buffer) ||
                       (new_write && !new_write_drop && !new_write_buffer);
       ctl_wr_en[1] <= (old_write && !old_write_drop && old_write_buffer) ||
                       (new_write && !new_write_drop && new_write_buffer);
+    end
+  end
+
+  // Without a beat both addresses follow old_address_q, which moves only at
+  // a beat, so the cycle after a beat is clocked as well.
+  rx_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (beat_q || beat_late_q),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_wr_addr0 <= '0;
+      ctl_wr_addr1 <= '0;
+    end else begin
       ctl_wr_addr0 <= (new_write && !new_write_buffer) ? new_write_address : old_write_address;
       ctl_wr_addr1 <= (new_write && new_write_buffer) ? new_write_address : old_write_address;
     end
@@ -215,6 +244,7 @@ module rx_seq (
   logic       first_mark_q;
   logic       start_buffer;
   logic       start_ready;
+  logic       symbol_clk;
 
   assign start_ready  = (mode_q == IDLE) && !freeze &&
                         ((state_q[0] == FULL) || (state_q[1] == FULL));
@@ -223,15 +253,10 @@ module rx_seq (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode_q        <= IDLE;
-      delay_q       <= '0;
-      read_buffer_q <= 1'b0;
-      load          <= 1'b0;
-      first_mark_q  <= 1'b0;
-      ctl_start     <= 1'b0;
-      ctl_rbuf      <= 1'b0;
-      ctl_phase     <= '0;
-      first_q       <= 1'b1;
+      mode_q    <= IDLE;
+      load      <= 1'b0;
+      ctl_start <= 1'b0;
+      first_q   <= 1'b1;
     end else begin
       load      <= 1'b0;
       ctl_start <= 1'b0;
@@ -243,22 +268,16 @@ module rx_seq (
       case (mode_q)
         IDLE: begin
           if (start_ready) begin
-            mode_q        <= WAIT;
-            delay_q       <= 3'(START_DELAY);
-            read_buffer_q <= start_buffer;
-            load          <= 1'b1;
-            first_mark_q  <= first_q;
-            first_q       <= 1'b0;
+            mode_q  <= WAIT;
+            load    <= 1'b1;
+            first_q <= 1'b0;
           end
         end
         WAIT: begin
           if (delay_q == 3'd1) begin
             mode_q    <= RUN;
             ctl_start <= 1'b1;
-            ctl_rbuf  <= read_buffer_q;
-            ctl_phase <= phase_q[read_buffer_q];
           end
-          delay_q <= delay_q - 3'd1;
         end
         RUN: begin
           if (symbol_done) begin
@@ -274,6 +293,34 @@ module rx_seq (
     end
   end
 
+  // Symbol words
+  rx_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (start_ready || (mode_q == WAIT)),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_q       <= '0;
+      read_buffer_q <= 1'b0;
+      first_mark_q  <= 1'b0;
+      ctl_rbuf      <= 1'b0;
+      ctl_phase     <= '0;
+    end else if (mode_q == IDLE) begin
+      delay_q       <= 3'(START_DELAY);
+      read_buffer_q <= start_buffer;
+      first_mark_q  <= first_q;
+    end else begin
+      if (delay_q == 3'd1) begin
+        ctl_rbuf  <= read_buffer_q;
+        ctl_phase <= phase_q[read_buffer_q];
+      end
+      delay_q <= delay_q - 3'd1;
+    end
+  end
+
   // ==========================================================================
   // Buffer states
   // ==========================================================================
@@ -282,14 +329,20 @@ module rx_seq (
   assign leave_loop = (mode_q == LOOP) && loop_done;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_q[b] <= '0;
+      end else if (frame_start && alloc_ok && (alloc_buffer == 1'(b))) begin
+        phase_q[b] <= next_fraction;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state_q[b] <= FREE;
-        phase_q[b] <= '0;
       end else begin
         if (frame_start && alloc_ok && (alloc_buffer == 1'(b))) begin
           state_q[b] <= FILL;
-          phase_q[b] <= next_fraction;
         end else if ((old_done && (old_write_buffer == 1'(b))) ||
                      (new_done && (new_write_buffer == 1'(b)))) begin
           state_q[b] <= FULL;

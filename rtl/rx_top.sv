@@ -81,6 +81,7 @@ module rx_top (
   rx_ring_cdc u_ring_cdc (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ring_req      (ring_req),
     .ring_write    (ring_write),
     .ring_addr     (ring_addr),
@@ -189,6 +190,7 @@ module rx_top (
   rx_seq u_seq (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .smp_valid     (smp_valid),
     .ratio         (ratio),
     .freeze        (freeze),
@@ -221,21 +223,70 @@ module rx_top (
   logic [17:0] bcast_chirp_rate_q;
   logic [4:0]  bcast_shift_q;
 
+  // Start strobe and ratio
+  // The ratio stays free-running because it carries loop cycles 10 to 12 and
+  // changes in the cycle after the loop filter loads it.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      bcast_start_q      <= 1'b0;
-      bcast_rbuf_q       <= 1'b0;
-      bcast_phase_q      <= '0;
-      bcast_ratio_q      <= 18'd65536;
+      bcast_start_q <= 1'b0;
+      bcast_ratio_q <= 18'd65536;
+    end else begin
+      bcast_start_q <= seq_start;
+      bcast_ratio_q <= ratio;
+    end
+  end
+
+  // Start words
+  // The sequencer loads ctl_rbuf and ctl_phase only at the edge that raises
+  // ctl_start, so seq_start is high in every cycle in which they differ from
+  // the broadcast copy.
+  logic start_clk;
+
+  rx_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (seq_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bcast_rbuf_q  <= 1'b0;
+      bcast_phase_q <= '0;
+    end else begin
+      bcast_rbuf_q  <= seq_rbuf;
+      bcast_phase_q <= seq_phase;
+    end
+  end
+
+  // Configuration words
+  // The shadows change only at an edge with load high, so the copy is
+  // clocked one cycle later, on load_late_q.
+  logic load_late_q;
+  logic bcast_clk;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_late_q <= 1'b0;
+    end else begin
+      load_late_q <= load;
+    end
+  end
+
+  rx_clock_gate u_bcast_gate (
+    .clk         (clk),
+    .enable      (load_late_q),
+    .test_enable (scan_en),
+    .gated_clk   (bcast_clk)
+  );
+
+  always_ff @(posedge bcast_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       bcast_step_q       <= '0;
       bcast_chirp_freq_q <= '0;
       bcast_chirp_rate_q <= '0;
       bcast_shift_q      <= '0;
     end else begin
-      bcast_start_q      <= seq_start;
-      bcast_rbuf_q       <= seq_rbuf;
-      bcast_phase_q      <= seq_phase;
-      bcast_ratio_q      <= ratio;
       bcast_step_q       <= cfg_step;
       bcast_chirp_freq_q <= cfg_chirp_freq;
       bcast_chirp_rate_q <= cfg_chirp_rate;
@@ -373,6 +424,7 @@ module rx_top (
   rx_combiner u_combiner (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .bin_valid         (bin_valid),
     .bin_energy        (bin_energy),
     .bin_index         (bin_index),
@@ -474,6 +526,7 @@ module rx_top (
   rx_doppler_loop u_loop (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cfg_step          (cfg_step),
     .cfg_kp            (cfg_kp),
     .cfg_ki            (cfg_ki),
