@@ -7,7 +7,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${RING_BUILD_DIR:-$root/build/ring}
 seeds=${RING_SEEDS:-"1 2 3"}
-tests="normal refused ring_reset core_reset both"
+tests="normal refused ring_reset core_reset both core_idle"
 
 mkdir -p "$build"
 
@@ -15,15 +15,15 @@ mkdir -p "$build"
 verilator --lint-only -Wall \
   "$root/rtl/rx_sync_2ff.sv" "$root/rtl/rx_ring.sv" "$root/rtl/rx_ring_cdc.sv" \
   --top-module rx_ring || exit 1
-verilator --lint-only -Wall \
-  "$root/rtl/rx_sync_2ff.sv" "$root/rtl/rx_ring_cdc.sv" \
-  --top-module rx_ring_cdc || exit 1
+verilator --lint-only -Wall "$root/tests/unit/top/lint.vlt" \
+  "$root/rtl/rx_sync_2ff.sv" "$root/rtl/rx_clock_gate.sv" "$root/rtl/rx_ring_cdc.sv" \
+  "$root/tb/models/sg13g2_slgcp_1.v" --top-module rx_ring_cdc || exit 1
 
 # build
 verilator --binary --timing --timescale 1ps/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module rx_ring_tb -Mdir "$build/obj" -o rx_ring_tb \
-  "$root/rtl/rx_sync_2ff.sv" "$root/rtl/rx_ring.sv" "$root/rtl/rx_ring_cdc.sv" \
-  "$root/tests/unit/ring/rx_ring_tb.sv" > "$build/build.log" 2>&1 || {
+  "$root/rtl/rx_sync_2ff.sv" "$root/rtl/rx_ring.sv" "$root/rtl/rx_clock_gate.sv" \
+  "$root/rtl/rx_ring_cdc.sv" "$root/tb/models/sg13g2_slgcp_1.v" "$root/tests/unit/ring/rx_ring_tb.sv" > "$build/build.log" 2>&1 || {
   tail -n 30 "$build/build.log"
   exit 1
 }

@@ -98,6 +98,7 @@ module rx_ring_tb;
   rx_ring_cdc u_cdc (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .ring_req      (ring_req),
     .ring_write    (ring_write),
     .ring_addr     (ring_addr),
@@ -706,6 +707,30 @@ module rx_ring_tb;
     end
   endtask
 
+  // Core reset alone with the ring idle, then two accesses in a row. The
+  // first may be refused until the ring sees the reset end.
+  task automatic test_core_idle();
+    logic [31:0] data;
+    int          addr;
+    test_name = "core_idle";
+    for (int round = 0; round < 20; round++) begin
+      delay_min = 0;
+      delay_max = 6;
+      wait_quiet();
+      idle($urandom_range(SWEEP_CYCLES, 0));
+      #($urandom_range(RING_PERIOD - 1, 0));
+      core_reset_pulse();
+      idle($urandom_range(3, 0));
+      addr = $urandom_range(7, 0);
+      data = $urandom;
+      expect_done(make_word(1'b1, addr, data), 10);
+      expect_done(make_word(1'b0, addr, '0), 1);
+      if (last_report[33:2] != data) begin
+        fail($sformatf("read after the core reset gave %h, written %h", last_report[33:2], data));
+      end
+    end
+  endtask
+
   // Both resets from a random point of traffic, in either order.
   task automatic test_both();
     logic [WORD_BITS-1:0] word;
@@ -774,12 +799,14 @@ module rx_ring_tb;
       "ring_reset": test_reset_sweep(1'b1);
       "core_reset": test_reset_sweep(1'b0);
       "both":       test_both();
+      "core_idle":  test_core_idle();
       default: begin
         test_normal();
         test_refused();
         test_reset_sweep(1'b1);
         test_reset_sweep(1'b0);
         test_both();
+        test_core_idle();
       end
     endcase
     wait_quiet();

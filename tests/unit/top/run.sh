@@ -41,7 +41,7 @@ echo "lint: clean"
 # ============================================================================
 python3 "$here/gen_seq.py" "$work/events.txt"
 verilator --binary -j 1 --timing -Wno-fatal -Wno-lint -Wno-style \
-  "$here/seq_tb.sv" rtl/rx_seq.sv --top-module seq_tb -Mdir "$work/seq" > "$work/seq.log" 2>&1
+  "$here/seq_tb.sv" rtl/rx_seq.sv rtl/rx_clock_gate.sv tb/models/sg13g2_slgcp_1.v --top-module seq_tb -Mdir "$work/seq" > "$work/seq.log" 2>&1
 "$work/seq/Vseq_tb" +events="$work/events.txt" | tee "$work/seq_run.log" | grep -E "seq_tb|beat|start|counters"
 grep -q "seq_tb PASSED" "$work/seq_run.log"
 

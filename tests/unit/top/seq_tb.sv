@@ -27,6 +27,7 @@ module seq_tb;
   rx_seq dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .smp_valid     (smp_valid),
     .ratio         (ratio),
     .freeze        (freeze),

@@ -4,6 +4,7 @@
 module rx_ring_cdc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_req,
   input  logic        ring_write,
   input  logic [7:0]  ring_addr,
