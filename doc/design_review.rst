@@ -354,6 +354,76 @@ after, with the same two misses.
      - Stated in specification 3.4 to 3.7 (width table, shadow sources,
        reset value of e', slots j = 8 - M to 6).
 
+The work order for clock gating (release 1.1) was read against the
+requirements, the plan and the released RTL by a reader who had no part in
+it. The findings are listed below with the test or run on the gated RTL or
+layout that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - Id
+     - Severity
+     - Case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - ``core_in_reset`` in ``rx_ring_cdc`` clears only at the first ``clk``
+       edge after reset, while every load condition of the module is built
+       from ``req_sync``, ``acc_valid`` or ``core_ack``. Behind a gate the
+       edge never comes and every update is refused. ``acc_done`` and
+       ``core_ack`` clear on edges where their own load is false.
+     - Only the word registers (``acc_write``, ``acc_addr``, ``acc_wdata``,
+       ``core_rdata``) are gated, on their own load branches. The
+       synchronizers, flags and pulses stay free-running.
+     - tests/unit/ring, test core_idle: a core reset alone with the ring
+       idle, then a write and a read-back in a row, 20 rounds; fails with
+       ``core_in_reset`` behind the word gate (update refused)
+   * - P2
+     - high
+     - ``bcast_ratio_q``, ``ctl_ratio_q`` and ``u_farrow.ratio_q`` carry loop
+       cycles 10 to 12. Gated on ``ctl_start`` the pass sequencer takes the
+       previous ratio and the loop exceeds 14 cycles. A strobe gated on its
+       own start captures the 1 and never the 0.
+     - ``bcast_ratio_q`` stays free-running, ``ctl_ratio_q`` and
+       ``u_farrow.ratio_q`` are gated on a change of D, and every strobe and
+       valid pipeline stays free-running.
+     - tests/unit/top loop test (12 cycles); top: config (RATIO writes
+       across the start decision); loop sweep
+   * - P3
+     - medium
+     - The ``u_comb`` read of bin 0 is issued at the edge that captures bin
+       0. An enable of ``pass_q[0] && in_valid_q`` drops that read, so every
+       hypothesis takes a stale C(0).
+     - Word 0 is read at the edge that ends the A pass and held by the
+       macro until bin 0 of the B pass, with an assertion that no read-back
+       falls between.
+     - tests/unit/top tracking case (fails with the dropped read: result 1
+       and the ratio after symbol 1 differ from the model); every top bench
+       run
+   * - P4
+     - medium
+     - ``rd0_q`` and ``rd1_q`` of ``u_sample_buffer`` read the 512-word
+       memories from the macro's own leaf with 0.41 ns of slack on a shared
+       leaf. Behind a gate the register skew could take it negative. Gating
+       ``u_profile.readback_data`` leaves the top's tree without a leaf for
+       ``u_prof``.
+     - Registers that read a memory in every cycle stay free-running
+       (specification 4.6), so each memory keeps its leaf ahead of its read
+       registers.
+     - sign-off slack at both levels (run release-1.1)
+   * - P5
+     - medium
+     - A fanout tree built before repair is how the reset chains formed: the
+       partition's rebuilt reset tree had -0.29 ns of recovery before repair
+       and +1.41 ns after it had been rebuffered.
+     - The reset and scan enable nets are held from before global placement
+       and built as planned trees by span and fanout after it, then held
+       against every repair.
+     - reports/STAGE/net_trees.txt of both flows; run release-1.1
+
 2 Known weaknesses
 ==================
 

@@ -81,7 +81,10 @@ port register and the resampler's ratio register, and a symbol takes the
 ratio register's value at ``ctl_start``. Each pass emits bins 0 to 511 in
 order, and the passes come in the order hypothesis 0 A, 0 B, 1 A and so on to
 7 B. A ``ctl_start`` that arrives while a symbol runs is ignored. The
-partition is idle after reset and after ``bin_last``.
+partition is idle after reset and after ``bin_last``. ``bin_energy`` and
+``bin_index`` change only in a cycle in which ``bin_valid`` is high, and
+hold their values between bins, so the top may clock its input words on
+``bin_valid`` alone.
 
 .. include:: spec/registers.rst
 
