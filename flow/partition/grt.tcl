@@ -174,7 +174,19 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations 200 -congestion_report_file $reports/congestion_incremental.rpt
-require_no_overflow $reports/congestion_incremental.rpt
+
+# The incremental pass reroutes only the nets that repair touched, and can
+# leave a gcell edge one track over among the port wires at the south edge.
+# A full reroute of the repaired netlist then spreads the neighbours as well.
+if {[file exists $reports/congestion_incremental.rpt]} {
+    file delete $reports/congestion_reroute.rpt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -congestion_iterations 200 -congestion_report_file $reports/congestion_reroute.rpt
+    require_no_overflow $reports/congestion_reroute.rpt
+}
 
 # =============================================================================
 # Reports

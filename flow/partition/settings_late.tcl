@@ -42,10 +42,12 @@ set eco_setup_margin   0.05
 # =============================================================================
 
 # Capacity kept back on each layer at global routing. The east strip's
-# north-south buses overflow the vertical layers at any more than these.
+# north-south buses overflow the vertical layers at any more than these. The
+# port words' change detectors crowd the south edge by the pins, where
+# Metal3 at 0.3 left a gcell one track over after repair.
 set layer_adjustment {
     Metal2  0.2
-    Metal3  0.3
+    Metal3  0.2
     Metal4  0.0
     Metal5  0.1
 }
