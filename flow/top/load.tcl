@@ -60,8 +60,9 @@ proc resume {stage {sdc ""}} {
 # ----------------------------------------------------------------------------
 
 # The scan enable by its port, and the core reset by the output of its test
-# mode mux, which is the first cell past buffers behind the synchronizer's
-# last flop in u_core_reset
+# mode mux, which is the first cell past buffers and inverters behind the
+# synchronizer's last flop in u_core_reset. Repair may put an inverter pair
+# between that flop and the mux, where the scan chain leaves the flop.
 proc core_reset_net {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match u_core_reset.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
@@ -74,7 +75,7 @@ proc core_reset_net {} {
         if {![$iterm isInputSignal] || [$master isSequential]} continue
         foreach output [$load getITerms] {
           if {![$output isOutputSignal]} continue
-          if {[string match sg13g2_buf_* [$master getName]]} {
+          if {[string match {sg13g2_[bi][un][fv]_*} [$master getName]]} {
             lappend pending [$output getNet]
           } else {
             return [$output getNet]

@@ -270,7 +270,10 @@ puts "partition reset chain from [$root getName]"
 # ----------------------------------------------------------------------------
 
 # The partitions' reset chain stays on the core reset's root net, beside the
-# planned tree of the top's own registers.
+# planned tree of the top's own registers. The spine is 4,200 um long, so
+# the levels above the third span up to 2,000 um, to keep the scan enable's
+# way from its west port within eight buffers.
+lappend control_tree_levels sg13g2_buf_16 2000
 foreach {label net} [control_nets] {
   plan_control_tree $label $net [list partition_reset]
 }
