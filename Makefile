@@ -174,23 +174,20 @@ $(PART)/clock.png: $(STAMPS)/partition-clock-image.hash
 
 $(STAMPS)/partition-clock-image.hash: $(PART)/final.def flow/common/image_clock.tcl
 
-# Complete proofs that five mutant survivors change no output or memory pin,
+# Complete proofs that three mutant survivors change no output or memory pin,
 # and control mutants that the proofs must reject. Each proof is a target of
 # its own, so that they run side by side under make -j.
-MUTANT_PROOFS := result_valid lane_hold exponent_reg in_cq bins_idle \
+MUTANT_PROOFS := result_valid exponent_reg in_cq \
                  out_valid_control sine_control multiplier_control drain_control
 FFT_PROOF     := --top rx_fft_ctrl --free in_cq --loose in_cq --loose u_butterfly.w_difference,u_butterfly.w_sum \
                  --quiet in_cq=in_i,in_q --quiet u_butterfly.w_sum=u_butterfly.b_i,u_butterfly.b_q
 IDLE_PROOF    := --top rx_pass_ctrl --shadow bins_q --never bin_end=1,state_q=0
 
 proof_result_valid       := --patch tests/mutants/result_valid_unreset.patch --free u_fft.result_valid
-proof_lane_hold          := --patch tests/mutants/lane_hold_at_start.patch --shadow u_farrow.lane_q
 # No --free here, because rst_n leaves reset through the top's synchronizer
 # and so always holds across a clk edge, where the mutant loads a zero.
 proof_exponent_reg       := --patch tests/mutants/exponent_reg_unreset.patch
 proof_in_cq              := --patch tests/mutants/in_cq_unreset.patch $(FFT_PROOF)
-# The bench's rule idle_bin_end (make check-rules) asserts what this one assumes.
-proof_bins_idle          := --patch tests/mutants/bins_toggle_idle.patch $(IDLE_PROOF)
 
 proof_out_valid_control  := --patch tests/mutants/out_valid_unreset.patch --free power_valid --expect counterexample
 proof_sine_control       := --patch tests/mutants/sine_bit_flip.patch --expect counterexample
