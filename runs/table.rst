@@ -10,7 +10,8 @@ run's scripts and settings. Hold is read against ideal clocks. The
 top's first runs rest on the planned partition outline and its budget view,
 and from top-03 on the partition's own abstract and timing views. From the
 tree on, hold is read at the fast corner with propagated clocks, and the
-routed runs are extracted.
+routed runs are extracted. From power-01-baseline on, the area of a top run
+is the sign-off's cell and macro area of the top.
 
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
 Run                       Commit       Stage reached       WNS (ns)  TNS   Hold (ns)  Overflow  DRC  Area (um2)
@@ -36,4 +37,8 @@ top-07-closure            e7f67e7      sign-off run        +0.30     0.00  +0.09
 build-01-clean            6d6f491      both sign-offs      +0.30     0.00  +0.09      0         0    6,796,453
 top-08-signoff            a65df01      sign-off run        +0.26     0.00  +0.10      0         0    6,812,126
 release-1.0               5320e4b      release runs        +0.26     0.00  +0.10      0         0    6,812,126
+power-01-baseline         9bd457d      both sign-offs      +0.26     0.00  +0.08      0         0    6,836,532
+power-02-gating           2c94854      partition slack     +0.41     0.00  +0.11      0         0    n/a
+trees-01-control-nets     14493df      both sign-offs      +0.22     0.00  +0.09      0         0    6,833,070
+release-1.1               14493df      release runs        +0.22     0.00  +0.09      0         0    6,833,070
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
