@@ -455,21 +455,42 @@ the review. Each stays listed until a fix lands.
        update. The core never acts on them without a request.
      - doc/spec/ring.rst
    * - Mutant survivors
-     - Five partition mutants survive (the resampler's lane register start
-       condition, three lost resets of registers flushed in the first clock
-       of reset, and a pass counter bit flipped only while idle), so the
-       partition reaches 25 of 30 against the bar of 26. No legal stimulus
-       at the partition's ports reaches them. The project's own proofs
-       (make prove-mutants) show that 13, 14, 18 and 30 change no output
-       or memory pin, and 33 none under the rule that bin 511 never reaches
-       the idle pass sequencer, which the partition bench asserts
-       (idle_bin_end) but no proof covers. At the top, five survivors
-       remain (ring release, broadcast start and landing flags without
-       reset, a deferred store, a read enable stuck on), each shown by
-       analysis to reach no port.
-     - signoff/pending (rx_partition:mutants)
+     - The mutant draw moved with the gated RTL of release 1.1. Three
+       partition mutants survive of 30 (``u_fft.in_cq``,
+       ``u_fft.u_twiddle.exponent_reg`` and ``u_fft.result_valid`` without
+       reset), and the project's own proofs (make prove-mutants) show that
+       none of them changes an output or memory pin. Two control mutants
+       survive (``u_sample_buffer.ren0_q`` stuck at 1, which matters only
+       while a write is not under way, and ``u_fft.pass_done`` without
+       reset, rebuilt at the first edge of any reset). At the top four of 30
+       survive (ring release, ``ctl_wr_en_q`` and ``bcast_start_q`` without
+       reset, and bit 8 of ``u_regs.dropped_q`` inverted), and three control
+       mutants. The inverted counter bit is new in this draw and its cause
+       was not analysed, since the bench is locked for this release. Both levels meet
+       their bars (27 of 30 and 18 of 20, 26 of 30 and 17 of 20, run
+       release-1.1).
+     - doc/release.rst 1.6
    * - Top logic size after the loop revision
      - The revised loop adds about 1,850 cells (divider and shares), so
        the top's own logic is 17,048 cells (release-1.0) against the planned 11,000 and
-       the ceiling of 22,000.
+       the ceiling of 22,000, and 16,733 cells after the clock gating of
+       release 1.1 (release-1.1).
      - doc/spec.rst 8
+   * - Bench activity of the sample path
+     - Both benches hold ``smp_data`` between beats, which the interface
+       does not promise. The partition's sample word and beat delay
+       registers (192 flops) are gated on a change of their input, so an SoC
+       that changes ``smp_data`` between beats saves up to about 0.9 mW less
+       in each partition than the workload shows (run power-02-gating).
+     - runs/power-02-gating.rst
+   * - Skew inside the partition
+     - The gated branches raise the partition's skew, memories included, to
+       0.50 ns at the slow corner against 0.43 ns before and the budget of
+       0.45 ns in specification 4.2. The skew across the hierarchy is
+       0.53 ns against the limit of 0.7 ns (release-1.1, own flat check).
+     - doc/spec.rst 4.2
+   * - Control tree builder
+     - The planned tree builder has no guard against a plan that does not
+       converge. One trial with a whole-span step for a single load did not
+       end and was stopped.
+     - runs/trees-01-control-nets.rst

@@ -16,7 +16,8 @@ the north, and the clock, the resets, the result stream, the register ring
 and the scan ports are on the west edge. Ports and registers are specified
 in ``interface.rst``, and the design in ``spec.rst``.
 
-The block is not signed off. What is open is listed in section 9. Figures
+The block is signed off (release 1.1, run release-1.1), and the weaknesses
+that remain are listed in section 9. Figures
 in these notes name the run in ``runs/`` that gave them, and each table of
 figures is refreshed after the next whole sign-off run of its level.
 
@@ -147,12 +148,12 @@ its header (``views/rx_top``).
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink                    2.969       1.848       1.289       release-1.0
-Earliest sink, early arrival   2.170       1.405       0.965       release-1.0
-Skew across the hierarchy      0.446       0.295       0.223       release-1.0
-Result registers               2.612       1.625       1.137       release-1.0
-Result port setup from the pin 0.504       1.825       2.469       release-1.0
-Result port hold from the pin  2.632       1.694       1.160       release-1.0
+Latest sink                    2.965       1.820       1.258       release-1.1
+Earliest sink, early arrival   2.096       1.349       0.929       release-1.1
+Skew across the hierarchy      0.527       0.329       0.232       release-1.1
+Result registers               2.703       1.679       1.167       release-1.1
+Result port setup from the pin 0.321       1.717       2.408       release-1.1
+Result port hold from the pin  2.714       1.743       1.183       release-1.1
 ============================== =========== =========== =========== ================================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
@@ -167,10 +168,10 @@ given below.
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink, flops             1.541       0.951       0.655       partition-12, own flat check
-Latest sink, memories          1.241       0.728       0.482       partition-12, own flat check
-Earliest sink, early arrival   0.959       0.612       0.417       partition-12, own flat check
-Skew, with memories            0.426       0.274       0.195       partition-12, own flat check
+Latest sink, flops             1.532       0.920       0.621       release-1.1, own flat check
+Latest sink, memories          1.238       0.751       0.505       release-1.1, own flat check
+Earliest sink, early arrival   0.886       0.562       0.378       release-1.1, own flat check
+Skew, with memories            0.500       0.298       0.203       release-1.1, own flat check
 ============================== =========== =========== =========== ================================
 
 Figures marked with a dash were not recorded by these runs. The budgets are
@@ -282,8 +283,8 @@ Chain       Input               Output             Clock       Path
 =========== =================== ================== =========== ======================================
 
 The partition has eight chains of its own, from ``scan_in`` on its west
-edge to ``scan_out`` on its east edge. It holds 2,747 registers (run
-partition-11-signoff), and the top's own logic 3,590 (run release-1.0).
+edge to ``scan_out`` on its east edge. It holds 2,749 registers, and the
+top's own logic 3,594 (run release-1.1).
 No chain ends on a synchronizer's first stage.
 
 The two modes are given in the following table.
@@ -332,11 +333,11 @@ given below.
 =========== =============== ================= ========================= ======================
 Level       Drop limit      Drop measured     Power on the workload     Run
 =========== =============== ================= ========================= ======================
-Partition   1.5%            0.02%             26.3 mW                   release-1.0
-Top         1.5%            0.36%             118.4 mW                  release-1.0
+Partition   1.5%            0.02%             22.5 mW                   release-1.1
+Top         1.5%            0.37%             94.6 mW                   release-1.1
 =========== =============== ================= ========================= ======================
 
-The top's power counts each partition with the 26.3 mW of its own run, and
+The top's power counts each partition with the 22.5 mW of its own run, and
 its drop is read with the partitions and memories as black boxes.
 
 7.3 Metal fill and density
@@ -358,8 +359,8 @@ must therefore follow these rules:
   Metal5 trunk along the spine and its TopMetal1 H to the four partition
   clock pins. Insertion and skew were measured without fill there.
 - Use floating fill at the kit's default spacing to signal wires. Timing
-  margins left for fill are the release's slacks (setup +0.33 ns in the
-  partition and +0.26 ns at the top, hold +0.08 ns and +0.10 ns).
+  margins left for fill are the release's slacks (setup +0.22 ns in the
+  partition and +0.39 ns at the top, hold +0.09 ns at both levels).
 - Leave the memory macros' own layout unchanged, since their GDS is the
   kit's and was checked as placed.
 
@@ -394,9 +395,8 @@ The top's views read the partition's view of the same corner.
 9 Open items
 ============
 
-The design is not signed off. The items below are open, each with its
-figure, and each stands in ``signoff/pending`` or in section 2 of
-``design_review.rst`` until it is closed.
+No sign-off item is open. The weaknesses below stay listed, each with its
+figure, in section 2 of ``design_review.rst`` until it is closed.
 
 .. list-table::
    :header-rows: 1
@@ -405,15 +405,11 @@ figure, and each stands in ``signoff/pending`` or in section 2 of
    * - Item
      - Figure and cause
      - Tracked in
-   * - Partition mutant bar
-     - 25 of 30 mutants caught against 26. No legal stimulus reaches the
-       five survivors. The project's own proofs show that four of them
-       change no output or memory pin, and the fifth none under a rule
-       that the bench asserts.
-     - ``rx_partition:mutants``
-   * - Top levels check
-     - Open while the partition's own whole run is open.
-     - ``rx_top:levels``
+   * - Bench activity of the sample path
+     - The power on the workload (22.5 mW a partition) rests on benches
+       that hold ``smp_data`` between beats. An SoC that changes it between
+       beats may see up to about 0.9 mW more in each partition.
+     - design review, section 2
    * - Doppler loop rule
      - The rule passes its sweep (230 of 230 runs, and 688 of 690 with 15
        seeds, run loop-02). Findings R21, R22 and R26 of its second reading
@@ -422,7 +418,7 @@ figure, and each stands in ``signoff/pending`` or in section 2 of
        are open, because each tried fix broke a sweep run.
      - design review, sections 1 and 2
    * - Top logic size
-     - 17,048 cells against the planned 11,000, under the ceiling of
+     - 16,733 cells against the planned 11,000, under the ceiling of
        22,000.
      - design review, section 2
    * - Decision slip during pull-in

@@ -143,7 +143,8 @@ about 0.35 ns of output buffer and wire, the result registers must be clocked
 no later than about 3.0 ns. The skew limit of 0.7 ns then bounds every other
 sink to 3.7 ns, well inside the insertion limit of 5.1 ns. The budget at the
 slow corner is given below, rebalanced from the measured figures of the
-routed levels (runs partition-12 and release-1.0, own flat check). The
+routed levels (runs partition-12 and release-1.0, own flat check), and the
+measured column gives the release build of release 1.1 (run release-1.1). The
 partition's own tree needs more than first planned, because band C, at the
 far end of its trunk from band A, needs five to six buffer levels, and the
 top's trunk and H need less.
@@ -152,13 +153,17 @@ top's trunk and H need less.
 Segment                                     Budget                       Measured
 =========================================== ============================ ==========
 Corner pin to partition clock pin           1.5 ns                       1.22 ns
-Partition clock pin to leaf                 1.6 ns                       1.54 ns
+Partition clock pin to leaf                 1.6 ns                       1.53 ns
 Insertion to any flop or memory             3.7 ns (limit 5.1 ns)        2.97 ns
-Result registers                            3.0 ns                       2.61 ns
-Skew inside a partition, memories included  0.45 ns                      0.43 ns
+Result registers                            3.0 ns                       2.70 ns
+Skew inside a partition, memories included  0.45 ns                      0.50 ns
 Skew between partition clock pins           0.15 ns                      0.01 ns
-Skew across the hierarchy                   0.6 ns (limit 0.7 ns)        0.45 ns
+Skew across the hierarchy                   0.6 ns (limit 0.7 ns)        0.53 ns
 =========================================== ============================ ==========
+
+The gated branches of release 1.1 take the skew inside a partition 0.05 ns
+over its budget, which the skew across the hierarchy still absorbs within
+its own budget.
 
 The corner-to-pin figure is the tree stage's estimate (``reports/cts_clock.txt``
 of the top flow); the others come from the flat check at the slow corner with
@@ -378,6 +383,7 @@ Partition cells (two taps)      19,000           17,592             partition-01
 Top cells, own logic            11,000           15,482             top-01-boundary
 Top cells, revised loop         11,000           17,124             top-07-closure
 Top cells, second revision      11,000           17,048             release-1.0
+Top cells, gated registers      11,000           16,733             release-1.1
 Partition core (um)             1,054 x 1,581    1,012.3 x 1,519.6  partition-03-outline
 Top die (um)                    4,380 x 2,190    4,209.1 x 2,105.5  top-04-route    
 =============================== ================ ================== ==========================
