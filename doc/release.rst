@@ -1,13 +1,271 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : contents and figures of release 1.0
+.. release.rst : contents, figures and open items of each release
 .. ----------------------------------------------------------------------------
 
-==========================
-Dardanelles-RX release 1.0
-==========================
+============================
+Dardanelles-RX releases
+============================
 
-1 Release
-=========
+Each release of Dardanelles-RX is the receiver top ``rx_top`` with its four
+hardened ``rx_partition`` blocks, routed to GDS on the IHP SG13G2 kit at
+120 MHz at the long-life grade, with its hand-off views. Each is built from
+one commit on a clean checkout with an empty build folder by one ``make
+signoff``, after which the sign-off command runs at both levels with the
+release bars (``make release``). The tag marks the commit that adds the
+release's records.
+
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 takes power out of the block on its workload and takes out the
+buffer chains that timing repair had built on the reset and scan enable
+nets. Its function, ports, registers, results and cycle counts are those of
+release 1.0, and so is every target that release 1.0 met, at every mode and
+corner. It was built from commit 14493df, on a clean checkout with an empty
+build folder, by one ``make signoff``, and the sign-off command was then run
+at both levels with the release bars (run release-1.1). The tag ``v1.1``
+marks the commit that adds the records. Between 14493df and the tag only
+the mutant proofs of CI (``make prove-mutants``), documents and run records
+changed. Release 1.0 stays buildable from its own commit: a clean
+checkout of its tag was built again with one ``make signoff`` for run
+power-01-baseline and gave release 1.0's verdicts and figures.
+
+The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the whole
+runs and in the release runs, and the project's own checks pass.
+
+1.2 Changes
+-----------
+
+The changes are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Commit, run
+   * - Rule for gated register groups and memory enables (specification
+       4.6), written ahead of the RTL
+     - Each gated group must hold the values of its free-running form at
+       every edge, from reset on.
+     - ae03150
+   * - Partition: 18 clock gates over 886 flops, on their own load
+       conditions or on a change of their input
+     - 977 free-running flops changed in fewer than 10% of cycles and took
+       4.45 mW.
+     - 2c94854, power-01-baseline, power-02-gating
+   * - Top: 26 clock gates over about 1,300 flops, and one read of word 0
+       of ``u_comb`` at the end of the A pass instead of a read in every
+       idle cycle before the B pass
+     - 1,562 free-running flops changed in fewer than 1% of cycles and took
+       6.96 mW. The combiner's memory took 0.78 mW.
+     - 5a0e8a4, power-01-baseline, power-02-gating
+   * - Reset and scan enable built as planned buffer trees at both levels,
+       held against repair, with a report of each stage's repair buffers
+     - Placement and repair had built chains of up to 28 buffers in the
+       partition and 48 at the top.
+     - ab1c861, 47514c2, trees-01-control-nets
+   * - Partition global route keeps 0.2 of Metal3 instead of 0.3, and
+       reroutes in full after an incremental pass that overflows
+     - The port words' change detectors crowd the south edge by the pins.
+     - b3a72d8
+   * - Planned partition outline removed from the top flow
+     - The outline no longer matched the routed partition and shorted the
+       clock trunks at detailed routing.
+     - 7ba4451
+   * - Workload power by unit and class (``make power-report``), power goals
+       of 23.5 mW and 104.0 mW in the sign-off configurations
+     - The record of each step needs the breakdown.
+     - 4334fef, cc83471
+   * - Integration notes on metal fill and density
+     - Neither level carries fill.
+     - 5ad7ee1
+
+The review of this work (findings P1 to P5 in ``doc/design_review.rst``)
+gave one test or run for each finding. P1 has a new case in the ring's unit
+test, P2 and P3 the top's unit tests and bench runs, and P4 and P5 the
+sign-off of the routed levels.
+
+1.3 Release build
+-----------------
+
+The build ran on one machine with the commands below. The whole runs of
+``make signoff`` compared their figures with ``runs/signoff.csv``, which
+whole runs of the same commit had written with ``--record`` (record check,
+16 of 16 figures at each level).
+
+.. code-block:: text
+
+   make signoff THREADS=12                                     1,922 s, exit 0
+   signoff run signoff/rx_partition.toml --release -j 7        474 s, SIGNOFF PASS
+   signoff run signoff/rx_top.toml --release -j 7              1,248 s, SIGNOFF PASS
+
+The verdicts are given in the following table.
+
+============== ============================== ==============================
+Level          Whole run (make signoff)       Release run
+============== ============================== ==============================
+rx_partition   PASS, 31 passed                PASS, 31 passed
+rx_top         PASS, 32 passed                PASS, 32 passed
+============== ============================== ==============================
+
+Every project check of ``make signoff`` passed: floorplan and scan targets
+at both levels, reset (no unknown control output), scan shift through 8 and
+9 chains, grade, flat timing across the hierarchy in every mode and corner,
+clock layers, interface rules (10 and 12 runs), pin order (239 and 351
+pins, 0 differences), the power breakdown and 25 of 25 bad inputs seen to
+fail. CI (``make ci``) passed on a clean clone of commit e2c78dc in 1,092 s
+on 8 cores.
+
+1.4 Figures
+-----------
+
+The figures of both releases are given in the following table. Timing is at
+the slow corner with the long-life grade unless stated. Release 1.0's come
+from run release-1.0, and its buffer counts from trees-01-control-nets.
+
+============================================ ================ ================
+Figure                                       Release 1.0      Release 1.1
+============================================ ================ ================
+Partition power on the workload (mW)         26.334           22.457
+Top power with its partitions (mW)           118.354          94.560
+Top power of its own logic (mW)              13.017           4.734
+Partition setup, hold (ns)                   +0.328, +0.084   +0.221, +0.088
+Top setup, hold (ns)                         +0.262, +0.097   +0.392, +0.091
+Partition cells after synthesis              17,357           17,145
+Top cells after synthesis (own logic)        17,048           16,733
+Partition placed cells                       21,903           21,452
+Top placed cells                             27,440           25,315
+Partition cell area (um2)                    353,305          353,775
+Top cell area (um2)                          453,038          449,576
+Cells of both levels                         83,797           83,109
+Partition buffers and inverters              5,431            5,119
+Top buffers and inverters                    10,771           8,837
+Partition rst_n, buffers and depth           591, 28          438, 6
+Partition scan_en, buffers and depth         568, 20          445, 6
+Top core reset, buffers and depth            1,009, 42        538, 8
+Top scan_en, buffers and depth               1,224, 48        556, 7
+Partition flops gated                        1,156 of 2,747   2,042 of 2,749
+Top flops gated                              1,883 of 3,591   3,186 of 3,594
+Clock gates, partition and top               8, 15            26, 41
+Static IR drop, partition and top (%)        0.02, 0.36       0.02, 0.37
+Clock insertion, flat, to flops (ns)         2.969            2.965
+Clock skew, flat (ns)                        0.446            0.527
+Result port from the clock pin, setup (ns)   +0.504           +0.321
+Line and branch coverage, partition (%)      99.4, 99.1       99.4, 99.2
+Line and branch coverage, top (%)            99.3, 97.6       99.3, 97.7
+Mutants, partition, all and control          25/30, 19/20     27/30, 18/20
+Mutants, top, all and control                28/30, 17/20     26/30, 17/20
+Pass and symbol cycles                       2,907, 46,437    2,907, 46,437
+Top symbol cycles                            46,289           46,289
+DRC, LVS and router violations               0                0
+============================================ ================ ================
+
+The power of each level by class, before and after, is given in run
+power-02-gating. Both benches hold ``smp_data`` between beats, which the
+interface does not promise, so the partition's saving on its sample path
+(192 flops) may be up to about 0.9 mW smaller in the SoC.
+
+1.5 Worst paths
+---------------
+
+The worst setup path of each level at the slow corner and the worst hold
+path at the fast corner, from the sign-off timing of the release build, are
+given below.
+
+================ ========= =========== ======================================================
+Level, check     Corner    Slack (ns)  Path
+================ ========= =========== ======================================================
+Partition setup  slow      +0.221      ``u_fft.u_butterfly.b_i[1]`` to ``low_q[24]``: the
+                                       butterfly's twiddle multiply, one cycle under the
+                                       aging derate (8.74 ns arrival, 0.34 ns setup)
+Partition hold   fast      +0.088      ``u_fft.wk0_men`` to ``u_work0`` (A_MEN): the
+                                       memory's 0.18 ns hold against its early leaf
+Top setup        slow      +0.392      ``u_comb`` read to ``u_combiner.stored_q[29]``: the
+                                       512-word memory's clock to output at the slow corner
+Top hold         fast      +0.091      ``u_profile.prof_men`` to ``u_prof`` (A_MEN): the
+                                       memory's 0.22 ns hold
+================ ========= =========== ======================================================
+
+The partition's multiply is what would be tried next for setup: a register
+between the partial products and the sum would give it a cycle of its own
+at the cost of about one cycle in each of the nine stages, which the pass's
+margin of 93 cycles can carry. The two hold paths end at a memory's enable,
+which the hold repair meets with delay cells against the memory's own
+leaf. At release 1.0 the partition's worst setup path was the reset's
+recovery through 29 repair buffers (+0.328 ns), and the top's the profile
+memory's read into ``u_profile.readback_data`` (+0.262 ns). The reset's
+recovery is now +2.1 ns.
+
+1.6 Open items and weaknesses
+-----------------------------
+
+No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
+below stay listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure and reason
+     - Tracked in
+   * - Doppler loop findings R21, R22, R26
+     - Each fix tried on the model broke a run of the sweep or lost runs
+       (run loop-02). The loop's rule did not change in this release.
+     - ``design_review.rst``
+   * - Decision slip during pull-in
+     - Decisions after pull-in carry a constant offset, which no receiver
+       removes without a known preamble.
+     - ``design_review.rst``
+   * - Held ring word without reset
+     - The 41 flops of the held word are undefined after a random start
+       until the first update.
+     - ``design_review.rst``
+   * - Top logic size
+     - 16,733 cells against the planned 11,000, under the ceiling of 22,000.
+     - ``design_review.rst``
+   * - Mutant survivors of the new draw
+     - Partition 27 of 30 and 18 of 20, top 26 of 30 and 17 of 20, both over
+       their bars. The top's survivor of bit 8 of ``u_regs.dropped_q``
+       inverted is new and was not analysed, because the bench is locked.
+     - ``design_review.rst``
+   * - Bench activity of the sample path
+     - The power figure rests on a bench that holds ``smp_data`` between
+       beats.
+     - ``design_review.rst``
+   * - Skew inside the partition
+     - 0.50 ns with memories against the budget of 0.45 ns of specification
+       4.2, inside the limit of 0.7 ns across the hierarchy.
+     - ``design_review.rst``
+   * - Gate placement
+     - The clock gates were placed by the placer beside their registers.
+       Their distance to their registers was not measured, and only the
+       clock tree's power (partition 3.04 to 2.31 mW, top 3.87 to 2.07 mW)
+       shows that idle branches stop.
+     - runs/power-02-gating.rst
+
+1.7 Not run
+-----------
+
+The kit's extra DRC rules were not run, because the sign-off command leaves
+them out of a design of over 10,000 cells, and density was not checked at
+either level (integration notes 7.3). The stricter copy of the kit's
+antenna deck was run once by hand on the top's merged GDS of the release
+commit (KLayout, 912 s on one core) and found no marker. It is not part of
+``make signoff``. The distance of each clock gate to its registers was not
+measured.
+
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of Dardanelles-RX is the receiver top ``rx_top`` with its four
 hardened ``rx_partition`` blocks, routed to GDS on the IHP SG13G2 kit at
@@ -20,10 +278,10 @@ those of 5320e4b, and the only change to the build is that ``make release``
 no longer asks the release runs to write the record, which they refuse.
 
 The release is **not signed off**. Both whole runs end ``SIGNOFF OPEN`` and
-both release runs ``SIGNOFF FAIL``, on one open item (section 5).
+both release runs ``SIGNOFF FAIL``, on one open item (section 2.5).
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The release holds the items in the following table. The large views are
 built, not committed, and ``make views`` writes them under
@@ -49,8 +307,8 @@ Documents                   ``doc/`` (specification, interface, integration)    
 Run records                 ``runs/``                                           yes
 =========================== =================================================== =========
 
-3 Release build
-===============
+2.3 Release build
+-----------------
 
 The build ran on one machine, on 14 cores, with the commands below. The
 sign-off runs of ``make signoff`` compared their figures with
@@ -80,8 +338,8 @@ at both levels, reset (no unknown control output), scan shift through 8 and
 clock layers, interface rules (10 and 12 runs), pin order (239 and 351
 pins, 0 differences) and 23 of 23 bad inputs seen to fail.
 
-4 Figures
-=========
+2.4 Figures
+-----------
 
 The figures of the release build are given in the following table. Timing
 is at the slow corner with the long-life grade unless stated.
@@ -108,8 +366,8 @@ Mutants caught, all and control              25/30, 19/20   28/30, 17/20
 DRC, LVS and router violations               0              0
 ============================================ ============== ==============
 
-5 Open items
-============
+2.5 Open items
+--------------
 
 The items below are open at the release, each with its reason.
 
@@ -155,8 +413,8 @@ The items below are open at the release, each with its reason.
        22,000.
      - ``design_review.rst``
 
-6 Not run
-=========
+2.6 Not run
+-----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
 them out of a release of over 10,000 cells, and density was not checked at

@@ -2,9 +2,9 @@
 .. power-02-gating.rst : clock gating of rarely loading register groups
 .. ----------------------------------------------------------------------------
 
-=============================================================
+===============================================================
 power-02-gating: clock gating of rarely loading register groups
-=============================================================
+===============================================================
 
 1 Cause and fix
 ===============
@@ -26,8 +26,12 @@ free-running. The top's combiner reads word 0 of ``u_comb`` at the edge that
 ends the A pass instead of in every idle cycle before the B pass. Every
 work-memory access of the partition was counted over the 48 passes of the
 workload (1,408 reads and 1,152 writes of ``u_work0``, 1,024 and 1,024 of
-``u_work1`` a pass), and each is one that the transform needs, so no
-partition memory enable was changed.
+``u_work1`` a pass), and each is one that the transform needs (128 partner
+reads and 384 writes in the load, 256 reads and 256 writes in each of
+stages 1 to 7, 512 reads in stage 8), so no partition memory enable was
+changed. The count was taken from a trace of the workload run by a script
+that is not part of the project. The same trace compared the gated RTL with
+release 1.0's in every cycle of the ten bench runs.
 
 2 Steps
 =======

@@ -2,9 +2,9 @@
 .. trees-01-control-nets.rst : reset and scan enable as planned trees
 .. ----------------------------------------------------------------------------
 
-==========================================================
+=============================================================
 trees-01-control-nets: reset and scan enable as planned trees
-==========================================================
+=============================================================
 
 1 Cause
 =======
@@ -86,3 +86,8 @@ scan chain leaves the synchronizer's last flop, so the core reset is
 counted from the mux. The builder has no guard against a plan that does
 not converge: one trial with a whole-span step for a single load did not
 end and was stopped.
+
+The report finds its nets by query and stops the stage when one is
+missing. This was seen once by hand on the partition's placed database with
+the ``scan_en`` port renamed (``no net on port scan_en``). That case is not
+part of the bad inputs that CI runs.
