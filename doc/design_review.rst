@@ -354,9 +354,9 @@ after, with the same two misses.
      - Stated in specification 3.4 to 3.7 (width table, shadow sources,
        reset value of e', slots j = 8 - M to 6).
 
-The work order for clock gating (release 1.1) was read against the
-requirements, the plan and the released RTL by a reader who had no part in
-it. The findings are listed below with the test or run on the gated RTL or
+The plan of the clock gating work (release 1.1) was read against the
+requirements, the specification and the released RTL by a reader who had
+no part in it. The findings are listed below with the test or run on the gated RTL or
 layout that covers each.
 
 .. list-table::
