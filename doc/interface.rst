@@ -42,6 +42,20 @@ arrive at most once every 96 cycles. Faster beats are counted in the
 rules: a beat is transferred in a cycle in which both are high, and
 ``res_data`` holds while ``res_valid`` is high and ``res_ready`` low.
 
+Release 1.2 gives bits 9:7 of the result beat and of ``LAST_LOW`` a
+reliability class (specification 3.8). Ports, timing and every other field
+are those of release 1.1. The fields that differ are given in the following
+table.
+
+================== ========== ============================ ============================
+Field              Bits       Release 1.1                  Release 1.2
+================== ========== ============================ ============================
+``res_data``       9:7        zero                         min(Q(4) >> 7, 7)
+``res_data``       6:4        lost, overrun, dropped       unchanged
+``LAST_LOW``       9:7        zero                         class of the last beat offered
+``LAST_LOW``       6:4        zero                         zero
+================== ========== ============================ ============================
+
 2 Partition ports
 =================
 

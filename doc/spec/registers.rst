@@ -36,7 +36,7 @@ Address  Name           Access Reset        Fields
                                             4 buffer 1 full
 0x11     ``CUR_RATIO``  RO     0x00010000   17:0 ratio held by the loop
 0x12     ``LAST_LOW``   RO     0x00000000   31:23 peak bin, 22:20 hypothesis, 19:13 decision,
-                                            12:10 drift, 3:0 result flags 3:0
+                                            12:10 drift, 9:7 class, 3:0 result flags 3:0
 0x13     ``LAST_SUM``   RO     0x00000000   31:0 window sum of the last result
 0x14     ``SYMBOLS``    RO     0x00000000   15:0 results formed, modulo 2^16
 0x15     ``DROPPED``    RO     0x00000000   15:0 frames dropped for lack of a buffer, modulo 2^16
@@ -51,7 +51,10 @@ The shadowed registers are ``STEP``, ``CHIRP_FREQ``, ``CHIRP_RATE``,
 ``RATIO`` sets the ratio-pending bit, and the next symbol start applies the
 value to the loop and clears the bit. The field layout of ``LAST_LOW`` and
 ``LAST_SUM`` matches the result beat (section 3.8 of the specification),
-except that bits 9:4 of ``LAST_LOW`` read as zero. The counters wrap.
+except that bits 6:4 of ``LAST_LOW`` read as zero. ``LAST_LOW`` and
+``LAST_SUM`` are written in the cycle in which a beat is offered to the queue,
+whether the queue takes it or not. In release 1.1 bits 9:7 of ``LAST_LOW``
+read as zero too. The counters wrap.
 
 3.2 Access timing
 -----------------

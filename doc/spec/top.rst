@@ -413,7 +413,7 @@ Bits     Field            Meaning
 22:20    hypothesis       best hypothesis h
 19:13    decision         D
 12:10    drift            e, -2 to +2, two's complement
-9:7      reserved         zero
+9:7      class            reliability class, min(Q(4) >> 7, 7), release 1.2 (zero in 1.1)
 6        lost             results were lost to a full queue since the previous beat
 5        overrun          beats arrived too fast since the previous beat
 4        dropped          frames were dropped since the previous beat
@@ -430,6 +430,34 @@ both ``res_valid`` and ``res_ready`` are high. A beat offered to a full queue
 is discarded, the ``LOST`` counter counts it and the next beat that enters
 carries the lost flag. A beat offered in the cycle in which the head of a
 full queue leaves is kept.
+
+The reliability class tells the decoder how far to trust a decision, since
+the window sum scales with the received level and the class does not. It is
+taken from the concentration of hypothesis 4, Q(4) of section 3.6, which is
+the hypothesis whose peak gives the decision and drift. The class is
+min(Q(4) >> 7, 7), so class k covers Q(4) from 128k to 128k + 127 and class 7
+everything from 896 up to 1024. Noise and faded symbols (Q(4) of 11 to 25)
+give class 0, and detected signal symbols of the sweep (Q(4) of 321 or more)
+give class 2 or above.
+
+The class enters the beat in cycle 8, together with the other fields, from
+``u_loop.share_common_q``. That register is written when the divider ends the
+symbol's own pass 4, 11 cycles after the pass, and is not written again before
+the next symbol's pass 4, which cannot start before this symbol's loop has
+ended. The class therefore belongs to the symbol whose decision the beat
+carries, for a first symbol, a symbol frozen by the sequencer, a symbol after
+a ratio write and symbols that follow one another closely alike. It is formed
+on every symbol, detected or not, and does not depend on ``THRESHOLD``. After
+reset the register, the queue and ``LAST_LOW`` hold class 0. A pass with E(4)
+of 0 gives Q(4) = 0 and class 0.
+
+The class is valid only below the power stage's clip. A bin energy that
+reaches 2^26 - 1 is held there, so above the clip W(4) stops growing while the
+bins outside the best window still do, and Q(4) and the class fall as the
+received level rises. No field of the beat marks a clipped symbol, because
+its window sum stays below 2^32 - 1, so the decoder must take the class of a
+symbol near full scale as a lower bound. ``LAST_LOW`` bits 9:7 carry the same
+class as the beat.
 
 3.9 Resets
 ----------
