@@ -220,6 +220,6 @@ FORCE:
 # =============================================================================
 
 include flow/top.mk
-include flow/eco.mk
 include tools/checks.mk
 include flow/views.mk
+include flow/eco.mk

@@ -56,3 +56,113 @@ settings_eco-synth = $(ECO_OWN_RTL) $(TOP_LIBS) $(KIT_TECH_LEF)
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/patched
 eco-synth: $(ECO_BUILD)/synth.v
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# The script starts from release 1.1's final top, fill included, which the
+# frozen scripts rebuild.
+ECO_ENV          = TOP_BUILD=$(ECO_BUILD) ECO_START=$(TOP_BUILD)/final.odb TOP_SDC=$(TOP_SDC) \
+                   PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) THREADS=$(THREADS)
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v &: $(ECO_STAMPS)/eco-layout.hash
+	mkdir -p $(ECO_BUILD)
+	$(ECO_ENV) $(call place_and_route,flow/eco/rx_top_eco1.tcl,$(ECO_BUILD)/final.log)
+
+$(ECO_STAMPS)/eco-layout.hash: $(TOP_BUILD)/final.odb flow/eco/rx_top_eco1.tcl flow/top/reports.tcl \
+                               tools/hooks/trunk.tcl $(TOP_LATE)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/final.def
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views of the ECO top
+# ----------------------------------------------------------------------------
+
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/eco-gds.hash
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $(ECO_BUILD)/final.def --out $@ \
+	    --tech $(KIT_PLATFORM)/sg13g2.lyt --lef $(TOP_GDS_LEFS) --gds $(TOP_GDS_LAYOUTS) \
+	    > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; false; }
+
+$(ECO_STAMPS)/eco-gds.hash: $(ECO_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(PARTITION_LEF) flow/common/merge_gds.py
+settings_eco-gds = $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS)
+
+# The ECO top is still rx_top, so its views keep the top's names and the
+# frozen top's scripts write them.
+ECO_RAW          := $(ECO_BUILD)/views
+ECO_VIEWS        := $(VIEWS)/$(ECO_NAME)
+ECO_VIEW_ENV      = TOP_BUILD=$(ECO_BUILD) VIEW_DIR=$(ECO_RAW) PARTITION_VIEW_DIR=$(PARTITION_RAW) \
+                    PARTITION_LEF=$(PARTITION_LEF)
+
+$(ECO_RAW)/rx_top_%.lib: $(ECO_STAMPS)/views-%.hash
+	@mkdir -p $(ECO_RAW)
+	VIEW_CORNER=$* $(ECO_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(ECO_RAW)/$*.log)
+
+$(ECO_RAW)/rx_top.lef: $(ECO_RAW)/rx_top_slow.lib ;
+
+define eco_view
+$(ECO_RAW)/rx_top_$(1).spef: $(ECO_RAW)/rx_top_$(1).lib ;
+
+$(ECO_STAMPS)/views-$(1).hash: $(ECO_BUILD)/final.odb $(PARTITION_RAW)/rx_partition_$(1).lib $(PARTITION_LEF) \
+                               flow/top/views.tcl flow/common/view_corner.tcl constraints/rx_top.func.sdc constraints/grade.tcl
+endef
+
+# One session a corner and mode for clock insertion, netlists and constraints
+define eco_handoff
+$(ECO_RAW)/rx_top_$(1)_$(2).insertion: $(ECO_STAMPS)/views-$(1)-$(2).hash
+	VIEW_LEVEL=rx_top VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(ECO_RAW) VIEW_DB=$(ECO_BUILD)/final.odb \
+	    PARTITION_VIEW_DIR=$(PARTITION_RAW) PARTITION_LEF=$(PARTITION_LEF) \
+	    $$(call place_and_route,flow/common/handoff.tcl,$(ECO_RAW)/handoff_$(1)_$(2).log)
+
+$(ECO_STAMPS)/views-$(1)-$(2).hash: $(ECO_BUILD)/final.odb $(ECO_RAW)/rx_top_$(1).spef $(ECO_RAW)/rx_top_$(1).lib \
+    flow/common/handoff.tcl flow/common/view_corner.tcl constraints/rx_top.$(2).sdc constraints/grade.tcl \
+    $(PARTITION_RAW)/rx_partition_$(1).lib $(PARTITION_RAW)/rx_partition_$(1)_$(2).insertion $(PARTITION_LEF)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call eco_handoff,$(corner),$(mode)))))
+
+$(addprefix $(ECO_RAW)/rx_top,.v .pg.v .func.sdc): $(ECO_RAW)/rx_top_slow_func.insertion ;
+$(ECO_RAW)/rx_top.shift.sdc: $(ECO_RAW)/rx_top_slow_shift.insertion ;
+
+$(addprefix $(ECO_VIEWS)/,$(call handoff_files,rx_top)) &: $(ECO_STAMPS)/views.hash
+	$(PYTHON) flow/common/handoff.py --level rx_top --raw $(ECO_RAW) --gds $(ECO_BUILD)/final.gds \
+	    --source $(ECO_BUILD)/final.odb --out $(ECO_VIEWS)
+
+$(ECO_STAMPS)/views.hash: flow/common/handoff.py $(ECO_BUILD)/final.gds \
+    $(addprefix $(ECO_RAW)/rx_top,.lef .v .pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef \
+        $(foreach mode,$(VIEW_MODES),_$(corner)_$(mode).insertion)) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+
+$(ECO_VIEWS)/rx_top.pins.txt: $(ECO_STAMPS)/views-pins.hash
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py --def $(ECO_BUILD)/final.def --level rx_top --out $@
+
+$(ECO_STAMPS)/views-pins.hash: $(ECO_BUILD)/final.def scripts/pin_order.py scripts/check_clock_layers.py
+
+$(ECO_VIEWS)/rx_top.clock_layers.txt: $(ECO_STAMPS)/views-clock_layers.hash
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/clock_report.py --def $(ECO_BUILD)/final.def --level rx_top --out $@
+
+$(ECO_STAMPS)/views-clock_layers.hash: $(ECO_BUILD)/final.def scripts/clock_report.py scripts/check_clock_layers.py
+
+.PHONY: eco eco-views eco-views-commit
+eco-views: $(addprefix $(ECO_VIEWS)/,$(call handoff_files,rx_top)) $(ECO_VIEWS)/rx_top.pins.txt $(ECO_VIEWS)/rx_top.clock_layers.txt
+
+# The ECO top's layout, GDS and views
+eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds eco-views
+
+eco-views-commit: eco-views
+	mkdir -p views/$(ECO_NAME)
+	cp $(addprefix $(ECO_VIEWS)/,$(call committed_files,rx_top)) views/$(ECO_NAME)/
+
+# ----------------------------------------------------------------------------
+# Plan figures
+# ----------------------------------------------------------------------------
+
+# Registers whose input logic the patch changes, from the two syntheses
+.PHONY: eco-plan
+eco-plan: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v
+	mkdir -p $(CHECKS)/eco
+	$(PYTHON) scripts/eco_plan.py --before $(TOP_BUILD)/synth.v --after $(ECO_BUILD)/synth.v \
+	    --out $(CHECKS)/eco/plan.txt
