@@ -166,3 +166,10 @@ eco-plan: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v
 	mkdir -p $(CHECKS)/eco
 	$(PYTHON) scripts/eco_plan.py --before $(TOP_BUILD)/synth.v --after $(ECO_BUILD)/synth.v \
 	    --out $(CHECKS)/eco/plan.txt
+
+# The ECO's area beside the result port, for the run record
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/final.def $(PARTITION_LEF) flow/eco/image.tcl
+	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(PARTITION_LEF) IMAGE_DEF=$(ECO_BUILD)/final.def \
+	    IMAGE_PNG=$(abspath $(ECO_BUILD)/eco.png) \
+	    openroad -gui -no_init -no_splash flow/eco/image.tcl > $(ECO_BUILD)/image.log 2>&1

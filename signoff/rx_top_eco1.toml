@@ -137,10 +137,26 @@ reason = "release 1.1 is routed and signed off, so the ECO adds cells into fill 
 # ECO goals
 # ----------------------------------------------------------------------------
 
+# The plan adds 21 cells (three class gates, fifteen selects and three
+# buffers for nets at the fanout limit). The fill that gives way is not
+# counted as a cell, so nothing may be removed.
+[[goal]]
+figure = "cells_added"
+max    = 42
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+value  = "nets_rerouted"
+
+# Release 1.1's power goal of the top
 [[goal]]
 figure = "power_mw"
 max    = 104.0
