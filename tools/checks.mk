@@ -26,11 +26,14 @@ CHECK_TIMER     := sta -no_splash -exit {script}
 # =============================================================================
 
 # The stitched netlists are the placed ones until the levels are routed.
-PARTITION_SYNTH    ?= $(PART)/synth.v
-TOP_SYNTH          ?= $(TOP_BUILD)/synth.v
 PARTITION_STITCHED ?= $(PART)/6_dpl.v
 TOP_STITCHED       ?= $(TOP_BUILD)/5_place.v
 CHECK_VIEWS        ?= $(if $(PARTITION_VIEW_DIR),$(PARTITION_VIEW_DIR),$(TOP_BUILD))
+
+# The netlists that the GDS holds, after the tree, repair and routed ECO
+# stages, with fill, diodes and ties. The kit's cell models cover all three.
+PARTITION_LAYOUT   ?= $(PART)/final.v
+TOP_LAYOUT         ?= $(TOP_BUILD)/final.v
 
 PARTITION_FINAL    ?= $(PARTITION_SIGNOFF)/layout/final.v
 PARTITION_SPEF     ?= $(PARTITION_SIGNOFF)/parasitics/{corner}.spef
@@ -43,24 +46,26 @@ TOP_ROUTED         ?= $(TOP_BUILD)/final.def
 # Checks
 # =============================================================================
 
-.PHONY: checks check-reset check-scan check-grade check-flat check-clock-layers check-rules check-bad-inputs
+.PHONY: checks check-reset check-scan check-grade check-flat check-clock-layers check-rules check-memory-access \
+        check-bad-inputs
 
-checks: check-reset check-scan check-grade check-flat check-clock-layers check-rules check-bad-inputs
+checks: check-reset check-scan check-grade check-flat check-clock-layers check-rules check-memory-access \
+        check-bad-inputs
 
 check-reset:
 	$(PYTHON) scripts/check_reset.py --level rx_partition --simulator '$(CHECK_SIM)' \
 	  --out $(CHECKS)/reset/rx_partition_rtl
-	$(PYTHON) scripts/check_reset.py --level rx_partition --netlist $(PARTITION_SYNTH) \
+	$(PYTHON) scripts/check_reset.py --level rx_partition --netlist $(PARTITION_LAYOUT) \
 	  --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/reset/rx_partition_netlist
 	$(PYTHON) scripts/check_reset.py --level rx_top --simulator '$(CHECK_SIM)' \
 	  --out $(CHECKS)/reset/rx_top_rtl
-	$(PYTHON) scripts/check_reset.py --level rx_top --netlist $(TOP_SYNTH) $(PARTITION_SYNTH) \
+	$(PYTHON) scripts/check_reset.py --level rx_top --netlist $(TOP_LAYOUT) $(PARTITION_LAYOUT) \
 	  --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/reset/rx_top_netlist
 
 check-scan:
-	$(PYTHON) scripts/check_scan_shift.py --level rx_partition --netlist $(PARTITION_STITCHED) \
+	$(PYTHON) scripts/check_scan_shift.py --level rx_partition --netlist $(PARTITION_LAYOUT) \
 	  --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/scan/rx_partition
-	$(PYTHON) scripts/check_scan_shift.py --level rx_top --netlist $(TOP_STITCHED) $(PARTITION_STITCHED) \
+	$(PYTHON) scripts/check_scan_shift.py --level rx_top --netlist $(TOP_LAYOUT) $(PARTITION_LAYOUT) \
 	  --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/scan/rx_top
 
 check-grade:
@@ -85,6 +90,10 @@ check-clock-layers:
 check-rules:
 	$(PYTHON) scripts/check_rules.py --level rx_partition --simulator '$(CHECK_SIM)' --out $(CHECKS)/rules/rx_partition
 	$(PYTHON) scripts/check_rules.py --level rx_top --simulator '$(CHECK_SIM)' --out $(CHECKS)/rules/rx_top
+
+# Working memory reads and writes of every pass of the partition's workload
+check-memory-access:
+	$(PYTHON) scripts/check_memory_access.py --simulator '$(CHECK_SIM)' --out $(CHECKS)/access/rx_partition
 
 # Each check must fail on its own bad input.
 check-bad-inputs:
