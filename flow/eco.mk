@@ -157,6 +157,64 @@ eco-views-commit: eco-views
 	cp $(addprefix $(ECO_VIEWS)/,$(call committed_files,rx_top)) views/$(ECO_NAME)/
 
 # ----------------------------------------------------------------------------
+# Own checks of the ECO top
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF      := $(BUILD)/signoff/$(ECO_NAME)
+
+# The ECO top keeps release 1.1's partitions, chains, clocks and pins, so
+# each check runs as at the top, on the ECO's layout, its sign-off run and
+# the patched copy.
+ECO_CHECKS       := check-scan-eco check-reset-eco check-flat-eco check-clock-layers-eco check-pin-order-eco \
+                    check-floorplan-eco power-report-eco check-rules-eco
+
+.PHONY: checks-eco $(ECO_CHECKS)
+checks-eco: $(ECO_CHECKS)
+
+# Every chain must keep its release 1.1 length, which check-scan measures
+# on the release's own final netlists.
+check-scan-eco: check-scan
+	$(PYTHON) scripts/check_scan_shift.py --level rx_top --netlist $(ECO_BUILD)/final.v $(PARTITION_LAYOUT) \
+	  --lengths $(CHECKS)/scan/rx_top/chains.txt --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/scan/$(ECO_NAME)
+
+check-reset-eco: $(ECO_SOURCE)/patched
+	$(PYTHON) scripts/check_reset.py --level rx_top --root $(ECO_SOURCE) --simulator '$(CHECK_SIM)' \
+	  --out $(CHECKS)/reset/$(ECO_NAME)_rtl
+	$(PYTHON) scripts/check_reset.py --level rx_top --netlist $(ECO_BUILD)/final.v $(PARTITION_LAYOUT) \
+	  --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/reset/$(ECO_NAME)_netlist
+
+check-flat-eco:
+	$(PYTHON) scripts/check_flat_timing.py --level rx_top --netlist $(ECO_SIGNOFF)/layout/final.v \
+	  --spef '$(ECO_SIGNOFF)/parasitics/{corner}.spef' --block-netlist $(PARTITION_FINAL) \
+	  --block-spef '$(PARTITION_SPEF)' --timer '$(CHECK_TIMER)' --out $(CHECKS)/flat/$(ECO_NAME)
+
+check-clock-layers-eco:
+	mkdir -p $(CHECKS)/clock_layers
+	$(PYTHON) scripts/check_clock_layers.py --def $(ECO_BUILD)/final.def --report $(CHECKS)/clock_layers/$(ECO_NAME).txt
+
+check-pin-order-eco:
+	$(PYTHON) scripts/check_pin_order.py --level rx_top --pins $(ECO_VIEWS)/rx_top.pins.txt \
+	  --def $(ECO_BUILD)/final.def --block-lef $(PARTITION_LEF)
+
+# The ECO is routed in place, so it has no boundary slack report of a
+# placement. Those items are skipped here, and the paths across the boundary
+# are held by the flat timing instead.
+check-floorplan-eco:
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(ECO_BUILD)/final.def --lef $(PARTITION_LEF) \
+	  --settings flow/top/place.tcl
+
+power-report-eco:
+	mkdir -p $(CHECKS)/power
+	$(PYTHON) scripts/power_breakdown.py --top rx_top --clock clk --clock ring_clk \
+	  --netlist $(ECO_SIGNOFF)/layout/final.v --power $(ECO_SIGNOFF)/power/instances.tsv \
+	  --activity $(ECO_SIGNOFF)/activity/activity.tcl \
+	  --out $(CHECKS)/power/$(ECO_NAME).txt --registers $(CHECKS)/power/$(ECO_NAME)_registers.txt
+
+check-rules-eco: $(ECO_SOURCE)/patched
+	$(PYTHON) scripts/check_rules.py --level rx_top --root $(ECO_SOURCE) --simulator '$(CHECK_SIM)' \
+	  --out $(CHECKS)/rules/$(ECO_NAME)
+
+# ----------------------------------------------------------------------------
 # Plan figures
 # ----------------------------------------------------------------------------
 

@@ -272,9 +272,11 @@ ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def $(BUILD)/eco1/synth.v
 	$(SIGNOFF) run signoff/rx_top_eco1.toml --early $(BUILD)/eco1/synth.v -D partition_views=$(PARTITION_VIEW_DIR)
 
 # The project's own checks that need no routed layout, each after its own
-# bad-input test
+# bad-input test. CI builds no routed layout, so the scan and reset
+# simulations take the placed netlists there.
 ci-checks: ci-partition $(TOP_BUILD)/5_place.def
-	$(MAKE) check-bad-inputs check-reset check-scan check-grade check-rules
+	$(MAKE) check-bad-inputs check-reset check-scan check-grade check-rules check-memory-access \
+	  PARTITION_LAYOUT=$(PARTITION_STITCHED) TOP_LAYOUT=$(TOP_STITCHED)
 
 # The Doppler loop's acquisition and tracking sweep on the reference model
 .PHONY: check-loop

@@ -29,9 +29,12 @@ workload (1,408 reads and 1,152 writes of ``u_work0``, 1,024 and 1,024 of
 ``u_work1`` a pass), and each is one that the transform needs (128 partner
 reads and 384 writes in the load, 256 reads and 256 writes in each of
 stages 1 to 7, 512 reads in stage 8), so no partition memory enable was
-changed. The count was taken from a trace of the workload run by a script
-that is not part of the project. The same trace compared the gated RTL with
-release 1.0's in every cycle of the ten bench runs.
+changed. ``make check-memory-access`` repeats the count with a monitor bound
+into the transform's controller and holds every pass to these figures. On
+the gated RTL it finds 48 passes with exactly these counts and no access
+outside a pass. The gated RTL was also compared with release 1.0's in every
+cycle of the ten bench runs, once, from a trace that is not part of the
+project. That comparison is not repeated by make.
 
 2 Steps
 =======
@@ -99,7 +102,10 @@ registers (``wk0_din``, ``wk1_din``) now hold between writes instead of
 loading in every cycle, so they differ from release 1.0's in cycles in which
 the memory ignores them. The partition's worst setup slack went from +0.328
 ns to +0.221 ns. Its worst path is no longer the reset's recovery through
-repair buffers but a data path of the resampler (section 5 of the release
-record). The gates' enables are timed as clock-gating checks in every mode
-and corner by the sign-off timing. The gates were placed by the placer
-beside their registers, and their distance to them was not measured.
+repair buffers but the butterfly's twiddle multiply, from
+``u_fft.u_butterfly.b_i[1]`` to ``low_q[24]`` (arrival 8.738 ns against
+8.959 ns required at the slow corner), as the sign-off timing of the release
+build shows (run release-1.1, section 4). The gates' enables are timed as
+clock-gating checks in every mode and corner by the sign-off timing. The
+gates were placed by the placer beside their registers, and their distance
+to them was not measured.

@@ -392,14 +392,19 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--settings", nargs="*", default=[], help="flow scripts or make files that set the routing layers")
-    parser.add_argument("--boundary", help="slack of paths to and from the partitions, from the placement stage")
+    parser.add_argument("--boundary", help="slack of paths to and from the partitions, from the placement stage; "
+                                           "without it the slack items are skipped")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--only", nargs="*", help="check only these items")
     args = parser.parse_args()
 
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", *sorted((KIT / "sg13g2_sram/lef").glob("*.lef")), *args.lef]
-    sizes, classes = read_lef_sizes(lefs)
-    design = Design(args.def_file)
+    try:
+        sizes, classes = read_lef_sizes(lefs)
+        design = Design(args.def_file)
+    except OSError as error:
+        print(f"FAIL  floorplan/{args.level}  cannot read: {error}")
+        return 1
     missing = sorted({master for master, _ in design.components.values() if master not in sizes})
     if missing:
         print(f"ERROR no LEF for {', '.join(missing)}")
@@ -427,6 +432,8 @@ def main():
         print(f"{'PASS' if passed else 'OPEN' if waived else 'FAIL'}  {name:40} {text}")
         failed += not passed and not waived
         open_items += waived
+    if args.level == "top" and not args.boundary and not args.only:
+        print(f"SKIP  {'floorplan/top/slack':40} no boundary slack report given")
     stale = [key for key in pending if key.startswith(f"floorplan/{args.level}/")
              and not any(re.fullmatch(key.replace("*", ".*"), name) and not passed for name, passed, _ in found.items)]
     for key in stale if not args.only else []:

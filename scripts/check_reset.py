@@ -16,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the shortest reset.")
     parser.add_argument("--level", choices=["rx_partition", "rx_top"], required=True)
     parser.add_argument("--netlist", nargs="*", help="netlists in place of the RTL, the level's own first")
+    parser.add_argument("--root", default=".", help="folder that holds the RTL in the repository's layout, "
+                                                    "such as a patched copy")
     parser.add_argument("--harness", help="default tests/checks/LEVEL_reset_tb.sv")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--out", required=True)
@@ -25,7 +27,7 @@ def main():
     top = f"{args.level}_reset_tb"
 
     try:
-        files = sources(args.level, args.harness or f"tests/checks/{top}.sv", args.netlist)
+        files = sources(args.level, args.harness or f"tests/checks/{top}.sv", args.netlist, args.root)
         lines = simulate(args.simulator, top, files, args.out, args.seconds)
     except CheckError as error:
         print(f"FAIL  reset/{args.level}/{view}  {error}")

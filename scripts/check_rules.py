@@ -21,27 +21,45 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(RULES))
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--root", default=".", help="folder that holds the RTL, bench, rule checkers and "
+                                                    "vectors in the repository's layout, such as a patched copy")
     parser.add_argument("--fault", help="drive this rule into violation in the run given by --run")
-    parser.add_argument("--run", help="plusargs of the one run with a fault")
+    parser.add_argument("--run", help="plusargs of one run in place of the bench's list, needed with --fault")
     args = parser.parse_args()
     name = f"rules/{args.level}"
+    if args.fault and not args.run:
+        parser.error("--fault needs --run")
 
     bench = design(args.level)["bench"]
-    runs = bench["plusargs"] if not args.fault else [args.run]
+    runs = [args.run] if args.run else bench["plusargs"]
     period = design(args.level)["clocks"][0]["period_ns"]
+    root = Path(args.root)
     faults = []
     try:
-        files = sources(args.level, bench["files"][0]) + [Path(path) for path in RULES[args.level]]
+        if not root.is_dir():
+            raise CheckError(f"no folder {root}")
+        files = sources(args.level, root / bench["files"][0], root=root) + [root / path for path in RULES[args.level]]
+        missing = [str(path) for path in files if not path.is_file()]
+        if missing:
+            raise CheckError(f"missing {', '.join(missing)}")
         if args.fault:
             files.append(Path(FAULTS[args.level]))
         for index, plusargs in enumerate(runs):
             words = plusargs.split() + [f"+period_ns={period}"]
             if args.fault:
                 words.append(f"+fault={args.fault}")
+            log = Path(args.out, f"run{index}", "sim.log")
+            log.unlink(missing_ok=True)
+
+            # Each run starts in the root, since the benches read their vectors
+            # by relative path.
             try:
-                lines = simulate(args.simulator, bench["top"], files, f"{args.out}/run{index}", 600, words)
+                lines = simulate(args.simulator, bench["top"], files, f"{args.out}/run{index}", 600, words,
+                                 folder=root)
             except CheckError as error:
-                faults.append(f"{plusargs}: {str(error).splitlines()[0]}")
+                first = next((line.strip() for line in log.read_text(errors="replace").splitlines()
+                              if line.startswith("ERROR")), "") if log.is_file() else ""
+                faults.append(f"{plusargs}: {str(error).splitlines()[0]}" + (f" {first}" if first else ""))
                 continue
             # The rule checkers print their counts after the bench's verdict.
             if "BENCH PASS" not in [line.strip() for line in lines] or \

@@ -41,6 +41,21 @@ def chain_length(inputs, outputs, least_overlap=32):
     return None
 
 
+def read_lengths(path, chains):
+    """Length of each chain from a chains.txt that this check wrote."""
+    lengths = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"chain(\d+) (\d+)", line.strip())
+        if not match or int(match[1]) >= chains:
+            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        lengths[int(match[1])] = int(match[2])
+    if sorted(lengths) != list(range(chains)):
+        raise CheckError(f"{path} lists {len(lengths)} of {chains} chains")
+    return lengths
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shifts random bits through each scan chain of a stitched netlist.")
     parser.add_argument("--level", choices=list(CHAINS), required=True)
@@ -48,13 +63,17 @@ def main():
     parser.add_argument("--harness", help="default tests/checks/LEVEL_shift_tb.sv")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lengths", help="chains.txt of an earlier run, whose chain lengths this one must equal")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--seconds", type=int, default=1800)
     args = parser.parse_args()
     chains = CHAINS[args.level]
     top = f"{args.level}_shift_tb"
+    table = Path(args.out, "chains.txt")
+    table.unlink(missing_ok=True)
 
     try:
+        expected = read_lengths(args.lengths, chains) if args.lengths else None
         flops = scan_flops(args.netlist, args.level)
         if flops == 0:
             raise CheckError("the netlist holds no scan flop")
@@ -92,8 +111,13 @@ def main():
             known = len(outputs[chain]) - outputs[chain].count("x")
             print(f"FAIL  scan/{args.level}/chain{chain}  broken: no delay up to {cycles - 32} edges "
                   f"carries scan_in[{chain}] to scan_out[{chain}] ({known} of {cycles} outputs known)")
+        elif expected and length != expected[chain]:
+            failed = True
+            print(f"FAIL  scan/{args.level}/chain{chain}  {length} flops, {expected[chain]} in {args.lengths}")
         else:
             print(f"PASS  scan/{args.level}/chain{chain}  {length} flops")
+    if all(lengths):
+        table.write_text("".join(f"chain{chain} {length}\n" for chain, length in enumerate(lengths)))
     chained = sum(length for length in lengths if length)
     if all(lengths) and chained != flops:
         failed = True

@@ -161,9 +161,12 @@ def main():
     parser.add_argument("--registers", help="also list free-running registers by name and activity")
     args = parser.parse_args()
 
-    instances = read_netlist(args.netlist, args.top)
-    power = read_power(args.power)
-    activity = read_activity(args.activity)
+    try:
+        instances = read_netlist(args.netlist, args.top)
+        power = read_power(args.power)
+        activity = read_activity(args.activity)
+    except OSError as error:
+        fail(f"cannot read: {error}")
     clock_ports = args.clock or ["clk"]
     for port in clock_ports:
         if port not in activity or activity[port] <= 0.0:

@@ -32,12 +32,15 @@ def memory_models(level):
     return files
 
 
-def sources(level, harness, netlists=None):
-    """RTL with the clock gate's own model, or netlists with the kit's cells."""
+def sources(level, harness, netlists=None, root="."):
+    """RTL with the clock gate's own model, or netlists with the kit's cells.
+    The RTL and the gate model are read under root, which may be a copy of the
+    repository's sources in the same layout."""
     if netlists:
         files = CELL_MODELS + memory_models(level) + [Path(name) for name in netlists]
     else:
-        files = [GATE_MODEL] + memory_models(level) + [Path(name) for name in design(level)["files"]]
+        root = Path(root)
+        files = [root / GATE_MODEL] + memory_models(level) + [root / name for name in design(level)["files"]]
     files.append(Path(harness))
     missing = [str(name) for name in files if not name.is_file()]
     if missing:
@@ -45,9 +48,10 @@ def sources(level, harness, netlists=None):
     return files
 
 
-def simulate(command, top, files, out, seconds, plusargs=()):
-    """Runs the simulator's command template and returns its printed lines."""
-    out = Path(out)
+def simulate(command, top, files, out, seconds, plusargs=(), folder=None):
+    """Runs the simulator's command template and returns its printed lines.
+    The run starts in folder, where a bench finds its vectors by relative path."""
+    out = Path(out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     listing = out / "sources.f"
     listing.write_text("".join(f"{Path(name).resolve()}\n" for name in files))
@@ -55,7 +59,7 @@ def simulate(command, top, files, out, seconds, plusargs=()):
     words += list(plusargs)
     (out / "command.txt").write_text(shlex.join(words) + "\n")
     try:
-        run = subprocess.run(words, capture_output=True, text=True, timeout=seconds)
+        run = subprocess.run(words, capture_output=True, text=True, timeout=seconds, cwd=folder)
     except FileNotFoundError:
         raise CheckError(f"no simulator: {words[0]}")
     except subprocess.TimeoutExpired:

@@ -5,8 +5,10 @@
 
 import os
 import re
+import shutil
 import subprocess
 import sys
+from pathlib import Path
 
 SIM = os.environ.get("CHECK_SIM")
 TIMER = os.environ.get("CHECK_TIMER")
@@ -21,6 +23,13 @@ FLAT_TOP = ["scripts/check_flat_timing.py", "--level", "rx_top", "--netlist", f"
 FLAT_PARTITION = ["scripts/check_flat_timing.py", "--level", "rx_partition", "--netlist", f"{FLAT}/rx_partition.v",
                   "--spef", f"{FLAT}/rx_partition.spef", "--modes", "func"]
 
+# Copies of the sources in the repository's layout, as the patched copy of an
+# ECO is: folders to copy and a patch to apply
+ROOTS = {
+    "root_unreset": (["rtl", "tb"], f"{BAD}/reset/result_unreset.patch"),
+    "root_novectors": (["rtl", "tb"], None),
+}
+
 # Name, command, lines that the failure must print
 CASES = [
     ("reset, unreset valid flop",
@@ -31,10 +40,18 @@ CASES = [
      ["scripts/check_reset.py", "--level", "rx_partition", "--netlist", f"{BAD}/absent.v",
       "--simulator", SIM, "--out", f"{OUT}/reset_missing"],
      [r"^FAIL  reset/rx_partition/netlist  missing"]),
-    ("scan, chain 3 cut",
+    ("reset, copy of the sources with res_valid unreset",
+     ["scripts/check_reset.py", "--level", "rx_top", "--root", f"{OUT}/root_unreset",
+      "--simulator", SIM, "--out", f"{OUT}/reset_root"],
+     [r"^FAIL  reset/rx_top/rtl", r"unknown res_valid=x"]),
+    ("scan, chain 3 cut in a netlist with fill, a diode and a tie",
      ["scripts/check_scan_shift.py", "--level", "rx_partition", "--netlist", f"{BAD}/rx_partition_chain_open.v",
       "--simulator", SIM, "--out", f"{OUT}/scan"],
      [r"^FAIL  scan/rx_partition/chain3  broken", r"^PASS  scan/rx_partition/chain2  2 flops"]),
+    ("scan, chain lengths of another run",
+     ["scripts/check_scan_shift.py", "--level", "rx_partition", "--netlist", f"{BAD}/rx_partition_chain_open.v",
+      "--lengths", f"{BAD}/rx_partition_lengths.txt", "--simulator", SIM, "--out", f"{OUT}/scan_lengths"],
+     [r"^FAIL  scan/rx_partition/chain2  2 flops, 3 in", r"^PASS  scan/rx_partition/chain1  2 flops"]),
     ("scan, missing netlist",
      ["scripts/check_scan_shift.py", "--level", "rx_partition", "--netlist", f"{BAD}/absent.v",
       "--simulator", SIM, "--out", f"{OUT}/scan_missing"],
@@ -107,6 +124,14 @@ CASES = [
      ["scripts/check_rules.py", "--level", "rx_top", "--simulator", SIM or "", "--out", f"{OUT}/rules_top",
       "--fault", "5_4_1", "--run", "+test=fullscale +ready_pct=20 +seed=6"],
      [r"^FAIL  rules/rx_top  0 of 1 runs"]),
+    ("interface rules, copy of the sources without vectors",
+     ["scripts/check_rules.py", "--level", "rx_top", "--simulator", SIM or "", "--out", f"{OUT}/rules_root",
+      "--root", f"{OUT}/root_novectors", "--run", "+test=workload"],
+     [r"^FAIL  rules/rx_top  0 of 1 runs"]),
+    ("memory access, needless reads of u_work1",
+     ["scripts/check_memory_access.py", "--simulator", SIM or "", "--out", f"{OUT}/access",
+      "--fault", f"{BAD}/access/extra_read.sv"],
+     [r"^FAIL  access/rx_partition", r"pass 1: u_work1 10\d\d reads and 1024 writes, 1024 and 1024 needed"]),
     ("pin order, missing table",
      ["scripts/check_pin_order.py", "--level", "rx_partition", "--pins", f"{BAD}/absent.pins.txt"],
      [r"^FAIL  pin_order/rx_partition  cannot read"]),
@@ -128,6 +153,15 @@ def main():
         print("FAIL  bad inputs  CHECK_SIM and CHECK_TIMER must name the simulator and the timer")
         return 1
     os.makedirs(OUT, exist_ok=True)
+    for name, (folders, patch) in ROOTS.items():
+        root = Path(OUT) / name
+        shutil.rmtree(root, ignore_errors=True)
+        for folder in folders:
+            shutil.copytree(folder, root / folder)
+        if patch and subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-d", str(root),
+                                     "-i", str(Path(patch).resolve())]).returncode:
+            print(f"FAIL  bad inputs  {patch} does not apply to the sources")
+            return 1
     missed = 0
     for name, words, expected in CASES:
         run = subprocess.run([sys.executable] + words, capture_output=True, text=True)

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rx_partition_chain_open.v : eight short chains, chain 3 cut
+// rx_partition_chain_open.v : eight short chains, chain 3 cut, as routed
 // ----------------------------------------------------------------------------
 module rx_partition (
   input         clk,
@@ -32,6 +32,11 @@ module rx_partition (
   wire       cut;
 
   sg13g2_tielo tie_cut (.L_LO(cut));
+
+  // Fill and a diode, as the routed netlists hold them
+  sg13g2_antennanp diode_chain0 (.A(first_q[0]));
+  sg13g2_fill_2 fill_0 ();
+  sg13g2_fill_8 fill_1 ();
 
   sg13g2_sdfrbpq_1 chain0_0 (.Q(first_q[0]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en));
   sg13g2_sdfrbpq_1 chain0_1 (.Q(scan_out[0]), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(first_q[0]), .SCE(scan_en));
