@@ -424,6 +424,76 @@ layout that covers each.
        against every repair.
      - reports/STAGE/net_trees.txt of both flows; run release-1.1
 
+The work order of release 1.2, which adds the reliability class to the
+result beat as an ECO on the routed top, was read against the requirements,
+the plan and release 1.1's RTL, views, flow and run records by a reader who
+had no part in it. The findings are listed below with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - Id
+     - Severity
+     - Case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - ``res_data[9:7]`` are not tied off in release 1.1. The timing view
+       gives bits 8 and 7 ``same_signal`` of bit 9, read as one constant
+       head register of ``g_entry[0]`` behind all three pins, so the ECO
+       would have to split it and move held port nets.
+     - None needed. Release 1.1's final netlist holds ``word_q[7]``,
+       ``word_q[8]`` and ``word_q[9]`` of every entry and
+       ``u_regs.last_low_q[9:7]`` as scan flops of their own, because
+       synthesis keeps registers that are constant from reset. Each head
+       register drives its own held port buffer (``output4597`` to
+       ``output4599``). The view's ``same_signal`` groups pins whose arcs are
+       equal. The ECO keeps every register, buffer and chain and changes only
+       the D logic.
+     - own flat check of the result port on the ECO top, and the ECO's slack
+       in every mode and corner (run eco-01)
+   * - E2
+     - medium
+     - ``LAST_LOW`` bits clocked by a queue entry's gate miss updates: with
+       four beats waiting and a fifth offered, no entry gate opens but
+       ``u_status_gate`` does, so bits 9:7 would keep symbol 4's class.
+     - The ECO feeds the existing ``u_regs.last_low_q[9:7]``, which stay
+       on ``u_status_gate`` with the rest of ``LAST_LOW``. Their select is
+       the register's own load condition.
+     - patched bench, full-queue run (``LAST_LOW`` read while beats wait);
+       interface rules run on the patched copy; ``equiv``
+   * - E3
+     - medium
+     - A ``[frozen]`` start on the router's database cannot be read, and a
+       start before fill would count every fill cell of the refilled die
+       as added.
+     - The start is release 1.1's final DEF with its fill. Only the fill
+       under a new cell is removed, and the rest of its run is filled again.
+       The sign-off's frozen check counts no fill cell: 42 fill cells gave
+       way and 8 were added, with 21 cells added, none moved or removed
+       (run eco-01). The fill that gave way is listed in the ECO's report,
+       and no exception is needed.
+     - ``frozen`` and ``goals`` of ``rx_top_eco1``
+   * - E4
+     - medium
+     - CI with the ECO's mutants on top of release 1.1's would take about
+       1,900 s against the aim of 20 minutes.
+     - The frozen top's RTL, bench and vectors are locked, so CI runs its
+       bench alone (lock, design, bench), and coverage and mutants on the
+       ECO's patched copy.
+     - CI time in runs/table.rst
+   * - E5
+     - medium
+     - Q(4) falls with the received level once the power stage clips, and
+       no field of the beat says so.
+     - Specification 3.8 states that the class of a symbol near full scale
+       is a lower bound. No hardware flag is added, because the window sum
+       stays below its saturation.
+     - patched bench, fullscale run against the patched model
+
 2 Known weaknesses
 ==================
 
@@ -465,8 +535,15 @@ the review. Each stays listed until a fix lands.
        reset, rebuilt at the first edge of any reset). At the top four of 30
        survive (ring release, ``ctl_wr_en_q`` and ``bcast_start_q`` without
        reset, and bit 8 of ``u_regs.dropped_q`` inverted), and three control
-       mutants. The inverted counter bit is new in this draw and its cause
-       was not analysed, since the bench is locked for this release. Both levels meet
+       mutants. The inverted counter bit sits behind ``u_status_gate``, so
+       the mutant flips it at every status load and ``DROPPED`` reads right
+       after an odd number of loads. The bench reads ``DROPPED`` with a full
+       mask only at the end of the overrun run and after the core resets of
+       reset_core, both after an odd number of loads. A second full read one
+       status load later would catch it (one such read, added to the
+       overrun run's vectors in a scratch copy, fails the mutant's bench and
+       passes without it). The frozen bench is locked, so the read waits for
+       a release that may change it. Both levels meet
        their bars (27 of 30 and 18 of 20, 26 of 30 and 17 of 20, run
        release-1.1).
      - doc/release.rst 1.6
