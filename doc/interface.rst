@@ -169,6 +169,12 @@ in the following table.
      - Write to a read-only register that the core updates
      - The write completes without effect, and the core's update takes
        place as if there were no write.
+   * - 5.1.7
+     - Result offered to the queue, taken or lost
+     - ``LAST_LOW`` and ``LAST_SUM`` take the beat's fields in the cycle in
+       which it is offered, also when the queue is full and the beat is
+       lost. ``LAST_LOW`` bits 6:4 read as zero, and in release 1.2 bits
+       9:7 carry the beat's class.
 
 5.2 Memory read-back
 --------------------

@@ -438,15 +438,16 @@ the hypothesis whose peak gives the decision and drift. The class is
 min(Q(4) >> 7, 7), so class k covers Q(4) from 128k to 128k + 127 and class 7
 everything from 896 up to 1024. Noise and faded symbols (Q(4) of 11 to 25)
 give class 0, and detected signal symbols of the sweep (Q(4) of 321 or more)
-give class 2 or above.
+give class 2 or above. A weak signal below ``THRESHOLD`` can give class 1.
 
 The class enters the beat in cycle 8, together with the other fields, from
 ``u_loop.share_common_q``. That register is written when the divider ends the
 symbol's own pass 4, 11 cycles after the pass, and is not written again before
 the next symbol's pass 4, which cannot start before this symbol's loop has
 ended. The class therefore belongs to the symbol whose decision the beat
-carries, for a first symbol, a symbol frozen by the sequencer, a symbol after
-a ratio write and symbols that follow one another closely alike. It is formed
+carries, for a first symbol, a symbol that starts as the freeze bit is
+released, a symbol after a ratio write and symbols that follow one another
+closely alike. It is formed
 on every symbol, detected or not, and does not depend on ``THRESHOLD``. After
 reset the register, the queue and ``LAST_LOW`` hold class 0. A pass with E(4)
 of 0 gives Q(4) = 0 and class 0.

@@ -11,7 +11,7 @@ index 4e6d687..754938d 100644
  endmodule
  
 +// ============================================================================
-+// Last result registers (5.1.6)
++// Last result registers (5.1.7)
 +// ============================================================================
 +// LAST_LOW lives in rx_regs and the beat in rx_result, so this checker is
 +// bound into rx_top and runs on the RTL alone.
@@ -43,16 +43,16 @@ index 4e6d687..754938d 100644
 +    checking = seen_reset && rst_n;
 +
 +    if (checking && was_checking) begin
-+      // 5.1.6 LAST_LOW and LAST_SUM take every beat offered, lost or not,
++      // 5.1.7 LAST_LOW and LAST_SUM take every beat offered, lost or not,
 +      // with bits 6:4 of LAST_LOW at zero
 +      if (offered_before) begin
 +        rule_5_1_6_beat : assert (last_low_q == {beat_before[31:7], 3'd0, beat_before[3:0]} &&
 +                                  last_sum_q == beat_before[63:32])
-+          else $error("rule 5.1.6: LAST_LOW %h and LAST_SUM %h after the beat %h was offered",
++          else $error("rule 5.1.7: LAST_LOW %h and LAST_SUM %h after the beat %h was offered",
 +                      last_low_q, last_sum_q, beat_before);
 +      end
 +      rule_5_1_6_zero : assert (last_low_q[6:4] == 3'd0)
-+        else $error("rule 5.1.6: LAST_LOW %h has bits 6:4 set", last_low_q);
++        else $error("rule 5.1.7: LAST_LOW %h has bits 6:4 set", last_low_q);
 +
 +      if (push) begin
 +        offered_count++;
@@ -69,9 +69,9 @@ index 4e6d687..754938d 100644
 +  end
 +
 +  final begin
-+    $display("RULE 5.1.6 beats offered to LAST_LOW:          %0d, %0d of them lost", offered_count,
++    $display("RULE 5.1.7 beats offered to LAST_LOW:          %0d, %0d of them lost", offered_count,
 +             lost_count);
-+    $display("RULE 5.1.6 classes 0 to 7 offered:             %0d %0d %0d %0d %0d %0d %0d %0d",
++    $display("RULE 5.1.7 classes 0 to 7 offered:             %0d %0d %0d %0d %0d %0d %0d %0d",
 +             class_count[0], class_count[1], class_count[2], class_count[3], class_count[4],
 +             class_count[5], class_count[6], class_count[7]);
 +  end
