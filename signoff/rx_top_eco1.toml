@@ -153,7 +153,7 @@ figure = "cells_removed"
 max    = 0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "eco_nets_rerouted"
 value  = "nets_rerouted"
 
 # Release 1.1's power goal of the top
