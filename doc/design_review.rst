@@ -546,7 +546,7 @@ the review. Each stays listed until a fix lands.
        a release that may change it. Both levels meet
        their bars (27 of 30 and 18 of 20, 26 of 30 and 17 of 20, run
        release-1.1).
-     - doc/release.rst 1.6
+     - doc/release.rst 2.6
    * - Top logic size after the loop revision
      - The revised loop adds about 1,850 cells (divider and shares), so
        the top's own logic is 17,048 cells (release-1.0) against the planned 11,000 and

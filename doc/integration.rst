@@ -16,10 +16,32 @@ the north, and the clock, the resets, the result stream, the register ring
 and the scan ports are on the west edge. Ports and registers are specified
 in ``interface.rst``, and the design in ``spec.rst``.
 
-The block is signed off (release 1.1, run release-1.1), and the weaknesses
+The block is signed off (release 1.2, run release-1.2), and the weaknesses
 that remain are listed in section 9. Figures
 in these notes name the run in ``runs/`` that gave them, and each table of
 figures is refreshed after the next whole sign-off run of its level.
+
+1.1 Changes in release 1.2
+--------------------------
+
+Release 1.2 hands over the top after its first ECO (``rx_top_eco1``, run
+eco-01). Bits 9:7 of ``res_data`` and of ``LAST_LOW``, zero in release 1.1,
+carry the reliability class of the beat's symbol (interface section 1,
+specification 3.8). The SoC's decoder may read them as they are; a decoder
+written for release 1.1 that ignored them needs no change. Nothing else
+changes for the SoC, as listed below.
+
+* Ports, pin shapes, pin order, outline and the placement of every cell of
+  release 1.1 are kept, which the sign-off's frozen check confirms.
+* Clock pins, insertion, resets, scan chains and their lengths, supply
+  pins and the static drop are those of release 1.1.
+* The result port's registers and buffers are the same cells. Port timing
+  moves by at most 0.019 ns against release 1.1's views (the setup of
+  ``res_ready`` at the fast corner, which now also drives the new selects)
+  and by at most 0.008 ns on a clock-to-output arc (``res_data[8]``).
+* The ECO top's views are in ``views/rx_top_eco1/`` under the names of
+  ``rx_top`` and replace ``views/rx_top/``. The partition's views are
+  unchanged.
 
 2 Outline and placement
 =======================
@@ -369,7 +391,10 @@ must therefore follow these rules:
 
 ``make views`` builds the views of both levels under ``build/views/<level>/``
 from the routed databases, and ``make views-commit`` copies the small ones
-into ``views/<level>/``. Each level's sign-off configuration lists the
+into ``views/<level>/``. ``make eco`` builds the ECO top's views under
+``build/views/rx_top_eco1/``, with the file names of ``rx_top``, and ``make
+eco-views-commit`` copies them into ``views/rx_top_eco1/``. These are the
+top's hand-off views of release 1.2. Each level's sign-off configuration lists the
 committed ones under ``[[rebuilt]]``, so every whole sign-off run shows
 that they equal the views just built. The views are listed in the
 following table.
