@@ -542,8 +542,10 @@ the review. Each stays listed until a fix lands.
        reset_core, both after an odd number of loads. A second full read one
        status load later would catch it (one such read, added to the
        overrun run's vectors in a scratch copy, fails the mutant's bench and
-       passes without it). The frozen bench is locked, so the read waits for
-       a release that may change it. Both levels meet
+       passes without it). The frozen top's bench is locked, but the ECO's
+       patched bench reads every status register right after a core reset
+       and catches the mutant there (27 of 30 on the patched copy, run
+       eco-01). Both levels meet
        their bars (27 of 30 and 18 of 20, 26 of 30 and 17 of 20, run
        release-1.1).
      - doc/release.rst 2.6
