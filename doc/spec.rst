@@ -384,6 +384,7 @@ Top cells, own logic            11,000           15,482             top-01-bound
 Top cells, revised loop         11,000           17,124             top-07-closure
 Top cells, second revision      11,000           17,048             release-1.0
 Top cells, gated registers      11,000           16,733             release-1.1
+Top cells, ECO 1                11,000           16,733 + 21        release-1.2
 Partition core (um)             1,054 x 1,581    1,012.3 x 1,519.6  partition-03-outline
 Top die (um)                    4,380 x 2,190    4,209.1 x 2,105.5  top-04-route    
 =============================== ================ ================== ==========================
