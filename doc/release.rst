@@ -10,14 +10,229 @@ Each release of Dardanelles-RX is the receiver top ``rx_top`` with its four
 hardened ``rx_partition`` blocks, routed to GDS on the IHP SG13G2 kit at
 120 MHz at the long-life grade, with its hand-off views. Each is built from
 one commit on a clean checkout with an empty build folder by one ``make
-signoff``, after which the sign-off command runs at both levels with the
-release bars (``make release``). The tag marks the commit that adds the
+signoff``, after which the sign-off command runs on every configuration with
+the release bars (``make release``). The tag marks the commit that adds the
 release's records.
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 gives the result beat a reliability class. Bits 9:7 of
+``res_data`` and of ``LAST_LOW``, zero in release 1.1, carry
+min(Q(4) >> 7, 7), the concentration of hypothesis 4 in steps of 128
+(specification 3.8). The change is an ECO on release 1.1's routed top. The
+frozen RTL and scripts rebuild release 1.1's partitions and top exactly, the
+patches in ``eco/rx_top_eco1/`` give the changed RTL, model, bench and
+vectors in a copy, and ``flow/eco/rx_top_eco1.tcl`` adds 21 cells into the
+fill of the routed top and routes 53 nets again. The ECO top has its own
+sign-off configuration (``signoff/rx_top_eco1.toml``), with the top's
+limits, a ``[frozen]`` table that starts from release 1.1's final top, and
+goals on the cells added, moved and removed.
+
+The hand-off top of release 1.2 is the ECO top. Its views are in
+``views/rx_top_eco1/`` and keep the names of ``rx_top``. The partition and
+its views are those of release 1.1. Release 1.2 was built from commit
+0108497 on a clean checkout with an empty build folder by one ``make
+signoff``, and the sign-off command then ran on ``rx_partition``,
+``rx_top`` and ``rx_top_eco1`` with the release bars (run release-1.2).
+The tag ``v1.2`` marks the commit that adds the records. Between 0108497
+and the tag only documents, run records and pictures changed. Release 1.1
+stays buildable from its own commit, and the release build of 1.2 rebuilt
+its partition and top from the frozen scripts with release 1.1's figures
+(record 16 of 16 at each level).
+
+The release is **signed off**. All three configurations end ``SIGNOFF
+PASS`` in the whole runs and in the release runs, and the project's own
+checks pass on both levels and on the ECO top.
+
+1.2 Changes
+-----------
+
+The changes are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Commit, run
+   * - Class in bits 9:7 of the beat and of ``LAST_LOW`` (specification
+       3.8, interface 1 and rule 5.1.7), written ahead of the model and RTL
+     - The window sum scales with the received level, so the decoder cannot
+       judge a decision from it.
+     - 74e5213, 268780f
+   * - RTL, model, bench and vector patches in ``eco/rx_top_eco1/``,
+       applied to a copy by ``make eco-source``
+     - The frozen sources must rebuild release 1.1.
+     - 7a2c04e, eco-01
+   * - ECO script on the routed top: three class gates, fifteen selects in
+       front of the existing registers of bits 9:7 and three buffers, placed
+       in fill, 53 nets routed again
+     - Release 1.1 is routed and signed off. Its registers of bits 9:7
+       already exist, so no register, clock, reset or chain changes.
+     - f998247, eco-01
+   * - Sign-off configuration of the ECO top, with the ``[frozen]`` table
+       and goals, and its hand-off views
+     - The ECO is signed off on its own.
+     - d04eee4, eco-01
+   * - Own checks on the ECO top (``make checks-eco``), and scan shift and
+       reset simulation on each level's final netlist
+     - The final netlists, not the placed or synthesized ones, are what the
+       GDS holds.
+     - e056f43, 7bec76b
+   * - Memory access count of the partition workload as a project check
+       (``make check-memory-access``)
+     - Run power-02-gating rested its claim on a script outside the
+       project.
+     - 7bec76b
+   * - CI runs the frozen top's bench alone and the ECO's function checks
+       and early sign-off
+     - The frozen top's coverage and mutants cannot change, and CI keeps
+       its 20 minutes (finding E4).
+     - f998247
+
+The review of the work order (findings E1 to E5 in
+``doc/design_review.rst``) gave one test or run for each finding.
+
+1.3 Release build
+-----------------
+
+The build ran on one machine with the commands below. The whole runs of
+``make signoff`` compared their figures with ``runs/signoff.csv``, which
+whole runs of the same commit had written with ``--record``.
+
+.. code-block:: text
+
+   make signoff THREADS=12                                     3,475 s, exit 0
+   make release THREADS=7
+   signoff run signoff/rx_partition.toml --release -j 7        523 s, SIGNOFF PASS
+   signoff run signoff/rx_top.toml --release -j 7              1,290 s, SIGNOFF PASS
+   signoff run signoff/rx_top_eco1.toml --release -j 7         1,305 s, SIGNOFF PASS
+
+The verdicts are given in the following table.
+
+============== ============================== ==============================
+Configuration  Whole run (make signoff)       Release run
+============== ============================== ==============================
+rx_partition   PASS, 31 passed                PASS, 31 passed
+rx_top         PASS, 32 passed                PASS, 32 passed
+rx_top_eco1    PASS, 33 passed                PASS, 33 passed
+============== ============================== ==============================
+
+Every project check of ``make signoff`` passed: floorplan and scan targets
+at both levels and on the ECO top, reset (no unknown control output, RTL
+and final netlists, the ECO's patched RTL and netlist included), scan shift
+through 8 and 9 chains on the final netlists (the ECO top's chains at
+release 1.1's lengths), grade, flat timing across the hierarchy in every
+mode and corner for both tops, clock layers, interface rules (10 and 12
+runs, and 12 on the patched copy), the partition's memory accesses, pin
+order (239 and 351 pins, 0 differences, also on the ECO top), the power
+breakdowns, the ECO plan and 29 of 29 bad inputs seen to fail. CI
+(``make ci``) passed on a clean clone of commit 268780f in 1,117 s on 7
+cores, with the ECO copy's coverage and mutants and the frozen top's bench
+alone (finding E4).
+
+1.4 Figures
+-----------
+
+The figures of release 1.2 against release 1.1 are given in the following
+table. Timing is at the slow corner with the long-life grade unless stated.
+The partition and the frozen top are built again exactly, so their figures
+equal release 1.1's.
+
+============================================ ================ ================
+Figure                                       Release 1.1      Release 1.2
+============================================ ================ ================
+Top power with its partitions (mW)           94.560           94.555
+Top power of its own logic (mW)              4.734            4.729
+Partition power on the workload (mW)         22.457           22.457
+Top setup, hold (ns)                         +0.392, +0.091   +0.392, +0.091
+Partition setup, hold (ns)                   +0.221, +0.088   +0.221, +0.088
+Setup, hold into the 15 changed registers    \-               +1.262, +0.240
+Top cells placed                             25,315           25,336
+Top cells after synthesis (own logic)        16,733           16,860 (patched)
+ECO cells added, moved, removed              \-               21, 0, 0
+Nets rerouted by the ECO                     \-               53
+Fill cells removed, added by the ECO         \-               42, 8
+Top cell area (um2)                          449,576          449,908
+Top wire length (um)                         2,216,100        2,221,870
+Cells of both levels                         83,109           83,180
+Flat insertion, skew (ns)                    2.965, 0.527     2.965, 0.527
+Result port from the clock pin, setup (ns)   +0.321           +0.317
+Static drop, top                             0.37%            0.37%
+Top mutants caught, all and control          26/30, 17/20     27/30, 17/20
+Top coverage, lines and branches             99.32%, 97.70%   99.32%, 97.83%
+Scan chains and flops at the top             9, 14,590        9, 14,590
+Top symbol cycles                            46,289           46,289
+============================================ ================ ================
+
+The top mutants and coverage of release 1.2 are those of the ECO's patched
+copy and its bench. The frozen top's coverage and mutants are those of
+release 1.1, because its RTL, bench and vectors are locked.
+
+1.5 Worst paths
+---------------
+
+The ECO changed neither worst path of the top. The worst setup path is the
+read of ``u_comb`` into ``u_combiner.stored_q[29]`` (+0.392 ns at the slow
+corner), limited by the memory's access time of 7.39 ns. The worst hold path
+is ``u_profile.prof_men`` into ``u_prof.u_mem`` (+0.091 ns at the fast
+corner), limited by the memory's hold time of 0.22 ns. Into the fifteen
+changed registers the worst setup path starts at ``res_ready`` and runs
+through the keep select (+1.262 ns), and the worst hold path is the shift
+from entry 3 into entry 2 at the fast corner (+0.240 ns), from the ECO
+script's report on extracted wires. The partition's worst paths are those
+of release 1.1 (section 2.5).
+
+1.6 Open items and weaknesses
+-----------------------------
+
+No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
+of release 1.1 (section 2.6) stay listed, except the top's mutant survivor
+on ``DROPPED`` bit 8, whose cause is now known (``design_review.rst`` 2) and
+which the ECO's patched bench catches. The following are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure and reason
+     - Tracked in
+   * - Class logic outside the mutant draw
+     - The patched copy's default draw puts no mutant in the class logic.
+       The bench's full compare of every beat and ``LAST_LOW`` read fails
+       on RTL without the class, on two swapped class bits and on a
+       ``LAST_LOW`` that skips a lost beat.
+     - runs/eco-01-reliability-class.rst
+   * - Class above the power stage's clip
+     - The class falls as the level rises past the clip, and no field marks
+       a clipped symbol (finding E5).
+     - specification 3.8
+   * - Frozen top's bench
+     - The bench of the frozen top stays locked, so the read of ``DROPPED``
+       that catches its survivor is only in the ECO's patched bench.
+     - ``design_review.rst`` 2
+   * - Control tree builder
+     - The missing convergence guard needs a change to a locked script and
+       waits for a later release.
+     - runs/trees-01-control-nets.rst
+
+1.7 Not run
+-----------
+
+As in release 1.1, the kit's extra DRC rules and density were not run, and
+the distance of each clock gate to its registers was not measured. The
+stricter antenna deck was not run on the ECO top's GDS.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 takes power out of the block on its workload and takes out the
@@ -36,7 +251,7 @@ power-01-baseline and gave release 1.0's verdicts and figures.
 The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the whole
 runs and in the release runs, and the project's own checks pass.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -90,7 +305,7 @@ gave one test or run for each finding. P1 has a new case in the ring's unit
 test, P2 and P3 the top's unit tests and bench runs, and P4 and P5 the
 sign-off of the routed levels.
 
-1.3 Release build
+2.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -121,7 +336,7 @@ pins, 0 differences), the power breakdown and 25 of 25 bad inputs seen to
 fail. CI (``make ci``) passed on a clean clone of commit e2c78dc in 1,092 s
 on 8 cores.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of both releases are given in the following table. Timing is at
@@ -170,7 +385,7 @@ power-02-gating. Both benches hold ``smp_data`` between beats, which the
 interface does not promise, so the partition's saving on its sample path
 (192 flops) may be up to about 0.9 mW smaller in the SoC.
 
-1.5 Worst paths
+2.5 Worst paths
 ---------------
 
 The worst setup path of each level at the slow corner and the worst hold
@@ -201,7 +416,7 @@ recovery through 29 repair buffers (+0.328 ns), and the top's the profile
 memory's read into ``u_profile.readback_data`` (+0.262 ns). The reset's
 recovery is now +2.1 ns.
 
-1.6 Open items and weaknesses
+2.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
@@ -249,7 +464,7 @@ below stay listed.
        shows that idle branches stop.
      - runs/power-02-gating.rst
 
-1.7 Not run
+2.7 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
@@ -261,10 +476,10 @@ commit (KLayout, 912 s on one core) and found no marker. It is not part of
 measured.
 
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Dardanelles-RX is the receiver top ``rx_top`` with its four
@@ -278,9 +493,9 @@ those of 5320e4b, and the only change to the build is that ``make release``
 no longer asks the release runs to write the record, which they refuse.
 
 The release is **not signed off**. Both whole runs end ``SIGNOFF OPEN`` and
-both release runs ``SIGNOFF FAIL``, on one open item (section 2.5).
+both release runs ``SIGNOFF FAIL``, on one open item (section 3.5).
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release holds the items in the following table. The large views are
@@ -307,7 +522,7 @@ Documents                   ``doc/`` (specification, interface, integration)    
 Run records                 ``runs/``                                           yes
 =========================== =================================================== =========
 
-2.3 Release build
+3.3 Release build
 -----------------
 
 The build ran on one machine, on 14 cores, with the commands below. The
@@ -338,7 +553,7 @@ at both levels, reset (no unknown control output), scan shift through 8 and
 clock layers, interface rules (10 and 12 runs), pin order (239 and 351
 pins, 0 differences) and 23 of 23 bad inputs seen to fail.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of the release build are given in the following table. Timing
@@ -366,7 +581,7 @@ Mutants caught, all and control              25/30, 19/20   28/30, 17/20
 DRC, LVS and router violations               0              0
 ============================================ ============== ==============
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below are open at the release, each with its reason.
@@ -413,7 +628,7 @@ The items below are open at the release, each with its reason.
        22,000.
      - ``design_review.rst``
 
-2.6 Not run
+3.6 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves

@@ -42,9 +42,10 @@ power-02-gating           2c94854      partition slack     +0.41     0.00  +0.11
 trees-01-control-nets     14493df      both sign-offs      +0.22     0.00  +0.09      0         0    6,833,070
 release-1.1               14493df      release runs        +0.22     0.00  +0.09      0         0    6,833,070
 eco-01-reliability-class  268780f      ECO sign-off run    +0.39     0.00  +0.09      0         0    6,833,402
+release-1.2               0108497      release runs        +0.39     0.00  +0.09      0         0    6,833,402
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
 
-The ECO's row gives the top after the ECO, at the top's worst slack.
+The rows eco-01 and release-1.2 give the ECO top at its worst slack.
 
 CI (``bash .ci/run``, which runs ``make ci``) was timed on clean clones as
 given in the following table. Each ran on its own cores while other work
@@ -57,4 +58,6 @@ e2c78dc      8       1,092      both levels with coverage and mutants
 f1cac48      8       980        both levels with coverage and mutants
 268780f      7       1,117      partition and ECO copy with coverage and
                                 mutants, frozen top's bench alone
+b52a19e      7       1,262      as at 268780f, beside the release runs of
+                                release 1.2 on the other cores
 ===========  ======  =========  ============================================
