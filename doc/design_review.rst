@@ -424,9 +424,9 @@ layout that covers each.
        against every repair.
      - reports/STAGE/net_trees.txt of both flows; run release-1.1
 
-The work order of release 1.2, which adds the reliability class to the
+The plan of release 1.2, which adds the reliability class to the
 result beat as an ECO on the routed top, was read against the requirements,
-the plan and release 1.1's RTL, views, flow and run records by a reader who
+the architecture and release 1.1's RTL, views, flow and run records by a reader who
 had no part in it. The findings are listed below with the test or run that
 covers each.
 

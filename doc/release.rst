@@ -95,7 +95,7 @@ The changes are listed below with the reason for each.
        its 20 minutes (finding E4).
      - f998247
 
-The review of the work order (findings E1 to E5 in
+The review of the plan (findings E1 to E5 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
 1.3 Release build
