@@ -60,4 +60,5 @@ f1cac48      8       980        both levels with coverage and mutants
                                 mutants, frozen top's bench alone
 b52a19e      7       1,262      as at 268780f, beside the release runs of
                                 release 1.2 on the other cores
+915470c      8       1,149      as at 268780f, on idle cores
 ===========  ======  =========  ============================================
