@@ -34,10 +34,12 @@ top_supply_layer = "TopMetal1"
 [timing]
 max_slew_ns = 0.8
 
+# Main clock at the 125 MHz grade. Releases 1.0 to 1.2 were closed at
+# 120 MHz (8.333 ns).
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 8.333
+period_ns      = 8.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

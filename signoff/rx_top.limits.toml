@@ -30,16 +30,17 @@ top_layer        = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
 # Long-life grade: 0.8 ns on data nets. Crossings and asynchronous inputs are
-# bounded below one main-clock period.
+# bounded by one main-clock period.
 [timing]
 max_slew_ns  = 0.8
 max_delay_ns = 8.0
 
-# Main clock and register ring clock, functional and scan shift modes.
+# Main clock at the 125 MHz grade and register ring clock, functional and
+# scan shift modes. Releases 1.0 to 1.2 were closed at 120 MHz (8.333 ns).
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 8.333
+period_ns      = 8.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

@@ -755,6 +755,74 @@ module rx_result_rules (
 endmodule
 
 // ============================================================================
+// Last result registers (5.1.7)
+// ============================================================================
+// LAST_LOW lives in rx_regs and the beat in rx_result, so this checker is
+// bound into rx_top and runs on the RTL alone.
+module rx_last_result_rules (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        push,
+  input logic        full,
+  input logic [63:0] beat,
+  input logic [31:0] last_low_q,
+  input logic [31:0] last_sum_q
+);
+
+  bit          seen_reset = 1'b0;
+  bit          was_checking = 1'b0;
+  bit          offered_before = 1'b0;
+  logic [63:0] beat_before;
+
+  int unsigned offered_count = 0;
+  int unsigned lost_count    = 0;
+  int unsigned class_count [8] = '{default: 0};
+
+  always @(posedge clk) begin
+    bit checking;
+
+    if (!rst_n) begin
+      seen_reset = 1'b1;
+    end
+    checking = seen_reset && rst_n;
+
+    if (checking && was_checking) begin
+      // 5.1.7 LAST_LOW and LAST_SUM take every beat offered, lost or not,
+      // with bits 6:4 of LAST_LOW at zero
+      if (offered_before) begin
+        rule_5_1_6_beat : assert (last_low_q == {beat_before[31:7], 3'd0, beat_before[3:0]} &&
+                                  last_sum_q == beat_before[63:32])
+          else $error("rule 5.1.7: LAST_LOW %h and LAST_SUM %h after the beat %h was offered",
+                      last_low_q, last_sum_q, beat_before);
+      end
+      rule_5_1_6_zero : assert (last_low_q[6:4] == 3'd0)
+        else $error("rule 5.1.7: LAST_LOW %h has bits 6:4 set", last_low_q);
+
+      if (push) begin
+        offered_count++;
+        class_count[beat[9:7]]++;
+        if (full) begin
+          lost_count++;
+        end
+      end
+    end
+
+    offered_before = push;
+    beat_before    = beat;
+    was_checking   = checking;
+  end
+
+  final begin
+    $display("RULE 5.1.7 beats offered to LAST_LOW:          %0d, %0d of them lost", offered_count,
+             lost_count);
+    $display("RULE 5.1.7 classes 0 to 7 offered:             %0d %0d %0d %0d %0d %0d %0d %0d",
+             class_count[0], class_count[1], class_count[2], class_count[3], class_count[4],
+             class_count[5], class_count[6], class_count[7]);
+  end
+
+endmodule
+
+// ============================================================================
 // Ring side of the handshake (5.5.1, 5.5.2, 5.6.2)
 // ============================================================================
 module rx_ring_rules (
@@ -1059,6 +1127,16 @@ bind rx_result rx_result_rules u_rules (
   .dropped_q     (dropped_q),
   .overrun_q     (overrun_q),
   .lost_q        (lost_q)
+);
+
+bind rx_top rx_last_result_rules u_last_result_rules (
+  .clk        (clk),
+  .rst_n      (core_rst_n),
+  .push       (u_result.push),
+  .full       (u_result.full),
+  .beat       (u_result.beat),
+  .last_low_q (u_regs.last_low_q),
+  .last_sum_q (u_regs.last_sum_q)
 );
 
 bind rx_ring rx_ring_rules u_rules (

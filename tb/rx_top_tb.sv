@@ -111,6 +111,7 @@ module rx_top_tb;
   longint  result_rise_cycle   = 0;
   longint  symbol_cycles_max   = 0;
   int      symbol_cycles_count = 0;
+  int      class_count [8]     = '{default: 0};
 
   function automatic void fail(input string message);
     error_count++;
@@ -347,6 +348,9 @@ module rx_top_tb;
       fail($sformatf("result %0d is %h, expected %h (mask %h)", results_seen, data, value, mask));
     end else begin
       $display("result %0d %h at cycle %0d", results_seen, data, cycle);
+    end
+    if (!$isunknown(data[9:7])) begin
+      class_count[data[9:7]]++;
     end
 
     if (frame_end_cycle[results_seen] > 0) begin
@@ -1303,6 +1307,7 @@ module rx_top_tb;
   localparam int         DECISION_OFFSETS      = 5;
   localparam logic [7:0] ADDRESS_STATUS        = 8'h10;
   localparam logic [7:0] ADDRESS_CUR_RATIO     = 8'h11;
+  localparam logic [7:0] ADDRESS_LAST_LOW      = 8'h12;
 
   bit     feeder_on       = 1'b0;
   int     feeder_beats    = 0;
@@ -1378,6 +1383,7 @@ module rx_top_tb;
     logic [31:0] last_ratio;
     logic [31:0] ratio;
     logic [31:0] status_word;
+    logic [31:0] last_low;
     logic [RING_WORD_BITS-1:0] shifted_out;
     int          frame;
     int          offset;
@@ -1420,6 +1426,12 @@ module rx_top_tb;
       wait (free_results >= frame + 1);
       host_access(1'b0, ADDRESS_STATUS, 0, status, status_word, name);
       host_access(1'b0, ADDRESS_CUR_RATIO, 0, status, ratio, name);
+
+      // LAST_LOW holds the beat just taken, bits 6:4 read as zero
+      host_access(1'b0, ADDRESS_LAST_LOW, 0, status, last_low, name);
+      check_report($sformatf("LAST_LOW after the ratio write at offset %0d", offset), status, last_low,
+                   name, status_set(RING_STATUS_DONE), 1'b0, ADDRESS_LAST_LOW,
+                   {free_last[31:7], 3'd0, free_last[3:0]}, 32'hFFFFFFFF);
       $display("ratio write %0d at offset %0d: ratio %0d to %0d, pending %b, result %h",
                value, offset, last_ratio, ratio, status_word[1], free_last);
       if (status_word[1]) begin
@@ -1685,6 +1697,9 @@ module rx_top_tb;
     if (symbol_cycles_count > 0) begin
       $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
     end
+    $display("classes 0 to 7 of the checked results: %0d %0d %0d %0d %0d %0d %0d %0d",
+             class_count[0], class_count[1], class_count[2], class_count[3], class_count[4],
+             class_count[5], class_count[6], class_count[7]);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
