@@ -222,4 +222,3 @@ FORCE:
 include flow/top.mk
 include tools/checks.mk
 include flow/views.mk
-include flow/eco.mk

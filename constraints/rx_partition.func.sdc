@@ -8,7 +8,7 @@ source constraints/grade.tcl
 # Clock clk
 # =============================================================================
 
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

@@ -8,7 +8,7 @@ source constraints/grade.tcl
 # Clocks
 # =============================================================================
 
-create_clock -name clk      -period 8.333 [get_ports clk]
+create_clock -name clk      -period 8.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0  [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "ring_clk",

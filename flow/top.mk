@@ -248,28 +248,23 @@ check-floorplan-cases:
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-# Both benches pass, so coverage and mutants are part of every landing. The
-# layout checks run first, so that a failing bench still leaves their results
-# in the log. The frozen top's RTL, bench and vectors cannot change, and
-# neither can its coverage and mutant scores, so CI runs its bench alone and
-# gives the time to the ECO's patched copy.
+# Both benches pass, so coverage and mutants are part of every landing at
+# both levels. The layout checks run first, so that a failing bench still
+# leaves their results in the log.
 CI_FUNCTION      ?= lock,design,bench,coverage,mutants
-CI_FROZEN        ?= lock,design,bench
 SIGNOFF_JOBS     ?= $(THREADS)
 SIGNOFF_OUT      := $(BUILD)/signoff_runs
 
 .PHONY: ci ci-function ci-partition ci-early ci-checks signoff signoff-levels
-ci-function: eco-source
+ci-function:
 	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_partition.function -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FROZEN) --out $(SIGNOFF_OUT)/rx_top.function -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/rx_top_eco1.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top_eco1.function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top.function -j $(SIGNOFF_JOBS)
 
 ci-partition: reports-partition equiv-partition
 
-ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def $(BUILD)/eco1/synth.v
+ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def
 	$(SIGNOFF) run signoff/rx_partition.toml --early $(PARTITION_PLACED)
 	$(SIGNOFF) run signoff/rx_top.toml --early $(TOP_BUILD)/5_place.def -D partition_views=$(PARTITION_VIEW_DIR)
-	$(SIGNOFF) run signoff/rx_top_eco1.toml --early $(BUILD)/eco1/synth.v -D partition_views=$(PARTITION_VIEW_DIR)
 
 # The project's own checks that need no routed layout, each after its own
 # bad-input test. CI builds no routed layout, so the scan and reset
@@ -291,17 +286,15 @@ ci-proofs:
 ci: ci-partition ci-early check-floorplan ci-checks ci-proofs check-loop ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
-# then the ECO on the routed top, each configuration's sign-off and the
-# project's own checks
+# then each level's sign-off and the project's own checks
 signoff:
 	$(MAKE) PARTITION_VIEWS=built signoff-levels
 
 signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_BUILD)/final.gds \
-                $(TOP_BUILD)/reports/final/summary.txt views eco eco-synth
+                $(TOP_BUILD)/reports/final/summary.txt views
 	$(SIGNOFF) run signoff/rx_partition.toml --out $(BUILD)/signoff/rx_partition -j $(THREADS)
 	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
-	$(SIGNOFF) run signoff/rx_top_eco1.toml --out $(BUILD)/signoff/rx_top_eco1 -j $(THREADS)
-	$(MAKE) check-floorplan checks check-pin-order power-report checks-eco eco-plan
+	$(MAKE) check-floorplan checks check-pin-order power-report
 
 # Workload power of each level by unit and register class, from the
 # sign-off runs' power reports
@@ -327,8 +320,6 @@ release:
 	$(SIGNOFF) run signoff/rx_partition.toml --release --out $(BUILD)/signoff/rx_partition.release \
 	    -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/rx_top.toml --release --out $(BUILD)/signoff/rx_top.release \
-	    -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/rx_top_eco1.toml --release --out $(BUILD)/signoff/rx_top_eco1.release \
 	    -j $(THREADS) || status=1; \
 	exit $$status
 

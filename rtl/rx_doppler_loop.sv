@@ -33,7 +33,8 @@ module rx_doppler_loop (
   output logic [2:0]  result_hypothesis,
   output logic [6:0]  result_decision,
   output logic [2:0]  result_drift,
-  output logic [3:0]  result_flags
+  output logic [3:0]  result_flags,
+  output logic [2:0]  result_class
 );
 
   localparam logic [17:0] RATIO_MIN = 18'd64226;
@@ -510,6 +511,9 @@ module rx_doppler_loop (
   end
 
   assign result_valid = c7_q;
+
+  // Q(4) stays in share_common_q until the next symbol's pass 4.
+  assign result_class = share_common_q[10] ? 3'd7 : share_common_q[9:7];
 
   // ==========================================================================
   // Filter sums (cycle 8)

@@ -13,6 +13,7 @@ module rx_result (
   input  logic [6:0]  decision,
   input  logic [2:0]  drift,
   input  logic [3:0]  loop_flags,
+  input  logic [2:0]  reliability,
   input  logic        dropped_event,
   input  logic        overrun_event,
 
@@ -45,7 +46,7 @@ module rx_result (
 
   logic [63:0] beat;
 
-  assign beat = {window_sum, peak_bin, hypothesis, decision, drift, 3'd0,
+  assign beat = {window_sum, peak_bin, hypothesis, decision, drift, reliability,
                  lost_q, overrun_q, dropped_q, loop_flags};
 
   // ==========================================================================

@@ -123,6 +123,7 @@ module rx_top (
   logic [6:0]  result_decision;
   logic [2:0]  result_drift;
   logic [3:0]  result_flags;
+  logic [2:0]  result_class;
   logic        dropped_event;
   logic        overrun_event;
   logic        lost_event;
@@ -162,7 +163,7 @@ module rx_top (
     .result_valid       (result_valid),
     .result_sum         (result_sum),
     .result_low         ({result_bin, result_hypothesis, result_decision, result_drift,
-                          6'd0, result_flags}),
+                          result_class, 3'd0, result_flags}),
     .dropped_event      (dropped_event),
     .overrun_event      (overrun_event),
     .lost_event         (lost_event),
@@ -550,7 +551,8 @@ module rx_top (
     .result_hypothesis (result_hypothesis),
     .result_decision   (result_decision),
     .result_drift      (result_drift),
-    .result_flags      (result_flags)
+    .result_flags      (result_flags),
+    .result_class      (result_class)
   );
 
   // ==========================================================================
@@ -567,6 +569,7 @@ module rx_top (
     .decision      (result_decision),
     .drift         (result_drift),
     .loop_flags    (result_flags),
+    .reliability   (result_class),
     .dropped_event (dropped_event),
     .overrun_event (overrun_event),
     .res_valid     (res_valid),

@@ -27,18 +27,3 @@ rx_top,setup_slack_ns,0.392391
 rx_top,synth_cells,16733
 rx_top,timed_endpoints,23384
 rx_top,wire_length_um,2.2161e+06
-rx_top_eco1,bench_symbol_cycles,46289
-rx_top_eco1,cell_area_um2,449908
-rx_top_eco1,core_area_um2,8.75635e+06
-rx_top_eco1,die_area_um2,8.86213e+06
-rx_top_eco1,eco_nets_rerouted,53
-rx_top_eco1,excepted_endpoints,7438
-rx_top_eco1,exceptions,16
-rx_top_eco1,hold_slack_ns,0.090522
-rx_top_eco1,max_delays_ns,8
-rx_top_eco1,period_ns,8.333
-rx_top_eco1,power_mw,94.5547
-rx_top_eco1,setup_slack_ns,0.392392
-rx_top_eco1,synth_cells,16860
-rx_top_eco1,timed_endpoints,23390
-rx_top_eco1,wire_length_um,2.22187e+06

@@ -39,7 +39,7 @@ MAX_TRANSITION_DATA  = 0.8
 MAX_TRANSITION_CLOCK = 0.4
 
 PARTITION = {
-    "periods": {"func": {"clk": 8.333}, "shift": {"clk": 40.0}},
+    "periods": {"func": {"clk": 8.0}, "shift": {"clk": 40.0}},
     "uncertainty": {"clk": (0.25, 0.05)},
     # port pattern, direction, clock, max, min; None for a port without a budget
     "ports": [
@@ -50,7 +50,7 @@ PARTITION = {
 }
 
 TOP = {
-    "periods": {"func": {"clk": 8.333, "ring_clk": 40.0}, "shift": {"clk": 40.0, "ring_clk": 40.0}},
+    "periods": {"func": {"clk": 8.0, "ring_clk": 40.0}, "shift": {"clk": 40.0, "ring_clk": 40.0}},
     "uncertainty": {"clk": (0.25, 0.05), "ring_clk": (1.0, 0.05)},
     "ports": [
         ("clk", "input", None),

@@ -250,6 +250,7 @@ class Receiver:
         self.restart_next = False
         self.running = None
         self.results = []
+        self.offered = []
         self.dropped_seen = 0
         self.overruns_seen = 0
         self.lost_flag = False
@@ -341,6 +342,7 @@ class Receiver:
         result = self.top.symbol(energies, dropped=dropped, overrun=overrun,
                                  lost=self.lost_flag and not full)
         result.frame = self.running_frame
+        self.offered.append(result)
         self.memories = (list(self.top.comb), list(self.top.prof))
         self.memory_history.append(self.memories)
         self.framer.set_ratio(result.ratio)
@@ -414,9 +416,10 @@ class Feeder:
     waits for that symbol's result, so the model sees the same order of
     events whatever the symbol's length."""
 
-    def __init__(self, run, waits=True):
+    def __init__(self, run, waits=True, reads_last=False):
         self.run = run
         self.waits = waits
+        self.reads_last = reads_last
         self.awaited = len(run.expected)
 
     def wait_symbol(self):
@@ -427,6 +430,9 @@ class Feeder:
         self.awaited += 1
         if self.waits:
             self.run.stream_command(OP_WAIT_RESULTS, self.awaited)
+        if self.reads_last:
+            self.run.ring_command(OP_RING_WAIT_RESULTS, self.awaited)
+            read_last(self.run, result)
         self.run.expected.append((MASK64, result.beat))
         return result
 
@@ -472,6 +478,9 @@ class Feeder:
 MASK64 = (1 << 64) - 1
 MASK32 = (1 << 32) - 1
 
+# LAST_LOW carries bits 31:7 and 3:0 of the beat, and reads bits 6:4 as zero.
+LAST_LOW_FIELDS = 0xFFFFFF8F
+
 
 # ----------------------------------------------------------------------------
 # Register access
@@ -514,6 +523,48 @@ def configure(run, names):
         ring_write(run, name, run.registers[name])
 
 
+def read_last(run, result):
+    """LAST_LOW and LAST_SUM, which hold the last beat offered to the queue."""
+    ring_read(run, "last_low", result.beat & LAST_LOW_FIELDS)
+    ring_read(run, "last_sum", result.beat >> 32)
+
+
+def read_last_at_end(run):
+    run.ring_command(OP_RING_WAIT_RESULTS, len(run.expected))
+    read_last(run, run.receiver.offered[-1])
+
+
+# shortest legal reset
+RESET_LENGTH_PS = 160000
+
+STATUS_RESET_VALUE = {
+    "status": 0,
+    "cur_ratio": UNITY,
+    "last_low": 0,
+    "last_sum": 0,
+    "symbols": 0,
+    "dropped": 0,
+    "overruns": 0,
+    "lost": 0,
+}
+
+
+def core_restart(run, registers):
+    """Core reset between two parts of a run, with the queue empty and no
+    symbol running.  Before any beat arrives the ring reads every status and
+    counter register at its reset value, then writes the settings again, and
+    the model starts afresh."""
+    run.stream_command(OP_WAIT_RING, len(run.ring))
+    run.stream_command(OP_RESET, RESET_CORE, 0, RESET_LENGTH_PS)
+    run.ring_command(OP_WAIT_STREAM, len(run.stream))
+    for name, value in STATUS_RESET_VALUE.items():
+        ring_read(run, name, value)
+    run.registers = dict(registers)
+    run.receiver = Receiver()
+    configure(run, CONFIG_NAMES)
+    run.stream_command(OP_WAIT_RING, len(run.ring))
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -532,11 +583,14 @@ def second_frame(ratio):
 
 
 def signal_beats(data, scale, rng, ratio=UNITY, amplitude=5000, noise=800, paths=PATHS,
-                 tail=32):
+                 tail=32, gains=None):
     """Hydrophone beats of a run.  Symbol 1 is sent so that it arrives where
     the receiver's frame 1 starts, and later symbols follow at 512 transmit
-    samples, so the receiver sees the true scale from there on."""
+    samples, so the receiver sees the true scale from there on.  Gains, one
+    a symbol, scale the signal and leave the noise as it is."""
     parts = transmit(data, CHIRP_FREQ, CHIRP_RATE)
+    if gains is not None:
+        parts = [part * gain for part, gain in zip(parts, gains)]
     first = second_frame(ratio) / scale
     starts = [0.0] + [first + BINS * (k - 1) for k in range(1, len(data))]
     count = int(np.ceil((starts[-1] + BINS) * scale)) + tail
@@ -614,6 +668,7 @@ def doppler_run(name, scale, ratio, symbols, seed, step=160, window=4, pulled_in
     results = run.receiver.results
     run.ring_command(OP_RING_WAIT_RESULTS, len(results))
     ring_read(run, "cur_ratio", results[-1].ratio)
+    read_last(run, run.receiver.offered[-1])
     return run
 
 
@@ -665,6 +720,7 @@ def ring_reset_run(seed=21):
                    other=new)
         else:
             access(run, False, SWEEP_REGISTER, expect=new, mask=MASK32)
+    read_last_at_end(run)
     return run
 
 
@@ -729,7 +785,30 @@ def core_reset_run(seed=22):
     feeder = Feeder(run)
     feeder.send(signal_beats(data, 1.0, rng), MIN_GAP)
     feeder.drain()
+    read_last_at_end(run)
     return run
+
+
+# Clip sweep. A tone on a multiple of four bins and sixteen tones of 0.06 of
+# its level at least 88 bins away, so below the clip Q(4) is about
+# 1024 / (1 + 16 x 0.06^2) = 968. Above the clip the tone's bin stays at
+# 2^26 - 1 while the other sixteen still grow, so Q(4) falls with the level.
+# The first symbol is silent, so every pass of it has E(h) = 0.
+CLIP_SPREAD = 0.06
+CLIP_LEVELS = [0, 1500, 3500, 7000, 16000]
+CLIP_CLASSES = [0, 7, 6, 4, 1]
+
+# LAST_LOW is read this many beats after the start of the next symbol, by
+# which time the previous result has been offered.
+LAST_READ_BEATS = 4
+
+
+def clip_symbol(index, level):
+    if not level:
+        return []
+    main = 4 * (20 + 9 * index)
+    spread = [((main + 64 + 24 * tone) % BINS, level * CLIP_SPREAD) for tone in range(16)]
+    return [(main, level)] + spread
 
 
 def fullscale_run():
@@ -737,8 +816,11 @@ def fullscale_run():
     comb that fills the window saturates the sums, a single tone saturates
     the power stage.  The result stream is held off, so four results wait
     in the queue, the fifth is lost and the sixth carries the lost flag.
+    LAST_LOW follows the fourth and the fifth while they are offered.
     Beats come at the highest rate without waits for results, because a
-    symbol ends before the next frame but one begins."""
+    symbol ends before the next frame but one begins.  After a core reset
+    a silent symbol and a tone at rising levels across the power stage's
+    clip give falling classes."""
     registers = dict(DEFAULTS, window=8, shift=14, step=0)
     run = Run("fullscale", registers)
     configure(run, CONFIG_NAMES)
@@ -753,6 +835,15 @@ def fullscale_run():
     feeder = Feeder(run, waits=False)
     feeder.send(words + words[-16:], MIN_GAP)
 
+    # LAST_LOW while four results wait, then after the fifth is lost
+    receiver = run.receiver
+    for index in (3, 4):
+        beats = receiver.start_beats[index + 1] + LAST_READ_BEATS
+        if beats > len(run.beats):
+            raise SystemExit(f"fullscale: symbol {index + 1} starts too late for a LAST_LOW read")
+        run.ring_command(OP_WAIT_BEATS, beats)
+        read_last(run, receiver.offered[index])
+
     # symbol 4 has been lost and symbol 5 is running
     run.stream_command(OP_IDLE, 20000)
     run.stream_command(OP_READY, READY_RANDOM)
@@ -760,19 +851,38 @@ def fullscale_run():
     run.receiver.queued = 0
     feeder.drain()
 
-    receiver = run.receiver
     if receiver.lost != 1 or len(receiver.results) != 5:
         raise SystemExit("fullscale: the queue does not lose exactly one result")
     run.ring_command(OP_RING_WAIT_RESULTS, len(receiver.results))
     ring_read(run, "lost", 1)
     ring_read(run, "symbols", 6)
+    read_last(run, receiver.offered[-1])
+
+    # clip sweep from a fresh start, so that frames and symbols align
+    core_restart(run, registers)
+    symbols = [clip_symbol(index, level) for index, level in enumerate(CLIP_LEVELS)]
+    feeder = Feeder(run, reads_last=True)
+    feeder.send(tone_beats(symbols, 1.0, CHIRP_FREQ, CHIRP_RATE), MIN_GAP)
+    feeder.drain()
+    classes = [result.reliability for result in run.receiver.results]
+    if classes != CLIP_CLASSES:
+        raise SystemExit(f"fullscale: clip sweep classes {classes}, planned {CLIP_CLASSES}")
     return run
+
+
+# Class sweep. Signal gains against the fixed noise of 800 rms and the class
+# that each gives, a fade of noise alone among them. The first symbol after
+# the reset is in the middle of the range.
+CLASS_SWEEP = [(0.3, 5), (0.095, 1), (0.13, 2), (0.175, 3), (0.22, 4), (0.0, 0), (0.42, 6),
+               (1.0, 7)]
 
 
 def noise_run(seed=31):
     """Noise alone moves no ratio.  Then a weaker tone three bins above each
     symbol's tone moves the best window, but not the decision, which comes
-    from the strongest bin inside the window.  A window of 9 counts as 8."""
+    from the strongest bin inside the window.  A window of 9 counts as 8.
+    After a core reset the signal level sweeps Q(4) through every class,
+    and LAST_LOW is read after every result."""
     rng = np.random.default_rng(seed)
     registers = dict(DEFAULTS, ratio=65400, step=16, window=9)
     run = Run("noise", registers)
@@ -793,6 +903,20 @@ def noise_run(seed=31):
         raise SystemExit(f"noise: decisions {decisions} with a neighbouring tone, data {data}")
     run.ring_command(OP_RING_WAIT_RESULTS, 3)
     ring_read(run, "cur_ratio", registers["ratio"])
+    read_last_at_end(run)
+
+    # class sweep
+    core_restart(run, DEFAULTS)
+    gains = [gain for gain, _ in CLASS_SWEEP]
+    data = [int(value) for value in rng.integers(0, 128, len(CLASS_SWEEP))]
+    symbols = [value if gain else None for value, gain in zip(data, gains)]
+    feeder = Feeder(run, reads_last=True)
+    feeder.send(signal_beats(symbols, 1.0, rng, gains=gains), MIN_GAP)
+    feeder.drain()
+    classes = [result.reliability for result in run.receiver.results]
+    planned = [kind for _, kind in CLASS_SWEEP]
+    if classes != planned:
+        raise SystemExit(f"noise: class sweep classes {classes}, planned {planned}")
     return run
 
 
@@ -836,9 +960,7 @@ def overrun_run(seed=41):
     ring_read(run, "dropped", framer.dropped)
     ring_read(run, "overruns", framer.overruns)
     ring_read(run, "lost", 0)
-    last = results[-1].beat
-    ring_read(run, "last_low", last & 0xFFFFFC0F)
-    ring_read(run, "last_sum", last >> 32)
+    read_last(run, results[-1])
     return run
 
 
@@ -937,7 +1059,7 @@ def config_run(seed=51):
     run.stream_command(OP_WAIT_RING, len(run.ring))
     feeder.send(words[9 * BINS:], MIN_GAP, first_gap=100000)
     feeder.drain()
-
+    read_last_at_end(run)
     return run
 
 

@@ -1,182 +1,0 @@
-# ----------------------------------------------------------------------------
-# rx_top_eco1.toml : sign-off configuration of the top after ECO 1
-# ----------------------------------------------------------------------------
-
-include = "signoff/rx_top_eco1.limits.toml"
-design  = "designs/rx_top_eco1.json"
-
-# The partitions are those of release 1.1, unchanged by the ECO.
-[vars]
-partition_views = "build/partition/views"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rx_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rx_top.shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan port budgets
-# ----------------------------------------------------------------------------
-
-# The ring domain's chain shares the ring's 18 ns budget.
-[[timing.port]]
-name      = ["scan_in[8]", "scan_out[8]"]
-modes     = ["func", "shift"]
-input_ns  = [0.0, 18.0]
-output_ns = [0.0, 18.0]
-
-# The main clock's chains and the test controls get the partitions' 4.0 ns
-# budget.
-[[timing.port]]
-name      = ["scan_in", "scan_out", "scan_en", "scan_mode"]
-modes     = ["func", "shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# ----------------------------------------------------------------------------
-# Ring crossing
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.ring_req", "u_ring_cdc.core_ack", "u_ring_cdc.core_in_reset"]
-reason = "four-phase request and acknowledge, and the core-in-reset flag, each through rx_sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.ring_write", "u_ring.ring_addr", "u_ring.ring_wdata", "u_ring_cdc.core_rdata"]
-reason = "held word and read data stay stable while the synchronized request or acknowledge is high"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "each reset is released through its own two-flop synchronizer"
-
-# In test mode both reset synchronizers are bypassed, so the raw resets reach
-# every flop through the bypass mux.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester controls reset directly"
-
-# ----------------------------------------------------------------------------
-# Memories and partitions
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# The layout is made with the flow's copy of the abstract, which opens a
-# lane to each pin through the obstruction of the pin's layer.
-[[macro]]
-name = "rx_partition"
-lef  = "build/top_flow/rx_partition_access.lef"
-gds  = "build/partition/final.gds"
-lib  = { slow = "$partition_views/rx_partition_slow.lib", typical = "$partition_views/rx_partition_typ.lib", fast = "$partition_views/rx_partition_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-[sim]
-models = ["tb/models/sg13g2_slgcp_1.v"]
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-# The die holds four partitions and some 20,000 cells of its own, so the
-# kit's extra rules are left out as at a release.
-[decks]
-extra_rules = false
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-[files]
-synth = "build/eco1/synth.v"
-def   = "build/eco1/final.def"
-gds   = "build/eco1/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-
-# The ECO starts from release 1.1's final top, fill included.
-[frozen]
-start  = "build/top_flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is routed and signed off, so the ECO adds cells into fill and moves nothing"
-
-# ----------------------------------------------------------------------------
-# ECO goals
-# ----------------------------------------------------------------------------
-
-# The plan adds 21 cells (three class gates, fifteen selects and three
-# buffers for nets at the fanout limit). The fill that gives way is not
-# counted as a cell, so nothing may be removed.
-[[goal]]
-figure = "cells_added"
-max    = 42
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "eco_nets_rerouted"
-value  = "nets_rerouted"
-
-# Release 1.1's power goal of the top
-[[goal]]
-figure = "power_mw"
-max    = 104.0
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/rx_top_eco1/*.lef"
-built     = "build/views/rx_top_eco1/*.lef"
-
-[[rebuilt]]
-committed = "views/rx_top_eco1/*.lib"
-built     = "build/views/rx_top_eco1/*.lib"
-
-[[rebuilt]]
-committed = "views/rx_top_eco1/*.sdc"
-built     = "build/views/rx_top_eco1/*.sdc"
-
-[[rebuilt]]
-committed = "views/rx_top_eco1/*.txt"
-built     = "build/views/rx_top_eco1/*.txt"
