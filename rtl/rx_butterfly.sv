@@ -81,8 +81,7 @@ module rx_butterfly (
   // Multiplier, first stage
   // --------------------------------------------------------------------------
   // Each sum operand is split into a signed upper part (bits 16:8) and an
-  // unsigned lower byte, and the parts of the real and imaginary products
-  // are combined before the register.
+  // unsigned lower byte, so that each partial product is 16 by 9 bits.
   logic signed [8:0]  b_sum_high;
   logic signed [8:0]  b_sum_low;
   logic signed [8:0]  w_difference_high;
@@ -97,19 +96,19 @@ module rx_butterfly (
   assign w_sum_high = w_sum[16:8];
   assign w_sum_low = signed'({1'b0, w_sum[7:0]});
 
-  logic signed [25:0] common_high;
-  logic signed [25:0] common_low;
-  logic signed [25:0] high_i_next;
-  logic signed [25:0] high_q_next;
-  logic signed [25:0] low_i_next;
-  logic signed [25:0] low_q_next;
+  logic signed [24:0] common_high_next;
+  logic signed [24:0] common_low_next;
+  logic signed [24:0] sum_high_next;
+  logic signed [24:0] sum_low_next;
+  logic signed [24:0] difference_high_next;
+  logic signed [24:0] difference_low_next;
 
-  assign common_high = 26'(w_i * b_sum_high);
-  assign common_low = 26'(w_i * b_sum_low);
-  assign high_i_next = common_high - 26'(b_q * w_sum_high);
-  assign low_i_next = common_low - 26'(b_q * w_sum_low);
-  assign high_q_next = common_high + 26'(b_i * w_difference_high);
-  assign low_q_next = common_low + 26'(b_i * w_difference_low);
+  assign common_high_next = 25'(w_i * b_sum_high);
+  assign common_low_next = 25'(w_i * b_sum_low);
+  assign sum_high_next = 25'(b_q * w_sum_high);
+  assign sum_low_next = 25'(b_q * w_sum_low);
+  assign difference_high_next = 25'(b_i * w_difference_high);
+  assign difference_low_next = 25'(b_i * w_difference_low);
 
   logic signed [16:0] a_next_i;
   logic signed [16:0] a_next_q;
@@ -131,42 +130,83 @@ module rx_butterfly (
     endcase
   end
 
-  logic signed [25:0] high_i;
-  logic signed [25:0] high_q;
-  logic signed [25:0] low_i;
-  logic signed [25:0] low_q;
-  logic signed [16:0] a_term_i;
-  logic signed [16:0] a_term_q;
+  // The partial products are registered before they are summed, because the
+  // multiply and its sum do not fit one cycle at the slow corner with the
+  // aging derate. The partner word is still taken in this cycle.
+  logic signed [24:0] common_high;
+  logic signed [24:0] common_low;
+  logic signed [24:0] sum_high;
+  logic signed [24:0] sum_low;
+  logic signed [24:0] difference_high;
+  logic signed [24:0] difference_low;
+  logic signed [16:0] a_partial_i;
+  logic signed [16:0] a_partial_q;
   logic [1:0]         shift_2;
   logic               lower_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_i <= '0;
-      high_q <= '0;
-      low_i <= '0;
-      low_q <= '0;
-      a_term_i <= '0;
-      a_term_q <= '0;
+      common_high <= '0;
+      common_low <= '0;
+      sum_high <= '0;
+      sum_low <= '0;
+      difference_high <= '0;
+      difference_low <= '0;
+      a_partial_i <= '0;
+      a_partial_q <= '0;
       shift_2 <= '0;
       lower_2 <= 1'b0;
     end else begin
-      high_i <= high_i_next;
-      high_q <= high_q_next;
-      low_i <= low_i_next;
-      low_q <= low_q_next;
-      a_term_i <= a_next_i;
-      a_term_q <= a_next_q;
+      common_high <= common_high_next;
+      common_low <= common_low_next;
+      sum_high <= sum_high_next;
+      sum_low <= sum_low_next;
+      difference_high <= difference_high_next;
+      difference_low <= difference_low_next;
+      a_partial_i <= a_next_i;
+      a_partial_q <= a_next_q;
       shift_2 <= shift_1;
       lower_2 <= lower_1;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Multiplier second stage and butterfly
+  // Multiplier, product sums
   // --------------------------------------------------------------------------
+  logic signed [34:0] product_i_next;
+  logic signed [34:0] product_q_next;
+
+  assign product_i_next = (35'(common_high) <<< 8) + 35'(common_low) - (35'(sum_high) <<< 8) - 35'(sum_low);
+  assign product_q_next = (35'(common_high) <<< 8) + 35'(common_low) + (35'(difference_high) <<< 8) + 35'(difference_low);
+
   logic signed [34:0] product_i;
   logic signed [34:0] product_q;
+  logic signed [16:0] a_term_i;
+  logic signed [16:0] a_term_q;
+  logic [1:0]         shift_3;
+  logic               lower_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_i <= '0;
+      product_q <= '0;
+      a_term_i <= '0;
+      a_term_q <= '0;
+      shift_3 <= '0;
+      lower_3 <= 1'b0;
+    end else begin
+      product_i <= product_i_next;
+      product_q <= product_q_next;
+      a_term_i <= a_partial_i;
+      a_term_q <= a_partial_q;
+      shift_3 <= shift_2;
+      lower_3 <= lower_2;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Butterfly
+  // --------------------------------------------------------------------------
   logic signed [34:0] base_i;
   logic signed [34:0] base_q;
   logic signed [34:0] rounding;
@@ -175,13 +215,11 @@ module rx_butterfly (
   logic [17:0]        difference_i;
   logic [17:0]        difference_q;
 
-  assign product_i = (35'(high_i) <<< 8) + 35'(low_i);
-  assign product_q = (35'(high_q) <<< 8) + 35'(low_q);
   assign base_i = 35'(a_term_i) <<< 15;
   assign base_q = 35'(a_term_q) <<< 15;
 
   always_comb begin
-    case (shift_2)
+    case (shift_3)
       2'd0: rounding = 35'sd16383;
       2'd1: rounding = 35'sd32767;
       default: rounding = 35'sd65535;
@@ -210,10 +248,10 @@ module rx_butterfly (
       out_v_i <= '0;
       out_v_q <= '0;
     end else begin
-      out_u_i <= lower_2 ? scaled(difference_i, shift_2) : scaled(sum_i, shift_2);
-      out_u_q <= lower_2 ? scaled(difference_q, shift_2) : scaled(sum_q, shift_2);
-      out_v_i <= scaled(difference_i, shift_2);
-      out_v_q <= scaled(difference_q, shift_2);
+      out_u_i <= lower_3 ? scaled(difference_i, shift_3) : scaled(sum_i, shift_3);
+      out_u_q <= lower_3 ? scaled(difference_q, shift_3) : scaled(sum_q, shift_3);
+      out_v_i <= scaled(difference_i, shift_3);
+      out_v_q <= scaled(difference_q, shift_3);
     end
   end
 

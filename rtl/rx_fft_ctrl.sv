@@ -74,6 +74,10 @@ module rx_fft_ctrl (
   logic [1:0] shift_next;
   logic [3:0] exponent;
 
+  // Decoded stage, registered because it selects every operand bit
+  logic       stage_first;
+  logic       stage_final;
+
   assign shift_next = flag_wide ? 2'd2 : (flag_medium ? 2'd1 : 2'd0);
 
   logic       pass_begin;
@@ -122,6 +126,8 @@ module rx_fft_ctrl (
       arrivals <= '0;
       stage_shift <= '0;
       exponent <= '0;
+      stage_first <= 1'b0;
+      stage_final <= 1'b0;
     end else begin
       if (pass_begin) begin
         arrivals <= '0;
@@ -134,6 +140,8 @@ module rx_fft_ctrl (
 
       if (advance) begin
         stage <= next_stage;
+        stage_first <= next_stage == 4'd1;
+        stage_final <= next_stage == 4'd8;
         stage_shift <= shift_next;
         exponent <= exponent + {2'b00, shift_next};
       end
@@ -352,9 +360,9 @@ module rx_fft_ctrl (
       operand_a_mode = in_index[8] ? A_PARTNER : A_ZERO;
       operand_lower = 1'b0;
     end else begin
-      bf_valid = stage == 4'd1 ? tag_valid[4] : tag_valid[2];
-      bf_count = stage == 4'd1 ? tag_count[4] : tag_count[2];
-      if (stage == 4'd1) begin
+      bf_valid = stage_first ? tag_valid[4] : tag_valid[2];
+      bf_count = stage_first ? tag_count[4] : tag_count[2];
+      if (stage_first) begin
         operand_a = bf_count[1] ? delay4 : delay2[63:32];
         operand_b = bf_count[1] ? delay2[31:0] : read1[63:32];
       end else begin
@@ -364,7 +372,7 @@ module rx_fft_ctrl (
       operand_w = {twiddle_i, twiddle_q};
       operand_shift = stage_shift;
       operand_a_mode = A_OPERAND;
-      operand_lower = stage == 4'd8 && bf_count[8];
+      operand_lower = stage_final && bf_count[8];
     end
   end
 
@@ -374,14 +382,14 @@ module rx_fft_ctrl (
   logic [7:0] stage_mask;
   logic [7:0] twiddle_exponent;
 
-  assign ahead_count = stage == 4'd1 ? tag_count[2][7:0] : tag_count[0][7:0];
+  assign ahead_count = stage_first ? tag_count[2][7:0] : tag_count[0][7:0];
   assign butterfly_index = {ahead_count[0], ahead_count[7:1]};
   assign stage_mask = 8'((9'd1 << stage) - 9'd1);
 
   always_comb begin
-    if (stage == 4'd1) begin
+    if (stage_first) begin
       twiddle_exponent = {ahead_count[1], 7'd0};
-    end else if (stage == 4'd8) begin
+    end else if (stage_final) begin
       twiddle_exponent = ahead_count;
     end else begin
       twiddle_exponent = reverse8(butterfly_index & stage_mask);
@@ -401,6 +409,8 @@ module rx_fft_ctrl (
   // --------------------------------------------------------------------------
   logic        operand_valid;
   logic [8:0]  operand_count;
+  logic        partial_valid;
+  logic [8:0]  partial_count;
   logic        product_valid;
   logic [8:0]  product_count;
   logic        result_valid;
@@ -437,6 +447,8 @@ module rx_fft_ctrl (
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_count <= '0;
+      partial_valid <= 1'b0;
+      partial_count <= '0;
       product_valid <= 1'b0;
       product_count <= '0;
       result_valid <= 1'b0;
@@ -444,8 +456,10 @@ module rx_fft_ctrl (
     end else begin
       operand_valid <= bf_valid;
       operand_count <= bf_count;
-      product_valid <= operand_valid;
-      product_count <= operand_count;
+      partial_valid <= operand_valid;
+      partial_count <= operand_count;
+      product_valid <= partial_valid;
+      product_count <= partial_count;
       result_valid <= product_valid;
       result_count <= product_count;
     end
@@ -504,7 +518,7 @@ module rx_fft_ctrl (
   logic        store_deferred;
   logic        stage_work1;
 
-  assign pipe_empty = !in_valid && tag_valid == '0 && !operand_valid && !product_valid && !result_valid && !pending;
+  assign pipe_empty = !in_valid && tag_valid == '0 && !operand_valid && !partial_valid && !product_valid && !result_valid && !pending;
   assign result_u = {result_u_i, result_u_q};
   assign result_v = {result_v_i, result_v_q};
   assign store_item = result_valid && mode == MODE_LOAD && !result_count[8];
