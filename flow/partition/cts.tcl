@@ -179,12 +179,28 @@ proc input_count {net} {
     return $count
 }
 
-# Each memory is clocked one buffer ahead of its read registers: its clock
-# pin joins the input net of the leaf buffer that clocks read registers of
-# its own and stands nearest to the pin. A leaf behind a clock gate is passed
-# over, and a memory whose read registers are all gated takes the input net
-# of its own free-running leaf. An input net that is already at the fanout
-# limit is passed over too.
+# Each memory is clocked ahead of its read registers. A working memory's
+# clock pin joins the input net of the leaf buffer that clocks read registers
+# of its own and stands nearest to the pin. A leaf behind a clock gate is
+# passed over, a memory whose read registers are all gated takes the input
+# net of its own free-running leaf, and a net at the fanout limit is passed
+# over too. A sample buffer, whose read takes most of the period, gets a
+# buffer of its own by its clock pin, fed from the nearest net up its leaf's
+# branch that arrives its planned offset ahead of the read registers.
+proc ancestors {net} {
+    set nets {}
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [set input [[$driver getInst] findITerm A]] ne "NULL"} {
+        set net [$input getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    return [arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+}
+
 foreach {prefix orient band} $macro_stack {
     set macro     [find_macro $prefix]
     set macro_clk [$macro findITerm A_CLK]
@@ -192,8 +208,13 @@ foreach {prefix orient band} $macro_stack {
     set registers [read_registers $macro]
 
     set leaves {}
+    set earliest {}
     foreach register $registers {
         set leaf [[$register findITerm CLK] getNet]
+        set time [arrival [get_pins "[$register getName]/CLK"]]
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+        }
         if {[gated $leaf] || [dict exists $leaves $leaf]} {
             continue
         }
@@ -202,21 +223,62 @@ foreach {prefix orient band} $macro_stack {
     }
     set gated_reads [expr {[dict size $leaves] == 0}]
     dict set leaves [$macro_clk getNet] 1e12
+    set offset [expr {[dict exists $memory_clock_offset $prefix] ? [dict get $memory_clock_offset $prefix] : 0.0}]
 
     set target [$macro_clk getNet]
     foreach {leaf distance} [lsort -real -stride 2 -index 1 $leaves] {
-        set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-        if {[input_count $parent] < $tree_cluster_size} {
-            set target $parent
+        if {$offset == 0.0} {
+            set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+            if {[input_count $parent] < $tree_cluster_size} {
+                set target $parent
+                break
+            }
+            continue
+        }
+        set found 0
+        foreach parent [ancestors $leaf] {
+            if {$earliest - [net_arrival $parent] - $memory_clock_delay >= $offset &&
+                [input_count $parent] < $tree_cluster_size} {
+                set target $parent
+                set found 1
+                break
+            }
+        }
+        if {$found} {
             break
         }
     }
+    if {$target eq [$macro_clk getNet] && $offset > 0.0} {
+        error "no clock net for $prefix $offset ns ahead of its read registers"
+    }
+
     $macro_clk disconnect
-    $macro_clk connect $target
-    puts [format "CTS %s: %d read registers, clock on %s%s" $prefix [llength $registers] \
-        [$target getName] [expr {$gated_reads ? " (read registers gated)" : ""}]]
+    if {$offset > 0.0} {
+        # Where the branch arrives a buffer's delay or more too early, the
+        # buffer becomes a chain, so that the memory takes no more offset
+        # than it needs from the skew.
+        set spare [expr {$earliest - [net_arrival $target] - $memory_clock_delay - $offset}]
+        set count [expr {1 + int(floor($spare / $memory_clock_delay))}]
+        set branch $target
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_cell] clk_mem_${prefix}_$index]
+            set output [odb::dbNet_create $block clk_mem_${prefix}_$index]
+            [$buffer findITerm A] connect $branch
+            [$buffer findITerm X] connect $output
+            $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y - 3.78 * ($index + 1) * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            set branch $output
+        }
+        $macro_clk connect $branch
+        puts [format "CTS %s: %d clock buffers of its own" $prefix $count]
+    } else {
+        $macro_clk connect $target
+    }
+    puts [format "CTS %s: %d read registers from %.3f ns, clock on %s at %.3f ns%s" $prefix [llength $registers] \
+        $earliest [$target getName] [net_arrival $target] [expr {$gated_reads ? " (read registers gated)" : ""}]]
 }
 
+global_connect
 detailed_placement
 check_placement -verbose
 require_supplies

@@ -47,15 +47,14 @@ puts [format "FLOORPLAN logic area with scan %.0f um2, macro area %.0f um2" $log
 # Outline
 # =============================================================================
 
-# Utilization counts cells and macros against the core. The die equals the
-# core, because the grid has no ring and the pins sit on the core edge.
+# The die equals the core, because the grid has no ring and the pins sit on
+# the core edge. Utilization counts cells and macros against the core.
 set row_height 3.78
 set site_width 0.48
-set core_area  [expr {($logic_area + $macro_area) / $utilization}]
-set width      [expr {sqrt($core_area / $aspect)}]
-set width      [expr {ceil($width / $site_width) * $site_width}]
-set height     [expr {ceil($width * $aspect / $row_height) * $row_height}]
-puts [format "FLOORPLAN core %.2f x %.2f um" $width $height]
+set width      $core_width
+set height     $core_height
+puts [format "FLOORPLAN core %.2f x %.2f um, utilization %.1f%%" $width $height \
+          [expr {100.0 * ($logic_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
                      -core_area [list 0 0 $width $height] \

@@ -10,8 +10,10 @@ set sdc_func       constraints/rx_partition.func.sdc
 # Floorplan
 # =============================================================================
 
-set utilization    0.52
-set aspect         1.5
+# Outline of release 1.2, which the SoC floorplan holds. It was sized at
+# 52% utilization of cells and macros and 1.5:1.
+set core_width     1012.32
+set core_height    1519.56
 set macro_halo     10.0
 set macro_gap      7.56
 
