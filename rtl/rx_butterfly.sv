@@ -130,17 +130,19 @@ module rx_butterfly (
     endcase
   end
 
-  // The partial products are registered before they are summed, because the
-  // multiply and its sum do not fit one cycle at the slow corner with the
-  // aging derate. The partner word is still taken in this cycle.
+  // The six partial products are registered before any of them is summed,
+  // because a partial product and a sum of two do not fit one cycle at the
+  // slow corner with the aging derate. The pipeline keeps release 1.2's depth:
+  // the sums of the partial products are formed with the butterfly's own sum,
+  // in one carry-save tree for each output.
   logic signed [24:0] common_high;
   logic signed [24:0] common_low;
   logic signed [24:0] sum_high;
   logic signed [24:0] sum_low;
   logic signed [24:0] difference_high;
   logic signed [24:0] difference_low;
-  logic signed [16:0] a_partial_i;
-  logic signed [16:0] a_partial_q;
+  logic signed [16:0] a_term_i;
+  logic signed [16:0] a_term_q;
   logic [1:0]         shift_2;
   logic               lower_2;
 
@@ -152,8 +154,8 @@ module rx_butterfly (
       sum_low <= '0;
       difference_high <= '0;
       difference_low <= '0;
-      a_partial_i <= '0;
-      a_partial_q <= '0;
+      a_term_i <= '0;
+      a_term_q <= '0;
       shift_2 <= '0;
       lower_2 <= 1'b0;
     end else begin
@@ -163,53 +165,29 @@ module rx_butterfly (
       sum_low <= sum_low_next;
       difference_high <= difference_high_next;
       difference_low <= difference_low_next;
-      a_partial_i <= a_next_i;
-      a_partial_q <= a_next_q;
+      a_term_i <= a_next_i;
+      a_term_q <= a_next_q;
       shift_2 <= shift_1;
       lower_2 <= lower_1;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Multiplier, product sums
+  // Multiplier second stage and butterfly
   // --------------------------------------------------------------------------
-  logic signed [34:0] product_i_next;
-  logic signed [34:0] product_q_next;
-
-  assign product_i_next = (35'(common_high) <<< 8) + 35'(common_low) - (35'(sum_high) <<< 8) - 35'(sum_low);
-  assign product_q_next = (35'(common_high) <<< 8) + 35'(common_low) + (35'(difference_high) <<< 8) + 35'(difference_low);
-
-  logic signed [34:0] product_i;
-  logic signed [34:0] product_q;
-  logic signed [16:0] a_term_i;
-  logic signed [16:0] a_term_q;
-  logic [1:0]         shift_3;
-  logic               lower_3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_i <= '0;
-      product_q <= '0;
-      a_term_i <= '0;
-      a_term_q <= '0;
-      shift_3 <= '0;
-      lower_3 <= 1'b0;
-    end else begin
-      product_i <= product_i_next;
-      product_q <= product_q_next;
-      a_term_i <= a_partial_i;
-      a_term_q <= a_partial_q;
-      shift_3 <= shift_2;
-      lower_3 <= lower_2;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Butterfly
-  // --------------------------------------------------------------------------
+  // product_i = w_i (b_i + b_q) - b_q (w_i + w_q) and
+  // product_q = w_i (b_i + b_q) + b_i (w_q - w_i), each from its high and
+  // low parts; every output is one sum of the base, the rounding constant and
+  // the four parts of its product.
   logic signed [34:0] base_i;
   logic signed [34:0] base_q;
   logic signed [34:0] rounding;
+  logic signed [34:0] common_h;
+  logic signed [34:0] common_l;
+  logic signed [34:0] sum_h;
+  logic signed [34:0] sum_l;
+  logic signed [34:0] difference_h;
+  logic signed [34:0] difference_l;
   logic [17:0]        sum_i;
   logic [17:0]        sum_q;
   logic [17:0]        difference_i;
@@ -217,19 +195,25 @@ module rx_butterfly (
 
   assign base_i = 35'(a_term_i) <<< 15;
   assign base_q = 35'(a_term_q) <<< 15;
+  assign common_h = 35'(common_high) <<< 8;
+  assign common_l = 35'(common_low);
+  assign sum_h = 35'(sum_high) <<< 8;
+  assign sum_l = 35'(sum_low);
+  assign difference_h = 35'(difference_high) <<< 8;
+  assign difference_l = 35'(difference_low);
 
   always_comb begin
-    case (shift_3)
+    case (shift_2)
       2'd0: rounding = 35'sd16383;
       2'd1: rounding = 35'sd32767;
       default: rounding = 35'sd65535;
     endcase
   end
 
-  assign sum_i = 18'((base_i + product_i + rounding) >>> 15);
-  assign sum_q = 18'((base_q + product_q + rounding) >>> 15);
-  assign difference_i = 18'((base_i - product_i + rounding) >>> 15);
-  assign difference_q = 18'((base_q - product_q + rounding) >>> 15);
+  assign sum_i = 18'((base_i + common_h + common_l - sum_h - sum_l + rounding) >>> 15);
+  assign sum_q = 18'((base_q + common_h + common_l + difference_h + difference_l + rounding) >>> 15);
+  assign difference_i = 18'((base_i - common_h - common_l + sum_h + sum_l + rounding) >>> 15);
+  assign difference_q = 18'((base_q - common_h - common_l - difference_h - difference_l + rounding) >>> 15);
 
   function automatic logic signed [15:0] scaled(input logic [17:0] value, input logic [1:0] shift);
     logic signed [15:0] result;
@@ -248,10 +232,10 @@ module rx_butterfly (
       out_v_i <= '0;
       out_v_q <= '0;
     end else begin
-      out_u_i <= lower_3 ? scaled(difference_i, shift_3) : scaled(sum_i, shift_3);
-      out_u_q <= lower_3 ? scaled(difference_q, shift_3) : scaled(sum_q, shift_3);
-      out_v_i <= scaled(difference_i, shift_3);
-      out_v_q <= scaled(difference_q, shift_3);
+      out_u_i <= lower_2 ? scaled(difference_i, shift_2) : scaled(sum_i, shift_2);
+      out_u_q <= lower_2 ? scaled(difference_q, shift_2) : scaled(sum_q, shift_2);
+      out_v_i <= scaled(difference_i, shift_2);
+      out_v_q <= scaled(difference_q, shift_2);
     end
   end
 

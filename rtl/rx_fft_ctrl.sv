@@ -409,8 +409,6 @@ module rx_fft_ctrl (
   // --------------------------------------------------------------------------
   logic        operand_valid;
   logic [8:0]  operand_count;
-  logic        partial_valid;
-  logic [8:0]  partial_count;
   logic        product_valid;
   logic [8:0]  product_count;
   logic        result_valid;
@@ -447,8 +445,6 @@ module rx_fft_ctrl (
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_count <= '0;
-      partial_valid <= 1'b0;
-      partial_count <= '0;
       product_valid <= 1'b0;
       product_count <= '0;
       result_valid <= 1'b0;
@@ -456,10 +452,8 @@ module rx_fft_ctrl (
     end else begin
       operand_valid <= bf_valid;
       operand_count <= bf_count;
-      partial_valid <= operand_valid;
-      partial_count <= operand_count;
-      product_valid <= partial_valid;
-      product_count <= partial_count;
+      product_valid <= operand_valid;
+      product_count <= operand_count;
       result_valid <= product_valid;
       result_count <= product_count;
     end
@@ -518,7 +512,7 @@ module rx_fft_ctrl (
   logic        store_deferred;
   logic        stage_work1;
 
-  assign pipe_empty = !in_valid && tag_valid == '0 && !operand_valid && !partial_valid && !product_valid && !result_valid && !pending;
+  assign pipe_empty = !in_valid && tag_valid == '0 && !operand_valid && !product_valid && !result_valid && !pending;
   assign result_u = {result_u_i, result_u_q};
   assign result_v = {result_v_i, result_v_q};
   assign store_item = result_valid && mode == MODE_LOAD && !result_count[8];
