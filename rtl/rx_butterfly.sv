@@ -177,43 +177,75 @@ module rx_butterfly (
   // --------------------------------------------------------------------------
   // product_i = w_i (b_i + b_q) - b_q (w_i + w_q) and
   // product_q = w_i (b_i + b_q) + b_i (w_q - w_i), each from its high and
-  // low parts; every output is one sum of the base, the rounding constant and
-  // the four parts of its product.
-  logic signed [34:0] base_i;
-  logic signed [34:0] base_q;
-  logic signed [34:0] rounding;
-  logic signed [34:0] common_h;
-  logic signed [34:0] common_l;
-  logic signed [34:0] sum_h;
-  logic signed [34:0] sum_l;
-  logic signed [34:0] difference_h;
-  logic signed [34:0] difference_l;
-  logic [17:0]        sum_i;
-  logic [17:0]        sum_q;
-  logic [17:0]        difference_i;
-  logic [17:0]        difference_q;
+  // low parts. Every output is one sum of the base, the rounding constant and
+  // the four parts of its product, reduced by carry-save adders to two words
+  // before a single carry-propagate add. A subtracted part enters inverted,
+  // and its +1 goes into the rounding constant.
+  function automatic logic [69:0] compress(input logic [34:0] x, input logic [34:0] y, input logic [34:0] z);
+    logic [34:0] sum;
+    logic [34:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
 
-  assign base_i = 35'(a_term_i) <<< 15;
-  assign base_q = 35'(a_term_q) <<< 15;
-  assign common_h = 35'(common_high) <<< 8;
+  function automatic logic [34:0] add_six(input logic [34:0] p0, input logic [34:0] p1, input logic [34:0] p2,
+                                          input logic [34:0] p3, input logic [34:0] p4, input logic [34:0] p5);
+    logic [69:0] first;
+    logic [69:0] second;
+    logic [69:0] third;
+    logic [69:0] fourth;
+    first = compress(p0, p1, p2);
+    second = compress(p3, p4, p5);
+    third = compress(first[34:0], first[69:35], second[34:0]);
+    fourth = compress(third[34:0], third[69:35], second[69:35]);
+    return fourth[34:0] + fourth[69:35];
+  endfunction
+
+  logic [34:0] base_i;
+  logic [34:0] base_q;
+  logic [34:0] rounding;
+  logic [34:0] common_h;
+  logic [34:0] common_l;
+  logic [34:0] sum_h;
+  logic [34:0] sum_l;
+  logic [34:0] difference_h;
+  logic [34:0] difference_l;
+  logic [34:0] total_sum_i;
+  logic [34:0] total_sum_q;
+  logic [34:0] total_difference_i;
+  logic [34:0] total_difference_q;
+  logic [17:0] sum_i;
+  logic [17:0] sum_q;
+  logic [17:0] difference_i;
+  logic [17:0] difference_q;
+
+  assign base_i = 35'(a_term_i) << 15;
+  assign base_q = 35'(a_term_q) << 15;
+  assign common_h = 35'(common_high) << 8;
   assign common_l = 35'(common_low);
-  assign sum_h = 35'(sum_high) <<< 8;
+  assign sum_h = 35'(sum_high) << 8;
   assign sum_l = 35'(sum_low);
-  assign difference_h = 35'(difference_high) <<< 8;
+  assign difference_h = 35'(difference_high) << 8;
   assign difference_l = 35'(difference_low);
 
   always_comb begin
     case (shift_2)
-      2'd0: rounding = 35'sd16383;
-      2'd1: rounding = 35'sd32767;
-      default: rounding = 35'sd65535;
+      2'd0: rounding = 35'd16383;
+      2'd1: rounding = 35'd32767;
+      default: rounding = 35'd65535;
     endcase
   end
 
-  assign sum_i = 18'((base_i + common_h + common_l - sum_h - sum_l + rounding) >>> 15);
-  assign sum_q = 18'((base_q + common_h + common_l + difference_h + difference_l + rounding) >>> 15);
-  assign difference_i = 18'((base_i - common_h - common_l + sum_h + sum_l + rounding) >>> 15);
-  assign difference_q = 18'((base_q - common_h - common_l - difference_h - difference_l + rounding) >>> 15);
+  assign total_sum_i = add_six(base_i, common_h, common_l, ~sum_h, ~sum_l, rounding + 35'd2);
+  assign total_sum_q = add_six(base_q, common_h, common_l, difference_h, difference_l, rounding);
+  assign total_difference_i = add_six(base_i, ~common_h, ~common_l, sum_h, sum_l, rounding + 35'd2);
+  assign total_difference_q = add_six(base_q, ~common_h, ~common_l, ~difference_h, ~difference_l, rounding + 35'd4);
+
+  assign sum_i = total_sum_i[32:15];
+  assign sum_q = total_sum_q[32:15];
+  assign difference_i = total_difference_i[32:15];
+  assign difference_q = total_difference_q[32:15];
 
   function automatic logic signed [15:0] scaled(input logic [17:0] value, input logic [1:0] shift);
     logic signed [15:0] result;
