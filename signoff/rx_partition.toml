@@ -73,11 +73,11 @@ gds   = "build/partition/final.gds"
 # Release goals
 # ----------------------------------------------------------------------------
 
-# Release 1.1 takes the workload power down from release 1.0's 26.3 mW by
-# clock gating of the register groups that load rarely.
+# Release 2.0 runs clk at 125 MHz, so the workload power goal is release
+# 1.1's scaled by 125/120.
 [[goal]]
 figure = "power_mw"
-max    = 23.5
+max    = 24.5
 
 # ----------------------------------------------------------------------------
 # Hand-off views

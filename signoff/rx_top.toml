@@ -128,11 +128,11 @@ gds   = "build/top_flow/final.gds"
 # Release goals
 # ----------------------------------------------------------------------------
 
-# Release 1.1 takes the workload power down from release 1.0's 118.4 mW by
-# clock gating of the register groups that load rarely.
+# Release 2.0 runs clk at 125 MHz, so the workload power goal is release
+# 1.1's scaled by 125/120.
 [[goal]]
 figure = "power_mw"
-max    = 104.0
+max    = 108.3
 
 # ----------------------------------------------------------------------------
 # Hand-off views
