@@ -47,10 +47,10 @@ TOP_ROUTED         ?= $(TOP_BUILD)/final.def
 # =============================================================================
 
 .PHONY: checks check-reset check-scan check-grade check-flat check-clock-layers check-rules check-memory-access \
-        check-bad-inputs
+        check-crossing check-bad-inputs
 
 checks: check-reset check-scan check-grade check-flat check-clock-layers check-rules check-memory-access \
-        check-bad-inputs
+        check-crossing check-bad-inputs
 
 check-reset:
 	$(PYTHON) scripts/check_reset.py --level rx_partition --simulator '$(CHECK_SIM)' \
@@ -94,6 +94,14 @@ check-rules:
 # Working memory reads and writes of every pass of the partition's workload
 check-memory-access:
 	$(PYTHON) scripts/check_memory_access.py --simulator '$(CHECK_SIM)' --out $(CHECKS)/access/rx_partition
+
+# The top bench at its own clk period and at 7.97 ns, which is not
+# commensurate with ring_clk, with the crossing monitor bound into the RTL
+CROSSING_JOBS   ?= 3
+
+check-crossing:
+	$(PYTHON) scripts/check_crossing.py --simulator '$(CHECK_SIM)' --jobs $(CROSSING_JOBS) \
+	  --out $(CHECKS)/crossing
 
 # Each check must fail on its own bad input.
 check-bad-inputs:
