@@ -273,17 +273,19 @@ ci-checks: ci-partition $(TOP_BUILD)/5_place.def
 	$(MAKE) check-bad-inputs check-reset check-scan check-grade check-rules check-memory-access \
 	  PARTITION_LAYOUT=$(PARTITION_STITCHED) TOP_LAYOUT=$(TOP_STITCHED)
 
-# The Doppler loop's acquisition and tracking sweep on the reference model
+# The Doppler loop's acquisition and tracking sweep on the reference model,
+# then the top's unit tests, which hold the loop's cycles to 14
 .PHONY: check-loop
 check-loop:
 	JOBS=$(THREADS) tests/unit/loop/run.sh
+	tests/unit/top/run.sh
 
 # The mutant proofs, side by side
 .PHONY: ci-proofs
 ci-proofs:
 	$(MAKE) -j$(THREADS) prove-mutants
 
-ci: ci-partition ci-early check-floorplan ci-checks ci-proofs check-loop ci-function
+ci: ci-partition ci-early check-floorplan ci-checks ci-proofs check-loop check-crossing ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
 # then each level's sign-off and the project's own checks
