@@ -259,10 +259,12 @@ foreach {prefix orient band} $macro_stack {
         # than it needs from the skew.
         set spare [expr {$earliest - [net_arrival $target] - $memory_clock_delay - $offset}]
         set count [expr {1 + int(floor($spare / $memory_clock_delay))}]
+        # Each net is named apart from its buffer, because a SPEF reader takes
+        # a node of a net that shares an instance's name for that instance's pin.
         set branch $target
         for {set index 0} {$index < $count} {incr index} {
             set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_cell] clk_mem_${prefix}_$index]
-            set output [odb::dbNet_create $block clk_mem_${prefix}_$index]
+            set output [odb::dbNet_create $block clk_mem_${prefix}_${index}_n]
             [$buffer findITerm A] connect $branch
             [$buffer findITerm X] connect $output
             $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y - 3.78 * ($index + 1) * $dbu)}]
