@@ -136,7 +136,7 @@ decision are at least five edges apart. The access is reported done only if
 the synchronized ``core_in_reset`` was low at every edge from the update to
 the decision, and aborted otherwise.
 
-The report is ready at most 14 + ceil(D x 8.333 / 40) ``ring_clk`` cycles
+The report is ready at most 14 + ceil(D x 8.0 / 40) ``ring_clk`` cycles
 after the update, where D is the number of ``clk`` cycles from ``acc_valid``
 rising to the cycle with ``acc_done``, that cycle included. The unit test
 measured 11 to 15 cycles for D from 3 to 23.
@@ -250,7 +250,7 @@ flop, and ``core_rdata`` is captured at the third ``ring_clk`` edge after the
 acknowledge reaches the ring's. Both are bounded crossings. Every path from
 the held word, ``core_rdata``, ``ring_req``, ``core_ack`` and
 ``core_in_reset`` to its receiving flop must be shorter than one ``clk``
-period (8.333 ns). This leaves about one ``clk`` period of margin on the
+period (8.0 ns). This leaves about one ``clk`` period of margin on the
 held word and nearly two ``ring_clk`` periods on the read data.
 
 4.8 Verification
@@ -260,7 +260,7 @@ The unit test in ``tests/unit/ring/`` runs ``rx_ring`` and ``rx_ring_cdc``
 with a register-file responder that answers after a random delay.
 ``tests/unit/ring/run.sh`` lints both modules, builds the testbench and runs
 it, and exits non-zero when a run fails. ``clk``
-runs at 8.333 ns and ``ring_clk`` at 40 ns with a random jitter of up to
+runs at 8.0 ns and ``ring_clk`` at 40 ns with a random jitter of up to
 30 ps a half period, so the phase between them drifts. Resets are asserted
 at any time and released just after an edge of their own clock, for the
 minimum length. The runs are listed in the following table. Each run was

@@ -80,8 +80,14 @@ arrive after the 512th, and a ``pass_start`` while a pass runs, are ignored.
 All values are two's complement integers. The complex product of a point b and
 a multiplier w is exact, with PI = bI wI - bQ wQ and PQ = bI wQ + bQ wI. It is
 formed from three real products, wI (bI + bQ), bI (wQ - wI) and bQ (wI + wQ),
-each split at bit 8 of its 17-bit sum. The parts are combined in the first
-multiplier stage and joined in the second. Every scaling rounds to nearest
+each split at bit 8 of its 17-bit sum. The six partial products of 16 by 9
+bits are registered in the first multiplier stage. In the second, each of
+the four butterfly outputs is one sum of its base, its rounding constant and
+the four partial products of its product, reduced by carry-save adders to
+two words and joined by one carry-propagate adder. A subtracted partial
+product enters inverted, and its carry of one is added to the rounding
+constant. The multiply and the sum of two partial products did not fit one
+cycle at 8.0 ns at the slow corner with the aging derate. Every scaling rounds to nearest
 with ties toward minus infinity, that is r(v, S) = (v + 2^(S-1) - 1) >> S with
 an arithmetic shift. The three kinds of result are defined in the next table,
 where d = x c is the dechirp product of point x and chirp sample c, and the
@@ -200,8 +206,8 @@ Cycle     Step
 c         address and read command at the macro, twiddle exponent registered at c + 1
 c + 2     read data in the read register of its memory, twiddle table entry registered
 c + 3     operands and twiddle in the operand registers of ``rx_butterfly``
-c + 4     product halves and the first input registered (first multiplier stage)
-c + 5     sum and difference registered, bin at ``out_valid`` in stage 8
+c + 4     six partial products and the first input registered (first multiplier stage)
+c + 5     butterfly outputs summed and registered, bin at ``out_valid`` in stage 8
 c + 6     first word of the butterfly pair at the macro (odd cycles)
 c + 7     second word of the pair at the macro
 ========= =============================================================================

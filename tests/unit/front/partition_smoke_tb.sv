@@ -17,7 +17,7 @@ module partition_smoke_tb #(
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #4.1665 clk = ~clk;
+  always #4.0 clk = ~clk;
 
   // --------------------------------------------------------------------------
   // Partition

@@ -10,7 +10,7 @@ module rx_ring_tb;
   // --------------------------------------------------------------------------
   localparam int         RING_HALF      = 20000;
   localparam int         RING_PERIOD    = 2 * RING_HALF;
-  localparam int         CLK_PERIOD     = 8333;
+  localparam int         CLK_PERIOD     = 8000;
   localparam int         RESET_MIN      = 4 * RING_PERIOD;
   localparam int         WORD_BITS      = 43;
   localparam int         SWEEP_CYCLES   = 18;
@@ -59,13 +59,13 @@ module rx_ring_tb;
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
-  // clk alternates 4.166 ns and 4.167 ns halves. ring_clk gets a random
-  // jitter of up to 30 ps a half period, so the phase between them drifts.
+  // clk runs at 8.0 ns. ring_clk gets a random jitter of up to 30 ps a half
+  // period, so the phase between them drifts.
   initial begin
     #($urandom_range(CLK_PERIOD - 1, 0));
     forever begin
-      #4166 clk = ~clk;
-      #4167 clk = ~clk;
+      #4000 clk = ~clk;
+      #4000 clk = ~clk;
     end
   end
 

@@ -19,7 +19,7 @@ module tb_transform;
   logic rst_n = 1'b0;
   int   cycle = 0;
 
-  always #4.1665 clk = ~clk;
+  always #4.0 clk = ~clk;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -375,7 +375,7 @@ module tb_transform;
   end
 
   initial begin
-    #(WATCHDOG * PASSES * 8.333);
+    #(WATCHDOG * PASSES * 8.0);
     $display("BENCH FAIL: watchdog");
     $fatal(1, "transform unit bench timed out");
   end
