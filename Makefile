@@ -104,7 +104,7 @@ $(STAMPS)/partition-$(1).hash: $(2) $(4) $(PARTITION_FLOW)
 endef
 
 $(eval $(call partition_stage,floorplan,flow/partition/floorplan.tcl,$(PART)/1_floorplan.$(PNR_DB_EXT),$(PART)/synth.v))
-$(eval $(call partition_stage,pins,flow/partition/pins.tcl,$(PART)/2_pins.$(PNR_DB_EXT),$(PART)/1_floorplan.$(PNR_DB_EXT) flow/partition/pin_order.tcl))
+$(eval $(call partition_stage,pins,flow/partition/pins.tcl,$(PART)/2_pins.$(PNR_DB_EXT),$(PART)/1_floorplan.$(PNR_DB_EXT) flow/partition/pin_order.tcl flow/partition/pin_places.txt))
 $(eval $(call partition_stage,scan,flow/partition/scan.tcl,$(PART)/3_scan.$(PNR_DB_EXT),$(PART)/2_pins.$(PNR_DB_EXT)))
 $(eval $(call partition_stage,pdn,flow/partition/pdn.tcl,$(PART)/4_pdn.$(PNR_DB_EXT),$(PART)/3_scan.$(PNR_DB_EXT)))
 $(eval $(call partition_stage,gpl,flow/partition/gpl.tcl,$(PART)/5_gpl.$(PNR_DB_EXT),$(PART)/4_pdn.$(PNR_DB_EXT)))

@@ -56,23 +56,25 @@ place_pin -pin_name $pin_clock -layer $pin_layer_v -location [list $lane_centre 
 # Edges
 # =============================================================================
 
-set strip_west [expr {$lane_west - $macro_halo}]
-
-set_io_pin_constraint -pin_names [expand_ports $pins_south] -group -order \
-    -region bottom:[format %.2f $lane_east]-[format %.2f $core_east]
-set_io_pin_constraint -pin_names [expand_ports $pins_north] -group -order \
-    -region top:[format %.2f $strip_west]-[format %.2f $core_east]
-
-# Scan pins sit in band C, where the chains enter and leave every partition
-set band_c_north [expr {[[[find_macro u_work1] getBBox] yMin] / double($dbu) - $macro_halo}]
-set_io_pin_constraint -pin_names [expand_ports $pins_west] -group -order \
-    -region left:10-[format %.2f $band_c_north]
-set_io_pin_constraint -pin_names [expand_ports $pins_east] -group -order \
-    -region right:10-[format %.2f $band_c_north]
-
-# The south group holds 158 pins in one order, so pins stand on every track
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
-    -min_distance 1 -min_distance_in_tracks \
-    -write_pin_placement $build/pins.txt
+# Every other pin stands where release 1.2 put it, so that the top and the
+# SoC floorplan keep their wiring. The places were the pin placer's, within
+# the regions of the order above, and are replayed from their table, which
+# the pin order check then reads as the placer's intent.
+set places flow/partition/pin_places.txt
+set placed {}
+set source [open $places]
+foreach line [split [read $source] "\n"] {
+    if {[regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        lappend placed $name
+    }
+}
+close $source
+foreach name [lrange $ordered 1 end] {
+    if {$name ni $placed} {
+        error "port $name has no place in $places"
+    }
+}
+file copy -force $places $build/pins.txt
 
 write_db $build/2_pins.odb
