@@ -43,9 +43,10 @@ set tap_delay_step     0.05
 set hold_margin        0.1
 set setup_margin       0.0
 
-# Margins of the last repair on extracted wires
+# Margins of the last repair on extracted wires. Sign-off's extraction reads
+# setup about 0.09 ns below the flow's own at 8.0 ns, so setup keeps 0.15 ns.
 set eco_hold_margin    0.05
-set eco_setup_margin   0.05
+set eco_setup_margin   0.15
 
 # =============================================================================
 # Routing
