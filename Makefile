@@ -222,3 +222,4 @@ FORCE:
 include flow/top.mk
 include tools/checks.mk
 include flow/views.mk
+include flow/plan.mk
