@@ -204,49 +204,63 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Port A reads both memories, and the two-port memory writes through port
 # B, whose clock stays on the leaf that the builder gave it. The read clock
-# joins the input net of a leaf buffer that clocks
-# some of its read registers: the nearest such buffer whose input is
-# reached at least 0.05 ns before the earliest read register, so that the
-# memory is never clocked later than its read registers, else the nearest
-# of the others. A leaf behind a clock gate is passed over, and so is a net
-# already at the fanout limit. Where no leaf is left, the pin goes one
-# buffer higher than the earliest register's leaf.
+# is taken the planned offset ahead of the earliest read register: from the
+# latest net of the tree above the read registers' leaves that is at least
+# that far ahead, through buffers of its own beside the memory's clock pin
+# where that net is more than a buffer's delay too early. A branch behind a
+# clock gate is passed over. The offset pays for the memory's access time
+# of 7.2 to 7.4 ns, and counts against the skew budget where the memory is
+# the earliest sink.
+set memory_offset       0.30
+set memory_buffer       sg13g2_buf_8
+set memory_buffer_delay 0.15
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
-  set clock_pins [list [$inst findITerm A_CLK]]
-  lassign [pin_centre [lindex $clock_pins 0]] pin_x pin_y
+  set clock_pin [$inst findITerm A_CLK]
+  lassign [pin_centre $clock_pin] pin_x pin_y
   set registers [read_registers $inst]
   set earliest [tcl::mathfunc::min {*}[lmap register $registers {arrival [get_pins [$register getName]/CLK]}]]
+  set aim [expr {$earliest - $memory_offset}]
 
-  set candidates {}
-  set first_leaf ""
+  set target ""
+  set target_at -1.0
   foreach register $registers {
-    set leaf [[$register findITerm CLK] getNet]
-    if {[gated $leaf]} continue
-    set buffer [[$leaf getFirstOutput] getInst]
-    if {[arrival [get_pins [$register getName]/CLK]] == $earliest} {
-      set first_leaf $buffer
+    set net [[$register findITerm CLK] getNet]
+    if {[gated $net]} continue
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+      set net [[$buffer findITerm A] getNet]
+      if {[$net getFirstOutput] eq "NULL"} break
+      set at [arrival [get_pins [[[$net getFirstOutput] getInst] getName]/X]]
+      if {$at <= $aim && $at > $target_at} {
+        set target $net
+        set target_at $at
+      }
     }
-    set parent [[$buffer findITerm A] getNet]
-    if {[input_count $parent] + [llength $clock_pins] > $tree_cluster_size} continue
-    set at [arrival [get_pins [$buffer getName]/A]]
-    lassign [$buffer getLocation] x y
-    set distance [expr {hypot($x / double($micron) - $pin_x, $y / double($micron) - $pin_y)}]
-    lappend candidates [list [expr {$at > $earliest - 0.05}] $distance $at $parent]
   }
-  if {[llength $candidates]} {
-    set target [lindex [lsort -integer -index 0 [lsort -real -index 1 $candidates]] 0 3]
-  } else {
-    set upper [[[[$first_leaf findITerm A] getNet] getFirstOutput] getInst]
-    set target [[$upper findITerm A] getNet]
+  if {$target eq ""} {
+    error "[$inst getName]: no clock net [format %.2f $memory_offset] ns ahead of its read registers"
   }
-  foreach iterm $clock_pins {
-    $iterm disconnect
-    $iterm connect $target
+
+  set count [expr {int(floor(($aim - $target_at) / $memory_buffer_delay))}]
+  set driver_net $target
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [clock_cell "clk_mem_[string map {. _} [$inst getName]]_$index" $pin_x \
+      [expr {$pin_y + ($pin_y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $micron ? 12.0 : -16.0) \
+        + 4.0 * $index}] $memory_buffer]
+    [$cell findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block "[$cell getName]_n"]
+    $driver_net setSigType CLOCK
+    [$cell findITerm X] connect $driver_net
   }
-  puts [format "CTS %s: %d read registers, clock on %s" [$inst getName] [llength $registers] [$target getName]]
+  $clock_pin disconnect
+  $clock_pin connect $driver_net
+  puts [format "CTS %s: %d read registers from %.3f ns, clock on %s at %.3f ns and %d buffers of its own" \
+    [$inst getName] [llength $registers] $earliest [$target getName] $target_at $count]
 }
+estimate_parasitics -placement
 
 # The delay buffers are held like the trunk's cells, so that later repair
 # and legalisation leave the balance alone. Those ahead of an arm go into the

@@ -14,6 +14,70 @@ set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Read registers at their memory's data pins
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set row_height 3780
+set site_width 480
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# The two memories' reads take most of the cycle, so the register that a
+# data output drives is held in the rows just outside that pin, beyond the
+# floorplan's 10 um blockage along the pin edge. Placed freely, a register
+# ended up to 120 um away, and repair put a buffer or an inverter pair on
+# the pin (0.13 to 0.19 ns). Registers that do not fit in the first row go
+# to the next. They are held before global placement, so that the placer
+# puts no buffer on their pins.
+set memory_pin_keepout 10000
+set read_registers_held 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
+  set macro_box [$inst getBBox]
+  set rows_taken [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || ![[[$load getInst] getMaster] isSequential]} continue
+      set load
+    }]
+    if {[llength $loads] != 1} continue
+    set register [[lindex $loads 0] getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set width [[$register getMaster] getWidth]
+    set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+    if {[$pin_box yMax] >= [$macro_box yMax]} {
+      set first [expr {int(ceil(([$macro_box yMax] + $memory_pin_keepout - [$core yMin]) / double($row_height)))}]
+      set step 1
+    } else {
+      set first [expr {int(floor(([$macro_box yMin] - $memory_pin_keepout - [$core yMin]) / double($row_height))) - 1}]
+      set step -1
+    }
+    for {set row $first} {1} {incr row $step} {
+      set free 1
+      foreach span [expr {[dict exists $rows_taken $row] ? [dict get $rows_taken $row] : {}}] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+        }
+      }
+      if {$free} break
+    }
+    set row_y [expr {[$core yMin] + $row * $row_height}]
+    $register setOrient [dict get $row_orient $row_y]
+    $register setLocation $x $row_y
+    $register setPlacementStatus FIRM
+    dict lappend rows_taken $row [list $x [expr {$x + $width + $site_width}]]
+    incr read_registers_held
+  }
+}
+puts "read registers at their memory pins: $read_registers_held"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -59,13 +123,6 @@ proc port_register {port} {
 }
 
 set result_ports [concat res_valid [lsort -dictionary [lmap port [get_ports res_data*] {get_full_name $port}]]]
-set core [$block getCoreArea]
-set row_height 3780
-set site_width 480
-set row_orient [dict create]
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
 set taken [dict create]
 set result_registers {}
 foreach port $result_ports {
@@ -82,6 +139,7 @@ foreach port $result_ports {
   lappend result_registers $register
 }
 puts "result registers at their pins: [llength $result_registers]"
+
 
 # ----------------------------------------------------------------------------
 # Scan chains
