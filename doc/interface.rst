@@ -17,7 +17,7 @@ following table. Input and output budgets are the specification's limits.
 ================ ===== ===== ========== ======= ===================================================
 Port             Dir   Width Clock      Edge    Function
 ================ ===== ===== ========== ======= ===================================================
-``clk``          in    1                west    main clock, 120 MHz, at the southwest corner
+``clk``          in    1                west    main clock, 125 MHz, at the southwest corner
 ``rst_n``        in    1     async      west    main reset, active low
 ``smp_valid``    in    1     clk        north   a beat is on smp_data (input delay 3.3 ns)
 ``smp_data``     in    256   clk        north   hydrophone h at bits 32h+31:32h, I in the upper 16

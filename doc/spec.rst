@@ -20,7 +20,7 @@ result stream.
 The design has two levels. ``rx_partition`` is a hardened block that serves
 two hydrophones. ``rx_top`` holds four copies of it (``u_part0`` to
 ``u_part3``, west to east) and the framing, combining, tracking, result and
-configuration logic. Both levels are closed on the IHP SG13G2 kit at 120 MHz at
+configuration logic. Both levels are closed on the IHP SG13G2 kit at 125 MHz at
 the long-life grade. Ports and registers are specified in ``interface.rst``.
 
 The fixed names are given in the following table.
@@ -29,7 +29,7 @@ The fixed names are given in the following table.
 Item                     Name
 ======================== ==================================================
 Levels                   ``rx_partition``, ``rx_top``
-Main clock               ``clk``, 120 MHz (8.333 ns)
+Main clock               ``clk``, 125 MHz (8.0 ns)
 Ring clock               ``ring_clk``, 25 MHz (40 ns), asynchronous to clk
 Resets                   ``rst_n`` (main), ``ring_rst_n`` (ring), active low
 Modes                    ``func``, ``shift`` (both clocks at 40 ns, scan_en 1)
