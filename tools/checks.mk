@@ -20,6 +20,7 @@ CHECK_SIM       := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_
                    +define+FUNCTIONAL --top {top} -f {files}
 CHECK_SIM_GATES := $(CHECK_SIM) -nospecify
 CHECK_TIMER     := sta -no_splash -exit {script}
+CHECK_ROUTER    := laypnr -no_init -threads 1 -exit {script}
 
 # =============================================================================
 # Views under check
@@ -105,5 +106,5 @@ check-crossing:
 
 # Each check must fail on its own bad input.
 check-bad-inputs:
-	CHECK_SIM='$(CHECK_SIM_GATES)' CHECK_TIMER='$(CHECK_TIMER)' CHECKS=$(CHECKS) \
+	CHECK_SIM='$(CHECK_SIM_GATES)' CHECK_TIMER='$(CHECK_TIMER)' CHECK_ROUTER='$(CHECK_ROUTER)' CHECKS=$(CHECKS) \
 	  $(PYTHON) tests/checks/run_bad_inputs.py
