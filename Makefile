@@ -223,3 +223,4 @@ include flow/top.mk
 include tools/checks.mk
 include flow/views.mk
 include flow/plan.mk
+include flow/decks.mk

@@ -12,6 +12,9 @@ set control_tree_levels {
 }
 set control_tree_fanout 8
 
+# 16 rounds: 6 levels of fanout reach 262,144 loads and 7 repeaters cross the top's die.
+set control_tree_rounds 16
+
 proc pin_location {iterm} {
     if {[string match *dbBTerm* $iterm]} {
         set box [$iterm getBBox]
@@ -106,8 +109,10 @@ proc split_groups {items fanout limit} {
 # their loads, and the root stands at the driver (a port or a cell pin),
 # approached by repeaters where the last group lies farther away than its
 # level allows. Every net and buffer of the tree is then held against repair.
+# The plan stops the stage when a round leaves as many groups as before, or
+# a lone group no nearer its driver, and when it runs out of rounds.
 proc plan_control_tree {label net {keep {}}} {
-    global control_tree_levels control_tree_fanout
+    global control_tree_levels control_tree_fanout control_tree_rounds
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set dbu   [$block getDbUnitsPerMicron]
@@ -163,13 +168,19 @@ proc plan_control_tree {label net {keep {}}} {
     set per_level {}
     set created {}
     set nets {}
+    set count [llength $items]
+    set reach [span [concat $items [list $anchor]]]
     while {1} {
         set entry [expr {min($level, [llength $control_tree_levels] / 2 - 1)}]
         set cell  [lindex $control_tree_levels [expr {2 * $entry}]]
         set limit [expr {[lindex $control_tree_levels [expr {2 * $entry + 1}]] * $dbu}]
 
-        if {[llength $items] <= $control_tree_fanout && [span [concat $items [list $anchor]]] <= $limit} {
+        if {$count <= $control_tree_fanout && $reach <= $limit} {
             break
+        }
+        if {$level >= $control_tree_rounds} {
+            error [format "TREE %s: no plan in %d rounds, groups %d, %.1f um from the driver" \
+                $label $control_tree_rounds $count [expr {double($reach) / $dbu}]]
         }
         set groups [split_groups $items $control_tree_fanout $limit]
         if {[llength $groups] >= [llength $items] && [llength $items] > 1} {
@@ -210,6 +221,16 @@ proc plan_control_tree {label net {keep {}}} {
         set items $next
         lappend per_level [llength $groups]
         incr level
+
+        # Progress of the round
+        set last_count $count
+        set last_reach $reach
+        set count [llength $items]
+        set reach [span [concat $items [list $anchor]]]
+        if {$count >= $last_count && !($count == 1 && $reach < $last_reach)} {
+            error [format "TREE %s: round %d made no progress, groups %d, %.1f um from the driver" \
+                $label $level $count [expr {double($reach) / $dbu}]]
+        }
     }
 
     # Root at the driver

@@ -5,6 +5,7 @@
 
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -12,9 +13,19 @@ from pathlib import Path
 
 SIM = os.environ.get("CHECK_SIM")
 TIMER = os.environ.get("CHECK_TIMER")
+ROUTER = os.environ.get("CHECK_ROUTER")
 OUT = os.environ.get("CHECKS", "build/checks") + "/bad"
 BAD = "tests/checks/bad"
 FLAT = f"{BAD}/flat"
+
+# A case that runs past this has missed, since a hung check never fails.
+CASE_TIMEOUT_S = 1800
+
+
+def router(script):
+    """Router command on a stage script, run from the repository."""
+    return shlex.split((ROUTER or "{script}").format(script=script))
+
 
 # Stand-ins for the flat check, timed in the functional mode only
 FLAT_TOP = ["scripts/check_flat_timing.py", "--level", "rx_top", "--netlist", f"{FLAT}/rx_top.v",
@@ -146,6 +157,25 @@ CASES = [
       "--power", f"{BAD}/power/instances.tsv", "--activity", f"{BAD}/power/activity.tcl",
       "--out", f"{OUT}/power.txt"],
      [r"flop second_q has no clock from clk"]),
+    ("control tree, repeaters that never move",
+     router(f"{BAD}/tree/stalled.tcl"),
+     [r"TREE rst_n: round 2 made no progress, groups 1, 64\d\.\d um from the driver"]),
+    ("control tree, more rounds than the bound",
+     router(f"{BAD}/tree/unbounded.tcl"),
+     [r"TREE rst_n: no plan in 16 rounds, groups 1, 6\d\d\.\d um from the driver"]),
+    ("DRC markers, one Metal1 spacing marker",
+     ["scripts/drc_markers.py", "--run-dir", f"{BAD}/drc/marker"],
+     [r"^M1.b +1$", r"^M1.b +rx_partition +\(412.300, 220.810\) \(412.450, 221.200\)$",
+      r"^FAIL  drc/marker  1 markers of 1 rules"]),
+    ("DRC markers, missing report",
+     ["scripts/drc_markers.py", "--run-dir", f"{BAD}/absent"],
+     [r"^FAIL  drc/absent  missing"]),
+    ("DRC markers, cut report",
+     ["scripts/drc_markers.py", "--run-dir", f"{BAD}/drc/cut"],
+     [r"^FAIL  drc/cut  cannot read: .*rx_partition_full.lyrdb"]),
+    ("DRC markers, part of the deck that crashed",
+     ["scripts/drc_markers.py", "--run-dir", f"{BAD}/drc/crashed", "--log", f"{BAD}/drc/crashed/run.log"],
+     [r"^FAIL  drc/crashed  incomplete run: .*sg13g2_maximal generated an exception"]),
     ("power breakdown, cut power report",
      ["scripts/power_breakdown.py", "--netlist", f"{BAD}/power/rx_partition.v", "--top", "rx_partition",
       "--power", f"{BAD}/power/instances_short.tsv", "--activity", f"{BAD}/power/activity.tcl",
@@ -155,8 +185,9 @@ CASES = [
 
 
 def main():
-    if not SIM or not TIMER:
-        print("FAIL  bad inputs  CHECK_SIM and CHECK_TIMER must name the simulator and the timer")
+    if not SIM or not TIMER or not ROUTER:
+        print("FAIL  bad inputs  CHECK_SIM, CHECK_TIMER and CHECK_ROUTER must name the simulator, "
+              "the timer and the router")
         return 1
     os.makedirs(OUT, exist_ok=True)
     for name, (folders, patch) in ROOTS.items():
@@ -170,12 +201,16 @@ def main():
             return 1
     missed = 0
     for name, words, expected in CASES:
-        run = subprocess.run([sys.executable] + words, capture_output=True, text=True)
-        text = run.stdout + run.stderr
+        command = [sys.executable] + words if words[0].endswith(".py") else words
+        try:
+            run = subprocess.run(command, capture_output=True, text=True, timeout=CASE_TIMEOUT_S)
+            text, code = run.stdout + run.stderr, run.returncode
+        except subprocess.TimeoutExpired:
+            text, code = f"stopped after {CASE_TIMEOUT_S} s", "none"
         absent = [pattern for pattern in expected if not re.search(pattern, text, re.M)]
-        seen = run.returncode == 1 and not absent and "Traceback" not in text
+        seen = code == 1 and not absent and "Traceback" not in text
         missed += not seen
-        print(f"{'SEEN' if seen else 'MISS'}  {name}: exit {run.returncode}" +
+        print(f"{'SEEN' if seen else 'MISS'}  {name}: exit {code}" +
               (f", without {absent}" if absent else ""))
         if not seen:
             print("\n".join("      " + line for line in text.splitlines()[-10:]))
