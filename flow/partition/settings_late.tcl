@@ -22,12 +22,14 @@ set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Planned clock offset of each sample buffer ahead of its earliest read
 # register, and the delay of its own clock buffer in the tree's estimate. The
-# reads take 7.2 ns of the 8.0 ns period at the slow corner.
+# reads take 7.2 ns of the 8.0 ns period at the slow corner. The memories
+# are the earliest sinks of the whole die, so the offset is held to what
+# the reads need.
 set memory_clock_cell  sg13g2_buf_8
 set memory_clock_delay 0.12
 set memory_clock_offset {
-    u_sbuf0  0.32
-    u_sbuf1  0.32
+    u_sbuf0  0.22
+    u_sbuf1  0.22
 }
 
 # A band whose tree ends this much before the latest gets a delay buffer

@@ -204,24 +204,28 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Port A reads both memories, and the two-port memory writes through port
 # B, whose clock stays on the leaf that the builder gave it. The read clock
-# is taken the planned offset ahead of the earliest read register: from the
-# latest net of the tree above the read registers' leaves that is at least
-# that far ahead, through buffers of its own beside the memory's clock pin
-# where that net is more than a buffer's delay too early. A branch behind a
-# clock gate is passed over. The offset pays for the memory's access time
-# of 7.2 to 7.4 ns, and counts against the skew budget where the memory is
-# the earliest sink.
-set memory_offset       0.30
-set memory_buffer       sg13g2_buf_8
-set memory_buffer_delay 0.15
+# is planned to reach the memory between its least and its most offset ahead
+# of the earliest read register. It joins the latest net of the tree above
+# the read registers' leaves that is at least the least offset ahead, and
+# small buffers of its own beside the clock pin are added one by one while
+# the memory would still be clocked earlier than the most offset. A branch
+# behind a clock gate is passed over. The memories are the earliest sinks
+# of the top, and the partitions' latest flops set the skew across the
+# hierarchy, so each memory takes only what its read needs: u_comb reads
+# in 7.43 ns and u_prof in 7.22 ns.
+set memory_clock {
+  u_comb.u_mem {0.25 0.32}
+  u_prof.u_mem {0.15 0.30}
+}
+set memory_buffer sg13g2_buf_2
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
+  lassign [dict get $memory_clock [$inst getName]] least most
   set clock_pin [$inst findITerm A_CLK]
   lassign [pin_centre $clock_pin] pin_x pin_y
   set registers [read_registers $inst]
   set earliest [tcl::mathfunc::min {*}[lmap register $registers {arrival [get_pins [$register getName]/CLK]}]]
-  set aim [expr {$earliest - $memory_offset}]
 
   set target ""
   set target_at -1.0
@@ -233,34 +237,40 @@ foreach inst [$block getInsts] {
       if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
       set net [[$buffer findITerm A] getNet]
       if {[$net getFirstOutput] eq "NULL"} break
+      if {[input_count $net] + 1 > $tree_cluster_size} continue
       set at [arrival [get_pins [[[$net getFirstOutput] getInst] getName]/X]]
-      if {$at <= $aim && $at > $target_at} {
+      if {$at <= $earliest - $least && $at > $target_at} {
         set target $net
         set target_at $at
       }
     }
   }
   if {$target eq ""} {
-    error "[$inst getName]: no clock net [format %.2f $memory_offset] ns ahead of its read registers"
+    error "[$inst getName]: no clock net [format %.2f $least] ns ahead of its read registers"
   }
 
-  set count [expr {int(floor(($aim - $target_at) / $memory_buffer_delay))}]
-  set driver_net $target
-  for {set index 0} {$index < $count} {incr index} {
-    set cell [clock_cell "clk_mem_[string map {. _} [$inst getName]]_$index" $pin_x \
-      [expr {$pin_y + ($pin_y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $micron ? 12.0 : -16.0) \
-        + 4.0 * $index}] $memory_buffer]
-    [$cell findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block "[$cell getName]_n"]
-    $driver_net setSigType CLOCK
-    [$cell findITerm X] connect $driver_net
-  }
   $clock_pin disconnect
-  $clock_pin connect $driver_net
-  puts [format "CTS %s: %d read registers from %.3f ns, clock on %s at %.3f ns and %d buffers of its own" \
-    [$inst getName] [llength $registers] $earliest [$target getName] $target_at $count]
+  $clock_pin connect $target
+  estimate_parasitics -placement
+  set pin_name "[$inst getName]/A_CLK"
+  set side [expr {$pin_y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $micron ? 12.0 : -16.0}]
+  set count 0
+  while {[arrival [get_pins $pin_name]] < $earliest - $most && $count < 4} {
+    set cell [clock_cell "clk_mem_[string map {. _} [$inst getName]]_$count" $pin_x \
+      [expr {$pin_y + $side + 4.0 * $count}] $memory_buffer]
+    set upstream [$clock_pin getNet]
+    $clock_pin disconnect
+    [$cell findITerm A] connect $upstream
+    set own [odb::dbNet_create $block "[$cell getName]_n"]
+    $own setSigType CLOCK
+    [$cell findITerm X] connect $own
+    $clock_pin connect $own
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "CTS %s: %d read registers from %.3f ns, clock on %s at %.3f ns and %d buffers of its own, at the pin %.3f ns" \
+    [$inst getName] [llength $registers] $earliest [$target getName] $target_at $count [arrival [get_pins $pin_name]]]
 }
-estimate_parasitics -placement
 
 # The delay buffers are held like the trunk's cells, so that later repair
 # and legalisation leave the balance alone. Those ahead of an arm go into the

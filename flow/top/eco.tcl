@@ -53,7 +53,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rx_partition"]
 }
 puts "ECO repeaters upsized on boundary paths: $upsized"
 repair_timing -setup -setup_margin 0.0
+hold_sample_nets 1
 repair_timing -hold -hold_margin 0.05
+hold_sample_nets 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt

@@ -179,7 +179,9 @@ repair_design
 # 0.6 ns, which took them below the 1.0 ns that boundary paths keep, so setup
 # is repaired to that margin here, with 0.2 ns more for extraction.
 repair_timing -setup -setup_margin 1.2
+hold_sample_nets 1
 repair_timing -hold -hold_margin 0.1
+hold_sample_nets 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $folder/congestion_incremental.rpt

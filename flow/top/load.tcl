@@ -94,3 +94,40 @@ proc control_nets {} {
   }
   return [list core_reset [core_reset_net] scan_en [$port getNet]]
 }
+
+# ----------------------------------------------------------------------------
+# Sample nets
+# ----------------------------------------------------------------------------
+
+# Every net from a sample pin to the partition pins that it feeds, through
+# the port buffer
+proc sample_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match smp_data* [$bterm getName]]} continue
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+          lappend pending [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The sample nets cross the margin of about 10 um between the die's north
+# edge and the partitions, where hold buffers overflowed global routing
+# (198 gcell edges). Their hold after the tree is about +0.05 ns at the fast
+# corner, hold uncertainty included, so they are kept out of hold repair,
+# and sign-off and the flat check judge them.
+proc hold_sample_nets {held} {
+  foreach net [sample_nets] {
+    $net setDoNotTouch $held
+  }
+}

@@ -98,7 +98,9 @@ global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 # The result stream is timed from the clk pin itself, with no latency
 # credit, so each register that drives a result pin is held in the row of
 # that pin on the west edge, before the scan chains are stitched by place,
-# and drives the pin through one strong buffer.
+# and drives the pin through one strong buffer. At 8.0 ns the registers are
+# the two-drive flop and the buffer a buf_8, which take about 0.1 ns off the
+# path from the clock pin.
 proc port_register {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   while {1} {
@@ -127,6 +129,9 @@ set taken [dict create]
 set result_registers {}
 foreach port $result_ports {
   set register [port_register $port]
+  if {[[$register getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    replace_cell [get_cells [$register getName]] sg13g2_sdfrbpq_2
+  }
   set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set row [expr {int(($pin_y - [$core yMin]) / $row_height)}]
@@ -352,7 +357,7 @@ set isolation [[ord::get_db] findMaster sg13g2_buf_1]
 foreach port $result_ports index [lsearch -all $result_ports *] {
   set net [[$block findBTerm $port] getNet]
   set buffer [[$net getFirstOutput] getInst]
-  replace_cell [get_cells [$buffer getName]] sg13g2_buf_4
+  replace_cell [get_cells [$buffer getName]] sg13g2_buf_8
   set output [[$buffer findITerm A] getNet]
   set others [lmap iterm [$output getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} continue

@@ -41,7 +41,9 @@ read_constraints
 # Hold into the memories needs about 0.1 ns beyond their own checks.
 set hold_margin 0.1
 repair_timing -setup -setup_margin 0.0
+hold_sample_nets 1
 repair_timing -hold -hold_margin $hold_margin
+hold_sample_nets 0
 detailed_placement
 check_placement -verbose
 

@@ -292,7 +292,7 @@ foreach name $trunk_nets {
     set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
     $diode setOrient [$load getOrient]
     $diode setLocation [expr {$east ? [$box xMax] : [$box xMin] - [$diode_master getWidth]}] [$box yMin]
-    $diode setPlacementStatus PLACED
+    $diode setPlacementStatus FIRM
     set net [$block findNet $name]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
@@ -301,10 +301,10 @@ foreach name $trunk_nets {
     dict set diode_of [$load getName] $diode
   }
 }
+# The diodes are held before legalizing, so that a cell in a diode's place
+# moves instead. A diode moved a row away was reached across a rail under a
+# strap's via stack, which shorted to VSS.
 detailed_placement
-dict for {load diode} $diode_of {
-  $diode setPlacementStatus FIRM
-}
 puts "GRT trunk diodes: [dict size $diode_of]"
 
 proc trunk_driver {net} {
