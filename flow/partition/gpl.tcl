@@ -111,6 +111,10 @@ global_placement -timing_driven -routability_driven -density $place_density -inc
 # Control trees
 # =============================================================================
 
+# The leaves are sg13g2_buf_4 here. A buf_2 leaf drove the scan enables of
+# the resampler's clock gates, spread over its 150 um, at 0.85 ns against the
+# 0.8 ns slew limit.
+lset control_tree_levels 0 sg13g2_buf_4
 foreach {label net} [control_nets] {
     plan_control_tree $label $net
 }
