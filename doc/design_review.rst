@@ -494,6 +494,58 @@ covers each.
        stays below its saturation.
      - patched bench, fullscale run against the patched model
 
+The plan of release 2.0, which closes both levels at 8.0 ns, was read
+against the requirements, the architecture, the locked files and release
+1.2's RTL, flow, reports and records by a reader who had no part in it. The
+findings are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - Id
+     - Severity
+     - Case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - The result port misses at 8.0 ns from the ``clk`` pin. Release 1.2's
+       layout gives -0.016 ns (2 of 65 ports), with the result registers
+       clocked at 2.707 ns against the 3.55 ns that the 4.2 ns output delay
+       leaves (run timing-01-plan).
+     - The result registers are two-drive flops and drive their pins
+       through ``sg13g2_buf_8`` (about 0.1 ns), and the die's tree is about
+       0.05 ns faster. An earlier branch for the gated result registers, one
+       tree level up, took 0.18 ns off but failed the port's hold against the
+       mean clock arrival at the fast corner by 0.03 ns, and was taken out.
+     - own flat check of the result port at every corner with every offset
+       in the skew (run release-2.0)
+   * - T2
+     - high
+     - The memory reads cannot meet 8.0 ns with ideal clocks whatever the
+       RTL (``u_comb`` -0.038 ns with ideal clocks on release 1.2's routed
+       netlist, run timing-01-plan), so an RTL loop judged at placement
+       would never end.
+     - Logic paths are judged at placement (worst +0.279 ns, run rtl-01) and
+       the reads after the tree. Each read register sits at its data pin, and
+       each memory's read clock is planned between a least and a most offset
+       ahead of its read registers (``u_comb`` 0.25 to 0.32 ns, ``u_prof``
+       0.15 to 0.30 ns, sample buffers 0.22 ns), so that no top memory is
+       the die's earliest sink.
+     - the flow's tree and read reports, the sign-off slack and the flat
+       check's skew (run release-2.0)
+   * - T3
+     - medium
+     - At exactly 8.0 ns every edge of the bench's 40 ns ``ring_clk`` falls at
+       one ``clk`` phase, so the crossing and reset sweeps hit that phase
+       alone.
+     - Every run of the top bench runs again at 7.97 ns with a monitor of
+       each crossing's phase in 16 bins of the capturing clock.
+     - ``make check-crossing`` in CI (run crossing-01-period: at 7.97 ns
+       every crossing reaches its bar, at 8.0 ns ``ring_word`` hits 1 bin of
+       16)
+
 2 Known weaknesses
 ==================
 
@@ -568,8 +620,3 @@ the review. Each stays listed until a fix lands.
        0.45 ns in specification 4.2. The skew across the hierarchy is
        0.53 ns against the limit of 0.7 ns (release-1.1, own flat check).
      - doc/spec.rst 4.2
-   * - Control tree builder
-     - The planned tree builder has no guard against a plan that does not
-       converge. One trial with a whole-span step for a single load did not
-       end and was stopped.
-     - runs/trees-01-control-nets.rst

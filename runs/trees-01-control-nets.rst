@@ -83,9 +83,12 @@ them single repeaters on the way from its west port. The wider span above
 the third level brought it to 7. Repair still puts an inverter pair
 between the core reset's synchronizer and its test-mode mux, where the
 scan chain leaves the synchronizer's last flop, so the core reset is
-counted from the mux. The builder has no guard against a plan that does
-not converge: one trial with a whole-span step for a single load did not
-end and was stopped.
+counted from the mux. One trial with a whole-span step for a single load
+did not end and was stopped. Since release 2.0 the builder stops with an
+error when a round leaves as many groups as before, or a lone group no
+nearer its driver, and after 16 rounds, each seen to fail on a bad input of
+``tests/checks/bad/tree/``; release 1.2's trees come out the same with the
+guard.
 
 The report finds its nets by query and stops the stage when one is
 missing. This was seen once by hand on the partition's placed database with
