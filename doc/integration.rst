@@ -16,32 +16,35 @@ the north, and the clock, the resets, the result stream, the register ring
 and the scan ports are on the west edge. Ports and registers are specified
 in ``interface.rst``, and the design in ``spec.rst``.
 
-The block is signed off (release 1.2, run release-1.2), and the weaknesses
+The block is signed off (release 2.0, run release-2.0), and the weaknesses
 that remain are listed in section 9. Figures
 in these notes name the run in ``runs/`` that gave them, and each table of
 figures is refreshed after the next whole sign-off run of its level.
 
-1.1 Changes in release 1.2
+1.1 Changes in release 2.0
 --------------------------
 
-Release 1.2 hands over the top after its first ECO (``rx_top_eco1``, run
-eco-01). Bits 9:7 of ``res_data`` and of ``LAST_LOW``, zero in release 1.1,
-carry the reliability class of the beat's symbol (interface section 1,
-specification 3.8). The SoC's decoder may read them as they are; a decoder
-written for release 1.1 that ignored them needs no change. Nothing else
-changes for the SoC, as listed below.
+Release 2.0 closes both levels at 125 MHz (``clk`` at 8.0 ns) at the same
+long-life grade, and hands over ``rx_top`` again, with the reliability class
+of release 1.2's ECO now in the RTL and in every layer of the layout. A layout
+closed at 8.0 ns also serves an SoC that runs ``clk`` at 120 MHz. The changes
+for the SoC are listed below.
 
-* Ports, pin shapes, pin order, outline and the placement of every cell of
-  release 1.1 are kept, which the sign-off's frozen check confirms.
-* Clock pins, insertion, resets, scan chains and their lengths, supply
-  pins and the static drop are those of release 1.1.
-* The result port's registers and buffers are the same cells. Port timing
-  moves by at most 0.019 ns against release 1.1's views (the setup of
-  ``res_ready`` at the fast corner, which now also drives the new selects)
-  and by at most 0.008 ns on a clock-to-output arc (``res_data[8]``).
-* The ECO top's views are in ``views/rx_top_eco1/`` under the names of
-  ``rx_top`` and replace ``views/rx_top/``. The partition's views are
-  unchanged.
+* ``clk`` is 125 MHz in ``func``. The shift mode, ``ring_clk``, the port
+  delays and the uncertainties are those of release 1.2, so the port
+  budgets of section 3.4 are unchanged and count from the mean register
+  arrival of section 3.2.
+* The timing views (``views/rx_top/``) are new and replace release 1.2's
+  ECO views (``views/rx_top_eco1/``), which leave the hand-off. Their
+  insertion and the flat figures of section 3.2 are release 2.0's.
+* Bits 9:7 of ``res_data`` and of ``LAST_LOW`` carry the reliability class
+  as in release 1.2, now from the base layers, so no ECO is needed.
+* Power on the workload rises with the clock (section 7.2).
+* Ports, pin shapes, pin places and order, outline, supply pins and macro
+  places are release 1.2's. The pin order tables equal release 1.2's at
+  both levels (0 differences in side, layer, place or order).
+* Scan chains, their ports and the reset scheme are release 1.2's. The
+  chain lengths follow the new RTL (section 6).
 
 2 Outline and placement
 =======================
@@ -147,11 +150,11 @@ The clock pins are listed in the following table.
 ============ ========== ========== ===================================================
 Pin          Level      Frequency  Source and tree
 ============ ========== ========== ===================================================
-``clk``      top        120 MHz    SoC clock buffer at the southwest corner, Metal5
+``clk``      top        125 MHz    SoC clock buffer at the southwest corner, Metal5
                                    trunk east along the spine, TopMetal1 H to the
                                    four partition clock pins
 ``ring_clk`` top        25 MHz     asynchronous to ``clk``, own tree in the ring domain
-``clk``      partition  120 MHz    a leaf of the top's H, Metal5 trunk north in the
+``clk``      partition  125 MHz    a leaf of the top's H, Metal5 trunk north in the
                                    east strip, branches west into bands A, B and C
 ============ ========== ========== ===================================================
 
@@ -170,12 +173,12 @@ its header (``views/rx_top``).
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink                    2.965       1.820       1.258       release-1.1
-Earliest sink, early arrival   2.096       1.349       0.929       release-1.1
-Skew across the hierarchy      0.527       0.329       0.232       release-1.1
-Result registers               2.703       1.679       1.167       release-1.1
-Result port setup from the pin 0.321       1.717       2.408       release-1.1
-Result port hold from the pin  2.714       1.743       1.183       release-1.1
+Latest sink                    2.866       1.764       1.229       release-2.0
+Earliest sink, early arrival   2.004       1.299       0.899       release-2.0
+Skew across the hierarchy      0.538       0.329       0.235       release-2.0
+Result registers               2.688       1.680       1.175       release-2.0
+Result port setup from the pin 0.204       1.485       2.126       release-2.0
+Result port hold from the pin  2.724       1.733       1.173       release-2.0
 ============================== =========== =========== =========== ================================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
@@ -190,15 +193,16 @@ given below.
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink, flops             1.532       0.920       0.621       release-1.1, own flat check
-Latest sink, memories          1.238       0.751       0.505       release-1.1, own flat check
-Earliest sink, early arrival   0.886       0.562       0.378       release-1.1, own flat check
-Skew, with memories            0.500       0.298       0.203       release-1.1, own flat check
+Latest sink, flops             1.593       0.951       0.637       release-2.0, own flat check
+Latest sink, memories          1.188       0.728       0.499       release-2.0, own flat check
+Earliest sink, early arrival   0.925       0.582       0.392       release-2.0, own flat check
+Skew, with memories            0.517       0.308       0.204       release-2.0, own flat check
 ============================== =========== =========== =========== ================================
 
-Figures marked with a dash were not recorded by these runs. The budgets are
-1.3 ns from the partition pin to the leaves and 0.25 ns of skew inside a
-partition, and both are missed (section 9).
+The budgets are 1.6 ns from the partition pin to the leaves and 0.6 ns of
+skew inside a partition, memories included (specification 4.2). The sample
+buffers are clocked 0.22 ns ahead of their read registers by design and are
+the partition's earliest sinks.
 
 3.4 Latency and port budgets
 ----------------------------
@@ -212,8 +216,8 @@ top the same rule holds for the partitions, with the arrival of section 3.3.
 
 The result stream is also timed from the ``clk`` pin itself, with no latency
 credit, in the project's own flat check, because the SoC promises no clock
-latency at that port. This check meets at the typical and fast corners and
-misses by 0.20 ns at the slow corner (section 9).
+latency at that port. This check meets at every corner, with 0.204 ns of
+setup at the slow corner (section 3.2).
 
 The budgets of the top's ports are given in the following table. The
 minimum input delay is the hold budget.
@@ -314,7 +318,7 @@ The two modes are given in the following table.
 =========== =========== ============= ================================================
 Mode        ``scan_en`` ``scan_mode`` Clocks and resets
 =========== =========== ============= ================================================
-func        0           0             ``clk`` 120 MHz, ``ring_clk`` 25 MHz, resets
+func        0           0             ``clk`` 125 MHz, ``ring_clk`` 25 MHz, resets
                                       through their synchronizers
 shift       1           1             both clocks at 40 ns, resets straight from the
                                       pins, held high by the tester while shifting
@@ -391,10 +395,8 @@ must therefore follow these rules:
 
 ``make views`` builds the views of both levels under ``build/views/<level>/``
 from the routed databases, and ``make views-commit`` copies the small ones
-into ``views/<level>/``. ``make eco`` builds the ECO top's views under
-``build/views/rx_top_eco1/``, with the file names of ``rx_top``, and ``make
-eco-views-commit`` copies them into ``views/rx_top_eco1/``. These are the
-top's hand-off views of release 1.2. Each level's sign-off configuration lists the
+into ``views/<level>/``. ``views/rx_top/`` holds the top's hand-off views of
+release 2.0. Each level's sign-off configuration lists the
 committed ones under ``[[rebuilt]]``, so every whole sign-off run shows
 that they equal the views just built. The views are listed in the
 following table.

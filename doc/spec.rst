@@ -125,45 +125,60 @@ north to south, because the macros block Metal1 to Metal4 and Metal5 runs
 east to west. The partition's trunk therefore rises in a reserved lane of the
 east strip, a pre-routed vertical Metal5 wire on the double-width and
 double-spacing rule, kept free of Metal5 straps and buses, and feeds Metal5
-branches westward into bands A, B and C. Each memory is clocked from the
-buffer that drives the leaves of its read-data registers, one level ahead of
-them, so it is never clocked later than those registers. On a shared leaf
-the router's wiring left the memory up to 37 ps later than some of its read
-registers, which the two-port read's margin of about 0.4 ns cannot spare
-(run partition-07-route). The working memories read into gated registers,
-so they hang on a free-running leaf of their own ahead of those gates.
+branches westward into bands A, B and C.
+
+A memory's read takes 7.2 ns (the single-port macros) to 7.43 ns (the
+two-port ``u_comb``) of the 8.0 ns period at the slow corner with the aging
+derate, so each memory is clocked a planned offset ahead of its read
+registers, and each read register stands at its memory's data pin with
+nothing between them. The offsets are given in the following table. The
+memories are then the earliest sinks of their level, so every offset counts
+against the skew budget of section 4.2 and is held to what the read needs.
+The working memories read into gated registers, so they hang on a
+free-running net of their own ahead of those gates. On a shared leaf the
+router's wiring once left a memory 37 ps later than some of its read
+registers (run partition-07-route), which is why no memory shares a leaf
+with its read registers.
+
+========================= ======================================== ===============================
+Memory                    Clock                                    Planned offset
+========================= ======================================== ===============================
+``u_sbuf0``, ``u_sbuf1``  own chain of ``sg13g2_buf_8`` from the   0.22 ns
+                          band A branch
+``u_work0``, ``u_work1``  a free-running net of the band's tree    none (reads take 5.8 ns)
+``u_comb`` (port A)       a spine net, with small buffers of its   0.25 to 0.32 ns
+                          own where that net is too early
+``u_prof``                a spine net                              0.15 to 0.30 ns
+========================= ======================================== ===============================
 
 4.2 Clock budget
 ----------------
 
 The budget is derived from the result pins. A result bit must reach its pin
-8.333 - 0.25 - 4.2 = 3.883 ns after the edge at the ``clk`` pin. With about
-0.55 ns of clock-to-output delay at the slow corner with the aging derate and
-about 0.35 ns of output buffer and wire, the result registers must be clocked
-no later than about 3.0 ns. The skew limit of 0.7 ns then bounds every other
-sink to 3.7 ns, well inside the insertion limit of 5.1 ns. The budget at the
-slow corner is given below, rebalanced from the measured figures of the
-routed levels (runs partition-12 and release-1.0, own flat check), and the
-measured column gives the release build of release 1.1 (run release-1.1). The
-partition's own tree needs more than first planned, because band C, at the
-far end of its trunk from band A, needs five to six buffer levels, and the
-top's trunk and H need less.
+8.0 - 0.25 - 4.2 = 3.55 ns after the edge at the ``clk`` pin. With about
+0.55 ns of clock-to-output delay of the two-drive result flop at the slow
+corner with the aging derate and about 0.2 ns of ``sg13g2_buf_8`` port
+buffer and wire, the result registers must be clocked no later than about
+2.8 ns. The skew limit of 0.7 ns then bounds every other sink to 3.5 ns,
+well inside the insertion limit of 5.1 ns. The memories are clocked their
+planned offsets ahead of their read registers (section 4.1) and are the
+earliest sinks, so the skew inside a partition now counts the sample
+buffers' 0.22 ns offset, and its budget is the hierarchy's less the 0.1 ns
+that the partitions' pins and the top's memories may add. The budget at the
+slow corner is given below with the measured figures of release 2.0's
+release build (run release-2.0, own flat check).
 
 =========================================== ============================ ==========
 Segment                                     Budget                       Measured
 =========================================== ============================ ==========
-Corner pin to partition clock pin           1.5 ns                       1.22 ns
-Partition clock pin to leaf                 1.6 ns                       1.53 ns
-Insertion to any flop or memory             3.7 ns (limit 5.1 ns)        2.97 ns
-Result registers                            3.0 ns                       2.70 ns
-Skew inside a partition, memories included  0.45 ns                      0.50 ns
+Corner pin to partition clock pin           1.4 ns                       1.22 ns
+Partition clock pin to leaf                 1.6 ns                       1.59 ns
+Insertion to any flop or memory             3.5 ns (limit 5.1 ns)        2.87 ns
+Result registers                            2.8 ns                       2.69 ns
+Skew inside a partition, memories included  0.6 ns                       0.52 ns
 Skew between partition clock pins           0.15 ns                      0.01 ns
-Skew across the hierarchy                   0.6 ns (limit 0.7 ns)        0.53 ns
+Skew across the hierarchy                   0.7 ns (limit 0.7 ns)        0.54 ns
 =========================================== ============================ ==========
-
-The gated branches of release 1.1 take the skew inside a partition 0.05 ns
-over its budget, which the skew across the hierarchy still absorbs within
-its own budget.
 
 The corner-to-pin figure is the tree stage's estimate (``reports/cts_clock.txt``
 of the top flow); the others come from the flat check at the slow corner with
