@@ -22,7 +22,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Trunk
 # =============================================================================
 
-# The root stands in the lane above the clock pin and drives one trunk net
+# The root stands beside the lane at the clock pin and drives one trunk net
 # north through the lane. A tap at the height of each band's middle drives
 # that band's tree, whose branches run west over the macros on Metal5.
 lassign [trunk_lane] lane_west lane_east
@@ -43,7 +43,14 @@ set root  [odb::dbInst_create $block [$db findMaster $trunk_cell] clk_root]
 set trunk [odb::dbNet_create $block clk_trunk]
 [$root findITerm A] connect $clock_net
 [$root findITerm X] connect $trunk
-place_in_lane $root $trunk_x 3.78
+# The lane has no rows, so the root stands in the bottom row just east of
+# it, mirrored so that its input faces the clock pin, and is held there
+# before legalizing. Left to the legalizer behind a port register, it once
+# landed 11 um further east, and the pin's net ran 15.5 um on Metal3, over
+# the 10 um of access that the trunk rule allows.
+$root setLocation [expr {round(ceil($lane_east / 0.48) * 0.48 * $dbu)}] 0
+$root setOrient MY
+$root setPlacementStatus FIRM
 
 set taps {}
 foreach {band north south} $trunk_taps {

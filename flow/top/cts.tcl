@@ -227,8 +227,7 @@ foreach inst [$block getInsts] {
   set registers [read_registers $inst]
   set earliest [tcl::mathfunc::min {*}[lmap register $registers {arrival [get_pins [$register getName]/CLK]}]]
 
-  set target ""
-  set target_at -1.0
+  set candidates {}
   foreach register $registers {
     set net [[$register findITerm CLK] getNet]
     if {[gated $net]} continue
@@ -239,20 +238,26 @@ foreach inst [$block getInsts] {
       if {[$net getFirstOutput] eq "NULL"} break
       if {[input_count $net] + 1 > $tree_cluster_size} continue
       set at [arrival [get_pins [[[$net getFirstOutput] getInst] getName]/X]]
-      if {$at <= $earliest - $least && $at > $target_at} {
-        set target $net
-        set target_at $at
+      if {$at <= $earliest - $least && [lsearch -exact -index 1 $candidates $net] < 0} {
+        lappend candidates [list $at $net]
       }
     }
+  }
+
+  # The latest net whose wire still brings the pin the least offset ahead
+  set pin_name "[$inst getName]/A_CLK"
+  set target ""
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate target_at net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set target $net
+    if {[arrival [get_pins $pin_name]] <= $earliest - $least} break
   }
   if {$target eq ""} {
     error "[$inst getName]: no clock net [format %.2f $least] ns ahead of its read registers"
   }
-
-  $clock_pin disconnect
-  $clock_pin connect $target
-  estimate_parasitics -placement
-  set pin_name "[$inst getName]/A_CLK"
   set side [expr {$pin_y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $micron ? 12.0 : -16.0}]
   set count 0
   while {[arrival [get_pins $pin_name]] < $earliest - $most && $count < 4} {
