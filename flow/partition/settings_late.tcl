@@ -25,8 +25,8 @@ set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # reads take 7.2 ns of the 8.0 ns period at the slow corner. The memories
 # are the earliest sinks of the whole die, so the offset is held to what
 # the reads need.
-set memory_clock_cell  sg13g2_buf_8
-set memory_clock_delay 0.12
+set memory_clock_cell  sg13g2_buf_2
+set memory_clock_delay 0.14
 set memory_clock_offset {
     u_sbuf0  0.22
     u_sbuf1  0.22
