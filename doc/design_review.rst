@@ -577,35 +577,29 @@ the review. Each stays listed until a fix lands.
        update. The core never acts on them without a request.
      - doc/spec/ring.rst
    * - Mutant survivors
-     - The mutant draw moved with the gated RTL of release 1.1. Three
-       partition mutants survive of 30 (``u_fft.in_cq``,
+     - Three partition mutants survive of 30 (``u_fft.in_cq``,
        ``u_fft.u_twiddle.exponent_reg`` and ``u_fft.result_valid`` without
        reset), and the project's own proofs (make prove-mutants) show that
        none of them changes an output or memory pin. Two control mutants
        survive (``u_sample_buffer.ren0_q`` stuck at 1, which matters only
        while a write is not under way, and ``u_fft.pass_done`` without
-       reset, rebuilt at the first edge of any reset). At the top four of 30
-       survive (ring release, ``ctl_wr_en_q`` and ``bcast_start_q`` without
-       reset, and bit 8 of ``u_regs.dropped_q`` inverted), and three control
-       mutants. The inverted counter bit sits behind ``u_status_gate``, so
-       the mutant flips it at every status load and ``DROPPED`` reads right
-       after an odd number of loads. The bench reads ``DROPPED`` with a full
-       mask only at the end of the overrun run and after the core resets of
-       reset_core, both after an odd number of loads. A second full read one
-       status load later would catch it (one such read, added to the
-       overrun run's vectors in a scratch copy, fails the mutant's bench and
-       passes without it). The frozen top's bench is locked, but the ECO's
-       patched bench reads every status register right after a core reset
-       and catches the mutant there (27 of 30 on the patched copy, run
-       eco-01). Both levels meet
-       their bars (27 of 30 and 18 of 20, 26 of 30 and 17 of 20, run
-       release-1.1).
-     - doc/release.rst 2.6
+       reset, rebuilt at the first edge of any reset). At the top three of
+       30 survive (the ring's ``pending`` missing its release state, and
+       ``ctl_wr_en_q`` and ``bcast_start_q`` without reset) and three
+       control mutants in the partitions' logic (``store_deferred`` stuck at 0, ``read0_landing``
+       without reset, and a ``wk0_ren`` read term stuck at 1). A core reset
+       in each cycle of a ring handshake, followed by a read of the report
+       word, would catch the ring's survivor, and no bench run does that
+       yet. The bit 8 survivor of ``DROPPED`` of release 1.1 is caught by
+       the bench of release 2.0. Both levels meet their bars (27 of 30 and
+       18 of 20, 27 of 30 and 17 of 20, run release-2.0).
+     - doc/release.rst 1.6
    * - Top logic size after the loop revision
      - The revised loop adds about 1,850 cells (divider and shares), so
        the top's own logic is 17,048 cells (release-1.0) against the planned 11,000 and
-       the ceiling of 22,000, and 16,733 cells after the clock gating of
-       release 1.1 (release-1.1).
+       the ceiling of 22,000, 16,733 cells after the clock gating of
+       release 1.1 (release-1.1), and 16,901 with the reliability class in
+       release 2.0 (release-2.0).
      - doc/spec.rst 8
    * - Bench activity of the sample path
      - Both benches hold ``smp_data`` between beats, which the interface
@@ -614,9 +608,10 @@ the review. Each stays listed until a fix lands.
        that changes ``smp_data`` between beats saves up to about 0.9 mW less
        in each partition than the workload shows (run power-02-gating).
      - runs/power-02-gating.rst
-   * - Skew inside the partition
-     - The gated branches raise the partition's skew, memories included, to
-       0.50 ns at the slow corner against 0.43 ns before and the budget of
-       0.45 ns in specification 4.2. The skew across the hierarchy is
-       0.53 ns against the limit of 0.7 ns (release-1.1, own flat check).
+   * - Skew across the hierarchy at 8.0 ns
+     - The memories are clocked ahead of their read registers by design, so
+       the skew across the hierarchy is 0.629 ns against the limit of
+       0.7 ns, of which the flops alone span 0.355 ns. ``u_prof`` ends
+       0.37 ns ahead of its read registers after routing, about 0.2 ns more
+       than its read needs (run release-2.0, own flat check).
      - doc/spec.rst 4.2

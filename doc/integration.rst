@@ -173,12 +173,12 @@ its header (``views/rx_top``).
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink                    2.866       1.764       1.229       release-2.0
-Earliest sink, early arrival   2.004       1.299       0.899       release-2.0
-Skew across the hierarchy      0.538       0.329       0.235       release-2.0
-Result registers               2.688       1.680       1.175       release-2.0
-Result port setup from the pin 0.204       1.485       2.126       release-2.0
-Result port hold from the pin  2.724       1.733       1.173       release-2.0
+Latest sink                    3.021       1.852       1.276       release-2.0
+Earliest sink, early arrival   2.055       1.324       0.913       release-2.0
+Skew across the hierarchy      0.629       0.389       0.267       release-2.0
+Result registers               2.781       1.692       1.178       release-2.0
+Result port setup from the pin 0.117       1.442       2.104       release-2.0
+Result port hold from the pin  2.749       1.767       1.188       release-2.0
 ============================== =========== =========== =========== ================================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
@@ -193,10 +193,10 @@ given below.
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink, flops             1.593       0.951       0.637       release-2.0, own flat check
-Latest sink, memories          1.188       0.728       0.499       release-2.0, own flat check
-Earliest sink, early arrival   0.925       0.582       0.392       release-2.0, own flat check
-Skew, with memories            0.517       0.308       0.204       release-2.0, own flat check
+Latest sink, flops             1.585       0.950       0.637       release-2.0, own flat check
+Latest sink, memories          1.140       0.680       0.452       release-2.0, own flat check
+Earliest sink, early arrival   0.902       0.581       0.392       release-2.0, own flat check
+Skew, with memories            0.534       0.308       0.204       release-2.0, own flat check
 ============================== =========== =========== =========== ================================
 
 The budgets are 1.6 ns from the partition pin to the leaves and 0.6 ns of
@@ -216,7 +216,7 @@ top the same rule holds for the partitions, with the arrival of section 3.3.
 
 The result stream is also timed from the ``clk`` pin itself, with no latency
 credit, in the project's own flat check, because the SoC promises no clock
-latency at that port. This check meets at every corner, with 0.204 ns of
+latency at that port. This check meets at every corner, with 0.117 ns of
 setup at the slow corner (section 3.2).
 
 The budgets of the top's ports are given in the following table. The
@@ -309,8 +309,8 @@ Chain       Input               Output             Clock       Path
 =========== =================== ================== =========== ======================================
 
 The partition has eight chains of its own, from ``scan_in`` on its west
-edge to ``scan_out`` on its east edge. It holds 2,749 registers, and the
-top's own logic 3,594 (run release-1.1).
+edge to ``scan_out`` on its east edge. It holds 2,799 registers, and the
+top's own logic 3,594 (run release-2.0).
 No chain ends on a synchronizer's first stage.
 
 The two modes are given in the following table.
@@ -359,11 +359,11 @@ given below.
 =========== =============== ================= ========================= ======================
 Level       Drop limit      Drop measured     Power on the workload     Run
 =========== =============== ================= ========================= ======================
-Partition   1.5%            0.02%             22.5 mW                   release-1.1
-Top         1.5%            0.37%             94.6 mW                   release-1.1
+Partition   1.5%            0.02%             24.4 mW                   release-2.0
+Top         1.5%            0.37%             103.0 mW                  release-2.0
 =========== =============== ================= ========================= ======================
 
-The top's power counts each partition with the 22.5 mW of its own run, and
+The top's power counts each partition with the 24.4 mW of its own run, and
 its drop is read with the partitions and memories as black boxes.
 
 7.3 Metal fill and density
@@ -371,9 +371,9 @@ its drop is read with the partitions and memories as black boxes.
 
 Neither level's GDS carries metal fill. The rows are closed with the kit's
 filler cells, which hold only the Metal1 rails, and no fill shape is drawn
-on Activ, GatPoly or any metal layer. The kit's density rules were not run
-at either level, so the SoC's fill must bring every layer over the block to
-the kit's density windows.
+on Activ, GatPoly or any metal layer. The kit's density rules fail at both
+levels for want of fill (run drc-01-extra-rules), so the SoC's fill must
+bring every layer over the block to the kit's density windows.
 
 The sign-off parasitics were extracted without fill, so fill adds coupling
 to every signal and clock wire over the block. The SoC's fill over the block
@@ -385,8 +385,8 @@ must therefore follow these rules:
   Metal5 trunk along the spine and its TopMetal1 H to the four partition
   clock pins. Insertion and skew were measured without fill there.
 - Use floating fill at the kit's default spacing to signal wires. Timing
-  margins left for fill are the release's slacks (setup +0.22 ns in the
-  partition and +0.39 ns at the top, hold +0.09 ns at both levels).
+  margins left for fill are the release's slacks (setup +0.094 ns in the
+  partition and +0.234 ns at the top, hold +0.106 ns and +0.112 ns).
 - Leave the memory macros' own layout unchanged, since their GDS is the
   kit's and was checked as placed.
 
@@ -433,7 +433,7 @@ figure, in section 2 of ``design_review.rst`` until it is closed.
      - Figure and cause
      - Tracked in
    * - Bench activity of the sample path
-     - The power on the workload (22.5 mW a partition) rests on benches
+     - The power on the workload (24.4 mW a partition) rests on benches
        that hold ``smp_data`` between beats. An SoC that changes it between
        beats may see up to about 0.9 mW more in each partition.
      - design review, section 2
@@ -445,7 +445,7 @@ figure, in section 2 of ``design_review.rst`` until it is closed.
        are open, because each tried fix broke a sweep run.
      - design review, sections 1 and 2
    * - Top logic size
-     - 16,733 cells against the planned 11,000, under the ceiling of
+     - 16,901 cells against the planned 11,000, under the ceiling of
        22,000.
      - design review, section 2
    * - Decision slip during pull-in

@@ -171,18 +171,18 @@ release build (run release-2.0, own flat check).
 =========================================== ============================ ==========
 Segment                                     Budget                       Measured
 =========================================== ============================ ==========
-Corner pin to partition clock pin           1.4 ns                       1.22 ns
+Corner pin to partition clock pin           1.4 ns                       1.38 ns
 Partition clock pin to leaf                 1.6 ns                       1.59 ns
-Insertion to any flop or memory             3.5 ns (limit 5.1 ns)        2.87 ns
-Result registers                            2.8 ns                       2.69 ns
-Skew inside a partition, memories included  0.6 ns                       0.52 ns
+Insertion to any flop or memory             3.5 ns (limit 5.1 ns)        3.02 ns
+Result registers                            2.8 ns                       2.78 ns
+Skew inside a partition, memories included  0.6 ns                       0.53 ns
 Skew between partition clock pins           0.15 ns                      0.01 ns
-Skew across the hierarchy                   0.7 ns (limit 0.7 ns)        0.54 ns
+Skew across the hierarchy                   0.7 ns (limit 0.7 ns)        0.63 ns
 =========================================== ============================ ==========
 
-The corner-to-pin figure is the tree stage's estimate (``reports/cts_clock.txt``
-of the top flow); the others come from the flat check at the slow corner with
-the aging derate.
+The corner-to-pin figure is the routed top's own report
+(``reports/final/clock_slow.txt`` of the top flow), and the others come from
+the flat check at the slow corner with the aging derate.
 
 Insertion and skew are measured flat across the hierarchy at the slow corner
 with the aging derate, at the typical corner and at the fast corner. Every

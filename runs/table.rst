@@ -43,9 +43,18 @@ trees-01-control-nets     14493df      both sign-offs      +0.22     0.00  +0.09
 release-1.1               14493df      release runs        +0.22     0.00  +0.09      0         0    6,833,070
 eco-01-reliability-class  268780f      ECO sign-off run    +0.39     0.00  +0.09      0         0    6,833,402
 release-1.2               0108497      release runs        +0.39     0.00  +0.09      0         0    6,833,402
+timing-01-plan            1125549      release 1.2 at 8.0  -0.11     -1.0  +0.09      n/a       n/a  6,833,402
+rtl-01-butterfly          0bd1254      partition slack     +0.08     0.00  +0.08      0         0    n/a
+release-2.0               472d7a7      release runs        +0.23     0.00  +0.11      0         0    6,832,805
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
 
-The rows eco-01 and release-1.2 give the ECO top at its worst slack.
+The rows eco-01 and release-1.2 give the ECO top at its worst slack. From
+timing-01-plan on, timing is at 8.0 ns. Row timing-01-plan times release
+1.2's sign-off netlists and parasitics at 8.0 ns, with the partition's
+butterfly as its worst path, and row rtl-01 the partition of commit 0bd1254
+at sign-off (``--only slack``). The crossing runs at 7.97 ns and the kit's
+extra DRC rules are recorded in runs crossing-01-period and
+drc-01-extra-rules.
 
 CI (``bash .ci/run``, which runs ``make ci``) was timed on clean clones as
 given in the following table. Each ran on its own cores while other work
