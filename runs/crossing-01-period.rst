@@ -80,7 +80,9 @@ bench's releases give.
 =========
 
 Every run ended ``BENCH PASS`` at both periods, ``reset_core`` included, on
-the RTL of commit f1ecff4 with the project's check simulator.
+the RTL of commit f1ecff4 with the project's check simulator. The release
+build of commit 472d7a7 ran the check again on release 2.0's RTL with the
+same two lines (run release-2.0).
 
 .. code-block:: text
 

@@ -145,11 +145,78 @@ The emptiest windows lie in the strip south of the partitions, at its west
 and east ends, away from the top's memories and logic. Metal2 to Metal4
 fall under 6% there.
 
+5 Release 2.0
+=============
+
+The deck ran again on release 2.0's GDS of both levels, from the layout of
+commit 7271024 that the release build of commit 472d7a7 rebuilt with equal
+databases and DEF files (its GDS files differ only in their date fields),
+on three shared cores at low priority beside the release build:
+
+.. code-block:: text
+
+   make extra-drc-partition PARTITION_GDS=<2.0 layout>/partition/final.gds EXTRA_DRC_JOBS=2
+   make extra-drc-top TOP_GDS=<2.0 layout>/top_flow/final.gds EXTRA_DRC_JOBS=2
+
+The partition's run ended after 58 minutes (extra rules 3,472 s), with the
+listing below.
+
+.. code-block:: text
+
+   FAIL  drc/rx_partition  4124 markers of 12 rules, 880 rules in 1 reports
+
+Its markers are those of release 1.2, rule by rule, as given below. Every
+extra rule again reported none, and the causes are those of section 3.
+
+=======================  =======  ===============================  ==========
+Rule                     Markers  Measured against limit           Cause
+=======================  =======  ===============================  ==========
+``AFil.g``               1        Activ 33.0% of the block, 35%    fill
+``M1.j``                 1        Metal1 27.2%, 35%                fill
+``M2.j``                 1        Metal2 16.8%, 35%                fill
+``M3.j``                 1        Metal3 19.1%, 35%                fill
+``M4.j``                 1        Metal4 19.2%, 35%                fill
+``M5.j``                 1        Metal5 8.6%, 35%                 fill
+``TM2.c``                1        TopMetal2 0%, 25%                own drawing
+``M2Fil.h``              5        Metal2 14.2 to 20.3%, 25%        fill
+``M3Fil.h``              5        Metal3 17.1 to 22.5%, 25%        fill
+``M4Fil.h``              5        Metal4 14.7 to 24.4%, 25%        fill
+``M5Fil.h``              6        Metal5 8.8 to 11.0%, 25%         fill
+``metal1_pin_Offgrid``   4,096    5 nm grid                        SRAM macro
+=======================  =======  ===============================  ==========
+
+On the top's GDS the density part ended with 210 markers, all for want of
+fill, as given below. The Activ, Activ filler, GatPoly filler, NWell and
+Schottky diode tables had ended with no marker when this record was
+written, and the extra rules and the other tables were still running.
+
+=============  =======  ===============================  ==========
+Rule           Markers  Measured against limit           Cause
+=============  =======  ===============================  ==========
+``AFil.g``     1        Activ 31.8% of the die, 35%      fill
+``M1.j``       1        Metal1 24.3%, 35%                fill
+``M2.j``       1        Metal2 13.8%, 35%                fill
+``M3.j``       1        Metal3 16.3%, 35%                fill
+``M4.j``       1        Metal4 15.4%, 35%                fill
+``M5.j``       1        Metal5 8.7%, 35%                 fill
+``TM2.c``      1        TopMetal2 19.6%, 25%             fill
+``M1Fil.h``    18       Metal1 16.2 to 24.9%, 25%        fill
+``M2Fil.h``    50       Metal2 3.8 to 25.0%, 25%         fill
+``M3Fil.h``    44       Metal3 4.7 to 24.4%, 25%         fill
+``M4Fil.h``    41       Metal4 3.0 to 24.0%, 25%         fill
+``M5Fil.h``    50       Metal5 4.8 to 13.5%, 25%         fill
+=============  =======  ===============================  ==========
+
+No marker of either level comes from the layout's own drawing, the router
+or the standard cells, so none was fixed in the layout. The density markers
+are left to the SoC's fill (integration notes 7.3), and the SRAM macros'
+off-grid pins are the kit's.
+
 5 Not checked
 =============
 
-Release 2.0's GDS of either level was not yet built, so this run is
-release 1.2's. On the ECO top's GDS, the extra rules and the 37 rule tables
-had not finished when this record was written, so the top's run time and
-its markers other than density are not in this record. The kit's filler
+On release 1.2's ECO top and on release 2.0's top, the extra rules and most
+rule tables had not finished when this record was written, so the top's run
+time and its markers other than density are not in this record. Release
+1.2's top run was stopped unfinished. The kit's filler
 scripts were not run on either level.

@@ -70,4 +70,6 @@ f1cac48      8       980        both levels with coverage and mutants
 b52a19e      7       1,262      as at 268780f, beside the release runs of
                                 release 1.2 on the other cores
 915470c      8       1,149      as at 268780f, on idle cores
+cb5b5bd      9       1,132      both levels with coverage and mutants, and the
+                                crossing runs, beside the release runs of 2.0
 ===========  ======  =========  ============================================
