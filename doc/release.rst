@@ -8,16 +8,277 @@ Dardanelles-RX releases
 
 Each release of Dardanelles-RX is the receiver top ``rx_top`` with its four
 hardened ``rx_partition`` blocks, routed to GDS on the IHP SG13G2 kit at
-120 MHz at the long-life grade, with its hand-off views. Each is built from
+the long-life grade, with its hand-off views. Releases 1.0 to 1.2 close
+``clk`` at 120 MHz and release 2.0 at 125 MHz. Each is built from
 one commit on a clean checkout with an empty build folder by one ``make
 signoff``, after which the sign-off command runs on every configuration with
 the release bars (``make release``). The tag marks the commit that adds the
 release's records.
 
-1 Release 1.2
+1 Release 2.0
 =============
 
 1.1 Release
+-----------
+
+Release 2.0 closes both levels at 125 MHz, ``clk`` at 8.0 ns at the slow
+corner, 1.08 V and 125 C with the aging derate and 5% OCV, with hold met at
+the fast corner as well. The function is that of release 1.2, with the
+reliability class of its ECO now in the RTL and the model instead of a
+patch, so ``rx_top`` is again the hand-off top, and its views are in
+``views/rx_top/``. Outlines, pins and their order, macros, shift mode, the
+ring clock, the port delays and the uncertainties are release 1.2's, so the
+block drops into release 1.2's SoC floorplan, and a layout closed at 8.0 ns
+also serves a 120 MHz integration.
+
+Release 2.0 was built from commit 472d7a7 on a clean checkout with an empty
+build folder by one ``make signoff``, and the sign-off command then ran on
+``rx_partition`` and ``rx_top`` with the release bars (run release-2.0).
+The tag ``v2.0`` marks the commit that adds the records, and between
+472d7a7 and the tag only documents, run records and pictures changed.
+
+Release 1.2 stays buildable from its own commit. A clean checkout of
+0108497, checked against the locked files of release 1.2, builds it with
+``make signoff`` and ``make release``, as section 2.3 gives. Its ECO
+patches, script, configuration and views are in that commit, and they left
+the main line with release 2.0.
+
+The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the
+whole runs and in the release runs, and the project's own checks pass on
+both levels.
+
+1.2 Changes
+-----------
+
+The changes are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Commit, run
+   * - ECO 1 in the RTL, model and vector generator: the class in bits 9:7
+       of the beat and of ``LAST_LOW``; ``eco/``, the ECO script and
+       configuration and the ECO top's views left the main line
+     - The class is part of the function from release 2.0 on, and the
+       locked bench and vectors of release 1.2 check it.
+     - b1d96a1
+   * - Butterfly: the six partial products of the twiddle multiply
+       registered, and each output's sum of them, its base and its rounding
+       constant formed by carry-save adders in the stage that follows;
+       stage decode registered
+     - The twiddle multiply missed 8.0 ns by 0.114 ns. The pipeline keeps
+       release 1.2's depth, because a register stage of its own moved the
+       combined memory's writes out of the locked bench's reset window.
+     - f1ecff4, 101a49e, rtl-01
+   * - Last repair on extracted wires keeps 0.15 ns of setup in the
+       partition
+     - Sign-off's extraction reads about 0.09 ns below the flow's, which
+       took the resampler multiply to -0.004 ns at sign-off.
+     - 0bd1254, rtl-01
+   * - Partition pins replayed from release 1.2's abstract
+       (``flow/partition/pin_places.txt``)
+     - The pin placer moved the pins with the new RTL, and with them the
+       top's sample pins, which the SoC floorplan fixes.
+     - 857a3c9
+   * - Memory read registers at their data pins, and each memory's read
+       clock planned between a least and a most offset ahead of its read
+       registers (specification 4.1)
+     - The reads take 7.2 to 7.43 ns of the 8.0 ns period, and the
+       memories are the die's earliest sinks, so every offset counts
+       against the 0.7 ns skew (finding T2).
+     - e862a0c, c817edd
+   * - Result registers as two-drive flops behind ``sg13g2_buf_8`` port
+       buffers
+     - The result port missed by 0.016 ns from the ``clk`` pin at 8.0 ns
+       (finding T1).
+     - c817edd
+   * - Sample nets kept out of hold repair, and trunk diodes held before
+       legalizing
+     - Hold buffers in the 10 um north margin overflowed global routing,
+       and a diode moved a row shorted the drawn H to VSS.
+     - c817edd
+   * - Partition control trees with ``sg13g2_buf_4`` leaves
+     - A ``buf_2`` leaf drove two clock gates' scan enables at 0.85 ns
+       against the 0.8 ns slew limit.
+     - f51b073
+   * - Sample buffers' own clock nets named apart from their buffers
+     - A SPEF node of a net named like an instance was read as that
+       instance's pin, so sign-off found partial parasitics and every
+       netlist check stopped.
+     - 8d47bbc
+   * - Control tree builder's convergence guard
+     - A plan that did not converge ran without end (finding of run
+       trees-01).
+     - 44a9e4c
+   * - Crossing runs at 7.97 ns with phase coverage (``make
+       check-crossing``), timing plan (``make timing-plan``) and the kit's
+       extra DRC rules (``make extra-drc``)
+     - Findings T3 and T2, and the release's DRC record.
+     - 0891590, 1125549, 44a9e4c
+   * - Power goals 24.5 and 108.3 mW
+     - Release 1.1's goals scaled by 125/120.
+     - ea2520f
+
+The review of the plan (findings T1 to T3 in ``doc/design_review.rst``)
+gave one test or run for each finding.
+
+1.3 Release build
+-----------------
+
+The build ran on one machine with the commands below. The whole runs of
+``make signoff`` compared their figures with ``runs/signoff.csv``, which
+whole runs of the same layout had written with ``--record``.
+
+.. code-block:: text
+
+   make signoff THREADS=12                                     2,259 s, exit 0
+   make release THREADS=6
+   signoff run signoff/rx_partition.toml --release -j 6        565 s, SIGNOFF PASS
+   signoff run signoff/rx_top.toml --release -j 6              1,458 s, SIGNOFF PASS
+
+The verdicts are given in the following table.
+
+============== ============================== ==============================
+Configuration  Whole run (make signoff)       Release run
+============== ============================== ==============================
+rx_partition   PASS, 31 passed                PASS, 31 passed
+rx_top         PASS, 32 passed                PASS, 32 passed
+============== ============================== ==============================
+
+Every project check of ``make signoff`` passed: floorplan and scan targets
+at both levels, reset (no unknown control output, RTL and final netlists),
+scan shift through 8 and 9 chains on the final netlists, grade, flat timing
+across the hierarchy in every mode and corner, clock layers, interface rules
+(10 and 12 runs), the partition's memory accesses, the crossing runs at 8.0
+and 7.97 ns (24 runs, every crossing at its bar), pin order (239 and 351
+pins, 0 differences), the power breakdowns and 36 of 36 bad inputs seen to
+fail. CI (``make ci``) passed on a clean clone of commit cb5b5bd, which
+changes only documents against 472d7a7, in 1,132 s on 9 cores beside the
+release runs.
+
+1.4 Figures
+-----------
+
+The figures of release 2.0 against release 1.2 are given in the following
+table. Timing is at the slow corner with the long-life grade unless stated,
+at 8.333 ns for release 1.2 and 8.0 ns for release 2.0. Release 1.2's top
+figures are those of its ECO top.
+
+============================================ ================ ================
+Figure                                       Release 1.2      Release 2.0
+============================================ ================ ================
+Partition setup, hold (ns)                   +0.221, +0.088   +0.094, +0.106
+Top setup, hold (ns)                         +0.392, +0.091   +0.234, +0.112
+Partition power on the workload (mW)         22.457           24.445
+Top power with its partitions (mW)           94.555           102.970
+Partition cells after synthesis              17,145           17,673
+Top cells after synthesis (own logic)        16,860 (patched) 16,901
+Partition cells placed                       21,452           22,023
+Top cells placed                             25,336           25,079
+Cells of both levels                         83,180           85,116
+Partition cell area (um2)                    353,775          366,982
+Top cell area (um2)                          449,908          449,311
+Partition wire length (um)                   1,127,440        1,164,046
+Top wire length (um)                         2,221,870        2,215,593
+Flat insertion, skew (ns)                    2.965, 0.527     3.021, 0.629
+Skew inside the partition (ns)               0.50             0.53
+Result port from the clock pin, setup (ns)   +0.317           +0.117
+Static drop, partition and top               0.02%, 0.37%     0.02%, 0.37%
+Partition pass and symbol cycles             2,907, 46,437    2,907, 46,437
+Top symbol cycles                            46,289           46,289
+Partition mutants caught, all and control    27/30, 18/20     27/30, 18/20
+Top mutants caught, all and control          27/30, 17/20     27/30, 17/20
+Partition coverage, lines and branches       99.42%, 99.15%   99.42%, 99.15%
+Top coverage, lines and branches             99.32%, 97.83%   99.33%, 97.83%
+============================================ ================ ================
+
+The endpoints below +0.3 ns at 8.0 ns are given by class in the following
+table, for release 1.2's layout timed at 8.0 ns (run timing-01-plan) and for
+release 2.0's sign-off timing, or its flow's routed timing where marked,
+which reads about 0.06 ns above sign-off's.
+
+===================================== ======================== ========================
+Class (slow corner, ``func``)         Release 1.2 at 8.0 ns    Release 2.0
+===================================== ======================== ========================
+Butterfly twiddle multiply            13, -0.114 ns            worst path, +0.094 ns
+Butterfly sum and scaling             7, -0.004 ns             +0.201 ns (flow)
+Sample buffer reads                   107, +0.004 ns           +0.271 ns (flow)
+Resampler multiply                    14, +0.010 ns            +0.270 ns (flow)
+Top memory reads                      63, +0.057 ns            worst path, +0.234 ns
+Result port from the clock pin        2 of 65, -0.016 ns       +0.117 ns
+===================================== ======================== ========================
+
+1.5 Worst paths
+---------------
+
+The partition's worst setup path is the twiddle multiply's partial product
+from ``u_fft.u_butterfly.w_difference[3]`` into ``difference_low[23]``
+(+0.094 ns), a 16 by 9 bit product in one cycle. In the flow's own routed
+timing it reads +0.158 ns, the butterfly sum +0.201 ns and the resampler
+multiply +0.270 ns. The partition's worst hold path is from
+``u_sample_buffer.addr0_q[7]`` into ``u_sbuf0`` at the fast corner
+(+0.106 ns), limited by the memory's hold time, which the hold repair keeps
+at its 0.1 ns margin. The top's worst setup path is the read of ``u_comb``
+into ``u_combiner.stored_q[0]`` (+0.234 ns), limited by the memory's access
+time of 7.43 ns and its planned clock offset, and its worst hold path is
+from ``u_profile.prof_din[23]`` into ``u_prof`` at the fast corner
+(+0.112 ns), also a memory's hold time.
+
+1.6 Open items and weaknesses
+-----------------------------
+
+No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
+of release 1.2 (section 2.6) stay listed, except the control tree
+builder's missing guard, which release 2.0 adds, and the frozen top's
+bench, which is the project's bench again. The following are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure and reason
+     - Tracked in
+   * - Thin margins at 8.0 ns
+     - The partition's power is 0.055 mW under its goal, the result port
+       0.117 ns over its budget from the ``clk`` pin, and the skew across
+       the hierarchy 0.071 ns under its limit. Each small change of the
+       tree moved these by several hundredths.
+     - specification 4.2, runs rtl-01 and release-2.0
+   * - Resampler multiply at its RTL
+     - The resampler multiply was closed by the flow's last repair, not at
+       its cause, the fan-out of ``mu_q``, because a copy for each row adds
+       48 registers to a partition within 0.06 mW of its power goal.
+     - run rtl-01
+   * - Sample nets out of hold repair
+     - The sample nets are kept out of the flow's hold repair in the north
+       margin, so their hold rests on the budget alone (+0.05 ns in the
+       flow after global routing).
+     - flow/top/load.tcl
+   * - Kit's extra DRC rules
+     - The deck with its extra rules gives 4,124 markers on the partition's
+       GDS, all for want of fill or inside the kit's SRAM macros, and 210
+       density markers on the top's. The top's extra rules and most of its
+       rule tables had not ended when the records were written.
+     - run drc-01-extra-rules
+
+1.7 Not run
+-----------
+
+The distance of each clock gate to its registers was not measured. The
+stricter antenna deck was not run on the release GDS. The Doppler loop's
+sweep of 690 runs with 15 seeds was not run again, because no loop register
+moved (the loop's unit test gives 12 cycles, and CI runs the 230-run sweep).
+The kit's extra rules did not finish on the top's GDS before the records
+were written (run drc-01-extra-rules).
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 gives the result beat a reliability class. Bits 9:7 of
@@ -39,7 +300,9 @@ its views are those of release 1.1. Release 1.2 was built from commit
 signoff``, and the sign-off command then ran on ``rx_partition``,
 ``rx_top`` and ``rx_top_eco1`` with the release bars (run release-1.2).
 The tag ``v1.2`` marks the commit that adds the records. Between 0108497
-and the tag only documents, run records and pictures changed. Release 1.1
+and the tag only documents, run records and pictures changed. The ECO's
+patches, script, configuration and views named below are in commit 0108497
+and left the main line with release 2.0. Release 1.1
 stays buildable from its own commit, and the release build of 1.2 rebuilt
 its partition and top from the frozen scripts with release 1.1's figures
 (record 16 of 16 at each level).
@@ -48,7 +311,7 @@ The release is **signed off**. All three configurations end ``SIGNOFF
 PASS`` in the whole runs and in the release runs, and the project's own
 checks pass on both levels and on the ECO top.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -98,7 +361,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings E1 to E5 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
-1.3 Release build
+2.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -108,7 +371,7 @@ whole runs of the same commit had written with ``--record``.
 .. code-block:: text
 
    make signoff THREADS=12                                     3,475 s, exit 0
-   make release THREADS=7
+   make release THREADS=6
    signoff run signoff/rx_partition.toml --release -j 7        523 s, SIGNOFF PASS
    signoff run signoff/rx_top.toml --release -j 7              1,290 s, SIGNOFF PASS
    signoff run signoff/rx_top_eco1.toml --release -j 7         1,305 s, SIGNOFF PASS
@@ -136,7 +399,7 @@ breakdowns, the ECO plan and 29 of 29 bad inputs seen to fail. CI
 cores, with the ECO copy's coverage and mutants and the frozen top's bench
 alone (finding E4).
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of release 1.2 against release 1.1 are given in the following
@@ -174,7 +437,7 @@ The top mutants and coverage of release 1.2 are those of the ECO's patched
 copy and its bench. The frozen top's coverage and mutants are those of
 release 1.1, because its RTL, bench and vectors are locked.
 
-1.5 Worst paths
+2.5 Worst paths
 ---------------
 
 The ECO changed neither worst path of the top. The worst setup path is the
@@ -186,13 +449,13 @@ changed registers the worst setup path starts at ``res_ready`` and runs
 through the keep select (+1.262 ns), and the worst hold path is the shift
 from entry 3 into entry 2 at the fast corner (+0.240 ns), from the ECO
 script's report on extracted wires. The partition's worst paths are those
-of release 1.1 (section 2.5).
+of release 1.1 (section 3.5).
 
-1.6 Open items and weaknesses
+2.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 1.1 (section 2.6) stay listed, except the top's mutant survivor
+of release 1.1 (section 3.6) stay listed, except the top's mutant survivor
 on ``DROPPED`` bit 8, whose cause is now known (``design_review.rst`` 2) and
 which the ECO's patched bench catches. The following are new.
 
@@ -222,17 +485,17 @@ which the ECO's patched bench catches. The following are new.
        waits for a later release.
      - runs/trees-01-control-nets.rst
 
-1.7 Not run
+2.7 Not run
 -----------
 
 As in release 1.1, the kit's extra DRC rules and density were not run, and
 the distance of each clock gate to its registers was not measured. The
 stricter antenna deck was not run on the ECO top's GDS.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 takes power out of the block on its workload and takes out the
@@ -251,7 +514,7 @@ power-01-baseline and gave release 1.0's verdicts and figures.
 The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the whole
 runs and in the release runs, and the project's own checks pass.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -305,7 +568,7 @@ gave one test or run for each finding. P1 has a new case in the ring's unit
 test, P2 and P3 the top's unit tests and bench runs, and P4 and P5 the
 sign-off of the routed levels.
 
-2.3 Release build
+3.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -336,7 +599,7 @@ pins, 0 differences), the power breakdown and 25 of 25 bad inputs seen to
 fail. CI (``make ci``) passed on a clean clone of commit e2c78dc in 1,092 s
 on 8 cores.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of both releases are given in the following table. Timing is at
@@ -385,7 +648,7 @@ power-02-gating. Both benches hold ``smp_data`` between beats, which the
 interface does not promise, so the partition's saving on its sample path
 (192 flops) may be up to about 0.9 mW smaller in the SoC.
 
-2.5 Worst paths
+3.5 Worst paths
 ---------------
 
 The worst setup path of each level at the slow corner and the worst hold
@@ -416,7 +679,7 @@ recovery through 29 repair buffers (+0.328 ns), and the top's the profile
 memory's read into ``u_profile.readback_data`` (+0.262 ns). The reset's
 recovery is now +2.1 ns.
 
-2.6 Open items and weaknesses
+3.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
@@ -464,7 +727,7 @@ below stay listed.
        shows that idle branches stop.
      - runs/power-02-gating.rst
 
-2.7 Not run
+3.7 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
@@ -476,10 +739,10 @@ commit (KLayout, 912 s on one core) and found no marker. It is not part of
 measured.
 
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Dardanelles-RX is the receiver top ``rx_top`` with its four
@@ -493,9 +756,9 @@ those of 5320e4b, and the only change to the build is that ``make release``
 no longer asks the release runs to write the record, which they refuse.
 
 The release is **not signed off**. Both whole runs end ``SIGNOFF OPEN`` and
-both release runs ``SIGNOFF FAIL``, on one open item (section 3.5).
+both release runs ``SIGNOFF FAIL``, on one open item (section 4.5).
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release holds the items in the following table. The large views are
@@ -522,7 +785,7 @@ Documents                   ``doc/`` (specification, interface, integration)    
 Run records                 ``runs/``                                           yes
 =========================== =================================================== =========
 
-3.3 Release build
+4.3 Release build
 -----------------
 
 The build ran on one machine, on 14 cores, with the commands below. The
@@ -553,7 +816,7 @@ at both levels, reset (no unknown control output), scan shift through 8 and
 clock layers, interface rules (10 and 12 runs), pin order (239 and 351
 pins, 0 differences) and 23 of 23 bad inputs seen to fail.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of the release build are given in the following table. Timing
@@ -581,7 +844,7 @@ Mutants caught, all and control              25/30, 19/20   28/30, 17/20
 DRC, LVS and router violations               0              0
 ============================================ ============== ==============
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items below are open at the release, each with its reason.
@@ -628,7 +891,7 @@ The items below are open at the release, each with its reason.
        22,000.
      - ``design_review.rst``
 
-3.6 Not run
+4.6 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
