@@ -5,6 +5,7 @@
 KIT_DRC          ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 EXTRA_DRC        ?= $(BUILD)/extra_drc
 EXTRA_DRC_JOBS   ?= 2
+EXTRA_DRC_THREADS ?= 1
 PARTITION_GDS    ?= $(PART)/final.gds
 TOP_GDS          ?= $(TOP_BUILD)/final.gds
 
@@ -14,12 +15,13 @@ extra-drc: extra-drc-partition extra-drc-top
 
 # $(call extra_drc,TOP,GDS)
 # The deck runs as parts, one per rule table, the density rules and the
-# extra rules, and each part takes one thread, so the jobs are the cores
-# used. Its exit status is left to the marker listing, because the deck
-# exits 1 on markers and goes on past a part that crashed.
+# extra rules, as EXTRA_DRC_JOBS processes of EXTRA_DRC_THREADS threads
+# each. The extra rules run as one part, which sets the run time. Its
+# exit status is left to the marker listing, because the deck exits 1 on
+# markers and goes on past a part that crashed.
 extra_drc = rm -rf $(EXTRA_DRC)/$(1) && mkdir -p $(EXTRA_DRC)/$(1) && \
             { { time $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(2)) --topcell=$(1) \
-                  --run_dir=$(abspath $(EXTRA_DRC)/$(1)) --mp=$(EXTRA_DRC_JOBS) --density_thr=1 ; } \
+                  --run_dir=$(abspath $(EXTRA_DRC)/$(1)) --mp=$(EXTRA_DRC_JOBS) --density_thr=$(EXTRA_DRC_THREADS) ; } \
                 > $(EXTRA_DRC)/$(1)/run.log 2>&1 || true ; } && \
             $(PYTHON) scripts/drc_markers.py --run-dir $(EXTRA_DRC)/$(1) --log $(EXTRA_DRC)/$(1)/run.log \
                 --report $(EXTRA_DRC)/$(1)/markers.txt
