@@ -128,11 +128,39 @@ clock nets are shown below.
 .. image:: release-2.0-clock.png
    :width: 600
 
-7 Not run
+7 Repeat on a replaced machine
+==============================
+
+The build machine was replaced after this record was first written. Commit
+15f40f3, whose design, constraints and flow files equal those of 472d7a7
+(it changes only the make include of the kit's extra DRC deck), was cloned
+into an empty folder with an empty build folder and built again with one
+``make signoff`` on 12 threads, beside the top's extra DRC run on two more
+cores. It ended as follows:
+
+.. code-block:: text
+
+   make signoff THREADS=12                 2,305 s, exit 0
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rx_partition: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rx_top: 31 passed; not applicable: lock, frozen, faults
+   PASS  flat/rx_top/func/slow  setup 0.094 (TNS 0.000), hold 0.223, 14680 sinks, insertion to flops 3.021,
+         to memories 2.735, minimum 2.055, skew 0.629, result registers at 2.781, result port setup 0.117 and hold 2.749
+   BAD INPUTS PASS: 36 of 36 failures seen
+
+The lock check had nothing to compare in that folder, so each level counts
+one check fewer than in section 2. Every other figure equals this record's:
+the record check compared all 16 figures of each level with
+``runs/signoff.csv``. In the working folder, the same commit rebuilt both
+levels' hand-off views (LEF, Liberty of three corners, SDC of both modes,
+pin order and clock layers), and each file equals the committed one byte
+for byte.
+
+8 Not run
 =========
 
-The kit's extra DRC rules ran on both levels' GDS (run drc-01-extra-rules),
-but the top's run had not ended when this record was written. The stricter
-antenna deck was not run, and the distance of each clock gate to its
-registers was not measured. The crossing runs at 7.97 ns ran on the RTL
-only, not on the netlists.
+The kit's extra DRC rules ran on both levels' GDS (run drc-01-extra-rules).
+The stricter antenna deck ran on the top's GDS and found no marker (same
+run). The distance of each clock gate to its registers was not measured.
+The crossing runs at 7.97 ns ran on the RTL only, not on the netlists.

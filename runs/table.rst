@@ -57,8 +57,9 @@ extra DRC rules are recorded in runs crossing-01-period and
 drc-01-extra-rules.
 
 CI (``bash .ci/run``, which runs ``make ci``) was timed on clean clones as
-given in the following table. Each ran on its own cores while other work
-used the rest of the machine.
+given in the following table. Up to b52a19e each ran on its own cores
+while other work used the rest of the machine; the later rows say what ran
+beside them.
 
 ===========  ======  =========  ============================================
 Commit       Cores   Time (s)   Function checks
@@ -72,4 +73,8 @@ b52a19e      7       1,262      as at 268780f, beside the release runs of
 915470c      8       1,149      as at 268780f, on idle cores
 cb5b5bd      9       1,132      both levels with coverage and mutants, and the
                                 crossing runs, beside the release runs of 2.0
+e2ffcbf      15      1,141      as at cb5b5bd, the landing run on an idle
+                                machine
+15f40f3      15      1,152      as at cb5b5bd, on a replaced machine, beside
+                                the top's extra DRC (four to five cores)
 ===========  ======  =========  ============================================
