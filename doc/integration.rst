@@ -390,6 +390,23 @@ must therefore follow these rules:
 - Leave the memory macros' own layout unchanged, since their GDS is the
   kit's and was checked as placed.
 
+7.4 The kit's extra DRC rules and antennas
+------------------------------------------
+
+The kit's DRC deck with its 292 extra rules, which the sign-off command
+leaves out of a design of this size, found no marker at either level on
+release 2.0's GDS, beside the density markers of section 7.3 (run
+drc-01-extra-rules). Its off-grid table reports Metal1 pin boxes off the
+5 nm grid inside the kit's SRAM macros, in their bit-line driver cell, as
+the kit's own macro GDS gives them: 1,024 markers in each of the
+partition's four macros and 512 in the top's single-port macro. An SoC DRC
+run shows them too. They are the kit's and are waived; the block does not
+change the macros.
+
+A stricter copy of the kit's antenna deck, in which a diode protects only
+its own net and a driver that only a higher metal joins is not counted,
+found no marker on the top's GDS with its four partitions (same run).
+
 8 Hand-off views
 ================
 

@@ -36,6 +36,10 @@ build folder by one ``make signoff``, and the sign-off command then ran on
 ``rx_partition`` and ``rx_top`` with the release bars (run release-2.0).
 The tag ``v2.0`` marks the commit that adds the records, and between
 472d7a7 and the tag only documents, run records and pictures changed.
+After the tag, commit 15f40f3 gave the kit's extra DRC deck a thread
+setting, which no design, constraint or flow file reads, and the same build
+repeated on a replaced machine from that commit gave every recorded figure
+again (run release-2.0, section 7).
 
 Release 1.2 stays buildable from its own commit. A clean checkout of
 0108497, checked against the locked files of release 1.2, builds it with
@@ -260,20 +264,24 @@ bench, which is the project's bench again. The following are new.
      - flow/top/load.tcl
    * - Kit's extra DRC rules
      - The deck with its extra rules gives 4,124 markers on the partition's
-       GDS, all for want of fill or inside the kit's SRAM macros, and 210
-       density markers on the top's. The top's extra rules and most of its
-       rule tables had not ended when the records were written.
+       GDS and 4,818 on the top's, all for want of fill or off-grid pins
+       inside the kit's SRAM macros. None comes from the layout, and the
+       292 extra rules give none. The stricter antenna deck gives none on
+       the top's GDS.
      - run drc-01-extra-rules
 
 1.7 Not run
 -----------
 
 The distance of each clock gate to its registers was not measured. The
-stricter antenna deck was not run on the release GDS. The Doppler loop's
-sweep of 690 runs with 15 seeds was not run again, because no loop register
-moved (the loop's unit test gives 12 cycles, and CI runs the 230-run sweep).
-The kit's extra rules did not finish on the top's GDS before the records
-were written (run drc-01-extra-rules).
+Doppler loop's sweep of 690 runs with 15 seeds was not run again, because
+no loop register moved (the loop's unit test gives 12 cycles, and CI runs
+the 230-run sweep). The kit's extra rules and the stricter antenna deck
+were run by hand (run drc-01-extra-rules), not by ``make signoff``; the
+top's ran on the GDS that commit 15f40f3 rebuilt on a replaced machine,
+whose hand-off views equal the release's byte for byte. The kit's filler
+scripts were not run, so no run shows the block passing the density rules
+with fill in.
 
 2 Release 1.2
 =============

@@ -185,10 +185,12 @@ Rule                     Markers  Measured against limit           Cause
 ``metal1_pin_Offgrid``   4,096    5 nm grid                        SRAM macro
 =======================  =======  ===============================  ==========
 
-On the top's GDS the density part ended with 210 markers, all for want of
-fill, as given below. The Activ, Activ filler, GatPoly filler, NWell and
-Schottky diode tables had ended with no marker when this record was
-written, and the extra rules and the other tables were still running.
+The top's first runs ended before their extra rules did: the first was
+still running when this section was written, and a second, on twelve
+threads, was cut off by a change of build machine. The density part had
+ended with the 210 markers given below, all for want of fill. The run was
+repeated whole on the replaced machine, on the top's GDS that commit
+15f40f3 rebuilt from a clean clone (section 6).
 
 =============  =======  ===============================  ==========
 Rule           Markers  Measured against limit           Cause
@@ -212,11 +214,84 @@ or the standard cells, so none was fixed in the layout. The density markers
 are left to the SoC's fill (integration notes 7.3), and the SRAM macros'
 off-grid pins are the kit's.
 
-5 Not checked
+6 Release 2.0, the top
+======================
+
+Commit 15f40f3, whose design, constraints and flow files equal those of
+472d7a7, rebuilt the top on a replaced machine. Its hand-off views equal
+the committed ones byte for byte, and the sign-off of the same build
+reproduced every recorded figure (run release-2.0, section 7). The deck ran
+on that GDS (78 MB, with the four partitions) with three parts at a time,
+of four threads each:
+
+.. code-block:: text
+
+   make extra-drc-top EXTRA_DRC_JOBS=3 EXTRA_DRC_THREADS=4
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 7242.95 seconds
+   FAIL  drc/rx_top  4818 markers of 13 rules, 881 rules in 1 reports
+
+==============================  ==============
+Part                            Time
+==============================  ==============
+Extra rules (292 rules)         7,243 s
+Density                         1,687 s
+Angle table                     1,024 s
+Other 36 tables, in sum         4,372 s
+Whole run                       120 min 49 s
+==============================  ==============
+
+The extra rules used about 1.2 cores on average in spite of their four
+threads, so they set the run time again. Peak memory was 6.8 GB in the
+angle table and 4.1 GB in the extra rules.
+
+Every one of the 292 extra rules reported zero markers, and so did every
+rule table but two. The density part gave the 210 markers of section 5,
+rule by rule and window by window, all for want of fill, with the causes of
+section 3.1. The off-grid table gave 4,608 markers of
+``metal1_pin_Offgrid``:
+
+=====================================  =======  ==============================================
+Cell                                   Markers  Cause
+=====================================  =======  ==============================================
+``rx_partition``                       4,096    the partition's four SRAM macros, section 3.2
+``RM_IHPSG13_1P_512x32_c2_bm_bist``    512      the top's single-port SRAM macro
+=====================================  =======  ==============================================
+
+The deck reports a marker once in the cell that holds it, so the four
+partitions give the partition's 4,096 markers once. Each of the 512
+markers in the top's single-port SRAM master lies on a corner of a Metal1
+pin box that is off the 5 nm grid in the kit's bit-line driver cell
+(``RM_IHPSG13_1P_BLDRV``, 128 copies in the macro), as the kit's own GDS
+of that macro gives it: all 512 marker points were matched against the pin
+boxes of the kit's GDS, and none was left. The dual-port SRAM macro gave no
+marker. These markers are the kit's, as in section 3.2, and are waived.
+
+No marker of the top comes from the layout's own drawing, the router or the
+standard cells, so none was fixed in the layout.
+
+7 Stricter antenna deck
+=======================
+
+The kit's antenna deck counts a driver that only a higher metal joins, so
+it passes most faults on nets that cross a partition's edge. A stricter
+copy, in which a diode protects only its own net and no such driver is
+counted, was made at run time from the kit's deck and run on the same top
+GDS:
+
+.. code-block:: text
+
+   klayout -b -r strict.drc -rd input=<build>/top_flow/final.gds -rd topcell=rx_top -rd report=antenna_top.lyrdb
+
+It read the whole layout (8,540,293 Activ polygons), wrote its 31 rule
+categories and no marker, and ended with exit 0 after 18 min 39 s on one
+core, in 2.9 GB. It is not part of ``make signoff``.
+
+8 Not checked
 =============
 
-On release 1.2's ECO top and on release 2.0's top, the extra rules and most
-rule tables had not finished when this record was written, so the top's run
-time and its markers other than density are not in this record. Release
-1.2's top run was stopped unfinished. The kit's filler
-scripts were not run on either level.
+Release 1.2's ECO top run was stopped before its extra rules ended, so
+release 1.2's top has its density markers only. The kit's filler scripts
+were not run on either level, so no run shows the block passing the
+density rules with fill in.
