@@ -77,4 +77,5 @@ e2ffcbf      15      1,141      as at cb5b5bd, the landing run on an idle
                                 machine
 15f40f3      15      1,152      as at cb5b5bd, on a replaced machine, beside
                                 the top's extra DRC (four to five cores)
+4f66cab      15      1,071      as at cb5b5bd, on the replaced machine, idle
 ===========  ======  =========  ============================================
