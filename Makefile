@@ -56,7 +56,7 @@ PARTITION_FLOW := flow/common/kit.tcl \
                   tools/tools.mk
 
 .PHONY: synth-partition floorplan-partition pins-partition scan-partition \
-        pdn-partition gpl-partition place-partition reports-partition \
+        pdn-partition gpl-partition spares-partition place-partition reports-partition \
         image-partition equiv-partition clean-partition \
         cts-partition repair-partition grt-partition drt-partition \
         antennas-partition eco-partition fill-partition gds-partition views-partition \
@@ -68,6 +68,7 @@ pins-partition:      $(PART)/2_pins.$(PNR_DB_EXT)
 scan-partition:      $(PART)/3_scan.$(PNR_DB_EXT)
 pdn-partition:       $(PART)/4_pdn.$(PNR_DB_EXT)
 gpl-partition:       $(PART)/5_gpl.$(PNR_DB_EXT)
+spares-partition:    $(PART)/5_spares.$(PNR_DB_EXT)
 place-partition:     $(PART)/6_dpl.$(PNR_DB_EXT)
 reports-partition:   $(PART)/reports/summary.txt
 image-partition:     $(PART)/partition.png $(PART)/clock.png
@@ -103,12 +104,17 @@ $(3): $(STAMPS)/partition-$(1).hash
 $(STAMPS)/partition-$(1).hash: $(2) $(4) $(PARTITION_FLOW)
 endef
 
+# Spare islands go in after global placement, so that legalization moves the
+# logic around them.
+SPARE_FLOW    := flow/common/spares.tcl flow/common/spare_sites.py
+
 $(eval $(call partition_stage,floorplan,flow/partition/floorplan.tcl,$(PART)/1_floorplan.$(PNR_DB_EXT),$(PART)/synth.v))
 $(eval $(call partition_stage,pins,flow/partition/pins.tcl,$(PART)/2_pins.$(PNR_DB_EXT),$(PART)/1_floorplan.$(PNR_DB_EXT) flow/partition/pin_order.tcl flow/partition/pin_places.txt))
 $(eval $(call partition_stage,scan,flow/partition/scan.tcl,$(PART)/3_scan.$(PNR_DB_EXT),$(PART)/2_pins.$(PNR_DB_EXT)))
 $(eval $(call partition_stage,pdn,flow/partition/pdn.tcl,$(PART)/4_pdn.$(PNR_DB_EXT),$(PART)/3_scan.$(PNR_DB_EXT)))
 $(eval $(call partition_stage,gpl,flow/partition/gpl.tcl,$(PART)/5_gpl.$(PNR_DB_EXT),$(PART)/4_pdn.$(PNR_DB_EXT)))
-$(eval $(call partition_stage,dpl,flow/partition/dpl.tcl,$(PART)/6_dpl.$(PNR_DB_EXT),$(PART)/5_gpl.$(PNR_DB_EXT)))
+$(eval $(call partition_stage,spares,flow/partition/spares.tcl,$(PART)/5_spares.$(PNR_DB_EXT),$(PART)/5_gpl.$(PNR_DB_EXT) $(SPARE_FLOW)))
+$(eval $(call partition_stage,dpl,flow/partition/dpl.tcl,$(PART)/6_dpl.$(PNR_DB_EXT),$(PART)/5_spares.$(PNR_DB_EXT)))
 $(eval $(call partition_stage,reports,flow/partition/reports.tcl,$(PART)/reports/summary.txt,$(PART)/6_dpl.$(PNR_DB_EXT)))
 
 # Stages after placement read the settings of the tree and routing too.

@@ -124,10 +124,23 @@ $(TOP_BUILD)/4_pdn.odb: $(TOP_STAMPS)/top-pdn.hash
 
 $(TOP_STAMPS)/top-pdn.hash: $(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl $(TOP_SLOW_ONLY)
 
-$(TOP_BUILD)/5_place.def $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.v &: $(TOP_STAMPS)/top-place.hash
+$(TOP_BUILD)/5_gpl.odb: $(TOP_STAMPS)/top-place.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/5_place.log)
 
 $(TOP_STAMPS)/top-place.hash: $(TOP_BUILD)/4_pdn.odb flow/top/place.tcl $(TOP_SLOW_ONLY)
+
+# Spare islands go in after global placement, so that legalisation moves the
+# logic around them.
+$(TOP_BUILD)/5_spares.odb: $(TOP_STAMPS)/top-spares.hash
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/spares.tcl,$(TOP_BUILD)/5_spares.log)
+
+$(TOP_STAMPS)/top-spares.hash: $(TOP_BUILD)/5_gpl.odb flow/top/spares.tcl flow/common/spares.tcl flow/common/spare_sites.py \
+                               $(TOP_SLOW_ONLY)
+
+$(TOP_BUILD)/5_place.def $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.v &: $(TOP_STAMPS)/top-dpl.hash
+	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/dpl.tcl,$(TOP_BUILD)/5_dpl.log)
+
+$(TOP_STAMPS)/top-dpl.hash: $(TOP_BUILD)/5_spares.odb flow/top/dpl.tcl $(TOP_SLOW_ONLY)
 
 # Clock tree to routing
 $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts.def &: $(TOP_STAMPS)/top-cts.hash
@@ -199,13 +212,15 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/top-gds.hash
 $(TOP_STAMPS)/top-gds.hash: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(PARTITION_LEF) flow/common/merge_gds.py
 settings_top-gds = $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS)
 
-.PHONY: top-synth top-floorplan top-pins top-scan top-pdn top-place top-cts top-repair top-grt top-shift top-drt \
+.PHONY: top-synth top-floorplan top-pins top-scan top-pdn top-gpl top-spares top-place top-cts top-repair top-grt top-shift top-drt \
         top-antennas top-eco top-fill top-reports top-gds
 top-synth:     $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-pins:      $(TOP_BUILD)/2_pins.odb
 top-scan:      $(TOP_BUILD)/3_scan.odb
 top-pdn:       $(TOP_BUILD)/4_pdn.odb
+top-gpl:       $(TOP_BUILD)/5_gpl.odb
+top-spares:    $(TOP_BUILD)/5_spares.odb
 top-place:     $(TOP_BUILD)/5_place.def
 top-cts:       $(TOP_BUILD)/6_cts.odb
 top-repair:    $(TOP_BUILD)/7_repair.odb

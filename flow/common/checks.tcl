@@ -12,11 +12,33 @@ proc read_constraints {sdc} {
     }
 }
 
-# Stops on any endpoint that no constraint times and on unclocked registers
+# Stops on any endpoint that no constraint times and on unclocked registers.
+# The flow's timer takes a spare clock gate's tied-low enable as a constant
+# and lists the spare flops behind it as unclocked, where the sign-off timer
+# carries the clock through the gate, so those flops alone are passed over.
 proc require_constrained {} {
     tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock}
-    if {[string trim $messages] ne ""} {
-        error "untimed logic:\n[string range $messages 0 2000]"
+    set kept {}
+    set header ""
+    foreach line [split [string trim $messages] \n] {
+        if {[regexp {unclocked register/latch pin} $line]} {
+            set header $line
+            continue
+        }
+        if {$header ne "" && [regexp {^\s*spare_r\d+_flop_\d+/CLK\s*$} $line]} {
+            continue
+        }
+        if {$header ne "" && [regexp {^\s+\S+/\S+\s*$} $line]} {
+            lappend kept $header
+            set header ""
+        } elseif {![regexp {^\s+\S+/\S+\s*$} $line]} {
+            set header ""
+        }
+        lappend kept $line
+    }
+    set kept [string trim [join $kept \n]]
+    if {$kept ne ""} {
+        error "untimed logic:\n[string range $kept 0 2000]"
     }
 }
 

@@ -7,7 +7,7 @@ source flow/partition/settings.tcl
 source flow/common/checks.tcl
 source flow/common/net_trees.tcl
 
-read_db $build/5_gpl.odb
+read_db $build/5_spares.odb
 read_constraints $sdc_func
 
 set_routing_layers -signal $signal_layers

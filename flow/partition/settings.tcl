@@ -74,6 +74,23 @@ set place_density  0.60
 set boundary_margin 1.0
 
 # =============================================================================
+# Spares
+# =============================================================================
+
+# Islands follow the placed cells, one for each 900 and a register island for
+# each 2,600, and more where a register would lie beyond reach. The margin
+# leaves room for an island that must stand off its planned site.
+set spare_plan {
+    grid_um                   10
+    margin_um                 40
+    island_um                 200
+    register_island_um       400
+    cells_per_island          900
+    cells_per_register_island 2600
+    search_um                 100
+}
+
+# =============================================================================
 # Shared queries
 # =============================================================================
 

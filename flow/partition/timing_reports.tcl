@@ -12,10 +12,14 @@ proc extract_for_timing {spef} {
 }
 
 # Clock pins of every register and memory
+# Spare flops hold no data, and their tied clock gate leaves them unclocked
+# for the flow's timer, so they are left out.
 proc clock_sinks {} {
     set sinks {}
     foreach pin [all_registers -clock_pins] {
-        lappend sinks $pin
+        if {![string match spare_* [get_full_name $pin]]} {
+            lappend sinks $pin
+        }
     }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {

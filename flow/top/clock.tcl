@@ -100,12 +100,14 @@ proc arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
-# Clock pins of clk's registers at the top, macros left out
+# Clock pins of clk's registers at the top, macros and spares left out.
+# Spare flops hold no data, and their tied clock gate leaves them unclocked
+# for the flow's timer.
 proc spine_clock_pins {} {
   set block [ord::get_db_block]
   lmap pin [all_registers -clock clk -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
     set pin
   }
 }
