@@ -79,6 +79,25 @@ class Grid:
         line = min(max(int((y - self.y0) // self.step), 0), self.lines - 1)
         return column, line
 
+    def open_cell(self, x, y):
+        """The cell of a point, or the nearest open one where the point lies
+        in a blocked cell, as a cell placed globally over a macro does."""
+        column, line = self.cell(x, y)
+        if not self.blocked[column, line]:
+            return column, line
+        for radius in range(1, max(self.columns, self.lines)):
+            best = None
+            for c in range(max(column - radius, 0), min(column + radius + 1, self.columns)):
+                for l in range(max(line - radius, 0), min(line + radius + 1, self.lines)):
+                    if not self.blocked[c, l]:
+                        cx, cy = self.centre(c, l)
+                        distance = abs(cx - x) + abs(cy - y)
+                        if best is None or distance < best[0]:
+                            best = (distance, c, l)
+            if best is not None:
+                return best[1], best[2]
+        sys.exit(f"spare_sites: no open cell near ({x}, {y})")
+
     def centre(self, column, line):
         return (self.x0 + (column + 0.5) * self.step, self.y0 + (line + 0.5) * self.step)
 
@@ -236,7 +255,7 @@ def main():
     weight = np.zeros(grid.columns * grid.lines)
     registers = np.zeros(grid.columns * grid.lines, dtype=bool)
     for x, y, register in layout.cells:
-        column, line = grid.cell(x, y)
+        column, line = grid.open_cell(x, y)
         weight[column * grid.lines + line] += 1
         if register:
             registers[column * grid.lines + line] = True
@@ -259,19 +278,21 @@ def main():
     island_count = max(register_count, round(cells_total / settings["cells_per_island"]))
 
     # Register islands first, at the register reach, then the rest at the
-    # gate reach, each until every register is covered
-    current = np.full(grid.columns * grid.lines, register_reach, dtype=np.int32)
-    register_sites = choose(grid, candidates, reaches, weight, current, register_count, register_reach)
-    register_sites += cover(grid, candidates, reaches, registers, current, register_reach)
+    # gate reach. Each kind first takes the fewest sites that bring every
+    # register within reach, then sites by the placed cells up to its count.
+    current = np.full(grid.columns * grid.lines, register_reach + 1, dtype=np.int32)
+    register_sites = cover(grid, candidates, reaches, registers, current, register_reach)
+    register_sites += choose(grid, candidates, reaches, weight, current,
+                             max(0, register_count - len(register_sites)), register_reach)
 
     gate_reaches = [(cells[steps <= gate_reach], steps[steps <= gate_reach]) for cells, steps in reaches]
-    current = np.full(grid.columns * grid.lines, gate_reach, dtype=np.int32)
+    current = np.full(grid.columns * grid.lines, gate_reach + 1, dtype=np.int32)
     for site in register_sites:
         cells, steps = gate_reaches[candidates.index(site)]
         current[cells] = np.minimum(current[cells], steps)
-    gate_sites = choose(grid, candidates, gate_reaches, weight, current,
-                        max(0, island_count - len(register_sites)), gate_reach)
-    gate_sites += cover(grid, candidates, gate_reaches, registers, current, gate_reach)
+    gate_sites = cover(grid, candidates, gate_reaches, registers, current, gate_reach)
+    gate_sites += choose(grid, candidates, gate_reaches, weight, current,
+                         max(0, island_count - len(register_sites) - len(gate_sites)), gate_reach)
 
     # Footprints, register islands first since they are the larger
     kinds = {name: values for name, values in layout.islands}

@@ -72,9 +72,18 @@ proc spare_tied_pins {master} {
 # =============================================================================
 
 # Rows, macros, held cells and the placed logic go to the planner, in DBU.
-# Registers are the flip-flops and latches, clock gates aside.
+# Registers are the flip-flops and latches, clock gates aside. Global
+# placement leaves cells over the macros, so the cells are given at their
+# places from a trial legalization, which is then undone.
 proc write_spare_layout {path settings} {
     set block [ord::get_db_block]
+    set saved {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && ![$inst isFixed]} {
+            lappend saved $inst [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+        }
+    }
+    detailed_placement
     set out [open $path w]
     puts $out "dbu [$block getDbUnitsPerMicron]"
     set core [$block getCoreArea]
@@ -123,6 +132,12 @@ proc write_spare_layout {path settings} {
         puts $out "set $name $value"
     }
     close $out
+
+    foreach {inst location orient status} $saved {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus $status
+    }
 }
 
 # =============================================================================

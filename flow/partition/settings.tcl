@@ -82,7 +82,7 @@ set boundary_margin 1.0
 # leaves room for an island that must stand off its planned site.
 set spare_plan {
     grid_um                   10
-    margin_um                 40
+    margin_um                 20
     island_um                 200
     register_island_um       400
     cells_per_island          900

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # count of cells, sets most of its islands. The partitions are obstacles.
 set spare_plan {
   grid_um                   20
-  margin_um                 40
+  margin_um                 20
   island_um                 200
   register_island_um        400
   cells_per_island          900
