@@ -333,6 +333,91 @@ TopMetal1 and do not cross the partitions. The grid uses TopMetal1 straps in
 the spine and TopMetal2 straps across the die, which join the partitions'
 TopMetal1 pins.
 
+5.3 Spare cells
+---------------
+
+Both levels carry islands of spare cells in their base layers, so that a
+fault or a late change found after the base layers are released can be
+mended by rewiring in the metal and via layers alone. An island is a compact
+group of cells in two or three adjacent rows. The mix follows the changes
+that the block can expect. ECO 1 of release 1.2 used 15 ``mux2``, 3 ``or2``
+and 3 buffers beside existing registers, so multiplexers are the largest
+share. A new register group needs scan flops of the design's own type, a
+clock gate with a test enable and a few gates for its next state and its
+enable, which a register island provides. The two kinds are given in the
+following table, with their tie cells.
+
+=================== ============================================ ======= ===========
+Island              Cells                                        Ties    Area (um2)
+=================== ============================================ ======= ===========
+Gate island         4 ``mux2_1``, 2 ``nand2_1``, 2 ``nor2_1``,   5       217.7
+                    2 ``inv_1``, ``xor2_1``, ``a21oi_1``,
+                    ``o21ai_1``, ``and2_1``, ``or2_1``,
+                    2 ``buf_2`` (17 cells in two rows)
+Register island     the gate island's cells, 2 ``sdfrbpq_1``     6       382.8
+                    and ``slgcp_1`` (20 cells in three rows)
+=================== ============================================ ======= ===========
+
+Every spare input is held by an ``sg13g2_tielo`` of its own island, with at
+most eight inputs on a tie, so that a change in metal cuts the tie's branch
+and connects a signal. No spare input is on a supply net, and every output
+is left open. In a register island both flops are clocked through the
+island's own clock gate, whose clock pin is on the nearest leaf of the
+``clk`` tree and whose enable and test enable are tied low. Each flop's data,
+scan input, scan enable and reset are tied low too, so it is held in reset
+with Q low. A flop with a tied clock pin would be an unclocked register for
+the timer, while a flop behind a gate with a tied-low enable is clocked and
+has no path. The gate's clock pin switches in every cycle, at about 3 uW at
+the typical corner, which bounds the number of register islands in the
+partition by its power goal.
+
+Spares are named ``spare_`` followed by the island and the cell, as below.
+
+=========================== ===================================================
+Name                        Object
+=========================== ===================================================
+``spare_gNN``               gate island NN
+``spare_rNN``               register island NN
+``spare_ISLAND_FUNCTION_K`` cell K of one function (``mux2``, ``nand2``,
+                            ``nor2``, ``inv``, ``xor2``, ``a21oi``, ``o21ai``,
+                            ``and2``, ``or2``, ``buf``, ``flop``, ``gate``,
+                            ``tie``)
+``spare_ISLAND_low_K``      the net of tie K
+``spare_rNN_gclk``          the gated clock of register island NN
+=========================== ===================================================
+
+Every register must lie within 200 um of an island and within 400 um of a
+register island. The distance is the routed length around the macros and,
+at the top, the partitions, within the register's own region (the
+partition's bands A, B and C with the east strip, and the top's spine),
+never a straight line across a macro that no wire crosses. The islands are
+placed by query of the placed rows and logic: first the fewest sites that
+bring every register within reach, with 20 um of the reach kept for an
+island that stands off its site, then further sites by the density of the
+placed cells, up to one island for every 900 placed cells and one register
+island for every 2,600. In the partition the utilization band of section 5.1
+holds where it conflicts with the distance rule. The counts that the layout
+gives are in run spares-01.
+
+The islands go in after global placement and scan stitching and before
+legalization, so that the logic is legalized around them and no spare
+joins a scan chain. They are placed fixed, and every spare cell but the
+flops and the clock gate is held from repair, resizing and buffer removal,
+since the tree builder stops on a held flop. Fill is placed around them.
+The scan chains keep the lengths of release 2.0, and every project check
+that counts flops or clock gates counts the spares apart.
+
+A change in metal alone uses the nearest island with enough free cells of
+the kinds needed. The tie branch of each input that the change uses is cut
+and the input is connected to its signal, and the output is connected to
+its loads. A new register takes a register island's flop, with its reset
+joined to the register's reset net and its scan input and scan enable
+either left tied, in which case the flop is listed as outside scan, or
+joined to a chain. The island's clock gate takes the group's enable on its
+``GATE`` pin and ``scan_en`` on its ``SCE`` pin. The changed layout is
+compared with the released one by sign-off's frozen check on the base
+layers, and the netlist again by the equivalence checks.
+
 6 Timing budgets
 ================
 

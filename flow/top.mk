@@ -350,3 +350,13 @@ top-image: $(TOP_BUILD)/final.def $(PARTITION_LEF) flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(PARTITION_LEF) IMAGE_DEF=$(TOP_BUILD)/final.def \
 	    IMAGE_PNG=$(abspath $(TOP_BUILD)/top.png) IMAGE_CLOCK_PNG=$(abspath $(TOP_BUILD)/clock.png) \
 	    openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# The macros and the spare islands alone, at each level, for the run records.
+# Islands narrower than a few pixels are not drawn, so the top is wide.
+.PHONY: spare-images
+spare-images: $(PARTITION_BUILD)/6_dpl.def $(TOP_BUILD)/5_place.def $(PARTITION_LEF) flow/common/image_spares.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PARTITION_BUILD)/6_dpl.def IMAGE_PNG=$(abspath $(PARTITION_BUILD)/spares.png) \
+	    IMAGE_WIDTH=600 openroad -no_init -no_splash -exit flow/common/image_spares.tcl > $(PARTITION_BUILD)/spares_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/5_place.def IMAGE_PNG=$(abspath $(TOP_BUILD)/spares.png) \
+	    PARTITION_LEF=$(PARTITION_LEF) IMAGE_WIDTH=1440 openroad -no_init -no_splash -exit flow/common/image_spares.tcl \
+	    > $(TOP_BUILD)/spares_image.log 2>&1
