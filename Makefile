@@ -120,7 +120,7 @@ $(eval $(call partition_stage,reports,flow/partition/reports.tcl,$(PART)/reports
 # Stages after placement read the settings of the tree and routing too.
 LATE_FLOW     := flow/partition/settings_late.tcl flow/partition/timing_reports.tcl $(PNR_HOOKS)
 
-$(eval $(call partition_stage,cts,flow/partition/cts.tcl,$(PART)/7_cts.$(PNR_DB_EXT),$(PART)/6_dpl.$(PNR_DB_EXT) $(LATE_FLOW)))
+$(eval $(call partition_stage,cts,flow/partition/cts.tcl,$(PART)/7_cts.$(PNR_DB_EXT),$(PART)/6_dpl.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/spares.tcl))
 $(eval $(call partition_stage,repair,flow/partition/repair_tree.tcl,$(PART)/8_repair.$(PNR_DB_EXT),$(PART)/7_cts.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl))
 $(eval $(call partition_stage,grt,flow/partition/grt.tcl,$(PART)/9_grt.$(PNR_DB_EXT),$(PART)/8_repair.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl))
 $(eval $(call partition_stage,drt,flow/partition/drt.tcl,$(PART)/10_drt.$(PNR_DB_EXT),$(PART)/9_grt.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl))

@@ -146,7 +146,8 @@ $(TOP_STAMPS)/top-dpl.hash: $(TOP_BUILD)/5_spares.odb flow/top/dpl.tcl $(TOP_SLO
 $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts.def &: $(TOP_STAMPS)/top-cts.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/6_cts.log)
 
-$(TOP_STAMPS)/top-cts.hash: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock.tcl tools/hooks/cts.tcl $(TOP_SLOW_ONLY)
+$(TOP_STAMPS)/top-cts.hash: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock.tcl flow/common/spares.tcl tools/hooks/cts.tcl \
+                            $(TOP_SLOW_ONLY)
 
 $(TOP_BUILD)/7_repair.odb: $(TOP_STAMPS)/top-repair.hash
 	$(TOP_STAGE_ENV) $(call place_and_route,flow/top/repair.tcl,$(TOP_BUILD)/7_repair.log)

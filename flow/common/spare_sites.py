@@ -19,6 +19,7 @@ class Layout:
         self.obstacles = []
         self.fixed = []
         self.cells = []
+        self.boxes = []
         self.masters = {}
         self.islands = []
         self.settings = {}
@@ -42,6 +43,7 @@ class Layout:
                     self.fixed.append(tuple(int(v) for v in values))
                 elif kind == "cell":
                     self.cells.append((int(values[0]), int(values[1]), int(values[2])))
+                    self.boxes.append(tuple(int(v) for v in values[3:7]))
                 elif kind == "master":
                     self.masters[values[0]] = int(values[1])
                 elif kind == "island":
@@ -139,7 +141,8 @@ def pack(widths, rows):
 
 
 class Rows:
-    """Row spans and the boxes that a new island must not overlap."""
+    """Row spans, the sites that the legalized cells take in each row, and
+    the boxes that a new island must not overlap."""
 
     def __init__(self, layout):
         self.layout = layout
@@ -150,6 +153,14 @@ class Rows:
             self.height = y1 - y0
         self.taken = list(layout.fixed) + list(layout.obstacles)
         self.origin = min(row[0] for row in layout.rows)
+        self.sites = int(math.ceil((max(row[2] for row in layout.rows) - self.origin) / layout.site)) + 1
+        self.used = {}
+        for x0, y0, x1, y1 in layout.boxes:
+            line = self.used.setdefault(y0, np.zeros(self.sites + 1, dtype=np.int32))
+            first = max((x0 - self.origin) // layout.site, 0)
+            last = min(-(-(x1 - self.origin) // layout.site), self.sites)
+            line[first:last] = 1
+        self.prefix = {y: np.concatenate(([0], np.cumsum(line))) for y, line in self.used.items()}
 
     def span(self, y, x0, x1):
         for rx0, rx1, orient in self.by_y.get(y, []):
@@ -157,43 +168,51 @@ class Rows:
                 return orient
         return None
 
-    def place(self, centre, lines, width, search):
-        """The legal footprint nearest to centre, as (x, y of the lowest row,
-        row orientations), or None."""
+    def overlap(self, y, x0, x1):
+        """Sites between x0 and x1 in row y that legalized cells take."""
+        if y not in self.prefix:
+            return 0
+        site = self.layout.site
+        first = (x0 - self.origin) // site
+        last = -(-(x1 - self.origin) // site)
+        prefix = self.prefix[y]
+        return int(prefix[min(last, len(prefix) - 1)] - prefix[max(first, 0)])
+
+    def place(self, centre, lines, width, search, penalty):
+        """The footprint within search of centre that overlaps the fewest
+        legalized cells, nearest first, as (x, y of the lowest row, row
+        orientations), or None. Legalization then moves few cells."""
         site = self.layout.site
         height = self.height
+        rows = len(lines)
         gap = 2 * site
         cx, cy = centre
-        window = (cx - search - width, cy - search - len(lines) * height,
-                  cx + search + width, cy + search + len(lines) * height)
+        window = (cx - search - width, cy - search - rows * height,
+                  cx + search + width, cy + search + rows * height)
         nearby = [box for box in self.taken
                   if box[0] < window[2] and window[0] < box[2] and box[1] < window[3] and window[1] < box[3]]
+        start = self.origin + int(round((cx - width / 2 - self.origin) / site)) * site
         best = None
-        for y in sorted(self.by_y, key=lambda y: abs(y + len(lines) * height / 2 - cy)):
-            rise = abs(y + len(lines) * height / 2 - cy)
-            if rise > search or (best is not None and rise >= best[0]):
+        for y in self.by_y:
+            rise = abs(y + rows * height / 2 - cy)
+            if rise > search:
                 continue
-            start = self.origin + int(round((cx - width / 2 - self.origin) / site)) * site
-            for shift in range(0, int(search // site) + 1):
-                if best is not None and rise + shift * site >= best[0]:
-                    break
-                found = None
-                for x in ((start,) if shift == 0 else (start + shift * site, start - shift * site)):
-                    orients = [self.span(y + index * height, x, x + width) for index in range(len(lines))]
-                    if None in orients:
-                        continue
-                    box = (x - gap, y, x + width + gap, y + len(lines) * height)
-                    if any(box[0] < b[2] and b[0] < box[2] and box[1] < b[3] and b[1] < box[3] for b in nearby):
-                        continue
-                    found = (x, orients)
-                    break
-                if found:
-                    best = (rise + shift * site, found[0], y, found[1])
-                    break
+            for shift in range(-int(search // site), int(search // site) + 1):
+                x = start + shift * site
+                orients = [self.span(y + index * height, x, x + width) for index in range(rows)]
+                if None in orients:
+                    continue
+                box = (x - gap, y, x + width + gap, y + rows * height)
+                if any(box[0] < b[2] and b[0] < box[2] and box[1] < b[3] and b[1] < box[3] for b in nearby):
+                    continue
+                taken = sum(self.overlap(y + index * height, x, x + width) for index in range(rows))
+                score = taken * penalty + rise + abs(shift) * site
+                if best is None or score < best[0]:
+                    best = (score, x, y, orients)
         if best is None:
             return None
         _, x, y, orients = best
-        self.taken.append((x, y, x + width, y + len(lines) * self.height))
+        self.taken.append((x, y, x + width, y + rows * self.height))
         return x, y, orients
 
 
@@ -270,9 +289,23 @@ def main():
     candidates = [(c, l) for c in range(0, grid.columns, 2) for l in range(0, grid.lines, 2)
                   if row_cells[c, l] and not grid.blocked[c, l]]
 
+    # An island stands among placed logic, and a register island among
+    # registers, whose clock leaves then pass close to its clock gate.
+    register_grid = np.zeros((grid.columns, grid.lines))
+    for x, y, register in layout.cells:
+        if register:
+            register_grid[grid.open_cell(x, y)] += 1
+    weight_grid = weight.reshape(grid.columns, grid.lines)
+
+    def near(counts, site, span):
+        c, l = site
+        return counts[max(c - span, 0):c + span + 1, max(l - span, 0):l + span + 1].sum()
+
     register_reach = int((settings["register_island_um"] * dbu - margin) // step)
     gate_reach = int((settings["island_um"] * dbu - margin) // step)
-    reaches = [grid.reach(site, register_reach) for site in candidates]
+    reach_of = {site: grid.reach(site, register_reach) for site in candidates}
+    register_candidates = [site for site in candidates if near(register_grid, site, 2) >= 2]
+    gate_candidates = [site for site in candidates if near(weight_grid, site, 1) >= 2]
 
     register_count = max(1, round(cells_total / settings["cells_per_register_island"]))
     island_count = max(register_count, round(cells_total / settings["cells_per_island"]))
@@ -280,18 +313,23 @@ def main():
     # Register islands first, at the register reach, then the rest at the
     # gate reach. Each kind first takes the fewest sites that bring every
     # register within reach, then sites by the placed cells up to its count.
+    reaches = [reach_of[site] for site in register_candidates]
     current = np.full(grid.columns * grid.lines, register_reach + 1, dtype=np.int32)
-    register_sites = cover(grid, candidates, reaches, registers, current, register_reach)
-    register_sites += choose(grid, candidates, reaches, weight, current,
+    register_sites = cover(grid, register_candidates, reaches, registers, current, register_reach)
+    register_sites += choose(grid, register_candidates, reaches, weight, current,
                              max(0, register_count - len(register_sites)), register_reach)
 
-    gate_reaches = [(cells[steps <= gate_reach], steps[steps <= gate_reach]) for cells, steps in reaches]
+    def within(site, limit):
+        cells, steps = reach_of[site]
+        return cells[steps <= limit], steps[steps <= limit]
+
     current = np.full(grid.columns * grid.lines, gate_reach + 1, dtype=np.int32)
     for site in register_sites:
-        cells, steps = gate_reaches[candidates.index(site)]
+        cells, steps = within(site, gate_reach)
         current[cells] = np.minimum(current[cells], steps)
-    gate_sites = cover(grid, candidates, gate_reaches, registers, current, gate_reach)
-    gate_sites += choose(grid, candidates, gate_reaches, weight, current,
+    gate_reaches = [within(site, gate_reach) for site in gate_candidates]
+    gate_sites = cover(grid, gate_candidates, gate_reaches, registers, current, gate_reach)
+    gate_sites += choose(grid, gate_candidates, gate_reaches, weight, current,
                          max(0, island_count - len(register_sites) - len(gate_sites)), gate_reach)
 
     # Footprints, register islands first since they are the larger
@@ -305,7 +343,7 @@ def main():
             lines, width = pack(widths, row_count)
             for index, site in enumerate(sites):
                 centre = grid.centre(*site)
-                placed = rows.place(centre, lines, width, search)
+                placed = rows.place(centre, lines, width, search, settings["overlap_um"] * dbu)
                 if placed is None:
                     sys.exit(f"spare_sites: no room for a {kind} island near "
                              f"({centre[0] / dbu:.1f}, {centre[1] / dbu:.1f}) um")

@@ -118,7 +118,7 @@ proc write_spare_layout {path settings} {
             continue
         }
         set register [expr {[$master isSequential] && ![string match *lgcp* [$master getName]]}]
-        puts $out "cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $register"
+        puts $out "cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $register $corners"
     }
 
     foreach kind {gate register} {
@@ -227,7 +227,6 @@ proc insert_spares {plan clock_net table} {
             if {$gate ne "NULL"} {
                 [$gate findITerm CLK] connect $clock_net
                 set gated [odb::dbNet_create $block "spare_${island}_gclk"]
-                $gated setSigType CLOCK
                 [$gate findITerm GCLK] connect $gated
                 foreach {inst function} $created {
                     if {$function eq "flop"} {
@@ -246,4 +245,105 @@ proc insert_spares {plan clock_net table} {
     close $out
     global_connect
     puts [format "SPARES %d gate islands, %d register islands" [dict get $counts gate] [dict get $counts register]]
+}
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+# The spare clock gates stay off the tree builder's sinks, which would give
+# each island a leaf of its own across sparse ground. They leave their net
+# before the tree is built and join the nearest leaf after it.
+proc detach_spare_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_r*_gate_* [$inst getName]]} {
+            [$inst findITerm CLK] disconnect
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# A spare gate joins the net of the tree that passes nearest to it, judged
+# by the places of the net's driver and loads, so that its wire stays short
+# and no leaf's slew suffers. Nets of memories and of spares, the held trunk
+# nets and full nets are passed over, and so is a net across a macro, which
+# no wire crosses. The spare flops do not care where on the tree they are.
+proc attach_spare_gates {gates fanout_limit} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads 0
+        set usable 1
+        set places [list [[$driver getInst] getLocation]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
+                set usable 0
+            }
+            lappend places [$inst getLocation]
+        }
+        if {$usable && $loads > 0 && $loads < $fanout_limit} {
+            dict set nets $net $places
+        }
+    }
+
+    foreach gate $gates {
+        lassign [$gate getLocation] gate_x gate_y
+        set best ""
+        dict for {net places} $nets {
+            foreach place $places {
+                lassign $place x y
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {($best eq "" || $distance < $best_distance) && ![across_macro $macros $gate_x $gate_y $x $y]} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no clock net for [$gate getName]"
+        }
+        [$gate findITerm CLK] connect $best
+        set places [dict get $nets $best]
+        if {[llength $places] >= $fanout_limit} {
+            dict unset nets $best
+        } else {
+            dict lappend nets $best [list $gate_x $gate_y]
+        }
+        puts [format "SPARES %s on %s, %.1f um from its nearest pin" [$gate getName] [$best getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+}
+
+# A macro lies across the way between two points where it spans the
+# vertical gap between them and reaches into their horizontal span.
+proc across_macro {macros x1 y1 x2 y2} {
+    set low  [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    foreach box $macros {
+        if {[$box yMin] >= $low && [$box yMax] <= $high &&
+            [$box xMin] < max($x1, $x2) && [$box xMax] > min($x1, $x2)} {
+            return 1
+        }
+    }
+    return 0
 }

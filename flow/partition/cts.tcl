@@ -7,6 +7,7 @@ source flow/partition/settings.tcl
 source flow/partition/settings_late.tcl
 source flow/common/checks.tcl
 source flow/partition/timing_reports.tcl
+source flow/common/spares.tcl
 
 read_db $build/6_dpl.odb
 read_constraints $sdc_func
@@ -36,6 +37,7 @@ proc place_in_lane {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+set spare_gates [detach_spare_gates]
 set clock_net [[$block findBTerm clk] getNet]
 set sinks     [$clock_net getITerms]
 
@@ -286,6 +288,12 @@ foreach {prefix orient band} $macro_stack {
     puts [format "CTS %s: %d read registers from %.3f ns, clock on %s at %.3f ns%s" $prefix [llength $registers] \
         $earliest [$target getName] [net_arrival $target] [expr {$gated_reads ? " (read registers gated)" : ""}]]
 }
+
+# =============================================================================
+# Spare clock gates
+# =============================================================================
+
+attach_spare_gates $spare_gates $tree_cluster_size
 
 global_connect
 detailed_placement

@@ -78,16 +78,19 @@ set boundary_margin 1.0
 # =============================================================================
 
 # Islands follow the placed cells, one for each 900 and a register island for
-# each 2,600, and more where a register would lie beyond reach. The margin
-# leaves room for an island that must stand off its planned site.
+# each 2,600, and more where a register would lie beyond reach. An island
+# stands within 30 um of its site where it overlaps the fewest legalized
+# cells, each site taken counting as 5 um of distance, so that legalization
+# moves little, and the margin keeps the reach for that and for the grid.
 set spare_plan {
     grid_um                   10
-    margin_um                 20
+    margin_um                 40
     island_um                 200
     register_island_um       400
     cells_per_island          900
     cells_per_register_island 2600
-    search_um                 100
+    search_um                 30
+    overlap_um                5
 }
 
 # =============================================================================

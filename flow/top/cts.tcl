@@ -4,6 +4,7 @@
 
 source flow/top/load.tcl
 source flow/top/clock.tcl
+source flow/common/spares.tcl
 resume 5_place
 
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
@@ -17,6 +18,7 @@ set micron [$block getDbUnitsPerMicron]
 # Sinks of clk
 # ----------------------------------------------------------------------------
 
+set spare_gates [detach_spare_gates]
 set clock_net [[$block findBTerm clk] getNet]
 set partition_pins {}
 set spine_sinks {}
@@ -294,6 +296,12 @@ foreach arm $arms {
     incr index
   }
 }
+# ----------------------------------------------------------------------------
+# Spare clock gates
+# ----------------------------------------------------------------------------
+
+attach_spare_gates $spare_gates $tree_cluster_size
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} {

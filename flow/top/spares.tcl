@@ -16,12 +16,13 @@ set block [ord::get_db_block]
 # count of cells, sets most of its islands. The partitions are obstacles.
 set spare_plan {
   grid_um                   20
-  margin_um                 20
+  margin_um                 40
   island_um                 200
   register_island_um        400
   cells_per_island          900
   cells_per_register_island 2600
-  search_um                 100
+  search_um                 30
+  overlap_um                5
 }
 
 file mkdir $reports/spares
