@@ -245,6 +245,32 @@ check-floorplan-cases:
 	  | grep '^FAIL  floorplan/partition/chains'
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The insertion stage of each level lists every spare it placed.
+PARTITION_SPARES ?= $(PARTITION_BUILD)/reports/spares/inserted.tsv
+TOP_SPARES       ?= $(TOP_BUILD)/reports/spares/inserted.tsv
+SPARE_CASES      := tests/checks/bad/spares
+
+.PHONY: check-spares check-spares-placed check-spares-cases
+
+check-spares-placed: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def $(PARTITION_LEF)
+	$(PYTHON) scripts/check_spares.py --level rx_partition --def $(PARTITION_PLACED) --inserted $(PARTITION_SPARES)
+	$(PYTHON) scripts/check_spares.py --level rx_top --def $(TOP_BUILD)/5_place.def --lef $(PARTITION_LEF) \
+	  --inserted $(TOP_SPARES)
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py --level rx_partition --def $(PARTITION_BUILD)/final.def \
+	  --inserted $(PARTITION_SPARES)
+	$(PYTHON) scripts/check_spares.py --level rx_top --def $(TOP_BUILD)/final.def --lef $(PARTITION_LEF) \
+	  --inserted $(TOP_SPARES)
+
+# The faulty layouts fail in check-bad-inputs, and the good one must pass.
+check-spares-cases:
+	$(PYTHON) scripts/check_spares.py --level rx_partition --def $(SPARE_CASES)/good.def --inserted $(SPARE_CASES)/good.tsv
+
+# ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
@@ -285,7 +311,8 @@ check-loop:
 ci-proofs:
 	$(MAKE) -j$(THREADS) prove-mutants
 
-ci: ci-partition ci-early check-floorplan ci-checks ci-proofs check-loop check-crossing ci-function
+ci: ci-partition ci-early check-floorplan check-spares-cases check-spares-placed ci-checks ci-proofs check-loop \
+    check-crossing ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
 # then each level's sign-off and the project's own checks

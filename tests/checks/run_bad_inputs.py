@@ -17,6 +17,7 @@ ROUTER = os.environ.get("CHECK_ROUTER")
 OUT = os.environ.get("CHECKS", "build/checks") + "/bad"
 BAD = "tests/checks/bad"
 FLAT = f"{BAD}/flat"
+SPARES = f"{BAD}/spares"
 
 # A case that runs past this has missed, since a hung check never fails.
 CASE_TIMEOUT_S = 1800
@@ -33,6 +34,12 @@ FLAT_TOP = ["scripts/check_flat_timing.py", "--level", "rx_top", "--netlist", f"
             "--block-spef", f"{FLAT}/rx_partition.spef", "--modes", "func"]
 FLAT_PARTITION = ["scripts/check_flat_timing.py", "--level", "rx_partition", "--netlist", f"{FLAT}/rx_partition.v",
                   "--spef", f"{FLAT}/rx_partition.spef", "--modes", "func"]
+
+def spares(case, table=None):
+    """Spare check on one of the small partition layouts."""
+    return ["scripts/check_spares.py", "--level", "rx_partition", "--def", f"{SPARES}/{case}.def",
+            "--inserted", f"{SPARES}/{table or case}.tsv"]
+
 
 # Copies of the sources in the repository's layout, as the patched copy of an
 # ECO is: folders to copy and a patch to apply
@@ -181,6 +188,29 @@ CASES = [
       "--power", f"{BAD}/power/instances_short.tsv", "--activity", f"{BAD}/power/activity.tcl",
       "--out", f"{OUT}/power_short.txt"],
      [r"instances_short.tsv:3: cannot parse"]),
+    ("spares, spare NAND input on VSS",
+     spares("supply"),
+     [r"^FAIL  spares/rx_partition/inputs ", r"spare_g00_nand2_1/B on supply net VSS"]),
+    ("spares, spare buffer driving a register",
+     spares("loaded"),
+     [r"^FAIL  spares/rx_partition/outputs ", r"spare_g01_buf_0/X loaded on eco_fix: reg_c1/D"]),
+    ("spares, register moved 322 um from the nearest island",
+     spares("far"),
+     [r"^FAIL  spares/rx_partition/island ", r"reg_b1: 322 um of wire", r"^PASS  spares/rx_partition/register_island "]),
+    ("spares, band C islands removed, the nearest one across the memory",
+     spares("across"),
+     [r"reg_c0: 9\d\d um of wire from spare_r00, 148 um straight to spare_g00"]),
+    ("spares, spare moved and resized after insertion",
+     spares("repaired"),
+     [r"spare_g00_inv_1: at \(328.800, 372.000\), inserted at \(328.320, 372.000\)",
+      r"spare_r00_flop_1: sg13g2_sdfrbpq_2, inserted as sg13g2_sdfrbpq_1"]),
+    ("spares, layout without spares",
+     ["scripts/check_spares.py", "--level", "rx_partition", "--def", "tests/cases/floorplan/planned.def",
+      "--inserted", f"{SPARES}/good.tsv"],
+     [r"^FAIL  spares/rx_partition  no spare found"]),
+    ("spares, missing inserted table",
+     spares("good", "absent"),
+     [r"^FAIL  spares/rx_partition  cannot read: .*absent.tsv"]),
 ]
 
 
