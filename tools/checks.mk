@@ -50,8 +50,8 @@ TOP_ROUTED         ?= $(TOP_BUILD)/final.def
 .PHONY: checks check-reset check-scan check-grade check-flat check-clock-layers check-rules check-memory-access \
         check-crossing check-bad-inputs
 
-checks: check-reset check-scan check-grade check-flat check-clock-layers check-rules check-memory-access \
-        check-crossing check-bad-inputs
+checks: check-reset check-scan check-grade check-flat check-clock-layers check-spares check-rules \
+        check-memory-access check-crossing check-bad-inputs
 
 check-reset:
 	$(PYTHON) scripts/check_reset.py --level rx_partition --simulator '$(CHECK_SIM)' \
