@@ -44,7 +44,7 @@ KINDS = {"g": "gate", "r": "register"}
 TIE_FANOUT = 8
 
 SPARE = re.compile(r"spare_([gr])(\d\d)_([a-z0-9]+)_(\d+)$")
-TIE_NET = re.compile(r"spare_([gr]\d\d)_tie_(\d+)$")
+TIE_NET = re.compile(r"spare_([gr]\d\d)_low_(\d+)$")
 GCLK_NET = re.compile(r"spare_([gr]\d\d)_gclk$")
 
 # Spread limits
@@ -278,7 +278,7 @@ def check_inputs(layout, islands, pins, found):
                     faults.append(f"{name}/{pin} on supply net {net}")
                 elif not tie or tie[1] != island:
                     faults.append(f"{name}/{pin} on {net or 'no net'}, not a tie net of spare_{island}")
-                elif (net, "L_LO") not in layout.nets[net]:
+                elif (f"spare_{island}_tie_{tie[2]}", "L_LO") not in layout.nets[net]:
                     faults.append(f"{name}/{pin} on {net}, which its tie cell does not drive")
     found.item("inputs", faults, "every spare input on a tie net of its own island")
 
@@ -298,8 +298,8 @@ def check_outputs(layout, islands, pins, found):
                 others = [end for end in layout.nets.get(net, []) if end != (name, pin)]
                 if function == "tie":
                     ties += 1
-                    if net != f"spare_{island}_tie_{index}":
-                        faults.append(f"{name}/{pin} drives {net or 'no net'}, expected spare_{island}_tie_{index}")
+                    if net != f"spare_{island}_low_{index}":
+                        faults.append(f"{name}/{pin} drives {net or 'no net'}, expected spare_{island}_low_{index}")
                         continue
                     if len(others) > TIE_FANOUT:
                         faults.append(f"{net}: {len(others)} loads, at most {TIE_FANOUT}")

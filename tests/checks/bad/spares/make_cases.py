@@ -66,7 +66,7 @@ def island(name, west, south):
         inputs += [(instance, pin) for pin in PINS.get(cell, [])]
     nets = {}
     for index in range(ties):
-        nets[f"spare_{name}_tie_{index}"] = [(f"spare_{name}_tie_{index}", "L_LO")] + inputs[8 * index:8 * index + 8]
+        nets[f"spare_{name}_low_{index}"] = [(f"spare_{name}_tie_{index}", "L_LO")] + inputs[8 * index:8 * index + 8]
     if name.startswith("r"):
         nets[f"spare_{name}_gclk"] = [(f"spare_{name}_gate_0", "GCLK"), (f"spare_{name}_flop_0", "CLK"),
                                       (f"spare_{name}_flop_1", "CLK")]
