@@ -9,28 +9,62 @@ import sys
 from pathlib import Path
 
 from simulation import CheckError, simulate, sources
+from spares import spare_flops
 
 CHAINS = {"rx_partition": 8, "rx_top": 9}
 SHIFT = re.compile(r"^SHIFT (\d+) ([01xXzZ]+) ([01xXzZ]+)$")
+SPARES = re.compile(r"^SPARES (\d+) ([01xXzZ]+)$")
 MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)(.*?)^\s*endmodule", re.S | re.M)
-INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
+
+
+def unescape(name):
+    return name[1:].strip() if name.startswith("\\") else name
 
 
 def scan_flops(netlists, top):
-    """Scan flops under the top module, each hardened copy counted."""
+    """Scan flops under the top module, each hardened copy counted, and the
+    paths of the spare flops, which are counted apart."""
     modules = {}
     for path in netlists:
         for name, body in MODULE.findall(Path(path).read_text(errors="replace")):
-            modules[name] = [cell for cell, _ in INSTANCE.findall(body)]
+            instances = {}
+            for cell, instance, connections in INSTANCE.findall(body):
+                if cell not in KEYWORDS:
+                    instances[unescape(instance)] = (cell, {pin: unescape(net) for pin, net in CONNECTION.findall(connections)})
+            modules[unescape(name)] = instances
     if top not in modules:
         raise CheckError(f"no module {top} in {', '.join(netlists)}")
 
-    def count(name):
-        cells = modules[name]
-        own = sum(1 for cell in cells if cell.startswith("sg13g2_sdf"))
-        return own + sum(count(cell) for cell in cells if cell in modules)
+    # A spare flop is held in reset on no chain, so it is known by its name
+    # and its island's wiring and left out of the chained count.
+    def count(name, path):
+        instances = modules[name]
+        spares = spare_flops(instances)
+        flops = sum(1 for instance, (cell, _) in instances.items()
+                    if cell.startswith("sg13g2_sdf") and instance not in spares)
+        paths = [f"{path}.{instance}" for instance in sorted(spares)]
+        for instance, (cell, _) in instances.items():
+            if cell in modules:
+                inner, inner_paths = count(cell, f"{path}.{instance}")
+                flops += inner
+                paths += inner_paths
+        return flops, paths
 
-    return count(top)
+    return count(top, "dut")
+
+
+def spare_watch(paths, harness, out):
+    """Module shift_spares, whose q holds a leading zero and the Q of every spare flop."""
+    bits = ["1'b0"] + [f"{harness}.{path}.Q" for path in paths]
+    text = ["module shift_spares;", f"  wire [{len(paths)}:0] q;", "  assign q = {" + ",\n               ".join(bits) + "};",
+            "endmodule", ""]
+    target = Path(out, "shift_spares.sv")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("\n".join(text))
+    return target
 
 
 def chain_length(inputs, outputs, least_overlap=32):
@@ -74,11 +108,12 @@ def main():
 
     try:
         expected = read_lengths(args.lengths, chains) if args.lengths else None
-        flops = scan_flops(args.netlist, args.level)
+        flops, spares = scan_flops(args.netlist, args.level)
         if flops == 0:
             raise CheckError("the netlist holds no scan flop")
         cycles = flops + 64
         files = sources(args.level, args.harness or f"tests/checks/{top}.sv", args.netlist)
+        files.insert(-1, spare_watch(spares, top, args.out))
         lines = simulate(args.simulator, top, files, args.out, args.seconds,
                          [f"+cycles={cycles}", f"+seed={args.seed}"])
     except (CheckError, OSError) as error:
@@ -89,7 +124,16 @@ def main():
     inputs = [[] for _ in range(chains)]
     outputs = [[] for _ in range(chains)]
     unread = []
+    watched, released = 0, set()
     for line in lines:
+        if line.startswith("SPARES"):
+            match = SPARES.match(line)
+            if not match or len(match[2]) != len(spares) + 1:
+                unread.append(line)
+                continue
+            watched += 1
+            released |= {spares[index - 1] for index, bit in enumerate(match[2]) if index and bit != "0"}
+            continue
         if not line.startswith("SHIFT") or line == "SHIFT DONE":
             continue
         match = SHIFT.match(line)
@@ -122,11 +166,18 @@ def main():
     if all(lengths) and chained != flops:
         failed = True
         print(f"FAIL  scan/{args.level}/flops  the chains hold {chained} flops, the netlist {flops}")
+    if spares or watched != cycles:
+        held = watched == cycles and not released
+        failed |= not held
+        print(f"{'PASS' if held else 'FAIL'}  scan/{args.level}/spares  {len(spares)} spare flops "
+              f"{'held low' if held else 'not held low'} in {watched} of {cycles} cycles" +
+              (f", such as {', '.join(sorted(released)[:3])}" if released else ""))
     for text in unread[:5]:
         print(f"      unread line: {text}")
     if not done or len(inputs[0]) != cycles:
         print(f"      the harness printed {len(inputs[0])} of {cycles} cycles")
-    print(f"SCAN {'FAIL' if failed else 'PASS'} {args.level}: {chains} chains, {flops} scan flops, {cycles} shift cycles")
+    print(f"SCAN {'FAIL' if failed else 'PASS'} {args.level}: {chains} chains, {flops} scan flops, "
+          f"{len(spares)} spare flops apart, {cycles} shift cycles")
     return 1 if failed else 0
 
 

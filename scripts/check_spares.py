@@ -4,48 +4,18 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import csv
 import math
 import os
 import re
 import sys
 from array import array
-from collections import Counter, defaultdict, deque
+from collections import defaultdict, deque
 from pathlib import Path
 
 from check_clock_layers import ReadError, section
+from spares import KINDS, MIXES, SPARE, TIE_FANOUT, TIE_NET
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
-
-# ----------------------------------------------------------------------------
-# Island contract
-# ----------------------------------------------------------------------------
-
-# Function: cell, count in the island
-GATE_MIX = {
-    "mux2":  ("sg13g2_mux2_1", 4),
-    "nand2": ("sg13g2_nand2_1", 2),
-    "nor2":  ("sg13g2_nor2_1", 2),
-    "inv":   ("sg13g2_inv_1", 2),
-    "xor2":  ("sg13g2_xor2_1", 1),
-    "a21oi": ("sg13g2_a21oi_1", 1),
-    "o21ai": ("sg13g2_o21ai_1", 1),
-    "and2":  ("sg13g2_and2_1", 1),
-    "or2":   ("sg13g2_or2_1", 1),
-    "buf":   ("sg13g2_buf_2", 2),
-    "tie":   ("sg13g2_tielo", 5),
-}
-
-# A tie net holds at most eight inputs: 36 in a gate island, 46 in a
-# register island.
-REGISTER_MIX = dict(GATE_MIX, flop=("sg13g2_sdfrbpq_1", 2), gate=("sg13g2_slgcp_1", 1), tie=("sg13g2_tielo", 6))
-MIXES = {"g": GATE_MIX, "r": REGISTER_MIX}
-KINDS = {"g": "gate", "r": "register"}
-TIE_FANOUT = 8
-
-SPARE = re.compile(r"spare_([gr])(\d\d)_([a-z0-9]+)_(\d+)$")
-TIE_NET = re.compile(r"spare_([gr]\d\d)_low_(\d+)$")
-GCLK_NET = re.compile(r"spare_([gr]\d\d)_gclk$")
 
 # Spread limits
 ISLAND_UM = 200.0

@@ -42,8 +42,12 @@ module rx_top_shift_tb;
     .scan_out   (scan_out)
   );
 
+  // The check writes shift_spares, whose q holds the Q pin of every spare
+  // flop behind a leading zero.
+  shift_spares spares ();
+
   // Each line holds the bits that the next rising edge takes and what the
-  // chains put out before that edge.
+  // chains put out before that edge. Every spare flop is held in reset.
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("seed=%d", seed));
@@ -53,6 +57,7 @@ module rx_top_shift_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #(SHIFT_PERIOD / 4);
       $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);
+      $display("SPARES %0d %b", cycle, spares.q);
       @(negedge clk);
       scan_in = 9'($urandom());
     end
