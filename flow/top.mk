@@ -236,13 +236,17 @@ check-floorplan-top: $(TOP_BUILD)/5_place.def
 	  --lef $(PARTITION_LEF) --settings flow/top/place.tcl --boundary $(TOP_BUILD)/reports/boundary_slack.txt
 
 # Each faulty copy of the planned floorplan must fail its own item, and the
-# planned one must pass it.
+# planned one must pass it. A spare island's flops stay off the chains, and
+# a loose flop beside them must still fail.
 check-floorplan-cases:
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/planned.def --only orientation chains
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/sbuf1_flipped.def --only orientation \
 	  | grep '^FAIL  floorplan/partition/orientation/u_sbuf1'
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/chain3_open.def --only chains \
 	  | grep '^FAIL  floorplan/partition/chains'
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/spares.def --only scan_flops chains
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/spares_loose.def --only chains \
+	  | grep '^FAIL  floorplan/partition/chains .* 1 scan flops on none, such as loose_reg'
 
 # ----------------------------------------------------------------------------
 # Spare cells

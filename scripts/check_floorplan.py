@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+from spares import spare_flops
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_CELLS = re.compile(r"sg13g2_sdf")
@@ -257,10 +259,19 @@ def trace_chains(design, sizes, classes, count, found):
     for net, ends in design.nets.items():
         for inst, pin in ends:
             by_pin[(inst, pin)] = net
-    flops = {name for name, (master, _) in design.components.items() if FLOPS.match(master)}
+
+    # Spare flops are held in reset on no chain, so they are known by name
+    # and island wiring and counted apart.
+    pins = {name: (master, {}) for name, (master, _) in design.components.items()}
+    for net, ends in design.nets.items():
+        for inst, pin in ends:
+            if inst in pins and len(ends) > 1:
+                pins[inst][1][pin] = net
+    spares = spare_flops(pins)
+    flops = {name for name, (master, _) in design.components.items() if FLOPS.match(master) and name not in spares}
     plain = sorted(name for name in flops if not SCAN_CELLS.match(design.components[name][0]))
-    found.item("scan_flops", not plain, f"{len(flops)} flops, {len(plain)} of them without scan" +
-               (f", such as {', '.join(plain[:3])}" if plain else ""))
+    found.item("scan_flops", not plain, f"{len(flops)} flops, {len(plain)} of them without scan, "
+               f"{len(spares)} spare flops apart" + (f", such as {', '.join(plain[:3])}" if plain else ""))
     chained, broken = set(), []
     for index in range(count):
         start, end = f"scan_in[{index}]", f"scan_out[{index}]"
@@ -283,7 +294,7 @@ def trace_chains(design, sizes, classes, count, found):
     loose = sorted(name for name in flops if SCAN_CELLS.match(design.components[name][0]) and name not in chained)
     found.item("chains", not broken and not loose,
                f"{count - len(broken)} of {count} chains run from scan_in to scan_out, {len(loose)} scan flops on none" +
-               (f": {'; '.join(broken[:3])}" if broken else ""))
+               (f", such as {', '.join(loose[:3])}" if loose else "") + (f": {'; '.join(broken[:3])}" if broken else ""))
 
 
 def check_partition(design, sizes, classes, found):
