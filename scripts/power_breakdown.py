@@ -6,14 +6,16 @@
 
 Classes are gated flops (clocked behind a clock gate), free-running flops,
 memories, hardened blocks, clock tree (buffers, inverters and gates on clock
-nets) and other logic. A free-running flop whose output changes in fewer
-than 10% (or 1%) of cycles is counted as low-activity.
+nets), spare cells and other logic. A free-running flop whose output changes
+in fewer than 10% (or 1%) of cycles is counted as low-activity.
 """
 
 import argparse
 import collections
 import re
 import sys
+
+from spares import spare_cells
 
 FLOP = re.compile(r"sg13g2_s?dfr")
 GATE = "sg13g2_slgcp_1"
@@ -103,7 +105,10 @@ def classify(instances, clock_ports):
         for pin, net in pins.items():
             readers[net].append((name, pin))
 
-    kinds = {}
+    # Spare cells are known by name and island wiring. Their clock gate is
+    # held closed, so the trace stops there, and a flop on its gated clock
+    # that is not a spare has no clock.
+    kinds = {name: "spares" for name in spare_cells(instances)}
     clocks = {}
     pending = [(port, port, False) for port in clock_ports]
     seen = set()
@@ -114,6 +119,8 @@ def classify(instances, clock_ports):
         seen.add(net)
         for name, pin in readers[net]:
             cell, pins = instances[name]
+            if kinds.get(name) == "spares":
+                continue
             if cell == GATE and pin == "CLK":
                 kinds[name] = "clock tree"
                 pending.append((clock, pins["GCLK"], True))
@@ -216,7 +223,7 @@ def main():
     if abs(sum(classes.values()) - total) > 1e-9 + 1e-6 * total:
         fail("classes do not add up to the total")
 
-    order = ["gated flops", "free-running flops", "memories", "partitions", "clock tree", "other logic"]
+    order = ["gated flops", "free-running flops", "memories", "partitions", "clock tree", "spares", "other logic"]
     lines = [f"total {total * 1e3:.3f} mW, {len(instances)} instances, clock {cycles_per_second / 1e6:.1f} MHz", ""]
     lines.append(f"{'class':<20} {'cells':>7} {'mW':>9}")
     for kind in order:
