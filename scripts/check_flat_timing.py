@@ -12,6 +12,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from spares import read_modules, spare_flops
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
 
@@ -40,7 +42,16 @@ ROUNDING_NS = 0.0002
 # =============================================================================
 
 
-def session(args, mode, role, out):
+def spare_pins(args):
+    """Clock pins of the spare flops, as the timer names them."""
+    modules = read_modules([args.netlist] + ([args.block_netlist] if args.block_netlist else []))
+    pins = [f"{flop}/CLK" for flop in sorted(spare_flops(modules.get(args.level, {})))]
+    for copy in COPIES[args.level]:
+        pins += [f"{copy}/{flop}/CLK" for flop in sorted(spare_flops(modules.get("rx_partition", {})))]
+    return pins
+
+
+def session(args, mode, role, out, spares):
     corner, memory_corner = CORNERS[role]
     macros = [name for name in json.loads(Path(f"designs/{args.level}.json").read_text())["macros"] if name.startswith("RM_")]
     libraries = [PLATFORM / f"sg13g2_stdcell_{corner}.lib"]
@@ -59,7 +70,7 @@ def session(args, mode, role, out):
                        CHECK_TOP=args.level, CHECK_SPEF=str(spef), CHECK_BLOCK_SPEF=str(block_spef or ""),
                        CHECK_COPIES=" ".join(COPIES[args.level]), CHECK_SDC=str(sdc), CHECK_CLOCK="clk",
                        CHECK_RESULT_PORTS=RESULT_PORTS[args.level], CHECK_RESULT_SETUP=str(RESULT_SETUP_NS),
-                       CHECK_RESULT_HOLD=str(RESULT_HOLD_NS), CHECK_OUT=str(out))
+                       CHECK_RESULT_HOLD=str(RESULT_HOLD_NS), CHECK_OUT=str(out), CHECK_SPARES=str(spares))
     words = [word.format(script="scripts/flat_timing.tcl") for word in shlex.split(args.timer)]
     try:
         run = subprocess.run(words, env=environment, capture_output=True, text=True, timeout=args.seconds)
@@ -81,7 +92,7 @@ def session(args, mode, role, out):
 
 def read_report(log, out):
     """Figures and listed pins from the timer's output, and the sinks it wrote."""
-    report = {"figures": {}, "unreached": [], "falling": [], "unclocked": [], "result": {},
+    report = {"figures": {}, "unreached": [], "falling": [], "unclocked": [], "result": {}, "spares": [],
               "launch": {"setup": {}, "hold": {}}, "sinks": {}, "unparsed": [], "unlaunched": []}
     patterns = [
         (r"FIGURE (\w+) (-?[0-9.]+(?:e[-+]?\d+)?)", lambda m: report["figures"].__setitem__(m[1], float(m[2]))),
@@ -89,9 +100,10 @@ def read_report(log, out):
         (r"FALLING (\S+)", lambda m: report["falling"].append(m[1])),
         (r"UNCLOCKED (\S+)", lambda m: report["unclocked"].append(m[1])),
         (r"RESULT (-?[0-9.]+) (\S+)", lambda m: report["result"].__setitem__(m[2], float(m[1]))),
+        (r"SPARE (\S+)", lambda m: report["spares"].append(m[1])),
     ]
     for line in log.splitlines():
-        if not re.match(r"(FIGURE|UNREACHED|FALLING|UNCLOCKED|RESULT) ", line):
+        if not re.match(r"(FIGURE|UNREACHED|FALLING|UNCLOCKED|RESULT|SPARE) ", line):
             continue
         for pattern, store in patterns:
             match = re.fullmatch(pattern, line)
@@ -274,6 +286,15 @@ def main():
     parser.add_argument("--seconds", type=int, default=1800)
     args = parser.parse_args()
 
+    try:
+        spares = spare_pins(args)
+    except OSError as error:
+        print(f"FAIL  flat/{args.level}  cannot read: {error}")
+        return 1
+    listing = Path(args.out) / "spares.txt"
+    listing.parent.mkdir(parents=True, exist_ok=True)
+    listing.write_text("".join(f"{pin}\n" for pin in spares))
+
     failed = False
     for mode in args.modes:
         for role in CORNERS:
@@ -281,7 +302,7 @@ def main():
             out = Path(args.out) / mode / role
             out.mkdir(parents=True, exist_ok=True)
             (out / "sinks.txt").unlink(missing_ok=True)
-            log, error = session(args, mode, role, out)
+            log, error = session(args, mode, role, out, listing)
             if log is None:
                 print(f"FAIL  {item}  {error}")
                 failed = True
@@ -292,6 +313,8 @@ def main():
             print(f"{'FAIL' if faults else 'PASS'}  {item}  {summary(report, args.level)}")
             for (group, kind), times in sorted(groups(report["sinks"], COPIES[args.level]).items()):
                 print(f"      {group:8} {len(times):6} {PLURAL[kind]:9} {min(times):.3f} to {max(times):.3f} ns")
+            if spares:
+                print(f"      {len(spares)} spare flops apart, {len(report['spares'])} of them among the timer's registers")
             for fault in faults:
                 print(f"      {fault}")
             failed |= bool(faults)

@@ -9,32 +9,17 @@ import sys
 from pathlib import Path
 
 from simulation import CheckError, simulate, sources
-from spares import spare_flops
+from spares import read_modules, spare_flops
 
 CHAINS = {"rx_partition": 8, "rx_top": 9}
 SHIFT = re.compile(r"^SHIFT (\d+) ([01xXzZ]+) ([01xXzZ]+)$")
 SPARES = re.compile(r"^SPARES (\d+) ([01xXzZ]+)$")
-MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)(.*?)^\s*endmodule", re.S | re.M)
-INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
-KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
-
-
-def unescape(name):
-    return name[1:].strip() if name.startswith("\\") else name
 
 
 def scan_flops(netlists, top):
     """Scan flops under the top module, each hardened copy counted, and the
     paths of the spare flops, which are counted apart."""
-    modules = {}
-    for path in netlists:
-        for name, body in MODULE.findall(Path(path).read_text(errors="replace")):
-            instances = {}
-            for cell, instance, connections in INSTANCE.findall(body):
-                if cell not in KEYWORDS:
-                    instances[unescape(instance)] = (cell, {pin: unescape(net) for pin, net in CONNECTION.findall(connections)})
-            modules[unescape(name)] = instances
+    modules = read_modules(netlists)
     if top not in modules:
         raise CheckError(f"no module {top} in {', '.join(netlists)}")
 

@@ -104,6 +104,17 @@ foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
     puts "FALLING [get_full_name $pin]"
 }
 
+# Spare flops are held in reset behind a closed clock gate, so they are
+# listed apart and kept out of the sinks and figures.
+set spare_pins [dict create]
+if {$env(CHECK_SPARES) ne ""} {
+    set handle [open $env(CHECK_SPARES)]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set spare_pins $name 1
+    }
+    close $handle
+}
+
 set sinks [open $out/sinks.txt w]
 set count(flop) 0
 set count(memory) 0
@@ -113,6 +124,10 @@ set earliest_late 1e9
 set earliest_early 1e9
 set late_at [dict create]
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[dict exists $spare_pins [get_full_name $pin]]} {
+        puts "SPARE [get_full_name $pin]"
+        continue
+    }
     set cell [get_lib_cells -of_objects [$pin instance]]
     if {[get_property $cell is_memory]} {
         set kind memory

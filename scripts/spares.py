@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import re
+from pathlib import Path
 
 # ----------------------------------------------------------------------------
 # Island contract
@@ -35,6 +36,33 @@ TIE_NET = re.compile(r"spare_([gr]\d\d)_low_(\d+)$")
 
 # Output pins of the kit's cells
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI"}
+
+MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)(.*?)^\s*endmodule", re.S | re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
+
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+def unescape(name):
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def read_modules(paths):
+    """{module: {instance: (cell, {pin: net})}} of structural netlists."""
+    modules = {}
+    for path in paths:
+        for name, body in MODULE.findall(Path(path).read_text(errors="replace")):
+            instances = {}
+            for cell, instance, connections in INSTANCE.findall(body):
+                if cell not in KEYWORDS:
+                    instances[unescape(instance)] = (cell, {pin: unescape(net)
+                                                            for pin, net in CONNECTION.findall(connections)})
+            modules[unescape(name)] = instances
+    return modules
 
 
 # ----------------------------------------------------------------------------
