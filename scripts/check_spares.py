@@ -505,7 +505,7 @@ def check_inserted(layout, islands, table, found):
                           f"inserted at ({x / layout.dbu:.3f}, {y / layout.dbu:.3f})")
         if location[2] != orientation:
             faults.append(f"{name}: {location[2]}, inserted {orientation}")
-    found.item("inserted", faults, f"{len(present)} spares against {len(table)} inserted, "
+    found.item("inserted", faults, f"{len(present):,} spares against {len(table):,} inserted, "
                                    f"by name, cell, place and orientation")
 
 
