@@ -31,12 +31,15 @@ def scan_flops(netlists, top):
         flops = sum(1 for instance, (cell, _) in instances.items()
                     if cell.startswith("sg13g2_sdf") and instance not in spares)
         paths = [f"{path}.{instance}" for instance in sorted(spares)]
+        unwired = [f"{path}.{instance}" for instance, (cell, _) in sorted(instances.items())
+                   if cell.startswith("sg13g2_sdf") and instance.startswith("spare_") and instance not in spares]
         for instance, (cell, _) in instances.items():
             if cell in modules:
-                inner, inner_paths = count(cell, f"{path}.{instance}")
+                inner, inner_paths, inner_unwired = count(cell, f"{path}.{instance}")
                 flops += inner
                 paths += inner_paths
-        return flops, paths
+                unwired += inner_unwired
+        return flops, paths, unwired
 
     return count(top, "dut")
 
@@ -93,7 +96,7 @@ def main():
 
     try:
         expected = read_lengths(args.lengths, chains) if args.lengths else None
-        flops, spares = scan_flops(args.netlist, args.level)
+        flops, spares, unwired = scan_flops(args.netlist, args.level)
         if flops == 0:
             raise CheckError("the netlist holds no scan flop")
         cycles = flops + 64
@@ -151,6 +154,9 @@ def main():
     if all(lengths) and chained != flops:
         failed = True
         print(f"FAIL  scan/{args.level}/flops  the chains hold {chained} flops, the netlist {flops}")
+        if unwired:
+            print(f"      {len(unwired)} of them named as spares but not wired as their island has them, "
+                  f"such as {', '.join(unwired[:2])}")
     if spares or watched != cycles:
         held = watched == cycles and not released
         failed |= not held
