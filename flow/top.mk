@@ -252,13 +252,43 @@ check-floorplan-top: $(TOP_BUILD)/5_place.def
 	  --lef $(PARTITION_LEF) --settings flow/top/place.tcl --boundary $(TOP_BUILD)/reports/boundary_slack.txt
 
 # Each faulty copy of the planned floorplan must fail its own item, and the
-# planned one must pass it.
+# planned one must pass it. A spare island's flops stay off the chains, and
+# a loose flop beside them must still fail.
 check-floorplan-cases:
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/planned.def --only orientation chains
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/sbuf1_flipped.def --only orientation \
 	  | grep '^FAIL  floorplan/partition/orientation/u_sbuf1'
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/chain3_open.def --only chains \
 	  | grep '^FAIL  floorplan/partition/chains'
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/spares.def --only scan_flops chains
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(FLOORPLAN_CASES)/spares_loose.def --only chains \
+	  | grep '^FAIL  floorplan/partition/chains .* 1 scan flops on none, such as loose_reg'
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The insertion stage of each level lists every spare it placed.
+PARTITION_SPARES ?= $(PARTITION_BUILD)/reports/spares/inserted.tsv
+TOP_SPARES       ?= $(TOP_BUILD)/reports/spares/inserted.tsv
+SPARE_CASES      := tests/checks/bad/spares
+
+.PHONY: check-spares check-spares-placed check-spares-cases
+
+check-spares-placed: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def $(PARTITION_LEF)
+	$(PYTHON) scripts/check_spares.py --level rx_partition --def $(PARTITION_PLACED) --inserted $(PARTITION_SPARES)
+	$(PYTHON) scripts/check_spares.py --level rx_top --def $(TOP_BUILD)/5_place.def --lef $(PARTITION_LEF) \
+	  --inserted $(TOP_SPARES)
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py --level rx_partition --def $(PARTITION_BUILD)/final.def \
+	  --inserted $(PARTITION_SPARES)
+	$(PYTHON) scripts/check_spares.py --level rx_top --def $(TOP_BUILD)/final.def --lef $(PARTITION_LEF) \
+	  --inserted $(TOP_SPARES)
+
+# The faulty layouts fail in check-bad-inputs, and the good one must pass.
+check-spares-cases:
+	$(PYTHON) scripts/check_spares.py --level rx_partition --def $(SPARE_CASES)/good.def --inserted $(SPARE_CASES)/good.tsv
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
@@ -301,7 +331,8 @@ check-loop:
 ci-proofs:
 	$(MAKE) -j$(THREADS) prove-mutants
 
-ci: ci-partition ci-early check-floorplan ci-checks ci-proofs check-loop check-crossing ci-function
+ci: ci-partition ci-early check-floorplan check-spares-cases check-spares-placed ci-checks ci-proofs check-loop \
+    check-crossing ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
 # then each level's sign-off and the project's own checks
