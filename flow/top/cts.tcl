@@ -150,7 +150,7 @@ puts "CTS trunk cells: [llength $trunk_cells], trunk at y [format %.1f $trunk_y]
 # their insertion, and the ring clock's last.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match spare_* [$inst getName]]} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
