@@ -179,14 +179,19 @@ def check_outline(design, target, found):
 def check_utilization(design, sizes, classes, target, found):
     cx0, cy0, cx1, cy1 = design.core()
     area = 0.0
-    for master, _ in design.components.values():
+    spare_area = 0.0
+    for name, (master, _) in design.components.items():
         if classes.get(master) == "CORE" and not re.search(r"fill|decap|tap", master):
             area += sizes[master][0] * sizes[master][1]
+            if name.startswith("spare_"):
+                spare_area += sizes[master][0] * sizes[master][1]
         elif classes.get(master) in ("BLOCK", "RING"):
             area += sizes[master][0] * sizes[master][1]
-    utilization = area / ((cx1 - cx0) * (cy1 - cy0))
+    core = (cx1 - cx0) * (cy1 - cy0)
+    utilization = area / core
     found.item("utilization", abs(utilization - target["utilization"]) <= target["utilization_band"],
-               f"{100 * utilization:.1f}% of the core against {100 * target['utilization']:.0f}%")
+               f"{100 * utilization:.1f}% of the core against {100 * target['utilization']:.0f}%, "
+               f"{100 * (area - spare_area) / core:.1f}% without the spare cells")
 
 
 def check_keepouts(design, sizes, classes, target, found):
