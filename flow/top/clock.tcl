@@ -156,6 +156,24 @@ proc spine_and_partitions {inside} {
 # Memory leaves
 # ----------------------------------------------------------------------------
 
+# Least and most offset of each memory's read clock ahead of its earliest
+# read register. u_comb reads in 7.43 ns and u_prof in 7.22 ns.
+set memory_clock {
+  u_comb.u_mem {0.25 0.32}
+  u_prof.u_mem {0.15 0.30}
+}
+set memory_buffer sg13g2_buf_2
+set memory_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8
+
+proc top_memories {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
+    set inst
+  }
+}
+
 # The read-data registers of a memory are the flops whose D input its data
 # outputs reach through buffers, inverters and delay cells alone.
 proc read_registers {macro} {
@@ -204,6 +222,124 @@ proc input_count {net} {
     incr count [$iterm isInputSignal]
   }
   return $count
+}
+
+proc earliest_arrival {registers} {
+  tcl::mathfunc::min {*}[lmap register $registers {arrival [get_pins [$register getName]/CLK]}]
+}
+
+# Nets of the tree above the read registers' leaves that can take one more
+# load, each with the arrival at its driver. Gated leaves and the held trunk
+# nets are passed over.
+proc memory_taps {registers} {
+  set taps {}
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    if {[gated $net]} continue
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+      set net [[$buffer findITerm A] getNet]
+      if {[$net getFirstOutput] eq "NULL"} break
+      if {[input_count $net] + 1 > $::tree_cluster_size || [$net isDoNotTouch]} continue
+      if {[lsearch -exact -index 1 $taps $net] < 0} {
+        lappend taps [list [arrival [get_pins [[[$net getFirstOutput] getInst] getName]/X]] $net]
+      }
+    }
+  }
+  return $taps
+}
+
+# Clock pins that a tree net reaches through buffers and clock gates
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set output [$other getNet]
+        }
+      }
+      if {$output ne "" && [regexp {^sg13g2_(buf_|slgcp)} [[$inst getMaster] getName]]} {
+        lappend pending $output
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The net that a memory's read clock hangs on, and its own buffers, the one
+# at the pin first. Trial buffers carry another prefix than the kept ones.
+proc memory_chain {memory {kind clk_mem}} {
+  set prefix "${kind}_[string map {. _} [$memory getName]]_"
+  set buffers {}
+  set net [[$memory findITerm A_CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" && [string match $prefix* [[$driver getInst] getName]]} {
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  list $net $buffers
+}
+
+# One more small buffer of the memory's own beside its clock pin, on the
+# side of the pin away from the macro
+proc add_memory_buffer {memory {kind clk_mem}} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set clock_pin [$memory findITerm A_CLK]
+  lassign [pin_centre $clock_pin] pin_x pin_y
+  set box [$memory getBBox]
+  set side [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2.0 / $micron ? 12.0 : -16.0}]
+  set count [llength [lindex [memory_chain $memory $kind] 1]]
+  set cell [clock_cell "${kind}_[string map {. _} [$memory getName]]_$count" $pin_x \
+    [expr {$pin_y + $side + 4.0 * $count}] $::memory_buffer]
+  set upstream [$clock_pin getNet]
+  $clock_pin disconnect
+  [$cell findITerm A] connect $upstream
+  set own [odb::dbNet_create $block "[$cell getName]_n"]
+  $own setSigType CLOCK
+  [$cell findITerm X] connect $own
+  $clock_pin connect $own
+  return $cell
+}
+
+# The memory's own buffers taken out from the pin's end until count are
+# left
+proc trim_memory_chain {memory count {kind clk_mem}} {
+  set clock_pin [$memory findITerm A_CLK]
+  set buffers [lindex [memory_chain $memory $kind] 1]
+  foreach buffer [lrange $buffers 0 end-$count] {
+    set own [$clock_pin getNet]
+    set upstream [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $buffer setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own
+    $clock_pin connect $upstream
+  }
+}
+
+# The memory's clock pin moved onto a net, without buffers of its own
+proc move_memory_clock {memory net {kind clk_mem}} {
+  trim_memory_chain $memory 0 $kind
+  set clock_pin [$memory findITerm A_CLK]
+  if {[$clock_pin getNet] ne $net} {
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $net
+  }
+}
+
+proc memory_offset {memory} {
+  expr {[earliest_arrival [read_registers $memory]] - [arrival [get_pins [$memory getName]/A_CLK]]}
 }
 
 # ----------------------------------------------------------------------------

@@ -153,7 +153,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set tree_cluster_size 8
 set tree_max_skew     0.10
 set tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 source $env(TOOL_HOOKS)/cts.tcl
@@ -208,49 +207,25 @@ for {set round 0} {$round < 8} {incr round} {
 # of the earliest read register. It joins the latest net of the tree above
 # the read registers' leaves that is at least the least offset ahead, and
 # small buffers of its own beside the clock pin are added one by one while
-# the memory would still be clocked earlier than the most offset. A branch
-# behind a clock gate is passed over. The memories are the earliest sinks
-# of the top, and the partitions' latest flops set the skew across the
-# hierarchy, so each memory takes only what its read needs: u_comb reads
-# in 7.43 ns and u_prof in 7.22 ns.
-set memory_clock {
-  u_comb.u_mem {0.25 0.32}
-  u_prof.u_mem {0.15 0.30}
-}
-set memory_buffer sg13g2_buf_2
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "rx_partition"} continue
+# the memory would still be clocked earlier than the most offset. The
+# memories are the earliest sinks of the top, and the partitions' latest
+# flops set the skew across the hierarchy, so each memory takes only what
+# its read needs.
+foreach inst [top_memories] {
   lassign [dict get $memory_clock [$inst getName]] least most
-  set clock_pin [$inst findITerm A_CLK]
-  lassign [pin_centre $clock_pin] pin_x pin_y
   set registers [read_registers $inst]
-  set earliest [tcl::mathfunc::min {*}[lmap register $registers {arrival [get_pins [$register getName]/CLK]}]]
-
-  set candidates {}
-  foreach register $registers {
-    set net [[$register findITerm CLK] getNet]
-    if {[gated $net]} continue
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set buffer [$driver getInst]
-      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
-      set net [[$buffer findITerm A] getNet]
-      if {[$net getFirstOutput] eq "NULL"} break
-      if {[input_count $net] + 1 > $tree_cluster_size} continue
-      set at [arrival [get_pins [[[$net getFirstOutput] getInst] getName]/X]]
-      if {$at <= $earliest - $least && [lsearch -exact -index 1 $candidates $net] < 0} {
-        lappend candidates [list $at $net]
-      }
-    }
-  }
+  set earliest [earliest_arrival $registers]
+  set candidates [lmap tap [memory_taps $registers] {
+    if {[lindex $tap 0] > $earliest - $least} continue
+    set tap
+  }]
 
   # The latest net whose wire still brings the pin the least offset ahead
   set pin_name "[$inst getName]/A_CLK"
   set target ""
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate target_at net
-    $clock_pin disconnect
-    $clock_pin connect $net
+    move_memory_clock $inst $net
     estimate_parasitics -placement
     set target $net
     if {[arrival [get_pins $pin_name]] <= $earliest - $least} break
@@ -258,18 +233,9 @@ foreach inst [$block getInsts] {
   if {$target eq ""} {
     error "[$inst getName]: no clock net [format %.2f $least] ns ahead of its read registers"
   }
-  set side [expr {$pin_y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $micron ? 12.0 : -16.0}]
   set count 0
   while {[arrival [get_pins $pin_name]] < $earliest - $most && $count < 4} {
-    set cell [clock_cell "clk_mem_[string map {. _} [$inst getName]]_$count" $pin_x \
-      [expr {$pin_y + $side + 4.0 * $count}] $memory_buffer]
-    set upstream [$clock_pin getNet]
-    $clock_pin disconnect
-    [$cell findITerm A] connect $upstream
-    set own [odb::dbNet_create $block "[$cell getName]_n"]
-    $own setSigType CLOCK
-    [$cell findITerm X] connect $own
-    $clock_pin connect $own
+    add_memory_buffer $inst
     estimate_parasitics -placement
     incr count
   }
