@@ -18,3 +18,12 @@ read_spef $build/final.spef
 
 report_stage final
 report_clock_arrivals [view_insertion $partition_views/rx_partition_slow.lib] $reports/final/clock_slow.txt
+
+# Each memory must end inside its planned range on the extracted wires.
+foreach memory [top_memories] {
+  lassign [dict get $memory_clock [$memory getName]] least most
+  set offset [memory_offset $memory]
+  if {$offset < $least || $offset > $most} {
+    error "[$memory getName] is clocked [format %.3f $offset] ns ahead of its read registers, outside $least to $most ns"
+  }
+}
