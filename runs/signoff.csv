@@ -1,29 +1,29 @@
 name,figure,value
 rx_partition,bench_pass_cycles,2907
 rx_partition,bench_symbol_cycles,46437
-rx_partition,cell_area_um2,366982
+rx_partition,cell_area_um2,373761
 rx_partition,core_area_um2,1.53828e+06
 rx_partition,die_area_um2,1.53828e+06
 rx_partition,excepted_endpoints,0
 rx_partition,exceptions,2
-rx_partition,hold_slack_ns,0.106061
+rx_partition,hold_slack_ns,0.088968
 rx_partition,period_ns,8
-rx_partition,power_mw,24.4448
-rx_partition,setup_slack_ns,0.093606
+rx_partition,power_mw,24.377
+rx_partition,setup_slack_ns,0.108652
 rx_partition,synth_cells,17673
 rx_partition,timed_endpoints,17532
-rx_partition,wire_length_um,1.16405e+06
+rx_partition,wire_length_um,1.16794e+06
 rx_top,bench_symbol_cycles,46289
-rx_top,cell_area_um2,449311
+rx_top,cell_area_um2,468139
 rx_top,core_area_um2,8.75635e+06
 rx_top,die_area_um2,8.86213e+06
 rx_top,excepted_endpoints,7438
 rx_top,exceptions,16
-rx_top,hold_slack_ns,0.111908
+rx_top,hold_slack_ns,0.099293
 rx_top,max_delays_ns,8
 rx_top,period_ns,8
-rx_top,power_mw,102.97
-rx_top,setup_slack_ns,0.234445
-rx_top,synth_cells,16901
+rx_top,power_mw,102.579
+rx_top,setup_slack_ns,0.299731
+rx_top,synth_cells,16959
 rx_top,timed_endpoints,23390
-rx_top,wire_length_um,2.21559e+06
+rx_top,wire_length_um,2.24571e+06
