@@ -122,7 +122,7 @@ LATE_FLOW     := flow/partition/settings_late.tcl flow/partition/timing_reports.
 
 $(eval $(call partition_stage,cts,flow/partition/cts.tcl,$(PART)/7_cts.$(PNR_DB_EXT),$(PART)/6_dpl.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/spares.tcl))
 $(eval $(call partition_stage,repair,flow/partition/repair_tree.tcl,$(PART)/8_repair.$(PNR_DB_EXT),$(PART)/7_cts.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl))
-$(eval $(call partition_stage,grt,flow/partition/grt.tcl,$(PART)/9_grt.$(PNR_DB_EXT),$(PART)/8_repair.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl))
+$(eval $(call partition_stage,grt,flow/partition/grt.tcl,$(PART)/9_grt.$(PNR_DB_EXT),$(PART)/8_repair.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl tools/hooks/trunk.tcl))
 $(eval $(call partition_stage,drt,flow/partition/drt.tcl,$(PART)/10_drt.$(PNR_DB_EXT),$(PART)/9_grt.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl))
 $(eval $(call partition_stage,antennas,flow/partition/antennas.tcl,$(PART)/11_antennas.$(PNR_DB_EXT),$(PART)/10_drt.$(PNR_DB_EXT) $(LATE_FLOW)))
 $(eval $(call partition_stage,eco,flow/partition/eco.tcl,$(PART)/12_eco.$(PNR_DB_EXT),$(PART)/11_antennas.$(PNR_DB_EXT) $(LATE_FLOW) flow/common/corners.tcl))

@@ -142,7 +142,12 @@ $encoder end
 # Route
 # =============================================================================
 
+# The trunk keeps to Metal5 through the lane. A reset tree net that crossed
+# the lane on Metal5 once made the router move 13.4 um of the drawn trunk
+# down to Metal4.
 set_routing_layers -signal $signal_layers
+source $env(TOOL_HOOKS)/trunk.tcl
+keep_trunk_layers clk_trunk Metal5-Metal5
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -51,6 +51,38 @@ proc hold_in_row {inst} {
   lassign [$best getOrigin] row_x row_y
   set site [[$best getSite] getWidth]
   set x [expr {$row_x + round(($x - $row_x) / double($site)) * $site}]
+
+  # The spare islands are fixed before the tree, so a held cell steps along
+  # its row, nearest first, until it clears them.
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set spares {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$other getName]]} {
+      set box [$other getBBox]
+      if {[$box yMin] < $row_y + $height && [$box yMax] > $row_y} {
+        lappend spares [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
+      set clear 1
+      foreach span $spares {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+    }
+    if {$clear} {
+      set x $candidate
+      break
+    }
+  }
   $inst setOrient [$best getOrient]
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
