@@ -8,22 +8,22 @@ rx_partition,excepted_endpoints,0
 rx_partition,exceptions,2
 rx_partition,hold_slack_ns,0.088968
 rx_partition,period_ns,8
-rx_partition,power_mw,24.377
-rx_partition,setup_slack_ns,0.108652
+rx_partition,power_mw,24.3773
+rx_partition,setup_slack_ns,0.108654
 rx_partition,synth_cells,17673
 rx_partition,timed_endpoints,17532
-rx_partition,wire_length_um,1.16794e+06
+rx_partition,wire_length_um,1.16796e+06
 rx_top,bench_symbol_cycles,46289
-rx_top,cell_area_um2,468139
+rx_top,cell_area_um2,463752
 rx_top,core_area_um2,8.75635e+06
 rx_top,die_area_um2,8.86213e+06
 rx_top,excepted_endpoints,7438
 rx_top,exceptions,16
-rx_top,hold_slack_ns,0.099293
+rx_top,hold_slack_ns,0.086107
 rx_top,max_delays_ns,8
 rx_top,period_ns,8
-rx_top,power_mw,102.579
-rx_top,setup_slack_ns,0.299731
+rx_top,power_mw,102.507
+rx_top,setup_slack_ns,0.181677
 rx_top,synth_cells,16959
 rx_top,timed_endpoints,23390
-rx_top,wire_length_um,2.24571e+06
+rx_top,wire_length_um,2.21779e+06
