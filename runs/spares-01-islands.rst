@@ -30,14 +30,15 @@ overlaps the fewest legalized cells.
 ========
 
 The spare check (``scripts/check_spares.py``) gives the following figures
-on the placed and on the final layout of each level, which are equal. Its
+on the placed and on the final layout of each level, which are equal, for
+the layout of the release (commit aea1786). Its
 distances run from each register to the nearest cell of an island around
 the macros and partitions on a 2 um grid.
 
 .. code-block:: text
 
    SPARES PASS rx_partition: 21 gate islands, 9 register islands, 696 spare cells, 8,017.8 um2, 157 um to an island, 362 um to a register island
-   SPARES PASS rx_top: 40 gate islands, 15 register islands, 1,270 spare cells, 14,451.7 um2, 172 um to an island, 368 um to a register island
+   SPARES PASS rx_top: 41 gate islands, 15 register islands, 1,292 spare cells, 14,669.4 um2, 172 um to an island, 373 um to a register island
 
 The figures of each level are given in the following table. The partition
 is counted once, and the top's four copies of it are in its own row.
@@ -45,20 +46,20 @@ is counted once, and the top's four copies of it are in its own row.
 ================================== ============== ==============
 Figure                             Partition      Top (own)
 ================================== ============== ==============
-Gate islands                       21             40
+Gate islands                       21             41
 Register islands                   9              15
-Spare cells (ties included)        696            1,270
+Spare cells (ties included)        696            1,292
 Spare flops                        18             30
-Spare area (um2)                   8,017.8        14,451.7
+Spare area (um2)                   8,017.8        14,669.4
 Largest distance to an island      157 um         172 um
-Largest distance to a register     362 um         368 um
+Largest distance to a register     362 um         373 um
 island
 Utilization, floorplan check       54.9%, 54.4%   \-
 (with, without spares)
 ================================== ============== ==============
 
 At the top the count is set by the reach: the spine is 4,209 um long and
-566 um tall, and its registers lie in clusters along it, so 55 islands
+566 um tall, and its registers lie in clusters along it, so 56 islands
 stand in two or three rows along the spine (picture below), against the 26
 that the count of placed cells alone would give. The partition's islands
 fit inside the floorplan check's band of 49% to 55%, so the distance rule
@@ -123,7 +124,21 @@ check list them apart, and the power breakdown gives them a class of their
 own. Each check has a bad input with an unnamed extra flop that still
 fails it, and the spare check has seven bad inputs, all seen to fail.
 
-5 Not checked
+5 Faults found on the way to the release
+========================================
+
+Two faults came from the islands after the first record runs. In the first
+release build the partition's clock layer check failed: a reset tree net
+crossed the trunk lane on Metal5 and the router moved 13.4 um of the drawn
+trunk down to Metal4 (``clk_trunk: 13.4 um on Metal4``). The trunk now has
+its own layer range of Metal5 alone, and the check passes. At the top, the
+tree stage's held clock cells (``clk_arm_west``, ``clk_spine_root``) landed
+on two islands once the partition's new views moved the top's placement,
+and legalization stopped. A held clock cell now steps along its row off
+the islands. Both fixes are in commit aea1786, and the records were renewed
+after them.
+
+6 Not checked
 =============
 
 The spare cells have not been used by a change in metal, so the procedure
