@@ -546,6 +546,79 @@ findings are listed below with the test or run that covers each.
        every crossing reaches its bar, at 8.0 ns ``ring_word`` hits 1 bin of
        16)
 
+The work order of release 2.1, which adds spare cells to both levels and
+brings the top memories' clock offsets back into their planned ranges, was
+read against the requirements, the plan, release 2.0's RTL, flow, checks,
+reports and records and the sign-off command's help by a reader who had no
+part in it. The findings are listed below with the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - Id
+     - Severity
+     - Case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - A spare flop with a tied clock pin is an unclocked register for the
+       sign-off timer's setup check, which ``constrained`` requires to be
+       clean, and a case analysis on the pin does not change that.
+     - Each register island's flops are clocked through the island's own
+       clock gate, whose enable and test enable are tied low and whose
+       clock pin is on the tree (specification 5.3). The flow's timer takes
+       the tied enable as a constant and lists those flops as unclocked, so
+       the flow's own constraint check passes over them by name.
+     - ``constrained`` on the partition's first layout with spares (19 of
+       19 items, run spares-01) and in the whole runs of release 2.1
+   * - U2
+     - medium
+     - Bringing ``u_prof`` into its range alone gains about 0.03 ns of
+       skew, because ``u_comb`` (0.35 ns ahead) then becomes the earliest
+       sink, and a later ``u_prof`` clock takes from the top's worst hold
+       path.
+     - Both memories are moved on the extracted wires in the ECO stage, and
+       the final reports stop if either ends outside its range.
+     - the flat check's skew and each memory's read setup and write hold
+       before and after (run clock-01-memory-offsets)
+   * - U3
+     - medium
+     - Thirty islands of about 350 um2 would take the partition from 54.4%
+       past the floorplan check's 55%.
+     - Each island stands where it overlaps the fewest legalized cells, and
+       the count is what the reach of every register needs. The floorplan
+       check gives the utilization with and without the spares.
+     - ``check-floorplan`` (54.9% with and 54.4% without the spares, runs
+       spares-01 and release-2.1)
+   * - U4
+     - medium
+     - A straight distance passes a register in band C whose nearest island
+       is in band B, 140 um away across ``u_work1``, while the wire must run
+       about 1,500 um around through the east strip.
+     - The planner and the spare check both measure around the macros and
+       partitions.
+     - the spare check's bad input with band C's islands removed (148 um
+       straight, about 960 um around), seen to fail
+   * - U5
+     - medium
+     - The scan shift check counts every scan flop instance and fails when
+       the chains hold fewer, and the full-scan and clock checks are alike.
+     - The scan shift, floorplan, flat timing and power breakdown checks
+       count spares apart, known by name and island wiring.
+     - each check's bad input with an unnamed extra flop, seen to fail
+       (``make check-bad-inputs``, 46 of 46)
+   * - U6
+     - medium
+     - A release build compared with release 2.0's record can fail on cell
+       area, which the planned islands raise by about 1.6% in the partition
+       and 2.2% at the top, against the record check's 2%.
+     - ``runs/signoff.csv`` is renewed with ``--record`` from whole runs of
+       the spare layout before the release build.
+     - run release-2.1, section 1
+
 2 Known weaknesses
 ==================
 
@@ -593,7 +666,7 @@ the review. Each stays listed until a fix lands.
        yet. The bit 8 survivor of ``DROPPED`` of release 1.1 is caught by
        the bench of release 2.0. Both levels meet their bars (27 of 30 and
        18 of 20, 27 of 30 and 17 of 20, run release-2.0).
-     - doc/release.rst 1.6
+     - doc/release.rst 2.6
    * - Top logic size after the loop revision
      - The revised loop adds about 1,850 cells (divider and shares), so
        the top's own logic is 17,048 cells (release-1.0) against the planned 11,000 and
@@ -610,8 +683,15 @@ the review. Each stays listed until a fix lands.
      - runs/power-02-gating.rst
    * - Skew across the hierarchy at 8.0 ns
      - The memories are clocked ahead of their read registers by design, so
-       the skew across the hierarchy is 0.629 ns against the limit of
-       0.7 ns, of which the flops alone span 0.355 ns. ``u_prof`` ends
-       0.37 ns ahead of its read registers after routing, about 0.2 ns more
-       than its read needs (run release-2.0, own flat check).
+       the skew across the hierarchy is 0.526 ns against the limit of
+       0.7 ns (run release-2.1, own flat check). Release 2.0's 0.629 ns came
+       from ``u_prof`` and ``u_comb`` ending 0.36 ns ahead after routing;
+       the ECO stage now brings both into their planned offsets (run
+       clock-01-memory-offsets), and the partitions' working memories are
+       the die's earliest sinks.
      - doc/spec.rst 4.2
+   * - Spares not yet used
+     - The spare islands of release 2.1 (run spares-01) have not been used
+       by a change in metal, so the procedure of specification 5.3 and the
+       comparison of the base layers have not been run.
+     - doc/release.rst 1.6

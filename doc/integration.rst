@@ -16,8 +16,8 @@ the north, and the clock, the resets, the result stream, the register ring
 and the scan ports are on the west edge. Ports and registers are specified
 in ``interface.rst``, and the design in ``spec.rst``.
 
-The block is signed off (release 2.0, run release-2.0), and the weaknesses
-that remain are listed in section 9. Figures
+The block is signed off (release 2.1, run release-2.1), and the weaknesses
+that remain are listed in section 10. Figures
 in these notes name the run in ``runs/`` that gave them, and each table of
 figures is refreshed after the next whole sign-off run of its level.
 
@@ -45,6 +45,27 @@ for the SoC are listed below.
   both levels (0 differences in side, layer, place or order).
 * Scan chains, their ports and the reset scheme are release 1.2's. The
   chain lengths follow the new RTL (section 6).
+
+1.2 Changes in release 2.1
+--------------------------
+
+Release 2.1 is a base spin of release 2.0 that adds islands of spare cells
+to both levels, so that a later fault or change can be mended in the metal
+and via layers alone (section 9). Nothing that the SoC sees at the pins
+changes. The changes for the SoC are listed below.
+
+* The base layers and the GDS of both levels are new. Outline, pins, pin
+  shapes, places and order, supply pins and macro places are release
+  2.0's (0 of 239 and 0 of 351 pins differ).
+* The timing views (``views/rx_top/``, ``views/rx_partition/``) are
+  rebuilt from the new layout. The port budgets, the modes and the clocks
+  are release 2.0's, and the insertion and flat figures of section 3 are
+  release 2.1's.
+* The top memories' clocks were brought back into their planned offsets
+  after routing (run clock-01-memory-offsets), which lowers the skew across
+  the hierarchy.
+* The spare cells are tied off and draw only leakage, except the register
+  islands' clock gates, whose clock pins toggle (about 1 uW each).
 
 2 Outline and placement
 =======================
@@ -173,12 +194,12 @@ its header (``views/rx_top``).
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink                    3.021       1.852       1.276       release-2.0
-Earliest sink, early arrival   2.055       1.324       0.913       release-2.0
-Skew across the hierarchy      0.629       0.389       0.267       release-2.0
-Result registers               2.781       1.692       1.178       release-2.0
-Result port setup from the pin 0.117       1.442       2.104       release-2.0
-Result port hold from the pin  2.749       1.767       1.188       release-2.0
+Latest sink                    2.830       1.738       1.202       release-2.1
+Earliest sink, early arrival   1.982       1.290       0.891       release-2.1
+Skew across the hierarchy      0.526       0.313       0.217       release-2.1
+Result registers               2.472       1.534       1.083       release-2.1
+Result port setup from the pin 0.339       1.591       2.205       release-2.1
+Result port hold from the pin  2.502       1.620       1.118       release-2.1
 ============================== =========== =========== =========== ================================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
@@ -193,10 +214,10 @@ given below.
 ============================== =========== =========== =========== ================================
 Figure (ns)                    Slow        Typical     Fast        Run
 ============================== =========== =========== =========== ================================
-Latest sink, flops             1.585       0.950       0.637       release-2.0, own flat check
-Latest sink, memories          1.140       0.680       0.452       release-2.0, own flat check
-Earliest sink, early arrival   0.902       0.581       0.392       release-2.0, own flat check
-Skew, with memories            0.534       0.308       0.204       release-2.0, own flat check
+Latest sink, flops             1.559       0.928       0.623       release-2.1, own flat check
+Latest sink, memories          1.167       0.713       0.485       release-2.1, own flat check
+Earliest sink, early arrival   0.903       0.574       0.387       release-2.1, own flat check
+Skew, with memories            0.507       0.293       0.195       release-2.1, own flat check
 ============================== =========== =========== =========== ================================
 
 The budgets are 1.6 ns from the partition pin to the leaves and 0.6 ns of
@@ -216,7 +237,7 @@ top the same rule holds for the partitions, with the arrival of section 3.3.
 
 The result stream is also timed from the ``clk`` pin itself, with no latency
 credit, in the project's own flat check, because the SoC promises no clock
-latency at that port. This check meets at every corner, with 0.117 ns of
+latency at that port. This check meets at every corner, with 0.339 ns of
 setup at the slow corner (section 3.2).
 
 The budgets of the top's ports are given in the following table. The
@@ -310,7 +331,8 @@ Chain       Input               Output             Clock       Path
 
 The partition has eight chains of its own, from ``scan_in`` on its west
 edge to ``scan_out`` on its east edge. It holds 2,799 registers, and the
-top's own logic 3,594 (run release-2.0).
+top's own logic 3,594 (run release-2.1). The spare flops of both levels (18
+in each partition and 30 in the top's own logic) are on no chain.
 No chain ends on a synchronizer's first stage.
 
 The two modes are given in the following table.
@@ -359,8 +381,8 @@ given below.
 =========== =============== ================= ========================= ======================
 Level       Drop limit      Drop measured     Power on the workload     Run
 =========== =============== ================= ========================= ======================
-Partition   1.5%            0.02%             24.4 mW                   release-2.0
-Top         1.5%            0.37%             103.0 mW                  release-2.0
+Partition   1.5%            0.02%             24.4 mW                   release-2.1
+Top         1.5%            0.40%             102.5 mW                  release-2.1
 =========== =============== ================= ========================= ======================
 
 The top's power counts each partition with the 24.4 mW of its own run, and
@@ -385,8 +407,8 @@ must therefore follow these rules:
   Metal5 trunk along the spine and its TopMetal1 H to the four partition
   clock pins. Insertion and skew were measured without fill there.
 - Use floating fill at the kit's default spacing to signal wires. Timing
-  margins left for fill are the release's slacks (setup +0.094 ns in the
-  partition and +0.234 ns at the top, hold +0.106 ns and +0.112 ns).
+  margins left for fill are the release's slacks (setup +0.109 ns in the
+  partition and +0.182 ns at the top, hold +0.089 ns and +0.086 ns).
 - Leave the memory macros' own layout unchanged, since their GDS is the
   kit's and was checked as placed.
 
@@ -413,7 +435,7 @@ found no marker on the top's GDS with its four partitions (same run).
 ``make views`` builds the views of both levels under ``build/views/<level>/``
 from the routed databases, and ``make views-commit`` copies the small ones
 into ``views/<level>/``. ``views/rx_top/`` holds the top's hand-off views of
-release 2.0. Each level's sign-off configuration lists the
+release 2.1. Each level's sign-off configuration lists the
 committed ones under ``[[rebuilt]]``, so every whole sign-off run shows
 that they equal the views just built. The views are listed in the
 following table.
@@ -436,8 +458,36 @@ Each timing view is written in a session with only its corner loaded, from
 constraints without a driving cell, so the SoC's own drivers time the ports.
 The top's views read the partition's view of the same corner.
 
-9 Open items
-============
+9 Changes in metal alone
+========================
+
+Each level carries gate and register islands of spare cells, named
+``spare_`` with their island and cell (specification 5.3). A fault or a late
+change that needs a few gates or a new register group is mended by
+rewiring the spares in the metal and via layers, so the base layer masks
+of the release are kept. Such a change is delivered as follows.
+
+1. The change is made in the RTL and the model, with a test that fails
+   without it.
+2. A scripted ECO stage on the released routed database takes cells of the
+   nearest islands, cuts each used input off its tie net, connects inputs
+   and outputs to their signals and routes only the changed nets with the
+   router's incremental commands. No cell is added, moved or resized.
+3. The sign-off configuration compares the result with the released
+   database under ``[frozen]`` with ``base_layers``, and its equivalence
+   checks prove the new netlist against the resynthesized RTL. Timing,
+   DRC, LVS and antennas are signed off as for a release.
+4. The SoC receives a new GDS whose base layers equal release 2.1's, with
+   new timing views, netlists and parasitics. Pins and the pin order stay
+   unchanged.
+
+A new register takes a register island's flop. Its reset is joined to the
+group's reset and its clock gate takes the group's enable. A flop left with
+its scan input and scan enable tied is outside scan, and the change's
+record says so.
+
+10 Open items
+=============
 
 No sign-off item is open. The weaknesses below stay listed, each with its
 figure, in section 2 of ``design_review.rst`` until it is closed.

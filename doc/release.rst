@@ -9,16 +9,247 @@ Dardanelles-RX releases
 Each release of Dardanelles-RX is the receiver top ``rx_top`` with its four
 hardened ``rx_partition`` blocks, routed to GDS on the IHP SG13G2 kit at
 the long-life grade, with its hand-off views. Releases 1.0 to 1.2 close
-``clk`` at 120 MHz and release 2.0 at 125 MHz. Each is built from
+``clk`` at 120 MHz and releases 2.0 and 2.1 at 125 MHz. Each is built from
 one commit on a clean checkout with an empty build folder by one ``make
 signoff``, after which the sign-off command runs on every configuration with
 the release bars (``make release``). The tag marks the commit that adds the
 release's records.
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Release
+-----------
+
+Release 2.1 is a base spin of release 2.0. It adds islands of spare cells
+to both levels, so that a fault or a late change can be mended in the metal
+and via layers alone (specification 5.3), and it brings the top memories'
+clock offsets back into their planned ranges after routing. The RTL, model,
+testbench, vectors, constraints and locked files are release 2.0's, and
+nothing that the SoC sees at the pins changes: outlines, pins, pin order,
+supply pins and macro places are release 2.0's (0 of 239 and 0 of 351 pins
+differ).
+
+Release 2.1 was built from commit 86822c2 on a clean checkout with an empty
+build folder by one ``make signoff``, and the sign-off command then ran on
+``rx_partition`` and ``rx_top`` with the release bars (run release-2.1).
+Commit 86822c2 renews ``runs/signoff.csv`` from whole runs of the spare
+layout with ``--record`` (finding U6). The tag ``v2.1`` marks the commit
+that adds the records, and between 86822c2 and the tag only documents, run
+records and pictures changed.
+
+Release 2.0 stays buildable from its commit. A clean checkout of 472d7a7
+builds it with ``make signoff`` and ``make release``, as section 2.3 gives,
+and its views are in that commit.
+
+The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the
+whole runs and in the release runs, and the project's own checks pass on
+both levels.
+
+1.2 Changes
+-----------
+
+The changes are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Commit, run
+   * - Spare islands at both levels, inserted between global placement and
+       legalization by query of the placed rows and logic (21 gate and 9
+       register islands in the partition, 41 and 15 at the top)
+     - A change after the base layers are released must be possible in
+       metal alone. ECO 1 of release 1.2 added 21 cells into the fill.
+     - 6bbcf02 to 59f74f1, spares-01
+   * - Spare clock gates joined to the nearest net of the built tree, and
+       each island placed where it overlaps the fewest legalized cells
+     - As sinks of the tree builder the spare gates took the partition to
+       24.731 mW against its goal of 24.5 mW.
+     - f59d23b, spares-01
+   * - Spare-aware counts in the scan shift, floorplan, flat timing and
+       power breakdown checks, and the project's spare check in CI and in
+       ``make signoff``
+     - Findings U4 and U5: the checks counted every flop, and a straight
+       distance passes an island across a macro.
+     - 6add8a0 to 5d3a468
+   * - Top memories' read clocks moved on the extracted wires in the ECO
+       stage, and the final reports stop on a memory outside its range
+     - The tree stage's estimate prices clock wire at 0.086 fF/um against
+       0.126 extracted, which left ``u_comb`` and ``u_prof`` 0.35 ns ahead
+       (finding U2).
+     - e4be9b9 to 991d41c, clock-01
+   * - Hand-off views and the record renewed
+     - The layout of both levels changed (finding U6).
+     - 7bb89f8, aea1786, 86822c2
+
+The review of the work order (findings U1 to U6 in
+``doc/design_review.rst``) gave one test or run for each finding.
+
+1.3 Release build
+-----------------
+
+The build ran on one machine with the commands below. The whole runs of
+``make signoff`` compared their figures with ``runs/signoff.csv``, which
+whole runs of the same layout had written with ``--record``.
+
+.. code-block:: text
+
+   make signoff THREADS=12                                     2,223 s, exit 0
+   make release THREADS=6
+   signoff run signoff/rx_partition.toml --release -j 6        577 s, SIGNOFF PASS
+   signoff run signoff/rx_top.toml --release -j 6              1,565 s, SIGNOFF PASS
+
+The verdicts are given in the following table.
+
+============== ============================== ==============================
+Configuration  Whole run (make signoff)       Release run
+============== ============================== ==============================
+rx_partition   PASS, 31 passed                PASS, 31 passed
+rx_top         PASS, 32 passed                PASS, 32 passed
+============== ============================== ==============================
+
+Every project check of ``make signoff`` passed: floorplan and scan targets
+at both levels, the spare check on both final layouts, reset (no unknown
+control output, RTL and final netlists), scan shift through 8 and 9 chains
+on the final netlists with the spare flops apart, grade, flat timing across
+the hierarchy in every mode and corner, clock layers, interface rules (10
+and 12 runs), the partition's memory accesses, the crossing runs at 8.0 and
+7.97 ns (24 runs, every crossing at its bar), pin order (239 and 351 pins,
+0 differences), the power breakdowns and 46 of 46 bad inputs seen to fail.
+The build's final DEF files equal those of the working build that wrote the
+record, and its hand-off views equal the committed ones byte for byte. CI
+(``make ci``) passed on a clean clone of commit 5c0d3ce, which changes only
+run records and pictures against 86822c2, in 1,256 s on 15 cores beside the
+release runs and the kit's extra DRC runs.
+
+1.4 Figures
+-----------
+
+The figures of release 2.1 against release 2.0 are given in the following
+table. Timing is at the slow corner with the long-life grade unless stated,
+at 8.0 ns. Spare cells are counted apart, and the cell counts after
+synthesis are the function's alone.
+
+============================================ ================ ================
+Figure                                       Release 2.0      Release 2.1
+============================================ ================ ================
+Partition setup, hold (ns)                   +0.094, +0.106   +0.109, +0.089
+Top setup, hold (ns)                         +0.234, +0.112   +0.182, +0.086
+Partition power on the workload (mW)         24.445           24.377
+Top power with its partitions (mW)           102.970          102.507
+Partition cells after synthesis              17,673           17,673
+Top cells after synthesis (own logic)        16,901           16,959
+Partition cells placed, without spares       22,023           21,899
+Top cells placed, without spares             25,079           25,107
+Spare cells, partition and top               \-               696, 1,292
+Cells of both levels                         85,116           85,136
+Partition cell area, with spares (um2)       366,982          373,761
+Partition spare area (um2)                   \-               8,018
+Top cell area, with spares (um2)             449,311          463,752
+Top spare area (um2)                         \-               14,669
+Partition utilization, with and without      54.4%            54.9%, 54.4%
+spares (floorplan check)
+Partition wire length (um)                   1,164,046        1,167,962
+Top wire length (um)                         2,215,593        2,217,790
+Flat insertion, skew (ns)                    3.021, 0.629     2.830, 0.526
+Result port from the clock pin, setup (ns)   +0.117           +0.339
+Static drop, partition and top               0.02%, 0.37%     0.02%, 0.40%
+Partition pass and symbol cycles             2,907, 46,437    2,907, 46,437
+Top symbol cycles                            46,289           46,289
+Partition mutants caught, all and control    27/30, 18/20     27/30, 18/20
+Top mutants caught, all and control          27/30, 17/20     27/30, 17/20
+============================================ ================ ================
+
+The top's own logic after synthesis grew by 58 cells with no change of its
+RTL, because synthesis reads the partition's new timing view. The memories'
+offsets and the skew are given in the following table, from the flow's
+routed timing and the flat check.
+
+================================================ ================ ================
+Figure                                           Release 2.0      Release 2.1
+================================================ ================ ================
+``u_comb`` port A ahead of its read registers    0.354 ns         0.273 ns
+(flow, routed; plan 0.25 to 0.32)
+``u_prof`` ahead of its read registers (flow,    0.357 ns         0.201 ns
+routed; plan 0.15 to 0.30)
+Earliest sink of the die (flat)                  ``u_prof``,      ``u_part3``'s
+                                                 2.391 ns         ``u_work0``,
+                                                                  2.304 ns
+Skew across the hierarchy (flat)                 0.629 ns         0.526 ns
+Read setup ``u_comb``, ``u_prof`` (flow)         +0.241, +0.471   +0.199, +0.397
+Fast hold into ``u_comb``, ``u_prof`` (flow)     +0.122, +0.099   +0.119, +0.085
+================================================ ================ ================
+
+1.5 Worst paths
+---------------
+
+The partition's worst setup path is the resampler multiply from
+``u_farrow.mu_q[5][11]`` into ``u_farrow.high_q[1][1][28]`` (+0.109 ns),
+limited by the fan-out of ``mu_q``. Its worst hold path is from
+``u_sample_buffer.addr1_q[0]`` into ``u_sbuf1`` at the fast corner
+(+0.089 ns), limited by the memory's hold time, which hold repair keeps at
+its 0.1 ns margin in the flow's own timing. The top's worst setup path is
+the read of ``u_comb`` into ``u_combiner.stored_q[15]`` (+0.182 ns),
+limited by the memory's access time of 7.43 ns and its offset, which the
+ECO stage now holds at 0.273 ns instead of 0.354 ns. Its worst hold path
+is from ``u_profile.prof_ren`` into ``u_prof`` at the fast corner
+(+0.086 ns), a memory's hold time, which the later memory clock takes
+from as finding U2 expected. The project's flat check, which times the
+ports from the ``clk`` pin, gives +0.078 ns from ``res_ready`` into the
+result queue at the slow corner.
+
+1.6 Open items and weaknesses
+-----------------------------
+
+No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
+of release 2.0 (section 2.6) stay listed, except the skew of 0.629 ns,
+which is now 0.526 ns. The following are new or changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure and reason
+     - Tracked in
+   * - Thin margins at 8.0 ns
+     - The partition's power is 0.123 mW under its goal and its hold
+       +0.089 ns. At the top, hold into ``u_prof`` is +0.086 ns and the
+       flat check's ``res_ready`` input +0.078 ns from the ``clk`` pin.
+     - runs spares-01 and release-2.1
+   * - Spares not yet used
+     - No change in metal has used the spares, so the procedure of
+       specification 5.3 and the ``[frozen]`` comparison of the base layers
+       have not been run. A spare flop taken into a group is outside scan
+       until it is joined to a chain.
+     - specification 5.3
+   * - Internal commands in the memory clock ECO
+     - The ECO stage reads and sets the estimator's clock wire values
+       through the placer's internal Tcl commands, which a later version of
+       the router may rename.
+     - ``flow/top/eco.tcl``
+
+1.7 Not run
+-----------
+
+No change in metal has used the spares, so the procedure of specification
+5.3 and the frozen comparison of the base layers were not run. The
+distance of each clock gate to its registers was not measured. The Doppler
+loop's sweep of 690 runs with 15 seeds was not run again, because the RTL
+is release 2.0's (CI runs the 230-run sweep). The crossing runs at 7.97 ns
+ran on the RTL only. The stricter antenna deck was not run on release
+2.1's GDS. The kit's extra DRC rules were run by hand on each level's
+release GDS (run drc-02-extra-rules), not by ``make signoff``. The kit's
+filler scripts were not run, so no run shows the block passing the density
+rules with fill in.
+
+2 Release 2.0
+=============
+
+2.1 Release
 -----------
 
 Release 2.0 closes both levels at 125 MHz, ``clk`` at 8.0 ns at the slow
@@ -43,7 +274,7 @@ again (run release-2.0, section 7).
 
 Release 1.2 stays buildable from its own commit. A clean checkout of
 0108497, checked against the locked files of release 1.2, builds it with
-``make signoff`` and ``make release``, as section 2.3 gives. Its ECO
+``make signoff`` and ``make release``, as section 3.3 gives. Its ECO
 patches, script, configuration and views are in that commit, and they left
 the main line with release 2.0.
 
@@ -51,7 +282,7 @@ The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the
 whole runs and in the release runs, and the project's own checks pass on
 both levels.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -129,7 +360,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings T1 to T3 in ``doc/design_review.rst``)
 gave one test or run for each finding.
 
-1.3 Release build
+2.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -163,7 +394,7 @@ fail. CI (``make ci``) passed on a clean clone of commit cb5b5bd, which
 changes only documents against 472d7a7, in 1,132 s on 9 cores beside the
 release runs.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of release 2.0 against release 1.2 are given in the following
@@ -215,7 +446,7 @@ Top memory reads                      63, +0.057 ns            worst path, +0.23
 Result port from the clock pin        2 of 65, -0.016 ns       +0.117 ns
 ===================================== ======================== ========================
 
-1.5 Worst paths
+2.5 Worst paths
 ---------------
 
 The partition's worst setup path is the twiddle multiply's partial product
@@ -231,11 +462,11 @@ time of 7.43 ns and its planned clock offset, and its worst hold path is
 from ``u_profile.prof_din[23]`` into ``u_prof`` at the fast corner
 (+0.112 ns), also a memory's hold time.
 
-1.6 Open items and weaknesses
+2.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 1.2 (section 2.6) stay listed, except the control tree
+of release 1.2 (section 4.6) stay listed, except the control tree
 builder's missing guard, which release 2.0 adds, and the frozen top's
 bench, which is the project's bench again. The following are new.
 
@@ -270,7 +501,7 @@ bench, which is the project's bench again. The following are new.
        the top's GDS.
      - run drc-01-extra-rules
 
-1.7 Not run
+2.7 Not run
 -----------
 
 The distance of each clock gate to its registers was not measured. The
@@ -283,10 +514,10 @@ whose hand-off views equal the release's byte for byte. The kit's filler
 scripts were not run, so no run shows the block passing the density rules
 with fill in.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 gives the result beat a reliability class. Bits 9:7 of
@@ -319,7 +550,7 @@ The release is **signed off**. All three configurations end ``SIGNOFF
 PASS`` in the whole runs and in the release runs, and the project's own
 checks pass on both levels and on the ECO top.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -369,7 +600,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings E1 to E5 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
-2.3 Release build
+3.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -407,7 +638,7 @@ breakdowns, the ECO plan and 29 of 29 bad inputs seen to fail. CI
 cores, with the ECO copy's coverage and mutants and the frozen top's bench
 alone (finding E4).
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of release 1.2 against release 1.1 are given in the following
@@ -445,7 +676,7 @@ The top mutants and coverage of release 1.2 are those of the ECO's patched
 copy and its bench. The frozen top's coverage and mutants are those of
 release 1.1, because its RTL, bench and vectors are locked.
 
-2.5 Worst paths
+3.5 Worst paths
 ---------------
 
 The ECO changed neither worst path of the top. The worst setup path is the
@@ -457,13 +688,13 @@ changed registers the worst setup path starts at ``res_ready`` and runs
 through the keep select (+1.262 ns), and the worst hold path is the shift
 from entry 3 into entry 2 at the fast corner (+0.240 ns), from the ECO
 script's report on extracted wires. The partition's worst paths are those
-of release 1.1 (section 3.5).
+of release 1.1 (section 5.5).
 
-2.6 Open items and weaknesses
+3.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 1.1 (section 3.6) stay listed, except the top's mutant survivor
+of release 1.1 (section 4.6) stay listed, except the top's mutant survivor
 on ``DROPPED`` bit 8, whose cause is now known (``design_review.rst`` 2) and
 which the ECO's patched bench catches. The following are new.
 
@@ -493,17 +724,17 @@ which the ECO's patched bench catches. The following are new.
        waits for a later release.
      - runs/trees-01-control-nets.rst
 
-2.7 Not run
+3.7 Not run
 -----------
 
 As in release 1.1, the kit's extra DRC rules and density were not run, and
 the distance of each clock gate to its registers was not measured. The
 stricter antenna deck was not run on the ECO top's GDS.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 takes power out of the block on its workload and takes out the
@@ -522,7 +753,7 @@ power-01-baseline and gave release 1.0's verdicts and figures.
 The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the whole
 runs and in the release runs, and the project's own checks pass.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -576,7 +807,7 @@ gave one test or run for each finding. P1 has a new case in the ring's unit
 test, P2 and P3 the top's unit tests and bench runs, and P4 and P5 the
 sign-off of the routed levels.
 
-3.3 Release build
+4.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -607,7 +838,7 @@ pins, 0 differences), the power breakdown and 25 of 25 bad inputs seen to
 fail. CI (``make ci``) passed on a clean clone of commit e2c78dc in 1,092 s
 on 8 cores.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of both releases are given in the following table. Timing is at
@@ -656,7 +887,7 @@ power-02-gating. Both benches hold ``smp_data`` between beats, which the
 interface does not promise, so the partition's saving on its sample path
 (192 flops) may be up to about 0.9 mW smaller in the SoC.
 
-3.5 Worst paths
+4.5 Worst paths
 ---------------
 
 The worst setup path of each level at the slow corner and the worst hold
@@ -687,7 +918,7 @@ recovery through 29 repair buffers (+0.328 ns), and the top's the profile
 memory's read into ``u_profile.readback_data`` (+0.262 ns). The reset's
 recovery is now +2.1 ns.
 
-3.6 Open items and weaknesses
+4.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
@@ -735,7 +966,7 @@ below stay listed.
        shows that idle branches stop.
      - runs/power-02-gating.rst
 
-3.7 Not run
+4.7 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
@@ -747,10 +978,10 @@ commit (KLayout, 912 s on one core) and found no marker. It is not part of
 measured.
 
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Dardanelles-RX is the receiver top ``rx_top`` with its four
@@ -764,9 +995,9 @@ those of 5320e4b, and the only change to the build is that ``make release``
 no longer asks the release runs to write the record, which they refuse.
 
 The release is **not signed off**. Both whole runs end ``SIGNOFF OPEN`` and
-both release runs ``SIGNOFF FAIL``, on one open item (section 4.5).
+both release runs ``SIGNOFF FAIL``, on one open item (section 5.5).
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release holds the items in the following table. The large views are
@@ -793,7 +1024,7 @@ Documents                   ``doc/`` (specification, interface, integration)    
 Run records                 ``runs/``                                           yes
 =========================== =================================================== =========
 
-4.3 Release build
+5.3 Release build
 -----------------
 
 The build ran on one machine, on 14 cores, with the commands below. The
@@ -824,7 +1055,7 @@ at both levels, reset (no unknown control output), scan shift through 8 and
 clock layers, interface rules (10 and 12 runs), pin order (239 and 351
 pins, 0 differences) and 23 of 23 bad inputs seen to fail.
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The figures of the release build are given in the following table. Timing
@@ -852,7 +1083,7 @@ Mutants caught, all and control              25/30, 19/20   28/30, 17/20
 DRC, LVS and router violations               0              0
 ============================================ ============== ==============
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items below are open at the release, each with its reason.
@@ -899,7 +1130,7 @@ The items below are open at the release, each with its reason.
        22,000.
      - ``design_review.rst``
 
-4.6 Not run
+5.6 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves

@@ -46,15 +46,21 @@ release-1.2               0108497      release runs        +0.39     0.00  +0.09
 timing-01-plan            1125549      release 1.2 at 8.0  -0.11     -1.0  +0.09      n/a       n/a  6,833,402
 rtl-01-butterfly          0bd1254      partition slack     +0.08     0.00  +0.08      0         0    n/a
 release-2.0               472d7a7      release runs        +0.23     0.00  +0.11      0         0    6,832,805
+clock-01-memory-offsets   991d41c      top timing checks   +0.17     0.00  +0.08      0         n/a  6,832,805
+spares-01-islands         f59d23b      partition slack     +0.11     0.00  +0.09      0         n/a  n/a
+release-2.1               86822c2      release runs        +0.18     0.00  +0.09      0         0    6,847,246
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
 
 The rows eco-01 and release-1.2 give the ECO top at its worst slack. From
 timing-01-plan on, timing is at 8.0 ns. Row timing-01-plan times release
 1.2's sign-off netlists and parasitics at 8.0 ns, with the partition's
 butterfly as its worst path, and row rtl-01 the partition of commit 0bd1254
-at sign-off (``--only slack``). The crossing runs at 7.97 ns and the kit's
-extra DRC rules are recorded in runs crossing-01-period and
-drc-01-extra-rules.
+at sign-off (``--only slack``). Row clock-01 times release 2.0's layout
+with the memory clocks re-balanced (``--only`` timing checks), and row
+spares-01 the partition with its final islands (``--only`` power, slack and
+clocks). The crossing runs at 7.97 ns and the kit's extra DRC rules are
+recorded in runs crossing-01-period, drc-01-extra-rules and
+drc-02-extra-rules.
 
 CI (``bash .ci/run``, which runs ``make ci``) was timed on clean clones as
 given in the following table. Up to b52a19e each ran on its own cores
@@ -78,4 +84,7 @@ e2ffcbf      15      1,141      as at cb5b5bd, the landing run on an idle
 15f40f3      15      1,152      as at cb5b5bd, on a replaced machine, beside
                                 the top's extra DRC (four to five cores)
 4f66cab      15      1,071      as at cb5b5bd, on the replaced machine, idle
+5c0d3ce      15      1,256      as at cb5b5bd with the spare checks, beside
+                                the release runs of 2.1 and the kit's extra
+                                DRC runs
 ===========  ======  =========  ============================================
