@@ -418,7 +418,8 @@ must therefore follow these rules:
 The kit's DRC deck with its 292 extra rules, which the sign-off command
 leaves out of a design of this size, found no marker at either level on
 release 2.0's GDS, beside the density markers of section 7.3 (run
-drc-01-extra-rules). Its off-grid table reports Metal1 pin boxes off the
+drc-01-extra-rules). On release 2.1's GDS it gave the same markers, rule by
+rule, except one density window fewer at the top (run drc-02-extra-rules). Its off-grid table reports Metal1 pin boxes off the
 5 nm grid inside the kit's SRAM macros, in their bit-line driver cell, as
 the kit's own macro GDS gives them: 1,024 markers in each of the
 partition's four macros and 512 in the top's single-port macro. An SoC DRC
