@@ -546,9 +546,9 @@ findings are listed below with the test or run that covers each.
        every crossing reaches its bar, at 8.0 ns ``ring_word`` hits 1 bin of
        16)
 
-The work order of release 2.1, which adds spare cells to both levels and
-brings the top memories' clock offsets back into their planned ranges, was
-read against the requirements, the plan, release 2.0's RTL, flow, checks,
+The plan of release 2.1, which adds spare cells to both levels and brings
+the top memories' clock offsets back into their planned ranges, was read
+against the requirements, the plan, release 2.0's RTL, flow, checks,
 reports and records and the sign-off command's help by a reader who had no
 part in it. The findings are listed below with the test or run that covers
 each.

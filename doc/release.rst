@@ -85,7 +85,7 @@ The changes are listed below with the reason for each.
      - The layout of both levels changed (finding U6).
      - 7bb89f8, aea1786, 86822c2
 
-The review of the work order (findings U1 to U6 in
+The review of the plan (findings U1 to U6 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
 1.3 Release build
