@@ -56,6 +56,20 @@ Field              Bits       Release 1.1                  Release 1.2
 ``LAST_LOW``       6:4        zero                         zero
 ================== ========== ============================ ============================
 
+Release 2.2 adds the hold bit of the Doppler loop (specification 3.6) and
+raises the design revision in ``ID``. It changes the top's metal and via
+layers alone, and ports, timing, cycle counts and every other register and
+field are those of release 2.1. The register fields that differ are given
+in the following table.
+
+================== ========== ============================ ============================
+Field              Bits       Release 2.1                  Release 2.2
+================== ========== ============================ ============================
+``ID``             31:0       0x52580001                   0x52580002
+``CONTROL``        1          reads zero, ignores writes   hold, read/write, 0 after reset
+``STATUS``         5          zero                         hold, as ``CONTROL`` bit 1
+================== ========== ============================ ============================
+
 2 Partition ports
 =================
 
@@ -175,6 +189,15 @@ in the following table.
        which it is offered, also when the queue is full and the beat is
        lost. ``LAST_LOW`` bits 6:4 read as zero, and in release 1.2 bits
        9:7 carry the beat's class.
+   * - 5.1.8
+     - ``CONTROL`` write against the loop's hold sample (release 2.2)
+     - The loop takes hold at the edge of its cycle 8 (specification 3.7),
+       the edge that ends the cycle in which ``u_loop.result_valid`` is
+       high. A write taken in that cycle takes effect at the same edge, so
+       the symbol's loop acts with hold as it stood before the write, and the
+       written value acts from the next symbol's loop. A write taken one
+       cycle earlier acts on the symbol's own loop. The freeze bit takes
+       the same write at the same edge.
 
 5.2 Memory read-back
 --------------------

@@ -362,8 +362,12 @@ Every spare input is held by an ``sg13g2_tielo`` of its own island, with at
 most eight inputs on a tie, so that a change in metal cuts the tie's branch
 and connects a signal. No spare input is on a supply net, and every output
 is left open. In a register island both flops are clocked through the
-island's own clock gate, whose clock pin is on the nearest leaf of the
-``clk`` tree and whose enable and test enable are tied low. Each flop's data,
+island's own clock gate, whose enable and test enable are tied low. After
+the tree is built, the gate's clock pin is joined to the nearest buffered
+clock net with room under the fanout limit. That net can be the gated clock
+of a functional group, and at the top 13 of the 15 register islands sit
+behind a functional clock gate (run eco-02 lists the gate ahead of every
+register island of both levels). Each flop's data,
 scan input, scan enable and reset are tied low too, so it is held in reset
 with Q low. A flop with a tied clock pin would be an unclocked register for
 the timer, while a flop behind a gate with a tied-low enable is clocked and
@@ -414,7 +418,11 @@ its loads. A new register takes a register island's flop, with its reset
 joined to the register's reset net and its scan input and scan enable
 either left tied, in which case the flop is listed as outside scan, or
 joined to a chain. The island's clock gate takes the group's enable on its
-``GATE`` pin and ``scan_en`` on its ``SCE`` pin. The changed layout is
+``GATE`` pin and ``scan_en`` on its ``SCE`` pin, and its clock pin moves,
+in metal, onto a free-running ``clk`` leaf with room or onto the gated clock
+of the group that the new register joins. Behind another group's clock gate
+the new register would load only in that group's cycles. The moved gate's
+arrival counts in the skew and in the hold of both modes. The changed layout is
 compared with the released one by sign-off's frozen check on the base
 layers, and the netlist again by the equivalence checks.
 

@@ -21,8 +21,9 @@ The registers are listed in the following table.
 ======== ============== ====== ============ ============================================================
 Address  Name           Access Reset        Fields
 ======== ============== ====== ============ ============================================================
-0x00     ``ID``         RO     0x52580001   31:0 identification
-0x01     ``CONTROL``    RW     0x00000000   0 freeze, no new symbol starts while set
+0x00     ``ID``         RO     0x52580002   31:8 identification, 7:0 design revision
+0x01     ``CONTROL``    RW     0x00000000   0 freeze, no new symbol starts while set,
+                                            1 hold, the loop updates nothing while set
 0x02     ``STEP``       RW     0x00000000   8:0 hypothesis step, units of 2^-16, used as min(step, 327)
 0x03     ``CHIRP_FREQ`` RW     0x00000000   23:0 chirp start frequency, signed
 0x04     ``CHIRP_RATE`` RW     0x00000000   17:0 chirp rate, signed
@@ -33,7 +34,7 @@ Address  Name           Access Reset        Fields
 0x09     ``LOOP_KI``    RW     0x00000000   15:0 integral gain, signed, 2^-20 ratio per bin
 0x0A     ``RATIO``      RW     0x00010000   17:0 ratio to apply at the next symbol start, clamped on write
 0x10     ``STATUS``     RO     0x00000000   0 running, 1 ratio pending, 2 freeze, 3 buffer 0 full,
-                                            4 buffer 1 full
+                                            4 buffer 1 full, 5 hold
 0x11     ``CUR_RATIO``  RO     0x00010000   17:0 ratio held by the loop
 0x12     ``LAST_LOW``   RO     0x00000000   31:23 peak bin, 22:20 hypothesis, 19:13 decision,
                                             12:10 drift, 9:7 class, 3:0 result flags 3:0
@@ -55,6 +56,12 @@ except that bits 6:4 of ``LAST_LOW`` read as zero. ``LAST_LOW`` and
 ``LAST_SUM`` are written in the cycle in which a beat is offered to the queue,
 whether the queue takes it or not. In release 1.1 bits 9:7 of ``LAST_LOW``
 read as zero too. The counters wrap.
+
+The low byte of ``ID`` is the design revision. It reads 0x01 up to release
+2.1 and 0x02 from release 2.2, which changes the metal layers alone, so that
+software can tell the two apart. The hold bit (section 3.6 of the
+specification) takes effect at the loop of the symbol that follows the write,
+not at a symbol start, and is not shadowed.
 
 3.2 Access timing
 -----------------

@@ -290,6 +290,22 @@ a symbol that updates nothing (a fade, noise, a first symbol) returns the
 ratio to the integrator. Otherwise the correction would go on moving the frame
 timing for every frame of the fade.
 
+From release 2.2, ``CONTROL`` bit 1 (hold) lets the SoC's link layer keep the
+loop still while the far node is silent, and lets production test run the
+datapath at a fixed ratio. While hold is set, every symbol changes the
+integrator and the ratio as in the "Neither" column above, so the integrator
+keeps its value and the ratio returns to I >> 4. The first held symbol can
+therefore still move ``CUR_RATIO`` by its proportional part, up to
+(KP x d) >> 4, and from the end of that symbol's loop ``CUR_RATIO`` stays
+constant. The decision, the drift, the drift register e', the class, the
+window sum and every flag are formed as without hold, and the result beat's
+flag 1 still says whether the rule jumped or tracked. A ``RATIO`` write is
+applied at the next symbol start as usual and loads the ratio and the
+integrator, with hold set too. Once hold is cleared, the next loop acts from
+the held values. The loop takes hold at the clock edge of its cycle 8
+(section 3.7), together with the filter sums, as ``u_loop.update8_q`` =
+update and not hold.
+
 Window sums cannot be compared between hypotheses directly. With two
 interpolator taps the resampler's gain over a full-band chirp is
 1 - 2mu(1 - mu) at fractional position mu, from 1 at whole samples to 0.5
@@ -355,7 +371,8 @@ Cycle Register                               Stage
 6     ``u_loop.best_*_q``                    best window of the pass and of the earlier hypotheses
 7     ``u_loop.result_*``, ``*_product_q``   decision, detection, jump and track, filter products
                                              (zero unless the symbol tracks), selected offset O + F
-8     ``u_loop.sum_i_q``, ``sum_p_q``        filter sums with the integrator
+8     ``u_loop.sum_i_q``, ``sum_p_q``,       filter sums with the integrator, update flag with hold
+      ``update8_q``                          (section 3.6)
 9     ``u_loop.ratio``, ``integrator_q``     clamp, new ratio, or the integrator's ratio
 10    ``bcast_ratio_q``                      broadcast register near the partition row
 11    ``u_partN.ctl_ratio_q``                partition port register
