@@ -55,13 +55,17 @@ proc layer_span {layers} {
   join [lmap layer $layers {string map {Metal M TopMetal TM} $layer}] ,
 }
 
+# Every entry of the wire, so that a jog moved along its own line counts
 proc wire_print {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return none
   }
-  set box [$wire getBBox]
-  list [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set entries {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend entries [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $entries
 }
 
 # Cells, places and every wire as they stand in release 2.1
