@@ -263,6 +263,26 @@ def compare(rows, intent, orders):
     return faults
 
 
+def place_of(row):
+    _, side, layer, x, y, order = row
+    return f"{side} {layer} ({x:.3f}, {y:.3f}) order {order}"
+
+
+def compare_tables(rows, reference):
+    """Every pin's side, layer, centre and order against another table."""
+    faults = []
+    table = {row[0]: row for row in rows}
+    kept = {row[0]: row for row in reference}
+    for name in sorted(set(kept) - set(table), key=bit_key):
+        faults.append(f"{name}: missing from the table")
+    for name in sorted(set(table) - set(kept), key=bit_key):
+        faults.append(f"{name}: not in the reference")
+    for name in sorted(set(table) & set(kept), key=bit_key):
+        if place_of(table[name]) != place_of(kept[name]):
+            faults.append(f"{name}: {place_of(table[name])}, reference {place_of(kept[name])}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compares a pin order table with what the pin scripts meant to place.")
     parser.add_argument("--level", required=True, choices=["rx_partition", "rx_top"])
@@ -273,13 +293,16 @@ def main():
     parser.add_argument("--script", default="flow/top/pins.tcl", help="top: pin script")
     parser.add_argument("--def", dest="def_file", default="build/top_flow/final.def", help="top: placed or routed DEF")
     parser.add_argument("--block-lef", default="build/top_flow/rx_partition_access.lef", help="top: partition abstract")
+    parser.add_argument("--reference", help="a committed table that this one must equal, in place of the scripts' intent")
     args = parser.parse_args()
     name = f"pin_order/{args.level}"
 
     try:
         rows = read_table(args.pins)
         ports = [row[0] for row in rows]
-        if args.level == "rx_partition":
+        if args.reference:
+            reference = read_table(args.reference)
+        elif args.level == "rx_partition":
             intent, orders = partition_intent(args.placement, args.order, args.settings, ports)
         else:
             intent, orders = top_intent(args.script, args.def_file, args.block_lef, ports)
@@ -287,8 +310,13 @@ def main():
         print(f"FAIL  {name}  cannot read: {error}")
         return 1
 
-    faults = compare(rows, intent, orders)
-    print(f"{'FAIL' if faults else 'PASS'}  {name}  {len(rows)} pins in {args.pins}, {len(faults)} differences")
+    if args.reference:
+        faults = compare_tables(rows, reference)
+        against = f" against {args.reference}"
+    else:
+        faults = compare(rows, intent, orders)
+        against = ""
+    print(f"{'FAIL' if faults else 'PASS'}  {name}  {len(rows)} pins in {args.pins}{against}, {len(faults)} differences")
     for fault in faults:
         print(f"      {fault}")
     return 1 if faults else 0
