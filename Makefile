@@ -228,5 +228,6 @@ FORCE:
 include flow/top.mk
 include tools/checks.mk
 include flow/views.mk
+include flow/eco2.mk
 include flow/plan.mk
 include flow/decks.mk
