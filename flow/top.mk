@@ -294,23 +294,31 @@ check-spares-cases:
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-# Both benches pass, so coverage and mutants are part of every landing at
-# both levels. The layout checks run first, so that a failing bench still
-# leaves their results in the log.
+# Release 2.1's RTL, benches and vectors are frozen, and so are their
+# coverage and mutant scores, so CI runs the frozen levels' benches alone
+# and gives coverage and mutants to the ECO top's patched copy. The layout
+# checks run first, so that a failing bench still leaves their results in
+# the log.
+CI_FROZEN        ?= lock,design,bench
 CI_FUNCTION      ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS     ?= $(THREADS)
 SIGNOFF_OUT      := $(BUILD)/signoff_runs
 
 .PHONY: ci ci-function ci-partition ci-early ci-checks signoff signoff-levels
-ci-function:
-	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_partition.function -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top.function -j $(SIGNOFF_JOBS)
+ci-function: eco2-source
+	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FROZEN) --out $(SIGNOFF_OUT)/rx_partition.function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FROZEN) --out $(SIGNOFF_OUT)/rx_top.function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rx_top_eco2.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top_eco2.function \
+	    -j $(SIGNOFF_JOBS)
 
 ci-partition: reports-partition equiv-partition
 
-ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def
+# CI places no ECO, so the ECO top's constraints are held to its limits on
+# the patched RTL's netlist.
+ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def $(BUILD)/eco2/synth.v
 	$(SIGNOFF) run signoff/rx_partition.toml --early $(PARTITION_PLACED)
 	$(SIGNOFF) run signoff/rx_top.toml --early $(TOP_BUILD)/5_place.def -D partition_views=$(PARTITION_VIEW_DIR)
+	$(SIGNOFF) run signoff/rx_top_eco2.toml --early $(BUILD)/eco2/synth.v -D partition_views=$(PARTITION_VIEW_DIR)
 
 # The project's own checks that need no routed layout, each after its own
 # bad-input test. CI builds no routed layout, so the scan and reset
@@ -332,18 +340,20 @@ ci-proofs:
 	$(MAKE) -j$(THREADS) prove-mutants
 
 ci: ci-partition ci-early check-floorplan check-spares-cases check-spares-placed ci-checks ci-proofs check-loop \
-    check-crossing ci-function
+    check-crossing ci-eco2 ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
-# then each level's sign-off and the project's own checks
+# then the ECO on the routed top, each configuration's sign-off and the
+# project's own checks
 signoff:
 	$(MAKE) PARTITION_VIEWS=built signoff-levels
 
 signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_BUILD)/final.gds \
-                $(TOP_BUILD)/reports/final/summary.txt views
+                $(TOP_BUILD)/reports/final/summary.txt views eco2
 	$(SIGNOFF) run signoff/rx_partition.toml --out $(BUILD)/signoff/rx_partition -j $(THREADS)
 	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
-	$(MAKE) check-floorplan checks check-pin-order power-report
+	$(SIGNOFF) run signoff/rx_top_eco2.toml --out $(BUILD)/signoff/rx_top_eco2 -j $(THREADS)
+	$(MAKE) check-floorplan checks check-pin-order power-report checks-eco2 eco2-plan
 
 # Workload power of each level by unit and register class, from the
 # sign-off runs' power reports
@@ -359,9 +369,9 @@ power-report:
 	    --activity $(BUILD)/signoff/rx_top/activity/activity.tcl \
 	    --out $(BUILD)/checks/power/rx_top.txt --registers $(BUILD)/checks/power/rx_top_registers.txt
 
-# The release bars at both levels, after make signoff. An open item fails a
-# release run, so both levels run and the target then fails if either did.
-# A release run compares its figures with runs/signoff.csv and cannot
+# The release bars of every configuration, after make signoff. An open item
+# fails a release run, so all three run and the target then fails if any
+# did. A release run compares its figures with runs/signoff.csv and cannot
 # write them, so the record comes from a whole run of its own.
 .PHONY: release
 release:
@@ -369,6 +379,8 @@ release:
 	$(SIGNOFF) run signoff/rx_partition.toml --release --out $(BUILD)/signoff/rx_partition.release \
 	    -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/rx_top.toml --release --out $(BUILD)/signoff/rx_top.release \
+	    -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/rx_top_eco2.toml --release --out $(BUILD)/signoff/rx_top_eco2.release \
 	    -j $(THREADS) || status=1; \
 	exit $$status
 
