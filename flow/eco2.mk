@@ -92,6 +92,14 @@ $(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/final.v &: $(ECO2_
 $(ECO2_STAMPS)/eco2-layout.hash: $(TOP_BUILD)/final.odb flow/eco2/$(ECO2_NAME).tcl $(ECO2_EDITS) flow/top/reports.tcl \
                                  flow/common/corners.tcl tools/hooks/trunk.tcl $(TOP_LATE)
 
+# The changed paths in the scan shift mode, on the ECO's extracted wires
+$(ECO2_BUILD)/reports/eco/shift_summary.txt: $(ECO2_STAMPS)/eco2-shift.hash
+	$(ECO2_ENV) TOP_SHIFT_SDC=constraints/rx_top.shift.sdc \
+	    $(call place_and_route,flow/eco2/shift_reports.tcl,$(ECO2_BUILD)/shift_reports.log)
+
+$(ECO2_STAMPS)/eco2-shift.hash: $(ECO2_BUILD)/final.odb flow/eco2/shift_reports.tcl $(ECO2_EDITS) flow/top/reports.tcl \
+                                constraints/rx_top.shift.sdc $(TOP_LATE)
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -175,7 +183,7 @@ $(ECO2_STAMPS)/eco2-views-clock_layers.hash: $(ECO2_BUILD)/final.def scripts/clo
 eco2-source: $(ECO2_SOURCE)/patched
 eco2-synth:  $(ECO2_BUILD)/synth.v
 eco2-start:  $(ECO2_BUILD)/start.txt
-eco2-layout: $(ECO2_BUILD)/final.def
+eco2-layout: $(ECO2_BUILD)/final.def $(ECO2_BUILD)/reports/eco/shift_summary.txt
 eco2-gds:    $(ECO2_BUILD)/final.gds
 eco2-views:  $(addprefix $(ECO2_VIEWS)/,$(call handoff_files,rx_top)) $(ECO2_VIEWS)/rx_top.pins.txt \
              $(ECO2_VIEWS)/rx_top.clock_layers.txt
