@@ -68,6 +68,59 @@ proc wire_print {net} {
   return $entries
 }
 
+# A held net's wire as a list of path, point, via and rule steps, and the
+# same wire written back, with every path of one type if given
+proc wire_steps {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {1} {
+    switch [$decoder next] {
+      0  { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] }
+      1  { lappend steps [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      2  { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      3  { lappend steps [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4  { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5  { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6  { lappend steps [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7  { lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8  { lappend steps [list rect {*}[$decoder getRect]] }
+      9  { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 { lappend steps [list rule [$decoder getRule]] }
+      12 { return $steps }
+      default { error "ECO: unknown wire step" }
+    }
+  }
+}
+
+proc wire_write {net steps {kind ""}} {
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids {}
+  foreach step $steps next [lrange $steps 1 end] {
+    set rule [expr {[lindex $next 0] eq "rule" ? [list [lindex $next 1]] : {}}]
+    lassign $step op first second third
+    if {$op in {path junction short vwire} && $kind ne ""} {
+      set step [lreplace $step end end $kind]
+    }
+    switch $op {
+      path      { $encoder newPath $first [lindex $step end] {*}$rule }
+      junction  { $encoder newPath [dict get $ids $first] [lindex $step end] {*}$rule }
+      short     { $encoder newPathShort [dict get $ids $first] $second [lindex $step end] {*}$rule }
+      vwire     { $encoder newPathVirtualWire [dict get $ids $first] $second [lindex $step end] {*}$rule }
+      point     { dict set ids $first [$encoder addPoint {*}[lrange $step 2 end]] }
+      via       { dict set ids $first [$encoder addVia $second] }
+      tech_via  { dict set ids $first [$encoder addTechVia $second] }
+      rect      { $encoder addRect {*}[lrange $step 1 end] }
+      iterm     { $encoder addITerm $first }
+      bterm     { $encoder addBTerm $first }
+    }
+  }
+  $encoder end
+}
+
 # Cells, places and every wire as they stand in release 2.1
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -219,10 +272,18 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The router still moved a jog of a held clock root on Metal5 beside an
+# edited net, so the held wires are handed to it as fixed and written back
+# with their own types afterwards.
 set held_before {}
+set held_steps  {}
 foreach net $held {
   lappend held_before [$net isDoNotTouch]
   $net setDoNotTouch 1
+  if {[$net getWire] ne "NULL"} {
+    dict set held_steps [$net getName] [wire_steps [$net getWire]]
+    wire_write $net [dict get $held_steps [$net getName]] FIXED
+  }
 }
 file delete $folder/congestion.rpt
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
@@ -238,6 +299,12 @@ if {$violations} {
 }
 foreach net $held flag $held_before {
   $net setDoNotTouch $flag
+  if {[dict exists $held_steps [$net getName]]} {
+    wire_write $net [dict get $held_steps [$net getName]]
+  }
+  if {[wire_print $net] ne [dict get $start_wires [$net getName]]} {
+    error "ECO: held net [$net getName] has a wire that differs from release 2.1"
+  }
 }
 set antennas [check_antennas -report_file $folder/antennas.rpt]
 if {$antennas} {
