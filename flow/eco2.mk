@@ -302,3 +302,20 @@ check-masks-eco2:
 # CI places no ECO, so it checks the patched copy alone.
 .PHONY: ci-eco2
 ci-eco2: check-reset-eco2-rtl check-rules-eco2 check-units-eco2
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The ECO's area, from the register island r00 beside u_regs to r09 under
+# u_loop, with the used spares marked
+ECO2_IMAGE_AREA  ?= 900 200 1300 360
+
+.PHONY: eco2-image
+eco2-image: $(ECO2_BUILD)/eco2_area.png
+
+$(ECO2_BUILD)/eco2_area.png: $(ECO2_BUILD)/final.def $(ECO2_EDITS) $(PARTITION_LEF) flow/eco2/image.tcl
+	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(PARTITION_LEF) IMAGE_DEF=$(ECO2_BUILD)/final.def \
+	    ECO_EDITS=$(ECO2_EDITS) IMAGE_AREA='$(ECO2_IMAGE_AREA)' IMAGE_PNG=$(abspath $@) \
+	    openroad -gui -no_init -no_splash flow/eco2/image.tcl > $(ECO2_BUILD)/image.log 2>&1 \
+	    || { tail -20 $(ECO2_BUILD)/image.log; false; }

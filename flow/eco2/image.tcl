@@ -35,15 +35,19 @@ foreach line [split [read $table] \n] {
 }
 close $table
 
-# Used spares in the first colour, the cells that they feed in the second,
-# the other spares of the used islands in the fourth, the changed nets in
-# the third. Fill, supplies and other wires are hidden.
+# Used spares in red, the existing cells that they feed in yellow, the other
+# spares of the used islands in magenta and the changed nets in green. Fill,
+# supplies and other wires are hidden. Selection needs the GUI, which runs
+# offscreen.
 set islands [lsort -unique [lmap name [dict keys $used] {regsub {^(spare_[gr][0-9]+)_.*$} $name {\1}}]]
-foreach island $islands {
-  select -type Inst -name ${island}_* -highlight 3
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regsub {^(spare_[gr][0-9]+)_.*$} $name {\1}] in $islands && ![dict exists $used $name]} {
+    select -type Inst -name $name -highlight 3
+  }
 }
 foreach name [dict keys $used] {
-  select -type Inst -name $name -highlight 0
+  select -type Inst -name $name -highlight 4
 }
 foreach name [dict keys $existing] {
   select -type Inst -name $name -highlight 1
