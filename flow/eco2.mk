@@ -280,8 +280,10 @@ check-rules-eco2: $(ECO2_SOURCE)/patched
 # them. Otherwise check-loop has run the frozen ones.
 check-units-eco2: $(ECO2_SOURCE)/patched
 	if [ -d $(ECO2_SOURCE)/tests/unit ]; then \
-	  JOBS=$(THREADS) $(ECO2_SOURCE)/tests/unit/loop/run.sh && \
-	  UNIT_WORK=$(CURDIR)/$(ECO2_BUILD)/unit $(ECO2_SOURCE)/tests/unit/top/run.sh; \
+	  status=0; \
+	  JOBS=$(THREADS) $(ECO2_SOURCE)/tests/unit/loop/run.sh || status=1; \
+	  UNIT_WORK=$(CURDIR)/$(ECO2_BUILD)/unit $(ECO2_SOURCE)/tests/unit/top/run.sh || status=1; \
+	  exit $$status; \
 	else \
 	  echo "SKIP  units/$(ECO2_NAME)  no patch changes tests/unit"; \
 	fi
