@@ -13,7 +13,7 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 from check_clock_layers import ReadError, section
-from spares import KINDS, MIXES, SPARE, TIE_FANOUT, TIE_NET
+from spares import KINDS, MIXES, SPARE, TIE_FANOUT, TIE_NET, TableError, read_edits, read_inserted, used_spares
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 
@@ -25,21 +25,6 @@ REGISTER_ISLAND_UM = 400.0
 REGISTERS = re.compile(r"sg13g2_(s?df\w+|dl[hl]r?q?_\d+|s?lgcp_\d+)$")
 CLOCK_BUFFERS = re.compile(r"sg13g2_(buf|inv)_\d+$")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d+$")
-
-# The database's orientation names and DEF's
-ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
-
-# Names that the inserted table's header may give each column
-COLUMNS = {
-    "instance": ("instance", "inst", "name"),
-    "cell": ("cell", "master"),
-    "x": ("x", "x_dbu"),
-    "y": ("y", "y_dbu"),
-    "orientation": ("orientation", "orient"),
-    "island": ("island",),
-    "kind": ("kind",),
-}
-
 
 # ----------------------------------------------------------------------------
 # LEF
@@ -133,44 +118,6 @@ class Layout:
 
 
 # ----------------------------------------------------------------------------
-# Inserted table
-# ----------------------------------------------------------------------------
-
-def read_inserted(path):
-    """{instance: (cell, x, y, orientation, island, kind)} from the insertion stage's TSV."""
-    rows = {}
-    with open(path, newline="") as handle:
-        lines = handle.read().splitlines()
-    if not lines:
-        raise ReadError(f"{path}: empty")
-    header = [word.strip().lower() for word in lines[0].split("\t")]
-    where = {}
-    for key, names in COLUMNS.items():
-        found = [index for index, word in enumerate(header) if word in names]
-        if len(found) != 1:
-            raise ReadError(f"{path}: header {header} has no single {key} column")
-        where[key] = found[0]
-    for number, line in enumerate(lines[1:], 2):
-        if not line.strip():
-            continue
-        fields = line.split("\t")
-        try:
-            if len(fields) != len(header):
-                raise ValueError
-            row = {key: fields[index].strip() for key, index in where.items()}
-            x, y = int(row["x"]), int(row["y"])
-        except ValueError:
-            raise ReadError(f"{path}:{number}: unread line: {line[:100]}") from None
-        if row["instance"] in rows:
-            raise ReadError(f"{path}:{number}: {row['instance']} listed twice")
-        orientation = ORIENTATIONS.get(row["orientation"], row["orientation"])
-        rows[row["instance"]] = (row["cell"], x, y, orientation, row["island"], row["kind"])
-    if not rows:
-        raise ReadError(f"{path}: no spare listed")
-    return rows
-
-
-# ----------------------------------------------------------------------------
 # Items
 # ----------------------------------------------------------------------------
 
@@ -227,14 +174,15 @@ def check_islands(layout, islands, misnamed, found):
                                  f"{plural(cells, 'spare cell')}")
 
 
-def check_inputs(layout, islands, pins, found):
-    """Every spare input on a tie net of its own island, flop clocks on the island's gclk."""
+def check_inputs(layout, islands, pins, edited, found):
+    """Every spare input that no edit moves on a tie net of its own island,
+    flop clocks on the island's gclk."""
     faults = []
     for island, members in sorted(islands.items()):
         for name, function, _ in members:
             master = layout.components[name][0]
             for pin, facts in pins[master].items():
-                if facts["direction"] != "INPUT" or facts["use"] not in ("SIGNAL", "CLOCK"):
+                if facts["direction"] != "INPUT" or facts["use"] not in ("SIGNAL", "CLOCK") or (name, pin) in edited:
                     continue
                 net = layout.pin_nets.get((name, pin))
                 if function == "gate" and pin == "CLK":
@@ -250,11 +198,14 @@ def check_inputs(layout, islands, pins, found):
                     faults.append(f"{name}/{pin} on {net or 'no net'}, not a tie net of spare_{island}")
                 elif (f"spare_{island}_tie_{tie[2]}", "L_LO") not in layout.nets[net]:
                     faults.append(f"{name}/{pin} on {net}, which its tie cell does not drive")
-    found.item("inputs", faults, "every spare input on a tie net of its own island")
+    found.item("inputs", faults, f"every spare input{' that no edit moves' if edited else ''} "
+                                 f"on a tie net of its own island")
 
 
-def check_outputs(layout, islands, pins, found):
-    """No spare output loaded, but for the ties' and clock gate's own nets."""
+def check_outputs(layout, islands, pins, edited, found):
+    """No spare output loaded, but for the ties' and clock gate's own nets and
+    the outputs that the edits connect. A tie may also drive the pins that the
+    edits put on its net."""
     faults = []
     ties = gclks = 0
     for island, members in sorted(islands.items()):
@@ -275,6 +226,8 @@ def check_outputs(layout, islands, pins, found):
                         faults.append(f"{net}: {len(others)} loads, at most {TIE_FANOUT}")
                     for inst, load in others:
                         direction = pins.get(layout.components.get(inst, ("",))[0], {}).get(load, {}).get("direction")
+                        if edited.get((inst, load)) == net:
+                            continue
                         if not inst.startswith(f"spare_{island}_") or direction != "INPUT" or load == "CLK":
                             faults.append(f"{net} loads {inst}/{load}")
                 elif function == "gate":
@@ -283,11 +236,13 @@ def check_outputs(layout, islands, pins, found):
                     if net != f"spare_{island}_gclk" or loads != sorted((flop, "CLK") for flop in flops):
                         faults.append(f"{name}/{pin} drives {net or 'no net'} into "
                                       f"{', '.join(f'{inst}/{load}' for inst, load in loads) or 'nothing'}")
+                elif (name, pin) in edited:
+                    continue
                 elif others:
                     faults.append(f"{name}/{pin} loaded on {net}: "
                                   f"{', '.join(f'{inst}/{load}' for inst, load in others[:3])}")
     found.item("outputs", faults, f"{plural(ties, 'tie net')} and {plural(gclks, 'gated clock')} held to their own island, "
-                                  f"every other spare output unloaded")
+                                  f"every other spare output {'that no edit connects ' if edited else ''}unloaded")
 
 
 def clock_nets(layout, ports):
@@ -312,8 +267,9 @@ def clock_nets(layout, ports):
     return nets
 
 
-def check_switching(layout, islands, pins, ports, found):
-    """No spare pin on a switching net but the clock gates' clock pins."""
+def check_switching(layout, islands, pins, ports, edited, found):
+    """No spare pin on a switching net but the clock gates' clock pins and the
+    pins that the edits move."""
     clocks = clock_nets(layout, ports)
     faults = []
     if not clocks:
@@ -333,14 +289,14 @@ def check_switching(layout, islands, pins, ports, found):
                         faults.append(f"{name}/CLK on {net or 'no net'}, not a clock net")
                     continue
                 tie = TIE_NET.match(net or "")
-                if net is None or net in own or (tie and tie[1] == island):
+                if net is None or net in own or (tie and tie[1] == island) or (name, pin) in edited:
                     continue
                 if net in layout.supplies:
                     continue
                 if any(end != (name, pin) for end in layout.nets.get(net, [])):
                     faults.append(f"{name}/{pin} on switching net {net}")
     found.item("switching", faults, f"{plural(gates, 'spare clock gate')} on clock nets, "
-                                   f"no other spare pin on a switching net")
+                                   f"no other spare pin {'that no edit moves ' if edited else ''}on a switching net")
 
 
 # ----------------------------------------------------------------------------
@@ -510,6 +466,100 @@ def check_inserted(layout, islands, table, found):
 
 
 # ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+def check_edits(layout, table, edits, found):
+    """Every pin of the edit table on its new net, every spare that it uses
+    inserted."""
+    faults = []
+    for instance, pin, _, after in edits:
+        if instance not in layout.components:
+            faults.append(f"{instance}: in the edit table, not in the layout")
+            continue
+        net = layout.pin_nets.get((instance, pin))
+        if after and net != after:
+            faults.append(f"{instance}/{pin} on {net or 'no net'}, the edit table gives {after}")
+        elif not after and net and any(end != (instance, pin) for end in layout.nets.get(net, [])):
+            faults.append(f"{instance}/{pin} on {net}, the edit table leaves it open")
+    used = used_spares(edits)
+    for name in sorted(used - set(table)):
+        faults.append(f"{name}: used by the edit table, not inserted")
+    cells = {instance for instance, _, _, _ in edits} - used
+    found.item("edits", faults, f"{plural(len(edits), 'pin move')} on {plural(len(used), 'spare')} and "
+                                f"{plural(len(cells), 'design cell')} as the edit table gives")
+
+
+# ----------------------------------------------------------------------------
+# Register island clocks
+# ----------------------------------------------------------------------------
+
+def clock_source(layout, pins, net):
+    """What a clock net comes from through buffers and inverters: ("port",
+    name), ("gate", instance), or ("other", instance or net)."""
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        drivers = [(inst, pin) for inst, pin in layout.nets.get(net, [])
+                   if inst == "PIN" or pins.get(layout.components.get(inst, ("",))[0], {}).get(pin, {})
+                   .get("direction") == "OUTPUT"]
+        if len(drivers) != 1:
+            return "other", net
+        inst, pin = drivers[0]
+        if inst == "PIN":
+            return "port", pin
+        master = layout.components[inst][0]
+        if CLOCK_GATES.match(master):
+            return "gate", inst
+        if not CLOCK_BUFFERS.match(master):
+            return "other", inst
+        net = layout.pin_nets.get((inst, "A"))
+    return "other", net or "no net"
+
+
+def island_clocks(layout, islands, pins):
+    """Clock net of every register island's gate and what lies ahead of it."""
+    rows = []
+    for island in sorted(name for name in islands if name[0] == "r"):
+        gate = f"spare_{island}_gate_0"
+        net = layout.pin_nets.get((gate, "CLK"))
+        kind, source = clock_source(layout, pins, net)
+        if kind == "gate":
+            ahead = f"{source} ({layout.components[source][0]})"
+        elif kind == "port":
+            ahead = f"free-running {source} leaf"
+        else:
+            ahead = f"no clock port or gate, stops at {source}"
+        rows.append((island, net or "no net", kind, source, ahead))
+    return rows
+
+
+def check_gate_clocks(layout, rows, used, groups, found):
+    """A used register island's gate on a free-running leaf or on the gated
+    clock of the group that its register joins."""
+    faults = []
+    taken = set()
+    for island, net, kind, source, _ in rows:
+        if not {f"spare_{island}_gate_0", f"spare_{island}_flop_0", f"spare_{island}_flop_1"} & used:
+            continue
+        taken.add(island)
+        group = groups.get(island)
+        if kind == "port" or (kind == "gate" and source == group):
+            continue
+        behind = f"behind {source}" if kind == "gate" else f"from {source}"
+        faults.append(f"spare_{island}_gate_0/CLK on {net}, {behind}, not a free-running leaf or the gated clock of "
+                      f"{group or 'a group given to the island'}")
+    for island, group in sorted(groups.items()):
+        if island not in taken:
+            faults.append(f"{island}: given the group of {group}, but no flop or gate of it is used")
+        master = layout.components.get(group, ("",))[0]
+        if not CLOCK_GATES.match(master):
+            faults.append(f"{island}: group gate {group} is {master or 'not in the layout'}, not a clock gate")
+    found.item("gate_clocks", faults, f"{plural(len(taken), 'used register island')} on a free-running leaf "
+                                      f"or its group's gated clock")
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -520,13 +570,18 @@ def main():
                     "register's centre to the nearest cell of an island, counted on a square grid around the "
                     "macros and hardened blocks, so each figure is within two grid steps of the shortest route. "
                     "Where that route is no longer than the straight (Manhattan) distance plus two steps, the "
-                    "straight distance is given, which is then exact.")
+                    "straight distance is given, which is then exact. With an ECO's edit table, the pins that it moves "
+                    "must be on their new nets, the other spare pins as inserted, and a used register island's gate "
+                    "on a free-running leaf or on the gated clock of the group given to it.")
     parser.add_argument("--level", choices=["rx_partition", "rx_top"], required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--inserted", required=True, help="table that the insertion stage wrote")
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs beyond the kit's cells and memories")
     parser.add_argument("--clock", nargs="+", help="clock ports (default clk, and ring_clk at the top)")
     parser.add_argument("--grid", type=float, default=2.0, help="grid step in um")
+    parser.add_argument("--edits", help="an ECO's edit table, whose pin moves the layout must hold")
+    parser.add_argument("--group", nargs="*", default=[], metavar="ISLAND=GATE",
+                        help="register island whose new register joins the group behind that clock gate")
     args = parser.parse_args()
     ports = args.clock or (["clk", "ring_clk"] if args.level == "rx_top" else ["clk"])
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", *sorted((KIT / "sg13g2_sram/lef").glob("*.lef")), *args.lef]
@@ -535,10 +590,16 @@ def main():
         sizes, classes, pins = read_lefs(lefs)
         layout = Layout(args.def_file)
         table = read_inserted(args.inserted)
+        edits = read_edits(args.edits) if args.edits else []
+        groups = dict(item.split("=", 1) for item in args.group if "=" in item)
+        if len(groups) != len(args.group):
+            raise ReadError(f"--group takes ISLAND=GATE, not {' '.join(args.group)}")
+        if groups and not edits:
+            raise ReadError("--group needs --edits")
         unknown = sorted({master for master, _, _ in layout.components.values() if master not in sizes})
         if unknown:
             raise ReadError(f"no LEF for {', '.join(unknown[:5])}")
-    except (OSError, ReadError, UnicodeDecodeError) as error:
+    except (OSError, ReadError, TableError, UnicodeDecodeError) as error:
         print(f"FAIL  spares/{args.level}  cannot read: {error}")
         return 1
     islands, misnamed = read_spares(layout)
@@ -547,12 +608,18 @@ def main():
         return 1
 
     found = Findings(args.level)
+    edited = {(instance, pin): after for instance, pin, _, after in edits}
     check_islands(layout, islands, misnamed, found)
-    check_inputs(layout, islands, pins, found)
-    check_outputs(layout, islands, pins, found)
-    check_switching(layout, islands, pins, ports, found)
+    check_inputs(layout, islands, pins, edited, found)
+    check_outputs(layout, islands, pins, edited, found)
+    check_switching(layout, islands, pins, ports, edited, found)
     worst = check_spread(layout, islands, sizes, classes, args.grid, found)
     check_inserted(layout, islands, table, found)
+    clocks = island_clocks(layout, islands, pins)
+    if edits:
+        check_edits(layout, table, edits, found)
+        check_gate_clocks(layout, clocks, used_spares(edits), {island.removeprefix("spare_"): gate
+                                                               for island, gate in groups.items()}, found)
 
     failed = False
     for name, faults, text in found.items:
@@ -563,12 +630,22 @@ def main():
             print(f"      and {len(faults) - 12} more")
         failed |= bool(faults)
 
+    # Register island clocks
+    behind = sum(1 for row in clocks if row[2] == "gate")
+    print(f"CLOCKS {args.level}: {behind} of {plural(len(clocks), 'register island')} behind a functional clock gate")
+    width = max([len(row[1]) for row in clocks] + [22])
+    print(f"      {'island':8} {'spare gate clock net':{width}}  ahead of the spare gate")
+    for island, net, _, _, ahead in clocks:
+        print(f"      {island:8} {net:{width}}  {ahead}")
+
     # Figures
     gate = sum(1 for island in islands if island[0] == "g")
     cells = [name for members in islands.values() for name, _, _ in members]
     area = sum(sizes[layout.components[name][0]][0] * sizes[layout.components[name][0]][1] for name in cells)
     figures = [plural(gate, "gate island"), plural(len(islands) - gate, "register island"),
                plural(len(cells), "spare cell"), f"{area:,.1f} um2"]
+    if edits:
+        figures.append(f"{len(used_spares(edits))} used by the edits")
     for label, words in (("island", "to an island"), ("register_island", "to a register island")):
         if label in worst and worst[label][1]:
             figures.append(f"{worst[label][0]:,.0f} um {words}")

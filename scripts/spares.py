@@ -66,10 +66,122 @@ def read_modules(paths):
 
 
 # ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+
+class TableError(Exception):
+    pass
+
+
+# The database's orientation names and DEF's
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
+
+# Names that the inserted table's header may give each column
+COLUMNS = {
+    "instance": ("instance", "inst", "name"),
+    "cell": ("cell", "master"),
+    "x": ("x", "x_dbu"),
+    "y": ("y", "y_dbu"),
+    "orientation": ("orientation", "orient"),
+    "island": ("island",),
+    "kind": ("kind",),
+}
+EDIT_COLUMNS = ("instance", "pin", "before", "after")
+
+
+def read_inserted(path):
+    """{instance: (cell, x, y, orientation, island, kind)} from the insertion stage's TSV."""
+    rows = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines:
+        raise TableError(f"{path}: empty")
+    header = [word.strip().lower() for word in lines[0].split("\t")]
+    where = {}
+    for key, names in COLUMNS.items():
+        found = [index for index, word in enumerate(header) if word in names]
+        if len(found) != 1:
+            raise TableError(f"{path}: header {header} has no single {key} column")
+        where[key] = found[0]
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(header):
+                raise ValueError
+            row = {key: fields[index].strip() for key, index in where.items()}
+            x, y = int(row["x"]), int(row["y"])
+        except ValueError:
+            raise TableError(f"{path}:{number}: unread line: {line[:100]}") from None
+        if row["instance"] in rows:
+            raise TableError(f"{path}:{number}: {row['instance']} listed twice")
+        orientation = ORIENTATIONS.get(row["orientation"], row["orientation"])
+        rows[row["instance"]] = (row["cell"], x, y, orientation, row["island"], row["kind"])
+    if not rows:
+        raise TableError(f"{path}: no spare listed")
+    return rows
+
+
+def read_edits(path):
+    """Pin moves of an ECO's edit table, [(instance, pin, before, after)], an
+    open pin as an empty net."""
+    edits, header = [], None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if header is None:
+            header = [field.lower() for field in fields]
+            if tuple(header[:4]) != EDIT_COLUMNS:
+                raise TableError(f"{path}:{number}: header {header}, expected {' '.join(EDIT_COLUMNS)} first")
+            continue
+        if len(fields) < 4 or len(fields) > len(header) or not fields[0] or not fields[1]:
+            raise TableError(f"{path}:{number}: unread line: {line[:100]}")
+        edit = tuple(fields[:4])
+        if any(edit[:2] == other[:2] for other in edits):
+            raise TableError(f"{path}:{number}: {edit[0]}/{edit[1]} moved twice")
+        edits.append(edit)
+    if not edits:
+        raise TableError(f"{path}: no edit listed")
+    return edits
+
+
+def used_spares(edits):
+    """Spares that an edit table takes into the design."""
+    return {instance for instance, _, _, _ in edits if SPARE.match(instance)}
+
+
+def joined_flops(edits):
+    """Spare flops whose scan input an edit table joins to a chain."""
+    joined = []
+    for instance, pin, _, after in edits:
+        match = SPARE.match(instance)
+        if match and match[3] == "flop" and pin == "SCD" and after and not TIE_NET.match(after):
+            joined.append(instance)
+    return joined
+
+
+# ----------------------------------------------------------------------------
 # Recognition
 # ----------------------------------------------------------------------------
 
-def spare_cells(instances):
+def spare_cells(instances, inserted=None, used=()):
+    """Spare cells among instances, {instance: function}.
+
+    With an inserted table, a spare is a cell that the table lists under its
+    own name and cell, less those that an edit table uses. Without one, it is
+    a cell wired as the contract has it (wired_spares)."""
+    if inserted is None:
+        return wired_spares(instances)
+    found = {}
+    for name, (cell, _) in instances.items():
+        match = SPARE.match(name)
+        if match and name in inserted and inserted[name][0] == cell and name not in used:
+            found[name] = match[3]
+    return found
+
+
+def wired_spares(instances):
     """Island cells wired as the contract has them, {instance: function}.
 
     instances maps a name to (cell, {pin: net}), with an unconnected pin left
@@ -115,5 +227,5 @@ def spare_cells(instances):
             if function != "flop" or found.get(f"{name[:9]}_gate_0") == "gate"}
 
 
-def spare_flops(instances):
-    return {name for name, function in spare_cells(instances).items() if function == "flop"}
+def spare_flops(instances, inserted=None, used=()):
+    return {name for name, function in spare_cells(instances, inserted, used).items() if function == "flop"}

@@ -120,6 +120,43 @@ def moved(spares, instance, dx=0.0, cell=None):
             for name, old, x, y in spares]
 
 
+REASONS = ["gated clock of reg_b1's group", "group enable", "next state", "new register", "state", "enable",
+           "next state", "group enable"]
+
+
+def rewired(nets, edits):
+    """Nets with each edit's pin moved onto its new net."""
+    moved = {(instance, pin) for instance, pin, _ in edits}
+    result = {net: [end for end in ends if end not in moved] for net, ends in nets.items()}
+    for instance, pin, after in edits:
+        if after:
+            result.setdefault(after, []).append((instance, pin))
+    return result
+
+
+def write_edits(name, nets, edits, reasons=REASONS):
+    before = {end: net for net, ends in nets.items() for end in ends}
+    rows = ["instance\tpin\tbefore\tafter\treason"]
+    rows += [f"{instance}\t{pin}\t{before.get((instance, pin), '')}\t{after}\t{reason}"
+             for (instance, pin, after), reason in zip(edits, reasons)]
+    (HERE / f"{name}.edits.tsv").write_text("\n".join(rows) + "\n")
+
+
+# A new register in reg_b1's group, behind u_cg: spare flop 0 of island r00
+# holds a state that a spare NAND updates while reg_b0 enables the group.
+ECO_EDITS = [
+    ("spare_r00_gate_0", "CLK", "clk_g"),
+    ("spare_r00_gate_0", "GATE", "eco_enable"),
+    ("spare_r00_flop_0", "D", "eco_next"),
+    ("spare_r00_flop_0", "Q", "eco_state"),
+    ("spare_g00_nand2_0", "A", "eco_state"),
+    ("spare_g00_nand2_0", "B", "eco_enable"),
+    ("spare_g00_nand2_0", "Y", "eco_next"),
+    ("reg_b0", "Q", "eco_enable"),
+]
+OTHER_GATE = ("u_cg_other", "sg13g2_slgcp_1", 380.0, 470.0)
+
+
 def main():
     components, spares, nets, supplies = layout()
     write("good", "islands of both kinds in bands B and C, every register within reach", components, spares, nets, supplies)
@@ -150,6 +187,27 @@ def main():
     faulty = moved(moved(spares, "spare_g00_inv_1", dx=0.48), "spare_r00_flop_1", cell="sg13g2_sdfrbpq_2")
     write("repaired", "good.def with spare_g00_inv_1 moved 0.48 um and spare_r00_flop_1 on sg13g2_sdfrbpq_2, "
           "and the table of good.def", components, faulty, nets, supplies, table=spares)
+
+    # ECO on good.def with its edit table, beside a second functional gate
+    eco_components = components + [OTHER_GATE]
+    eco_nets = dict(nets, clk_h=[("u_cg_other", "GCLK")])
+    eco_nets["clk"] = nets["clk"] + [("u_cg_other", "CLK")]
+    changed = rewired(eco_nets, ECO_EDITS)
+    write("eco", "good.def with the edits of eco.edits.tsv", eco_components, spares, changed, supplies)
+    write_edits("eco", eco_nets, ECO_EDITS)
+
+    # A spare NOR that takes the new state without an edit line
+    faulty = rewired(changed, [("spare_g00_nor2_0", "A", "eco_state")])
+    write("eco_unlisted", "eco.def with spare_g00_nor2_0/A on eco_state, which no edit lists", eco_components,
+          spares, faulty, supplies)
+
+    # Island r00's gate inserted on the gated clock of u_cg_other and left
+    # there by edits without the clock line, so the new register loads only
+    # in the other group's cycles
+    behind = rewired(eco_nets, [("spare_r00_gate_0", "CLK", "clk_h")])
+    write("eco_foreign", "eco.def with spare_r00_gate_0/CLK left on clk_h behind u_cg_other", eco_components,
+          spares, rewired(behind, ECO_EDITS[1:]), supplies)
+    write_edits("eco_foreign", behind, ECO_EDITS[1:], REASONS[1:])
 
 
 if __name__ == "__main__":
