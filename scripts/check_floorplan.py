@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-from spares import spare_flops
+from spares import TableError, read_edits, read_inserted, spare_flops, used_spares
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -259,20 +259,21 @@ def scan_loads(design, by_pin, net, end):
     return found
 
 
-def trace_chains(design, sizes, classes, count, found):
+def trace_chains(design, sizes, classes, count, found, inserted=None, used=()):
     by_pin = {}
     for net, ends in design.nets.items():
         for inst, pin in ends:
             by_pin[(inst, pin)] = net
 
-    # Spare flops are held in reset on no chain, so they are known by name
-    # and island wiring and counted apart.
+    # Spare flops are held in reset on no chain, so they are counted apart.
+    # They are known from the inserted table less the cells that the edits
+    # use, or without a table from their island's wiring.
     pins = {name: (master, {}) for name, (master, _) in design.components.items()}
     for net, ends in design.nets.items():
         for inst, pin in ends:
             if inst in pins and len(ends) > 1:
                 pins[inst][1][pin] = net
-    spares = spare_flops(pins)
+    spares = spare_flops(pins, inserted, used)
     flops = {name for name, (master, _) in design.components.items() if FLOPS.match(master) and name not in spares}
     plain = sorted(name for name in flops if not SCAN_CELLS.match(design.components[name][0]))
     found.item("scan_flops", not plain, f"{len(flops)} flops, {len(plain)} of them without scan, "
@@ -297,9 +298,12 @@ def trace_chains(design, sizes, classes, count, found):
         if fault:
             broken.append(fault)
     loose = sorted(name for name in flops if SCAN_CELLS.match(design.components[name][0]) and name not in chained)
-    found.item("chains", not broken and not loose,
+    joined = sorted(name for name in spares if name in chained)
+    found.item("chains", not broken and not loose and not joined,
                f"{count - len(broken)} of {count} chains run from scan_in to scan_out, {len(loose)} scan flops on none" +
-               (f", such as {', '.join(loose[:3])}" if loose else "") + (f": {'; '.join(broken[:3])}" if broken else ""))
+               (f", such as {', '.join(loose[:3])}" if loose else "") +
+               (f", {len(joined)} spare flops on a chain without an edit, such as {', '.join(joined[:3])}"
+                if joined else "") + (f": {'; '.join(broken[:3])}" if broken else ""))
 
 
 def check_partition(design, sizes, classes, found):
@@ -412,13 +416,19 @@ def main():
                                            "without it the slack items are skipped")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--only", nargs="*", help="check only these items")
+    parser.add_argument("--inserted", help="inserted spare table, from which the spare flops are known")
+    parser.add_argument("--edits", help="an ECO's edit table, whose spares are design cells (needs --inserted)")
     args = parser.parse_args()
 
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", *sorted((KIT / "sg13g2_sram/lef").glob("*.lef")), *args.lef]
     try:
         sizes, classes = read_lef_sizes(lefs)
         design = Design(args.def_file)
-    except OSError as error:
+        if args.edits and not args.inserted:
+            raise TableError("--edits needs --inserted")
+        inserted = read_inserted(args.inserted) if args.inserted else None
+        used = used_spares(read_edits(args.edits)) if args.edits else set()
+    except (OSError, TableError) as error:
         print(f"FAIL  floorplan/{args.level}  cannot read: {error}")
         return 1
     missing = sorted({master for master, _ in design.components.values() if master not in sizes})
@@ -437,7 +447,7 @@ def main():
     check_keepouts(design, sizes, classes, target, found)
     check_sides(design, target, found)
     check_layers(design, target, args.settings, found)
-    trace_chains(design, sizes, classes, target["chains"], found)
+    trace_chains(design, sizes, classes, target["chains"], found, inserted, used)
 
     pending = read_pending(args.pending)
     failed = open_items = 0

@@ -46,7 +46,8 @@ module rx_partition_shift_tb;
   );
 
   // The check writes shift_spares, whose q holds the Q pin of every spare
-  // flop behind a leading zero.
+  // flop behind a leading zero, and whose joined holds those of the flops
+  // that an ECO joins to a chain.
   shift_spares spares ();
 
   // Each line holds the bits that the next rising edge takes and what the
@@ -61,6 +62,7 @@ module rx_partition_shift_tb;
       #(SHIFT_PERIOD / 4);
       $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);
       $display("SPARES %0d %b", cycle, spares.q);
+      $display("JOINED %0d %b", cycle, spares.joined);
       @(negedge clk);
       scan_in = 8'($urandom());
     end
