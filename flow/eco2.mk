@@ -221,10 +221,13 @@ ECO2_CHECKS      := check-scan-eco2 check-reset-eco2 check-flat-eco2 check-clock
 checks-eco2: $(ECO2_CHECKS)
 
 # Every chain must keep its release 2.1 length, which check-scan measures
-# on the release's own final netlists.
+# on the release's own final netlists, but for one flop for each spare flop
+# that the edits join to it. The spares are known from the inserted tables
+# less the cells that the edits use.
 check-scan-eco2: check-scan
 	$(PYTHON) scripts/check_scan_shift.py --level rx_top --netlist $(ECO2_BUILD)/final.v $(PARTITION_LAYOUT) \
-	  --lengths $(CHECKS)/scan/rx_top/chains.txt --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/scan/$(ECO2_NAME)
+	  --lengths $(CHECKS)/scan/rx_top/chains.txt --edits $(ECO2_EDITS) --inserted $(ECO2_SPARES) \
+	  --block-inserted $(PARTITION_SPARES) --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/scan/$(ECO2_NAME)
 
 check-reset-eco2: check-reset-eco2-rtl check-reset-eco2-netlist
 
@@ -263,7 +266,7 @@ check-pin-order-eco2: $(ECO2_VIEWS)/rx_top.pins.txt
 # are held by the flat timing instead.
 check-floorplan-eco2:
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(ECO2_BUILD)/final.def --lef $(PARTITION_LEF) \
-	  --settings flow/top/place.tcl
+	  --settings flow/top/place.tcl --inserted $(ECO2_SPARES) --edits $(ECO2_EDITS)
 
 power-report-eco2:
 	mkdir -p $(CHECKS)/power
@@ -287,18 +290,38 @@ check-units-eco2: $(ECO2_SOURCE)/patched
 	fi
 
 # The spare cells that the edits use, and the masks that the ECO changes
-# against the start's GDS, which may differ in the lower metals alone
+# against the start's GDS, which may differ in the lower metals alone. The
+# hold register joins the control group of u_regs, so island r00's gate may
+# sit on that group's gated clock.
 ECO2_SPARES       = $(TOP_SPARES)
+ECO2_GROUPS      := r00=u_regs.u_control_gate.u_cell
 ECO2_MASK_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 check-spares-eco2:
 	$(PYTHON) scripts/check_spares.py --level rx_top --def $(ECO2_BUILD)/final.def --lef $(PARTITION_LEF) \
-	  --inserted $(ECO2_SPARES) --edits $(ECO2_EDITS)
+	  --inserted $(ECO2_SPARES) --edits $(ECO2_EDITS) --group $(ECO2_GROUPS)
 
 check-masks-eco2:
-	$(PYTHON) scripts/check_masks.py --before $(TOP_BUILD)/final.gds --after $(ECO2_BUILD)/final.gds \
-	  --allow $(ECO2_MASK_LAYERS)
+	$(PYTHON_EXE) scripts/check_masks.py --before $(TOP_BUILD)/final.gds --after $(ECO2_BUILD)/final.gds \
+	  --allow $(ECO2_MASK_LAYERS) --report $(CHECKS)/masks_$(ECO2_NAME).txt
+
+# The good cases of the ECO checks must pass, and their faulty copies fail
+# in check-bad-inputs.
+CHAIN_CASES      := tests/checks/bad/chains
+
+.PHONY: check-eco2-cases
+check-eco2-cases:
+	$(PYTHON) scripts/check_spares.py --level rx_partition --def $(SPARE_CASES)/eco.def --inserted $(SPARE_CASES)/eco.tsv \
+	  --edits $(SPARE_CASES)/eco.edits.tsv --group r00=u_cg
+	$(PYTHON) scripts/check_scan_shift.py --level rx_partition --netlist $(CHAIN_CASES)/eco.v \
+	  --lengths $(CHAIN_CASES)/lengths.txt --inserted $(CHAIN_CASES)/inserted.tsv \
+	  --edits $(CHAIN_CASES)/netlist_edits.tsv --simulator '$(CHECK_SIM_GATES)' --out $(CHECKS)/eco2_cases/scan
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(CHAIN_CASES)/eco.def --only scan_flops chains \
+	  --inserted $(CHAIN_CASES)/inserted.tsv --edits $(CHAIN_CASES)/layout_edits.tsv
+	$(PYTHON_EXE) tests/checks/bad/masks/make_layouts.py --out $(CHECKS)/eco2_cases/masks
+	$(PYTHON_EXE) scripts/check_masks.py --before $(CHECKS)/eco2_cases/masks/released.gds \
+	  --after $(CHECKS)/eco2_cases/masks/rewired.gds --allow $(ECO2_MASK_LAYERS)
 
 # CI places no ECO, so it checks the patched copy alone.
 .PHONY: ci-eco2
-ci-eco2: check-reset-eco2-rtl check-rules-eco2 check-units-eco2
+ci-eco2: check-reset-eco2-rtl check-rules-eco2 check-units-eco2 check-eco2-cases

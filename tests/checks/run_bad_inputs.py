@@ -14,10 +14,14 @@ from pathlib import Path
 SIM = os.environ.get("CHECK_SIM")
 TIMER = os.environ.get("CHECK_TIMER")
 ROUTER = os.environ.get("CHECK_ROUTER")
+LAYOUT_PYTHON = os.environ.get("PYTHON_EXE") or sys.executable
 OUT = os.environ.get("CHECKS", "build/checks") + "/bad"
 BAD = "tests/checks/bad"
 FLAT = f"{BAD}/flat"
 SPARES = f"{BAD}/spares"
+CHAINS = f"{BAD}/chains"
+MASKS = f"{OUT}/masks"
+METALS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 
 # A case that runs past this has missed, since a hung check never fails.
 CASE_TIMEOUT_S = 1800
@@ -39,6 +43,27 @@ def spares(case, table=None):
     """Spare check on one of the small partition layouts."""
     return ["scripts/check_spares.py", "--level", "rx_partition", "--def", f"{SPARES}/{case}.def",
             "--inserted", f"{SPARES}/{table or case}.tsv"]
+
+
+def eco_spares(case, edits="eco"):
+    """Spare check of an ECO on the small partition layout."""
+    return spares(case) + ["--edits", f"{SPARES}/{edits}.edits.tsv", "--group", "r00=u_cg"]
+
+
+def eco_scan(case, out):
+    return ["scripts/check_scan_shift.py", "--level", "rx_partition", "--netlist", f"{CHAINS}/{case}.v",
+            "--lengths", f"{CHAINS}/lengths.txt", "--inserted", f"{CHAINS}/inserted.tsv",
+            "--edits", f"{CHAINS}/netlist_edits.tsv", "--simulator", SIM, "--out", f"{OUT}/{out}"]
+
+
+def eco_chains(case):
+    return ["scripts/check_floorplan.py", "--level", "partition", "--def", f"{CHAINS}/{case}.def", "--only", "chains",
+            "--inserted", f"{CHAINS}/inserted.tsv", "--edits", f"{CHAINS}/layout_edits.tsv"]
+
+
+def masks(case):
+    return [LAYOUT_PYTHON, "scripts/check_masks.py", "--before", f"{MASKS}/released.gds",
+            "--after", f"{MASKS}/{case}.gds", "--allow", *METALS]
 
 
 # Copies of the sources in the repository's layout, as the patched copy of an
@@ -239,6 +264,39 @@ CASES = [
     ("spares, missing inserted table",
      spares("good", "absent"),
      [r"^FAIL  spares/rx_partition  cannot read: .*absent.tsv"]),
+    ("spares, ECO with a spare NOR on the new state and no edit line",
+     eco_spares("eco_unlisted"),
+     [r"^FAIL  spares/rx_partition/inputs ", r"spare_g00_nor2_0/A on eco_state, not a tie net of spare_g00",
+      r"^PASS  spares/rx_partition/edits  +8 pin moves"]),
+    ("spares, ECO register island left behind a foreign clock gate",
+     eco_spares("eco_foreign", "eco_foreign"),
+     [r"^FAIL  spares/rx_partition/gate_clocks ",
+      r"spare_r00_gate_0/CLK on clk_h, behind u_cg_other, not a free-running leaf or the gated clock of u_cg"]),
+    ("spares, ECO with a missing edit table",
+     spares("eco") + ["--edits", f"{SPARES}/absent.edits.tsv"],
+     [r"^FAIL  spares/rx_partition  cannot read: .*absent.edits.tsv"]),
+    ("scan, ECO chain 5 grown by a spare flop without an edit line",
+     eco_scan("eco_unlisted", "scan_eco_unlisted"),
+     [r"^FAIL  scan/rx_partition/chain5  3 flops, 2 in .* with 0 joined by the edits",
+      r"^PASS  scan/rx_partition/chain2  3 flops, 1 of them joined by the edits",
+      r"^FAIL  scan/rx_partition/spares  1 spare flops not held low"]),
+    ("scan, ECO chain 4 short of a flop",
+     eco_scan("eco_lost", "scan_eco_lost"),
+     [r"^FAIL  scan/rx_partition/chain4  1 flops, 2 in ", r"^FAIL  scan/rx_partition/flops  the chains hold 16 flops, "
+      r"the netlist 17"]),
+    ("floorplan chains, ECO spare flop on chain 5 without an edit line",
+     eco_chains("eco_unlisted"),
+     [r"^FAIL  floorplan/partition/chains .* 1 spare flops on a chain without an edit, such as spare_r00_flop_1"]),
+    ("floorplan chains, ECO scan flop off chain 4",
+     eco_chains("eco_lost"),
+     [r"^FAIL  floorplan/partition/chains .* 1 scan flops on none, such as scan_flop_4"]),
+    ("masks, one cell moved by a site",
+     masks("moved"),
+     [r"^MASK  Activ.drawing +1/0 +differs yes .* FAIL", r"^MASK  Metal1.drawing +8/0 +differs yes .* allowed",
+      r"^MASKS FAIL: .*outside the allowed ones"]),
+    ("masks, cut GDS",
+     masks("cut"),
+     [r"^FAIL  masks  cannot read: .*cut.gds"]),
 ]
 
 
@@ -257,6 +315,9 @@ def main():
                                      "-i", str(Path(patch).resolve())]).returncode:
             print(f"FAIL  bad inputs  {patch} does not apply to the sources")
             return 1
+    if subprocess.run([LAYOUT_PYTHON, "tests/checks/bad/masks/make_layouts.py", "--out", MASKS]).returncode:
+        print(f"FAIL  bad inputs  the mask cases were not written to {MASKS}")
+        return 1
     missed = 0
     for name, words, expected in CASES:
         command = [sys.executable] + words if words[0].endswith(".py") else words
