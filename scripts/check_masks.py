@@ -91,7 +91,8 @@ def placement(layout, instance):
 
 
 def shared_cells(db, before, after, keys):
-    """Names of the cells whose shapes and children are equal in both files."""
+    """Names of the cells whose shapes and children are equal in both files,
+    and of those in both files that differ."""
     same = {}
 
     def equal(name):
@@ -115,7 +116,9 @@ def shared_cells(db, before, after, keys):
     for cell in before.layout.each_cell():
         if cell.cell_index() != before.top.cell_index():
             equal(cell.name)
-    return {name for name, result in same.items() if result}
+    differing = sorted(name for name, result in same.items()
+                       if not result and after.layout.cell(name) is not None)
+    return {name for name, result in same.items() if result}, differing
 
 
 def split_top(db, side, common, shared):
@@ -144,7 +147,7 @@ def compare(db, before, after, keys):
     tops, its shapes are in both flat layouts, so the XOR of the flat layouts
     is the XOR of the rest less those shapes. The rest is the tops' own shapes
     and every other placement, flattened."""
-    shared = shared_cells(db, before, after, keys)
+    shared, differing = shared_cells(db, before, after, keys)
     common = placements(before.layout, before.top) & placements(after.layout, after.top)
     common = Counter({key: count for key, count in common.items() if key[0] in shared})
     kept, rest_before = split_top(db, before, common, shared)
@@ -167,7 +170,7 @@ def compare(db, before, after, keys):
             (after.texts(db, after.top, key, 0) | after.texts(db, rest_after, key))
         difference.merge()
         results[key] = (difference.area() * scale, difference.count(), len(texts))
-    counts = (sum(common.values()), sum(placements(before.layout, before.top).values()), len(shared))
+    counts = (sum(common.values()), sum(placements(before.layout, before.top).values()), len(shared), differing)
     return results, counts
 
 
@@ -205,7 +208,7 @@ def main():
         keys = sorted(set(before.layers) | set(after.layers))
         if not keys:
             raise MaskError(f"{args.before}: no layers")
-        results, (common, placed, shared) = compare(db, before, after, keys)
+        results, (common, placed, shared, differing) = compare(db, before, after, keys)
     except MaskError as error:
         print(f"FAIL  masks  cannot read: {error}")
         return 1
@@ -233,7 +236,10 @@ def main():
                  + (f", {len(faults)} outside the allowed ones ({', '.join(faults)})" if faults else
                     ", all of them allowed")
                  + f"; {len(base_changed)} of {len(base)} base layers differ; {common:,} of {placed:,} top "
-                   f"placements shared with {shared:,} equal cells; {seconds:.0f} s")
+                   f"placements shared with {shared:,} equal cells; "
+                 + (f"{len(differing)} cells of one name differ ({', '.join(differing[:5])})"
+                    if differing else "no cell of one name differs")
+                 + f"; {seconds:.0f} s")
     print("\n".join(lines))
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
