@@ -242,7 +242,8 @@ check-reset-eco2-netlist:
 check-flat-eco2:
 	$(PYTHON) scripts/check_flat_timing.py --level rx_top --netlist $(ECO2_SIGNOFF)/layout/final.v \
 	  --spef '$(ECO2_SIGNOFF)/parasitics/{corner}.spef' --block-netlist $(PARTITION_FINAL) \
-	  --block-spef '$(PARTITION_SPEF)' --timer '$(CHECK_TIMER)' --out $(CHECKS)/flat/$(ECO2_NAME)
+	  --block-spef '$(PARTITION_SPEF)' --inserted $(ECO2_SPARES) --block-inserted $(PARTITION_SPARES) \
+	  --edits $(ECO2_EDITS) --timer '$(CHECK_TIMER)' --out $(CHECKS)/flat/$(ECO2_NAME)
 
 check-clock-layers-eco2:
 	$(PYTHON) scripts/check_clock_layers.py --def $(ECO2_BUILD)/final.def \
@@ -273,6 +274,7 @@ power-report-eco2:
 	$(PYTHON) scripts/power_breakdown.py --top rx_top --clock clk --clock ring_clk \
 	  --netlist $(ECO2_SIGNOFF)/layout/final.v --power $(ECO2_SIGNOFF)/power/instances.tsv \
 	  --activity $(ECO2_SIGNOFF)/activity/activity.tcl \
+	  --inserted $(ECO2_SPARES) --edits $(ECO2_EDITS) \
 	  --out $(CHECKS)/power/$(ECO2_NAME).txt --registers $(CHECKS)/power/$(ECO2_NAME)_registers.txt
 
 check-rules-eco2: $(ECO2_SOURCE)/patched

@@ -12,7 +12,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from spares import read_modules, spare_flops
+from spares import TableError, read_edits, read_inserted, read_modules, spare_flops, used_spares
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
@@ -43,11 +43,16 @@ ROUNDING_NS = 0.0002
 
 
 def spare_pins(args):
-    """Clock pins of the spare flops, as the timer names them."""
+    """Clock pins of the spare flops, as the timer names them. A level with an
+    inserted table knows its spares from the table less the cells that the
+    edits use, any other from the island's wiring."""
     modules = read_modules([args.netlist] + ([args.block_netlist] if args.block_netlist else []))
-    pins = [f"{flop}/CLK" for flop in sorted(spare_flops(modules.get(args.level, {})))]
+    inserted = read_inserted(args.inserted) if args.inserted else None
+    block = read_inserted(args.block_inserted) if args.block_inserted else None
+    used = used_spares(read_edits(args.edits)) if args.edits else set()
+    pins = [f"{flop}/CLK" for flop in sorted(spare_flops(modules.get(args.level, {}), inserted, used))]
     for copy in COPIES[args.level]:
-        pins += [f"{copy}/{flop}/CLK" for flop in sorted(spare_flops(modules.get("rx_partition", {})))]
+        pins += [f"{copy}/{flop}/CLK" for flop in sorted(spare_flops(modules.get("rx_partition", {}), block))]
     return pins
 
 
@@ -284,11 +289,16 @@ def main():
     parser.add_argument("--timer", required=True, help="command with {script}")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seconds", type=int, default=1800)
+    parser.add_argument("--inserted", help="the level's inserted spare table")
+    parser.add_argument("--block-inserted", help="the inserted spare table of the hardened partition")
+    parser.add_argument("--edits", help="an ECO's edit table, whose spares are design cells (needs --inserted)")
     args = parser.parse_args()
 
     try:
+        if args.edits and not args.inserted:
+            raise TableError("--edits needs --inserted")
         spares = spare_pins(args)
-    except OSError as error:
+    except (OSError, TableError) as error:
         print(f"FAIL  flat/{args.level}  cannot read: {error}")
         return 1
     listing = Path(args.out) / "spares.txt"

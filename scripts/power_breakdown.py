@@ -15,7 +15,7 @@ import collections
 import re
 import sys
 
-from spares import spare_cells
+from spares import TableError, read_edits, read_inserted, spare_cells, used_spares
 
 FLOP = re.compile(r"sg13g2_s?dfr")
 GATE = "sg13g2_slgcp_1"
@@ -98,17 +98,18 @@ def read_activity(path):
 # Clock network
 # ============================================================================
 
-def classify(instances, clock_ports):
+def classify(instances, clock_ports, inserted=None, used=()):
     """Returns {instance: class} and {flop: clock} for the clock networks."""
     readers = collections.defaultdict(list)
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
             readers[net].append((name, pin))
 
-    # Spare cells are known by name and island wiring. Their clock gate is
-    # held closed, so the trace stops there, and a flop on its gated clock
+    # Spare cells are known from the inserted table less the cells that an
+    # ECO uses, or without a table by name and island wiring. Their clock gate
+    # is held closed, so the trace stops there, and a flop on its gated clock
     # that is not a spare has no clock.
-    kinds = {name: "spares" for name in spare_cells(instances)}
+    kinds = {name: "spares" for name in spare_cells(instances, inserted, used)}
     clocks = {}
     pending = [(port, port, False) for port in clock_ports]
     seen = set()
@@ -166,20 +167,26 @@ def main():
     parser.add_argument("--clock", action="append", help="clock port (repeat), first is the main clock")
     parser.add_argument("--out", required=True)
     parser.add_argument("--registers", help="also list free-running registers by name and activity")
+    parser.add_argument("--inserted", help="the level's inserted spare table")
+    parser.add_argument("--edits", help="an ECO's edit table, whose spares are design cells (needs --inserted)")
     args = parser.parse_args()
 
     try:
         instances = read_netlist(args.netlist, args.top)
         power = read_power(args.power)
         activity = read_activity(args.activity)
-    except OSError as error:
+        if args.edits and not args.inserted:
+            raise TableError("--edits needs --inserted")
+        inserted = read_inserted(args.inserted) if args.inserted else None
+        used = used_spares(read_edits(args.edits)) if args.edits else set()
+    except (OSError, TableError) as error:
         fail(f"cannot read: {error}")
     clock_ports = args.clock or ["clk"]
     for port in clock_ports:
         if port not in activity or activity[port] <= 0.0:
             fail(f"no activity on {port}")
     cycles_per_second = activity[clock_ports[0]] / 2.0
-    kinds, clocks = classify(instances, clock_ports)
+    kinds, clocks = classify(instances, clock_ports, inserted, used)
 
     missing = [name for name in power if name not in instances and power[name] > 0.0]
     if missing:
