@@ -619,6 +619,66 @@ each.
        the spare layout before the release build.
      - run release-2.1, section 1
 
+The work order of release 2.2, a change in metal alone on release 2.1's
+routed top that adds the loop's ``hold`` bit and the design revision in
+``ID``, was read against the requirements, the plan, release 2.1's RTL,
+flow, checks and records, a fresh build of release 2.1's layout and the
+sign-off command's help, by a reader who had no part in it. The findings
+are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - Id
+     - Severity
+     - Case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - 13 of the top's 15 register islands are clocked through a
+       functional clock gate, because each spare gate's clock pin joined
+       the nearest clock net with room. ``hold`` on island r00 would be
+       clocked through ``u_regs.u_status_gate``, so a ``CONTROL`` write in
+       a cycle with no status event would be lost.
+     - The used gate ``spare_r00_gate_0`` moves, in metal, onto the gated
+       clock of ``u_regs``' control group, whose enable is a write of the
+       register block and which ``freeze`` already uses. No free-running
+       leaf with room near r00 suits a register: those with room feed
+       clock gates, and one tried gave an arrival of 1.73 ns at the slow
+       corner, which failed the skew check. Specification 5.3 and the integration notes say where an
+       island's gate is clocked, and the spare check lists the gate ahead
+       of every register island's spare gate.
+     - the patched bench's ``CONTROL`` write and read-back with no status
+       event, ``equiv`` of the ECO layout against the patched RTL, the
+       spare check's bad input with a used island behind a foreign gate
+       (run eco-02)
+   * - V2
+     - medium
+     - The router's incremental commands reroute nets whose pins did not
+       change, among them a gated clock root with wiring on TopMetal1, so
+       "only the changed nets" cannot hold, and a rerouted net on TopMetal1
+       would fail ``[frozen]`` ``layers``.
+     - The trunks and the 186 nets with top-metal wiring or a routing rule
+       are handed to the router as fixed wires and written back with their
+       own types, and the stage stops if any of them differs from release
+       2.1. Every rerouted net is listed with its reason, its layers before
+       and after and its slack.
+     - the ECO stage's rerouted-net list (28 nets, 26 edited and 2
+       neighbours, none with top-metal wiring), ``frozen`` with ``layers``,
+       the clock layer check (run eco-02)
+   * - V3
+     - medium
+     - ``scripts/spares.py`` knows a spare flop by its island gate's spare
+       wiring, so a used gate makes the island's tied second flop count as
+       a function flop, and the scan shift check and the floorplan check's
+       chains item fail a correct ECO.
+     - Spares are known from the insertion table and the ECO's edit
+       table.
+     - both checks on the ECO top, and the spare check's bad input with a
+       used spare that the edit table does not list (run eco-02)
+
 2 Known weaknesses
 ==================
 
@@ -690,8 +750,18 @@ the review. Each stays listed until a fix lands.
        clock-01-memory-offsets), and the partitions' working memories are
        the die's earliest sinks.
      - doc/spec.rst 4.2
-   * - Spares not yet used
-     - The spare islands of release 2.1 (run spares-01) have not been used
-       by a change in metal, so the procedure of specification 5.3 and the
-       comparison of the base layers have not been run.
+   * - Clock wire load in the tree stage
+     - The tree stage prices clock wires at Metal5's 0.086 fF/um against
+       0.126 fF/um extracted, so the top memories' offsets are mended after
+       routing by the ECO stage's re-balance (run clock-01-memory-offsets).
+       That works round the estimate. The base layers are frozen since
+       release 2.1, so the tree stage is to take its clock wire parasitics
+       from the extracted layout at the next base spin.
      - doc/release.rst 1.6
+   * - Spare gate clocks
+     - 13 of the top's 15 register islands sit behind a functional clock
+       gate (finding V1). A register that joins another group needs a free
+       clock net of its own group, as ``hold`` found in ``u_regs``' control
+       group. At the next base spin each register island's gate should
+       join a free-running leaf.
+     - doc/spec.rst 5.3, run eco-02

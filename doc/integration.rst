@@ -67,6 +67,31 @@ changes. The changes for the SoC are listed below.
 * The spare cells are tied off and draw only leakage, except the register
   islands' clock gates, whose clock pins toggle (about 1 uW each).
 
+1.3 Changes in release 2.2
+--------------------------
+
+Release 2.2 is a change in metal alone on release 2.1's routed top (ECO 2,
+run eco-02). It adds one control bit and the design revision, and every
+base layer of both levels is release 2.1's. The partitions do not change.
+The changes for the SoC are listed below.
+
+* ``CONTROL`` bit 1 (``hold``) holds the Doppler loop, ``STATUS`` bit 5
+  reads it, and ``ID`` reads 0x52580002, whose low byte is the design
+  revision (``interface.rst`` 4 gives the fields of both releases and rule
+  5.1.8). Firmware that reads ``ID`` can tell the two metal revisions
+  apart.
+* The top's GDS differs from release 2.1's in eight masks alone, Metal2 to
+  Metal5 and Via1 to Via4. Metal1, TopMetal1, TopMetal2, their vias and
+  every base layer equal release 2.1's, as measured on the two GDS files
+  (run eco-02). A wafer
+  start from release 2.1's base layers can therefore be finished with
+  release 2.2's metal masks.
+* The timing views, netlists and parasitics of the top are rebuilt from
+  the ECO layout (``views/rx_top_eco2/``), which is the hand-off. Ports,
+  pins, pin order, outline, supply pins and the partitions' views are
+  release 2.1's (0 of 351 pins differ). Scan chain 3 is one flop longer
+  (section 6).
+
 2 Outline and placement
 =======================
 
@@ -331,8 +356,11 @@ Chain       Input               Output             Clock       Path
 
 The partition has eight chains of its own, from ``scan_in`` on its west
 edge to ``scan_out`` on its east edge. It holds 2,799 registers, and the
-top's own logic 3,594 (run release-2.1). The spare flops of both levels (18
-in each partition and 30 in the top's own logic) are on no chain.
+top's own logic 3,594 (run release-2.1). Release 2.2 adds ``hold`` to chain 3,
+between ``u_regs.freeze`` and ``u_regs.overruns_q[0]``, so chain 3 holds
+1,835 flops against 1,834 in release 2.1 (run eco-02).
+The spare flops of both levels (18 in each partition and 30 in the top's
+own logic, 29 in release 2.2) are on no chain.
 No chain ends on a synchronizer's first stage.
 
 The two modes are given in the following table.
@@ -479,13 +507,24 @@ of the release are kept. Such a change is delivered as follows.
    checks prove the new netlist against the resynthesized RTL. Timing,
    DRC, LVS and antennas are signed off as for a release.
 4. The SoC receives a new GDS whose base layers equal release 2.1's, with
-   new timing views, netlists and parasitics. Pins and the pin order stay
-   unchanged.
+   new timing views, netlists and parasitics, and the list of masks that
+   differ. Pins and the pin order stay unchanged.
 
-A new register takes a register island's flop. Its reset is joined to the
-group's reset and its clock gate takes the group's enable. A flop left with
-its scan input and scan enable tied is outside scan, and the change's
-record says so.
+A new register takes a register island's flop. Its reset joins the core
+reset on a leaf of the reset tree with room, it is stitched into the
+nearest chain, and its island's clock gate takes the enable of the group
+that it joins. The gate's own clock pin must then be on a free-running
+leaf of ``clk`` or on the gated clock of that group, because most register
+islands are behind a functional clock gate as placed (specification 5.3).
+ECO 2 put ``hold`` on the gated clock of ``u_regs``' control group. The
+island's second flop stays tied.
+
+An SoC takes such a GDS on as follows. The new top GDS replaces release
+2.1's in the SoC's merge, and its base layers are compared with those of
+the wafers or masks already made (release 2.2 differs in Metal2 to Metal5
+and Via1 to Via4 alone). The SoC's own timing reads the new views, and the
+SoC's LVS reads the new netlist. Firmware checks the revision in ``ID``
+where it uses a field that the change adds.
 
 10 Open items
 =============
