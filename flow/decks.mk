@@ -31,3 +31,29 @@ extra-drc-partition: $(PARTITION_GDS)
 
 extra-drc-top: $(TOP_GDS)
 	$(call extra_drc,rx_top,$(TOP_GDS))
+
+# ----------------------------------------------------------------------------
+# Stricter antenna deck
+# ----------------------------------------------------------------------------
+
+STRICT_ANTENNA         ?= $(BUILD)/strict_antenna
+STRICT_ANTENNA_THREADS ?= 1
+ECO_TOP_GDS            ?= $(ECO2_BUILD)/final.gds
+
+.PHONY: strict-antenna strict-antenna-partition strict-antenna-top
+
+strict-antenna: strict-antenna-partition strict-antenna-top
+
+# $(call strict_antenna,TOP,GDS)
+# Not part of make signoff, because the top alone runs for about twenty
+# minutes on one core.
+strict_antenna = mkdir -p $(STRICT_ANTENNA)/$(1) && \
+                 /usr/bin/time -v -o $(STRICT_ANTENNA)/$(1)/time.txt \
+                 $(PYTHON) scripts/strict_antenna.py --gds $(2) --top $(1) --out $(STRICT_ANTENNA)/$(1) \
+                     --threads $(STRICT_ANTENNA_THREADS)
+
+strict-antenna-partition: $(PARTITION_GDS)
+	$(call strict_antenna,rx_partition,$(PARTITION_GDS))
+
+strict-antenna-top: $(ECO_TOP_GDS)
+	$(call strict_antenna,rx_top,$(ECO_TOP_GDS))
