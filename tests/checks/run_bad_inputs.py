@@ -41,6 +41,15 @@ def spares(case, table=None):
             "--inserted", f"{SPARES}/{table or case}.tsv"]
 
 
+# Layout with two gates on long wires, one driven through Metal4 alone
+ANTENNA = f"{OUT}/antenna"
+ANTENNA_GDS = f"{ANTENNA}/long_wire.gds"
+
+def strict_antenna(gds, top, out):
+    """Stricter antenna deck beside the kit's own on a small layout."""
+    return ["scripts/strict_antenna.py", "--gds", gds, "--top", top, "--out", f"{ANTENNA}/{out}", "--kit"]
+
+
 # Copies of the sources in the repository's layout, as the patched copy of an
 # ECO is: folders to copy and a patch to apply
 ROOTS = {
@@ -232,6 +241,16 @@ CASES = [
      spares("repaired"),
      [r"spare_g00_inv_1: at \(328.800, 372.000\), inserted at \(328.320, 372.000\)",
       r"spare_r00_flop_1: sg13g2_sdfrbpq_2, inserted as sg13g2_sdfrbpq_1"]),
+    ("strict antenna, gate driven through Metal4 alone and a gate without a driver",
+     strict_antenna(ANTENNA_GDS, "antenna_bad", "long_wire"),
+     [r"^Ant.b_Metal2 +2 +1$", r"^Ant.b_Metal3 +2 +1$", r"^Ant.b_Metal4 +1 +1$",
+      r"^kit deck 6 markers of 6 rules$", r"^FAIL  antenna/antenna_bad  8 markers of 6 rules, 31 rules in the report"]),
+    ("strict antenna, top cell not in the layout",
+     strict_antenna(ANTENNA_GDS, "rx_top", "no_top"),
+     [r"^FAIL  antenna/rx_top  strict_antenna.drc exited 1: ERROR: .*Cell name rx_top not found"]),
+    ("strict antenna, missing layout",
+     strict_antenna(f"{BAD}/absent.gds", "antenna_bad", "missing"),
+     [r"^FAIL  antenna/antenna_bad  cannot read: .*absent.gds"]),
     ("spares, layout without spares",
      ["scripts/check_spares.py", "--level", "rx_partition", "--def", "tests/cases/floorplan/planned.def",
       "--inserted", f"{SPARES}/good.tsv"],
@@ -257,6 +276,10 @@ def main():
                                      "-i", str(Path(patch).resolve())]).returncode:
             print(f"FAIL  bad inputs  {patch} does not apply to the sources")
             return 1
+    os.makedirs(ANTENNA, exist_ok=True)
+    if subprocess.run([sys.executable, f"{BAD}/antenna/long_wire.py", "--out", ANTENNA_GDS]).returncode:
+        print(f"FAIL  bad inputs  {BAD}/antenna/long_wire.py wrote no layout")
+        return 1
     missed = 0
     for name, words, expected in CASES:
         command = [sys.executable] + words if words[0].endswith(".py") else words
