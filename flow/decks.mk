@@ -45,7 +45,7 @@ ECO_TOP_GDS            ?= $(ECO2_BUILD)/final.gds
 strict-antenna: strict-antenna-partition strict-antenna-top
 
 # $(call strict_antenna,TOP,GDS)
-# Not part of make signoff, because the top alone runs for about twenty
+# Not part of make signoff, because the top alone runs for about 35
 # minutes on one core.
 strict_antenna = mkdir -p $(STRICT_ANTENNA)/$(1) && \
                  /usr/bin/time -v -o $(STRICT_ANTENNA)/$(1)/time.txt \
