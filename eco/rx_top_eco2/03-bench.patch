@@ -197,9 +197,10 @@
  # plusargs                                  covers
  +test=workload                              workload: five symbols at one beat per 96 cycles, FIGURE symbol_cycles
 -+test=doppler_low +ready_pct=10 +seed=2     R1 at 0.99, R7 random data under Doppler, every decision correct
-++test=doppler_low +ready_pct=10 +seed=2     R1 at 0.99, R7 random data under Doppler, every decision correct, hold set while the loop tracks a drift (symbols 4 and 5), the first held symbol returning the ratio to the integrator, cleared for symbol 6, which acts from the held integrator
- +test=doppler_high +ready_pct=50 +seed=3    R1 at 1.01, R7 random data under Doppler, every decision correct, a u_comb read issued in the last two passes of symbol 2 waits for the symbol's end and returns its final word
+-+test=doppler_high +ready_pct=50 +seed=3    R1 at 1.01, R7 random data under Doppler, every decision correct, a u_comb read issued in the last two passes of symbol 2 waits for the symbol's end and returns its final word
 -+test=pullin                                case 1: true ratio 1.0125 from 1.0 with step 0.005 pulls in, every decision from symbol 4 on is the data plus one constant
+++test=doppler_low +ready_pct=10 +seed=2     R1 at 0.99, R7 random data under Doppler, every decision correct, hold set while the loop tracks a drift (symbols 4 and 5), the first held symbol returning the ratio to the integrator, cleared for symbol 6, which acts from the held integrator
+++test=doppler_high +ready_pct=50 +seed=3    R1 at 1.01, R7 random data under Doppler, every decision correct, a u_comb read issued in the last two passes of symbol 2 waits for the symbol's end and returns its final word, hold set for symbol 6 and across the fade of symbol 7 (noise alone), cleared for symbol 8, which acts from the held integrator
 ++test=pullin                                case 1: true ratio 1.0125 from 1.0 with step 0.005 pulls in, every decision from symbol 5 on is the data plus one constant, with hold set during the pull-in (symbols 2 and 3) and cleared for symbol 4
  +test=range_low +ready_pct=70 +seed=11      R1 and R14 at 0.98: widest frame overlap, ratio and hypotheses at the clamp
  +test=range_high +ready_pct=70 +seed=12     R1 and R14 at 1.02: widest gap between frames, ratio and hypotheses at the clamp, then ratio 66591 at step 255 and WINDOW 1, where hypotheses 5 and 6 both clamp and tie in Q, and the tie order keeps the target at 5 and below the jump reach
