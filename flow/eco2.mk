@@ -282,7 +282,7 @@ check-rules-eco2: $(ECO2_SOURCE)/patched
 	  --out $(CHECKS)/rules/$(ECO2_NAME)
 
 # The loop sweep and the top's unit tests of the copy, when a patch changes
-# them. Otherwise check-loop has run the frozen ones.
+# them, and CI runs them there.
 check-units-eco2: $(ECO2_SOURCE)/patched
 	if [ -d $(ECO2_SOURCE)/tests/unit ]; then \
 	  status=0; \

@@ -339,7 +339,10 @@ check-loop:
 ci-proofs:
 	$(MAKE) -j$(THREADS) prove-mutants
 
-ci: ci-partition ci-early check-floorplan check-spares-cases check-spares-placed ci-checks ci-proofs check-loop \
+# The loop sweep and the top's unit tests run once, on the patched copy,
+# whose cases with hold low are release 2.1's (check-loop runs the frozen
+# ones by hand).
+ci: ci-partition ci-early check-floorplan check-spares-cases check-spares-placed ci-checks ci-proofs \
     check-crossing ci-eco2 ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
