@@ -27,3 +27,18 @@ rx_top,setup_slack_ns,0.181677
 rx_top,synth_cells,16959
 rx_top,timed_endpoints,23390
 rx_top,wire_length_um,2.21779e+06
+rx_top_eco2,bench_symbol_cycles,46289
+rx_top_eco2,cell_area_um2,463752
+rx_top_eco2,core_area_um2,8.75635e+06
+rx_top_eco2,die_area_um2,8.86213e+06
+rx_top_eco2,eco_nets_rerouted,28
+rx_top_eco2,excepted_endpoints,7440
+rx_top_eco2,exceptions,16
+rx_top_eco2,hold_slack_ns,0.086107
+rx_top_eco2,max_delays_ns,8
+rx_top_eco2,period_ns,8
+rx_top_eco2,power_mw,102.502
+rx_top_eco2,setup_slack_ns,0.181677
+rx_top_eco2,synth_cells,16911
+rx_top_eco2,timed_endpoints,23398
+rx_top_eco2,wire_length_um,2.21885e+06
