@@ -720,13 +720,17 @@ the review. Each stays listed until a fix lands.
        30 survive (the ring's ``pending`` missing its release state, and
        ``ctl_wr_en_q`` and ``bcast_start_q`` without reset) and three
        control mutants in the partitions' logic (``store_deferred`` stuck at 0, ``read0_landing``
-       without reset, and a ``wk0_ren`` read term stuck at 1). A core reset
-       in each cycle of a ring handshake, followed by a read of the report
-       word, would catch the ring's survivor, and no bench run does that
-       yet. The bit 8 survivor of ``DROPPED`` of release 1.1 is caught by
+       without reset, and a ``wk0_ren`` read term stuck at 1). The patched
+       bench of release 2.2 resets the core at every 8 ns of a ring access
+       and the ring's survivor still lives: the core reset raises
+       ``core_in_reset`` with the cleared acknowledge through the same kind
+       of synchronizer, so the state after it sets the abort flag anyway,
+       and only a reset shorter than the 160 ns minimum would show it (run
+       eco-02). The bit 8 survivor of ``DROPPED`` of release 1.1 is caught by
        the bench of release 2.0. Both levels meet their bars (27 of 30 and
-       18 of 20, 27 of 30 and 17 of 20, run release-2.0).
-     - doc/release.rst 2.6
+       18 of 20, 27 of 30 and 17 of 20, run release-2.0), and so does the
+       ECO top of release 2.2 (27 of 30 and 17 of 20, the same survivors).
+     - doc/release.rst 3.6
    * - Top logic size after the loop revision
      - The revised loop adds about 1,850 cells (divider and shares), so
        the top's own logic is 17,048 cells (release-1.0) against the planned 11,000 and

@@ -16,7 +16,7 @@ the north, and the clock, the resets, the result stream, the register ring
 and the scan ports are on the west edge. Ports and registers are specified
 in ``interface.rst``, and the design in ``spec.rst``.
 
-The block is signed off (release 2.1, run release-2.1), and the weaknesses
+The block is signed off (release 2.2, run release-2.2), and the weaknesses
 that remain are listed in section 10. Figures
 in these notes name the run in ``runs/`` that gave them, and each table of
 figures is refreshed after the next whole sign-off run of its level.

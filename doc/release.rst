@@ -9,16 +9,248 @@ Dardanelles-RX releases
 Each release of Dardanelles-RX is the receiver top ``rx_top`` with its four
 hardened ``rx_partition`` blocks, routed to GDS on the IHP SG13G2 kit at
 the long-life grade, with its hand-off views. Releases 1.0 to 1.2 close
-``clk`` at 120 MHz and releases 2.0 and 2.1 at 125 MHz. Each is built from
+``clk`` at 120 MHz and releases 2.0 to 2.2 at 125 MHz. Release 2.2 is a
+change in metal alone on release 2.1's top. Each is built from
 one commit on a clean checkout with an empty build folder by one ``make
 signoff``, after which the sign-off command runs on every configuration with
 the release bars (``make release``). The tag marks the commit that adds the
 release's records.
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Release
+-----------
+
+Release 2.2 is a change in metal alone on release 2.1's routed top (ECO 2,
+run eco-02). ``CONTROL`` bit 1 (``hold``) holds the Doppler loop, ``STATUS``
+bit 5 reads it, and ``ID`` reads 0x52580002, whose low byte is the design
+revision. Every cell of the change is a spare of the top's islands, no cell
+is added, removed, moved or resized, and every base layer of both levels is
+release 2.1's. The partitions do not change. The top's hand-off is
+``views/rx_top_eco2/`` with the ECO's GDS, and release 2.1's top stays in
+``views/rx_top/``.
+
+The frozen design of release 2.1 (RTL, constraints, design descriptions,
+the flow of both levels, the synthesis script and hooks) is unchanged, so
+make rebuilds release 2.1's databases, and the ECO starts from that
+rebuilt top after a check of its final DEF against the hash recorded with
+release 2.1's build (``flow/eco2/start.sha256``). The RTL, model, bench,
+rule, vector and unit test changes are patches in ``eco/rx_top_eco2/``
+that make applies to a copy, and the ECO top has its own configuration
+``signoff/rx_top_eco2.toml`` with the limits of ``rx_top``.
+
+Release 2.2 was built from commit c198496 on a clean checkout with an
+empty build folder by one ``make signoff``, which signs off
+``rx_partition``, ``rx_top`` and ``rx_top_eco2``, and the sign-off command
+then ran with the release bars (run release-2.2). Commit c198496 adds the
+ECO top's figures to ``runs/signoff.csv`` from a whole run with
+``--record``. The tag ``v2.2`` marks the commit that adds the records, and
+between c198496 and the tag only documents, run records and pictures
+changed.
+
+The release is **signed off**. The three configurations end ``SIGNOFF
+PASS`` in the whole runs, the release runs of ``rx_partition`` and
+``rx_top_eco2`` end ``SIGNOFF PASS``, and the project's own checks pass on
+both levels and on the ECO top.
+
+Release 2.1 stays buildable from its commit. A clean checkout of 86822c2
+builds it with ``make signoff`` and ``make release``, as section 2.3 gives.
+The current commit builds release 2.1's levels too, since their sources are
+frozen, and ``make signoff`` signs them off beside the ECO top.
+
+1.2 Changes
+-----------
+
+The changes are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Commit, run
+   * - Specification of ``hold``, ``STATUS`` bit 5 and the revision in
+       ``ID``, with contention rule 5.1.8 and the register fields of both
+       releases side by side
+     - Firmware holds the loop while the far node is silent (finding R22)
+       and at a fixed ratio in production test.
+     - 60d6657
+   * - Patches of the RTL, model, bench, vectors and unit tests
+     - The frozen sources stay as release 2.1 has them.
+     - 3f0c6fb, 2ba520b, bbb9d72, 5dd85eb
+   * - ECO stage on the routed top from an edit table of 31 pin moves on 8
+       spares of islands r00 and r09
+     - A change in metal alone, made by query of instance, pin and net
+       names.
+     - 24e344b, ec4e9ef, eco-02
+   * - The used island's clock gate moved onto the gated clock of
+       ``u_regs``' control group
+     - 13 of the top's 15 register islands sit behind a functional gate
+       (finding V1).
+     - edits.tsv, eco-02
+   * - Held wires handed to the router as fixed and written back, with a
+       stop on any held wire that differs
+     - The router's incremental pass moved a jog of a held clock root on
+       Metal5 (finding V2).
+     - ec4e9ef
+   * - Spares known from the inserted and edit tables, chain growth from
+       the edit table, the mask check, and ten bad inputs
+     - The wiring rule made a correct ECO fail the scan and floorplan
+       checks (finding V3).
+     - 24d2f8d
+   * - The stricter antenna deck as a make target
+     - It had been made by hand at run time.
+     - 3a0a615 to e57d145, eco-02
+
+The review of the work order (findings V1 to V3 in
+``doc/design_review.rst``) gave one test or run for each finding.
+
+1.3 Release build
+-----------------
+
+The build ran on one machine, which replaced the one of release 2.1, with
+the commands of run release-2.2. The whole runs of ``make signoff``
+compared their figures with ``runs/signoff.csv``. Their verdicts and the
+release runs are given in the following table.
+
+============== ============================== ==============================
+Configuration  Whole run (make signoff)       Release run
+============== ============================== ==============================
+rx_partition   PASS, 31 passed, record 16/16  PASS, 31 passed
+rx_top         PASS, 32 passed, record 16/16  not repeated (section 2.3)
+rx_top_eco2    PASS, 33 passed, record 17/17  PASS, 33 passed
+============== ============================== ==============================
+
+Every project check of ``make signoff`` passed: floorplan and scan targets,
+the spare check on every final layout (8 spares used by the edits at the
+ECO top), reset (RTL and final netlists, the patched copy's too), scan
+shift through 8, 9 and 9 chains (14,791 scan flops at the ECO top, chain 3
+one longer), grade, flat timing across the hierarchy in every mode and
+corner, clock layers, interface rules (10, 12 and 12 runs), the partition's
+memory accesses, pin order (0 differences, the ECO top's against release
+2.1's too), the power breakdowns, the mask check (8 of 41 layers, no base
+layer), the loop sweep (245 of 245) and the top's unit tests (11) on the
+patched copy, and 61 of 61 bad inputs seen to fail.
+
+1.4 Figures
+-----------
+
+The figures of release 2.2 against release 2.1 are given in the following
+table, at the slow corner with the long-life grade unless stated, at
+8.0 ns.
+
+============================================ ================ ================
+Figure                                       Release 2.1      Release 2.2
+============================================ ================ ================
+Top setup, hold (ns)                         +0.182, +0.086   +0.182, +0.086
+Setup, hold through the changed pins (ns)    \-               +2.578, +0.214
+Top power with its partitions (mW)           102.507          102.502
+Top cells after synthesis (own logic)        16,959           16,911 patched
+                                                              RTL, 16,959 in
+                                                              the layout
+Cells added, removed, moved, resized         \-               0, 0, 0, 0
+Spare cells used at the top                  0 of 1,292       8 of 1,292
+Nets rerouted                                \-               28
+Masks that differ from release 2.1           \-               8 of 41 layers
+Top wire length (um)                         2,217,790        2,218,850
+Flat insertion, skew (ns)                    2.830, 0.526     2.830, 0.526
+Result port from the clock pin, setup (ns)   +0.339           +0.339
+Static drop, top                             0.40%            0.40%
+Top symbol cycles                            46,289           46,289
+Scan flops chained at the top                14,790           14,791
+Top mutants caught, all and control          27/30, 17/20     27/30, 17/20
+Bad inputs seen to fail                      46 of 46         61 of 61
+============================================ ================ ================
+
+The partition's figures are release 2.1's (section 2.4), since nothing of
+the partition changes.
+
+1.5 Worst paths
+---------------
+
+The ECO top's worst paths are release 2.1's. Its worst setup path is the
+read of ``u_comb`` into ``u_combiner.stored_q[15]`` (+0.182 ns), limited by
+the memory's access time and its offset. Its worst hold path is from
+``u_profile.prof_ren`` into ``u_prof`` at the fast corner (+0.086 ns), a
+memory's hold time. The worst path through a changed pin is the
+``STATUS`` read of ``hold`` from ``u_ring_cdc.acc_addr[7]`` through the
+address decode and ``spare_r00_or2_0`` into ``u_regs.acc_rdata[5]``
+(+2.578 ns at the slow corner), limited by the decode's depth, and the
+tightest hold through a changed pin is the scan path from
+``u_regs.freeze`` into ``hold`` at the fast corner (+0.214 ns), where the
+island's clock gate behind the control group's leaf clocks ``hold`` later
+than ``freeze``.
+
+1.6 Open items and weaknesses
+-----------------------------
+
+No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses of release 2.1 (section 2.6) stay listed,
+except that the spares are now used and the base layers compared. The
+following are new or changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure and reason
+     - Tracked in
+   * - Clock wire load in the tree stage
+     - The tree stage prices clock wires at Metal5's 0.086 fF/um against
+       0.126 fF/um extracted, and the top memories' offsets are mended
+       after routing by the ECO stage's re-balance. That works round the
+       estimate. The tree stage is to take its clock wire parasitics from
+       the extracted layout at the next base spin, since the base layers
+       are frozen now.
+     - design review, section 2
+   * - Spare gate clocks
+     - 13 of the top's 15 and 5 of the partition's 9 register islands sit
+       behind a functional clock gate. A new register needs its group's
+       gated clock or a free-running leaf with room, and near r00 none of
+       the latter suited.
+     - specification 5.3, run eco-02
+   * - Neighbour nets rerouted
+     - Two nets whose pins did not change (``net3866`` and ``net6528``)
+       were rerouted on Metal4 and Metal5 far from the edits. Both are
+       listed and timed, and their cause was not traced.
+     - run eco-02
+   * - Group of a used gate
+     - The spare check takes the group that a new register joins from the
+       make file (``r00`` on ``u_regs.u_control_gate.u_cell``), and checks
+       that the named cell is a clock gate, not that the register belongs
+       to that group. ``equiv`` and the bench cover the function.
+     - ``flow/eco2.mk``
+   * - Rule 5.1.8 in the bench
+     - The bench requires the ``CONTROL`` writes around the hold sample to
+       act in order. Only the interface rule check (``check-rules-eco2``)
+       catches a sample one cycle off, and sign-off does not run it.
+     - ``tb/rx_top_rules.sv`` in the patch
+   * - Stricter antenna margin
+     - The stricter deck finds no marker, but its worst cumulative ratio at
+       Metal4 is 199.947 against 200, at a gate near (624.5, 1030.2) um of
+       ``rx_partition``.
+     - run eco-02
+
+1.7 Not run
+-----------
+
+The kit's extra DRC rules were not run on release 2.2's GDS, whose base
+layers and top metals equal release 2.1's (run drc-02-extra-rules for
+release 2.1). The kit's filler scripts were not run, so no run shows the
+block passing the density rules with fill in. The unit tests' hold cases
+were seen to fail on broken copies by hand, not among the project's bad
+inputs. The distance of each clock gate to its registers was not
+measured. ``rx_top``'s release run was not repeated in
+this release for want of time, since its layout equals release 2.1's by
+hash. CI was timed on a clean clone of 09bed33 beside two sign-off runs
+(2,055 s), not on the release commit on an idle machine.
+
+2 Release 2.1
+=============
+
+2.1 Release
 -----------
 
 Release 2.1 is a base spin of release 2.0. It adds islands of spare cells
@@ -39,14 +271,14 @@ that adds the records, and between 86822c2 and the tag only documents, run
 records and pictures changed.
 
 Release 2.0 stays buildable from its commit. A clean checkout of 472d7a7
-builds it with ``make signoff`` and ``make release``, as section 2.3 gives,
+builds it with ``make signoff`` and ``make release``, as section 3.3 gives,
 and its views are in that commit.
 
 The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the
 whole runs and in the release runs, and the project's own checks pass on
 both levels.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -88,7 +320,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings U1 to U6 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
-1.3 Release build
+2.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -125,7 +357,7 @@ record, and its hand-off views equal the committed ones byte for byte. CI
 run records and pictures against 86822c2, in 1,256 s on 15 cores beside the
 release runs and the kit's extra DRC runs.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of release 2.1 against release 2.0 are given in the following
@@ -183,7 +415,7 @@ Read setup ``u_comb``, ``u_prof`` (flow)         +0.241, +0.471   +0.199, +0.397
 Fast hold into ``u_comb``, ``u_prof`` (flow)     +0.122, +0.099   +0.119, +0.085
 ================================================ ================ ================
 
-1.5 Worst paths
+2.5 Worst paths
 ---------------
 
 The partition's worst setup path is the resampler multiply from
@@ -201,11 +433,11 @@ from as finding U2 expected. The project's flat check, which times the
 ports from the ``clk`` pin, gives +0.078 ns from ``res_ready`` into the
 result queue at the slow corner.
 
-1.6 Open items and weaknesses
+2.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 2.0 (section 2.6) stay listed, except the skew of 0.629 ns,
+of release 2.0 (section 3.6) stay listed, except the skew of 0.629 ns,
 which is now 0.526 ns. The following are new or changed.
 
 .. list-table::
@@ -232,7 +464,7 @@ which is now 0.526 ns. The following are new or changed.
        the router may rename.
      - ``flow/top/eco.tcl``
 
-1.7 Not run
+2.7 Not run
 -----------
 
 No change in metal has used the spares, so the procedure of specification
@@ -246,10 +478,10 @@ release GDS (run drc-02-extra-rules), not by ``make signoff``. The kit's
 filler scripts were not run, so no run shows the block passing the density
 rules with fill in.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.0 closes both levels at 125 MHz, ``clk`` at 8.0 ns at the slow
@@ -274,7 +506,7 @@ again (run release-2.0, section 7).
 
 Release 1.2 stays buildable from its own commit. A clean checkout of
 0108497, checked against the locked files of release 1.2, builds it with
-``make signoff`` and ``make release``, as section 3.3 gives. Its ECO
+``make signoff`` and ``make release``, as section 4.3 gives. Its ECO
 patches, script, configuration and views are in that commit, and they left
 the main line with release 2.0.
 
@@ -282,7 +514,7 @@ The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the
 whole runs and in the release runs, and the project's own checks pass on
 both levels.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -360,7 +592,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings T1 to T3 in ``doc/design_review.rst``)
 gave one test or run for each finding.
 
-2.3 Release build
+3.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -394,7 +626,7 @@ fail. CI (``make ci``) passed on a clean clone of commit cb5b5bd, which
 changes only documents against 472d7a7, in 1,132 s on 9 cores beside the
 release runs.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of release 2.0 against release 1.2 are given in the following
@@ -446,7 +678,7 @@ Top memory reads                      63, +0.057 ns            worst path, +0.23
 Result port from the clock pin        2 of 65, -0.016 ns       +0.117 ns
 ===================================== ======================== ========================
 
-2.5 Worst paths
+3.5 Worst paths
 ---------------
 
 The partition's worst setup path is the twiddle multiply's partial product
@@ -462,11 +694,11 @@ time of 7.43 ns and its planned clock offset, and its worst hold path is
 from ``u_profile.prof_din[23]`` into ``u_prof`` at the fast corner
 (+0.112 ns), also a memory's hold time.
 
-2.6 Open items and weaknesses
+3.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 1.2 (section 4.6) stay listed, except the control tree
+of release 1.2 (section 5.6) stay listed, except the control tree
 builder's missing guard, which release 2.0 adds, and the frozen top's
 bench, which is the project's bench again. The following are new.
 
@@ -501,7 +733,7 @@ bench, which is the project's bench again. The following are new.
        the top's GDS.
      - run drc-01-extra-rules
 
-2.7 Not run
+3.7 Not run
 -----------
 
 The distance of each clock gate to its registers was not measured. The
@@ -514,10 +746,10 @@ whose hand-off views equal the release's byte for byte. The kit's filler
 scripts were not run, so no run shows the block passing the density rules
 with fill in.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 gives the result beat a reliability class. Bits 9:7 of
@@ -550,7 +782,7 @@ The release is **signed off**. All three configurations end ``SIGNOFF
 PASS`` in the whole runs and in the release runs, and the project's own
 checks pass on both levels and on the ECO top.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -600,7 +832,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings E1 to E5 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
-3.3 Release build
+4.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -638,7 +870,7 @@ breakdowns, the ECO plan and 29 of 29 bad inputs seen to fail. CI
 cores, with the ECO copy's coverage and mutants and the frozen top's bench
 alone (finding E4).
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of release 1.2 against release 1.1 are given in the following
@@ -676,7 +908,7 @@ The top mutants and coverage of release 1.2 are those of the ECO's patched
 copy and its bench. The frozen top's coverage and mutants are those of
 release 1.1, because its RTL, bench and vectors are locked.
 
-3.5 Worst paths
+4.5 Worst paths
 ---------------
 
 The ECO changed neither worst path of the top. The worst setup path is the
@@ -688,13 +920,13 @@ changed registers the worst setup path starts at ``res_ready`` and runs
 through the keep select (+1.262 ns), and the worst hold path is the shift
 from entry 3 into entry 2 at the fast corner (+0.240 ns), from the ECO
 script's report on extracted wires. The partition's worst paths are those
-of release 1.1 (section 5.5).
+of release 1.1 (section 6.5).
 
-3.6 Open items and weaknesses
+4.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 1.1 (section 4.6) stay listed, except the top's mutant survivor
+of release 1.1 (section 5.6) stay listed, except the top's mutant survivor
 on ``DROPPED`` bit 8, whose cause is now known (``design_review.rst`` 2) and
 which the ECO's patched bench catches. The following are new.
 
@@ -724,17 +956,17 @@ which the ECO's patched bench catches. The following are new.
        waits for a later release.
      - runs/trees-01-control-nets.rst
 
-3.7 Not run
+4.7 Not run
 -----------
 
 As in release 1.1, the kit's extra DRC rules and density were not run, and
 the distance of each clock gate to its registers was not measured. The
 stricter antenna deck was not run on the ECO top's GDS.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 takes power out of the block on its workload and takes out the
@@ -753,7 +985,7 @@ power-01-baseline and gave release 1.0's verdicts and figures.
 The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the whole
 runs and in the release runs, and the project's own checks pass.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -807,7 +1039,7 @@ gave one test or run for each finding. P1 has a new case in the ring's unit
 test, P2 and P3 the top's unit tests and bench runs, and P4 and P5 the
 sign-off of the routed levels.
 
-4.3 Release build
+5.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -838,7 +1070,7 @@ pins, 0 differences), the power breakdown and 25 of 25 bad inputs seen to
 fail. CI (``make ci``) passed on a clean clone of commit e2c78dc in 1,092 s
 on 8 cores.
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The figures of both releases are given in the following table. Timing is at
@@ -887,7 +1119,7 @@ power-02-gating. Both benches hold ``smp_data`` between beats, which the
 interface does not promise, so the partition's saving on its sample path
 (192 flops) may be up to about 0.9 mW smaller in the SoC.
 
-4.5 Worst paths
+5.5 Worst paths
 ---------------
 
 The worst setup path of each level at the slow corner and the worst hold
@@ -918,7 +1150,7 @@ recovery through 29 repair buffers (+0.328 ns), and the top's the profile
 memory's read into ``u_profile.readback_data`` (+0.262 ns). The reset's
 recovery is now +2.1 ns.
 
-4.6 Open items and weaknesses
+5.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
@@ -966,7 +1198,7 @@ below stay listed.
        shows that idle branches stop.
      - runs/power-02-gating.rst
 
-4.7 Not run
+5.7 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
@@ -978,10 +1210,10 @@ commit (KLayout, 912 s on one core) and found no marker. It is not part of
 measured.
 
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of Dardanelles-RX is the receiver top ``rx_top`` with its four
@@ -995,9 +1227,9 @@ those of 5320e4b, and the only change to the build is that ``make release``
 no longer asks the release runs to write the record, which they refuse.
 
 The release is **not signed off**. Both whole runs end ``SIGNOFF OPEN`` and
-both release runs ``SIGNOFF FAIL``, on one open item (section 5.5).
+both release runs ``SIGNOFF FAIL``, on one open item (section 6.5).
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release holds the items in the following table. The large views are
@@ -1024,7 +1256,7 @@ Documents                   ``doc/`` (specification, interface, integration)    
 Run records                 ``runs/``                                           yes
 =========================== =================================================== =========
 
-5.3 Release build
+6.3 Release build
 -----------------
 
 The build ran on one machine, on 14 cores, with the commands below. The
@@ -1055,7 +1287,7 @@ at both levels, reset (no unknown control output), scan shift through 8 and
 clock layers, interface rules (10 and 12 runs), pin order (239 and 351
 pins, 0 differences) and 23 of 23 bad inputs seen to fail.
 
-5.4 Figures
+6.4 Figures
 -----------
 
 The figures of the release build are given in the following table. Timing
@@ -1083,7 +1315,7 @@ Mutants caught, all and control              25/30, 19/20   28/30, 17/20
 DRC, LVS and router violations               0              0
 ============================================ ============== ==============
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The items below are open at the release, each with its reason.
@@ -1130,7 +1362,7 @@ The items below are open at the release, each with its reason.
        22,000.
      - ``design_review.rst``
 
-5.6 Not run
+6.6 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves

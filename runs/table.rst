@@ -49,9 +49,12 @@ release-2.0               472d7a7      release runs        +0.23     0.00  +0.11
 clock-01-memory-offsets   991d41c      top timing checks   +0.17     0.00  +0.08      0         n/a  6,832,805
 spares-01-islands         f59d23b      partition slack     +0.11     0.00  +0.09      0         n/a  n/a
 release-2.1               86822c2      release runs        +0.18     0.00  +0.09      0         0    6,847,246
+eco-02-hold               ec4e9ef      ECO sign-off run    +0.18     0.00  +0.09      0         0    6,847,246
+release-2.2               c198496      release runs        +0.18     0.00  +0.09      0         0    6,847,246
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
 
-The rows eco-01 and release-1.2 give the ECO top at its worst slack. From
+The rows eco-01 and release-1.2 give the ECO top at its worst slack, and
+so do eco-02 and release-2.2 for the ECO top of release 2.2. From
 timing-01-plan on, timing is at 8.0 ns. Row timing-01-plan times release
 1.2's sign-off netlists and parasitics at 8.0 ns, with the partition's
 butterfly as its worst path, and row rtl-01 the partition of commit 0bd1254
@@ -87,4 +90,7 @@ e2ffcbf      15      1,141      as at cb5b5bd, the landing run on an idle
 5c0d3ce      15      1,256      as at cb5b5bd with the spare checks, beside
                                 the release runs of 2.1 and the kit's extra
                                 DRC runs
+09bed33      15      2,055      frozen levels' benches alone, ECO copy with
+                                coverage and mutants (865 s), its unit tests
+                                and checks, beside two sign-off runs
 ===========  ======  =========  ============================================
