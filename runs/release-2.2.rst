@@ -34,12 +34,11 @@ sign-off command then ran with the release bars.
    make signoff THREADS=14                                          6,233 s, exit 0
    signoff run signoff/rx_partition.toml --release -j 4             1,328 s, SIGNOFF PASS
    signoff run signoff/rx_top_eco2.toml --release -j 10             1,686 s, SIGNOFF PASS, 33 passed
+   signoff run signoff/rx_top.toml --release -j 14                  1,373 s, SIGNOFF PASS
 
 The partition's release run ran beside the whole run of ``rx_top``, and the
 ECO top's beside the project's checks at the end of ``make signoff``.
-``rx_top``'s release run was not repeated for want of time: its layout is
-release 2.1's by hash, and release 2.1's release run of it passed (run
-release-2.1).
+``rx_top``'s ran last, beside CI on a clean clone of the records' commit.
 
 3 Verdicts
 ==========
@@ -50,8 +49,7 @@ The verdicts are given in the following table.
 Configuration  Whole run (make signoff)       Release run
 ============== ============================== ==============================
 rx_partition   PASS, 31 passed, record 16/16  PASS, 31 passed
-rx_top         PASS, 32 passed, record 16/16  not repeated (release 2.1's
-                                              passed)
+rx_top         PASS, 32 passed, record 16/16  PASS, 32 passed
 rx_top_eco2    PASS, 33 passed, record 17/17  PASS, 33 passed
 ============== ============================== ==============================
 
