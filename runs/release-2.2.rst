@@ -32,9 +32,9 @@ sign-off command then ran with the release bars.
 .. code-block:: text
 
    make signoff THREADS=14                                          6,233 s, exit 0
-   signoff run signoff/rx_partition.toml --release -j 4             1,328 s, SIGNOFF PASS
+   signoff run signoff/rx_partition.toml --release -j 4             1,328 s, SIGNOFF PASS, 31 passed
    signoff run signoff/rx_top_eco2.toml --release -j 10             1,686 s, SIGNOFF PASS, 33 passed
-   signoff run signoff/rx_top.toml --release -j 14                  1,373 s, SIGNOFF PASS
+   signoff run signoff/rx_top.toml --release -j 14                  1,373 s, SIGNOFF PASS, 32 passed
 
 The partition's release run ran beside the whole run of ``rx_top``, and the
 ECO top's beside the project's checks at the end of ``make signoff``.
