@@ -241,8 +241,9 @@ release 2.1). The kit's filler scripts were not run, so no run shows the
 block passing the density rules with fill in. The unit tests' hold cases
 were seen to fail on broken copies by hand, not among the project's bad
 inputs. The distance of each clock gate to its registers was not
-measured. CI was timed on a clean clone of 09bed33 beside two sign-off runs
-(2,055 s), not on the release commit on an idle machine.
+measured. CI was timed on clean clones beside sign-off runs (2,055 s at 09bed33,
+1,795 s at fa9e4d8), not on an idle machine, so its time against the
+20-minute aim is not known.
 
 2 Release 2.1
 =============

@@ -101,5 +101,7 @@ empty HOME, beside the ECO top's whole run and the partition's on the
 other cores (load about 16 on 15 cores). The ECO top's mutants took 865 s
 of it. Since then CI runs the loop sweep and the top's unit tests once, on
 the patched copy, instead of also on the frozen sources (about 250 s), and
-the bad-input list gained the three antenna cases (under a minute).
+the bad-input list gained the three antenna cases (under a minute). CI
+then passed on a clean clone of fa9e4d8, which holds this release's code,
+in 1,795 s beside the release run of ``rx_top``.
 

@@ -93,4 +93,6 @@ e2ffcbf      15      1,141      as at cb5b5bd, the landing run on an idle
 09bed33      15      2,055      frozen levels' benches alone, ECO copy with
                                 coverage and mutants (865 s), its unit tests
                                 and checks, beside two sign-off runs
+fa9e4d8      15      1,795      as at 09bed33 with the sweep and unit tests
+                                once, beside the release run of rx_top
 ===========  ======  =========  ============================================
