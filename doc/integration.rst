@@ -314,9 +314,12 @@ in section 4.5 of ``interface.rst``, and it applies at both pins. After
 ``rst_n`` is released, the synchronized reset rises at the second ``clk``
 edge, and a beat in the cycle that follows that edge is taken, and ring updates are refused until the ring side has seen
 the core leave reset, two or three ``ring_clk`` edges later. After
-``ring_rst_n`` is released, updates are refused at the first two
-``ring_clk`` edges. While ``scan_mode`` is 1 both synchronizers are
-bypassed, so the reset pins reach the flops directly.
+``ring_rst_n`` rises, the ring side stays in reset for two ``ring_clk``
+edges, where an update starts nothing and the word reads zero, and refuses
+updates at the next two, because the synchronizer of ``core_in_reset``
+restarts at 1. The first update after a ring reset comes at the fifth edge
+or later. While ``scan_mode`` is 1 both synchronizers are bypassed, so the
+reset pins reach the flops directly.
 
 5 Register ring
 ===============

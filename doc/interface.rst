@@ -104,11 +104,15 @@ Port                Dir   Width Edge         Function
 =================== ===== ===== ============ ============================================================
 
 The write command ``ctl_wr_*`` of cycle t belongs to the beat that was on
-``smp_data`` in cycle t - 2. ``ctl_ratio`` passes through two registers, the
-port register and the resampler's ratio register, and a symbol takes the
-ratio register's value at ``ctl_start``. Each pass emits bins 0 to 511 in
-order, and the passes come in the order hypothesis 0 A, 0 B, 1 A and so on to
-7 B. A ``ctl_start`` that arrives while a symbol runs is ignored. The
+``smp_data`` in cycle t - 2. A symbol reads every word whose write command is
+on the port in the cycle of its ``ctl_start`` or earlier, unless rule 5.7.3
+lost the write. ``ctl_ratio`` passes through two registers, the port
+register and the resampler's ratio register, and a symbol takes the ratio
+register's value at ``ctl_start``. This is the value that was on
+``ctl_ratio`` in the cycle before ``ctl_start``, or 65536, the reset value
+of both registers, if that cycle was in reset. Each pass emits bins 0 to
+511 in order, and the passes come in the order hypothesis 0 A, 0 B, 1 A and
+so on to 7 B. A ``ctl_start`` that arrives while a symbol runs is ignored. The
 partition is idle after reset and after ``bin_last``. ``bin_energy`` and
 ``bin_index`` change only in a cycle in which ``bin_valid`` is high, and
 hold their values between bins, so the top may clock its input words on
@@ -246,7 +250,9 @@ frames and symbol starts that meet are given in the following table.
      - First beat of a frame in the cycle in which the loop frees a buffer
      - The freed buffer is not yet free for the frame. The frame takes the
        other buffer if it is free, and is otherwise dropped whole and
-       counted in ``DROPPED``.
+       counted in ``DROPPED``. A frame gets the freed buffer if its first
+       beat is sampled at the ``clk`` edge of loop cycle 13 (specification
+       3.7) or later.
    * - 5.3.2
      - Frame completion while no symbol runs
      - The start decision sees the frame two cycles after its last beat is
@@ -375,8 +381,9 @@ hold for any input, including inputs that the top never gives.
        change only when a start is taken.
    * - 5.7.3
      - Write command to the buffer that a symbol reads
-     - The read takes the macro and the write is lost. A write to the other
-       buffer in the same cycle takes place.
+     - A write in a cycle in which the symbol reads that buffer is lost,
+       and one in any other cycle is taken, so later passes read the new
+       word. A write to the other buffer in the same cycle takes place.
    * - 5.7.4
      - Write command at the end of reset
      - Nothing is written while ``rst_n`` is low. A write command on the

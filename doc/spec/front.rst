@@ -38,8 +38,9 @@ Input                               Path
 The shadow registers load in the cycle in which the registered start is seen
 while the sequencer is idle, and hold for the whole symbol. The ratio shadow
 loads from ``u_farrow.ratio_q`` in that cycle, so the symbol uses the value
-that was on ``ctl_ratio`` in the cycle before ``ctl_start``. The
-step is clamped to 327 as it is loaded. The output registers hold the power
+that was on ``ctl_ratio`` in the cycle before ``ctl_start``, or 65536, the
+reset value of both registers, if that cycle was in reset. The step is
+clamped to 327 as it is loaded. The output registers hold the power
 stage's valid, energy and index, and ``bin_last``.
 
 2.4.2 Sample buffer
@@ -53,11 +54,11 @@ write of a beat to both buffers writes the same word into both macros in the
 same cycle.
 
 A read of the symbol's buffer takes the macro in its cycle. The top never
-writes the buffer that a running symbol reads, and such a write would be
-lost. Each macro output goes straight into its own 64-bit read register,
-loaded every cycle, and the symbol's buffer is selected after those
-registers. A read request from the resampler returns its word three cycles
-later.
+writes the buffer that a running symbol reads, and a write in the cycle of
+such a read would be lost. Each macro output goes straight into its own
+64-bit read register, loaded every cycle, and the symbol's buffer is
+selected after those registers. A read request from the resampler returns
+its word three cycles later.
 
 2.4.3 Resampler positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,8 +207,9 @@ and 0xFFFF, steps 0, 100, 327 and 511 and four chirp settings, for each tap
 count from 2 to 6. It measures the load from ``pass_start`` to the 512th
 point. The partition smoke run compares all 8,192 energies of one symbol with
 the model and measures the pass and symbol figures of section 2.3 (pass
-figure as the largest interval between last bins, symbol figure from
-``ctl_start`` to ``bin_last``). The results for four taps are given below.
+figure as the largest interval between last bins, the first pass counted
+from ``ctl_start``, and symbol figure from ``ctl_start`` to ``bin_last``).
+The results for four taps are given below.
 
 ======================================================= ========== =========
 Run                                                     Figure     Limit

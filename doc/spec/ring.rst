@@ -194,12 +194,14 @@ copies them only behind a request.
 An update at the first three ``ring_clk`` edges of a core reset may still be
 accepted, before ``core_in_reset`` has reached the ring side, and is then
 reported aborted with no effect. Later updates during the core reset are
-refused. After ``ring_rst_n`` is
-released, updates are refused at the first two ``ring_clk`` edges, because
-the synchronizer of ``core_in_reset`` restarts at 1. After ``rst_n`` is
-released, ``core_in_reset`` falls at the first ``clk`` edge and reaches the
-ring side two or three ``ring_clk`` edges later. Updates are refused until
-then and until the aborted access has been reported.
+refused. After the ``ring_rst_n`` pin rises, the ring side stays in reset
+for two ``ring_clk`` edges, where an update starts nothing and the word
+reads zero, and refuses updates at the next two, because the synchronizer
+of ``core_in_reset`` restarts at 1. The first update after a ring reset
+comes at the fifth edge or later. After ``rst_n`` is released,
+``core_in_reset`` falls at the first ``clk`` edge and reaches the ring side
+two or three ``ring_clk`` edges later. Updates are refused until then and
+until the aborted access has been reported.
 
 Each reset must stay asserted for at least four ``ring_clk`` periods
 (160 ns) at the module's reset input. The length follows from the

@@ -184,8 +184,8 @@ symbol values are possible, and the drift e is the offset of P from the
 decided bin 4D, except that a residual of 2 with e' = 0 gives a drift of 0
 and rounds the decision up. The drift register e' holds the drift of the
 last symbol that tracked (section 3.6), a drift of 0 included. It is cleared
-by reset and by a first symbol.
-The decision and the drift follow from the residual P mod 4 as given below.
+by reset and by a first symbol, which decides with e' = 0. The decision and
+the drift follow from the residual P mod 4 as given below.
 
 ============ ============ ======================= ==================================
 P mod 4      Condition    Drift e                 Decision D
@@ -568,10 +568,14 @@ Condition                   Value
 Common ratio at the start   65536, applied as a ratio write (first symbol)
 True ratio                  start + k x step, k = 0, +-0.25, +-0.5, +-1, +-1.5, +-2, +-3
 ``STEP``                    40, 160 and 327
-Signal                      three paths (delays 0, 1 and 2.5 samples, gains 1, 0.5
-                            and 0.3), amplitude 5,000, noise 800 rms per rail
+Signal                      a full-band chirp, symbol 0 arriving at beat 0, symbol 1
+                            at the start of frame 1, later symbols 512 transmit
+                            samples apart, three paths (delays 0, 1 and 2.5
+                            samples, gains 1, 0.5 and 0.3), amplitude 5,000, noise
+                            800 rms per rail
 Settings                    ``WINDOW`` 4, ``LOOP_KP`` -1024, ``LOOP_KI`` -256,
-                            ``THRESHOLD`` 2^20, ``SHIFT`` 20
+                            ``THRESHOLD`` 2^20, ``SHIFT`` 20, ``CHIRP_FREQ`` -2^23,
+                            ``CHIRP_RATE`` 2^15
 Symbols                     40 a run, random data, five seeds per point
 =========================== ========================================================
 
