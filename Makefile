@@ -229,5 +229,6 @@ include flow/top.mk
 include tools/checks.mk
 include flow/views.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/plan.mk
 include flow/decks.mk

@@ -305,20 +305,20 @@ SIGNOFF_JOBS     ?= $(THREADS)
 SIGNOFF_OUT      := $(BUILD)/signoff_runs
 
 .PHONY: ci ci-function ci-partition ci-early ci-checks signoff signoff-levels
-ci-function: eco2-source
+ci-function: eco3-source
 	$(SIGNOFF) run signoff/rx_partition.toml --only $(CI_FROZEN) --out $(SIGNOFF_OUT)/rx_partition.function -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/rx_top.toml --only $(CI_FROZEN) --out $(SIGNOFF_OUT)/rx_top.function -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/rx_top_eco2.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top_eco2.function \
+	$(SIGNOFF) run signoff/rx_top_eco3.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/rx_top_eco3.function \
 	    -j $(SIGNOFF_JOBS)
 
 ci-partition: reports-partition equiv-partition
 
 # CI places no ECO, so the ECO top's constraints are held to its limits on
 # the patched RTL's netlist.
-ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def $(BUILD)/eco2/synth.v
+ci-early: $(PARTITION_PLACED) $(TOP_BUILD)/5_place.def $(BUILD)/eco3/synth.v
 	$(SIGNOFF) run signoff/rx_partition.toml --early $(PARTITION_PLACED)
 	$(SIGNOFF) run signoff/rx_top.toml --early $(TOP_BUILD)/5_place.def -D partition_views=$(PARTITION_VIEW_DIR)
-	$(SIGNOFF) run signoff/rx_top_eco2.toml --early $(BUILD)/eco2/synth.v -D partition_views=$(PARTITION_VIEW_DIR)
+	$(SIGNOFF) run signoff/rx_top_eco3.toml --early $(BUILD)/eco3/synth.v -D partition_views=$(PARTITION_VIEW_DIR)
 
 # The project's own checks that need no routed layout, each after its own
 # bad-input test. CI builds no routed layout, so the scan and reset
@@ -343,20 +343,21 @@ ci-proofs:
 # whose cases with hold low are release 2.1's (check-loop runs the frozen
 # ones by hand).
 ci: ci-partition ci-early check-floorplan check-spares-cases check-spares-placed ci-checks ci-proofs \
-    check-crossing ci-eco2 ci-function
+    check-crossing ci-eco3 ci-function
 
 # Both levels from the partition's own new views, to GDS and hand-off views,
-# then the ECO on the routed top, each configuration's sign-off and the
-# project's own checks
+# then ECO 2 and ECO 3 on the routed top, the sign-off of the partition, of
+# release 2.1's top and of the ECO 3 top, and the project's own checks.
+# Release 2.2's own sign-off and checks run at its commit, c198496.
 signoff:
 	$(MAKE) PARTITION_VIEWS=built signoff-levels
 
 signoff-levels: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.gds $(TOP_BUILD)/final.gds \
-                $(TOP_BUILD)/reports/final/summary.txt views eco2
+                $(TOP_BUILD)/reports/final/summary.txt views eco3
 	$(SIGNOFF) run signoff/rx_partition.toml --out $(BUILD)/signoff/rx_partition -j $(THREADS)
 	$(SIGNOFF) run signoff/rx_top.toml --out $(BUILD)/signoff/rx_top -j $(THREADS)
-	$(SIGNOFF) run signoff/rx_top_eco2.toml --out $(BUILD)/signoff/rx_top_eco2 -j $(THREADS)
-	$(MAKE) check-floorplan checks check-pin-order power-report checks-eco2 eco2-plan
+	$(SIGNOFF) run signoff/rx_top_eco3.toml --out $(BUILD)/signoff/rx_top_eco3 -j $(THREADS)
+	$(MAKE) check-floorplan checks check-pin-order power-report checks-eco3 eco3-plan
 
 # Workload power of each level by unit and register class, from the
 # sign-off runs' power reports
@@ -383,7 +384,7 @@ release:
 	    -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/rx_top.toml --release --out $(BUILD)/signoff/rx_top.release \
 	    -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/rx_top_eco2.toml --release --out $(BUILD)/signoff/rx_top_eco2.release \
+	$(SIGNOFF) run signoff/rx_top_eco3.toml --release --out $(BUILD)/signoff/rx_top_eco3.release \
 	    -j $(THREADS) || status=1; \
 	exit $$status
 
