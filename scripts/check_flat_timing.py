@@ -291,7 +291,7 @@ def main():
     parser.add_argument("--seconds", type=int, default=1800)
     parser.add_argument("--inserted", help="the level's inserted spare table")
     parser.add_argument("--block-inserted", help="the inserted spare table of the hardened partition")
-    parser.add_argument("--edits", help="an ECO's edit table, whose spares are design cells (needs --inserted)")
+    parser.add_argument("--edits", nargs="+", help="edit tables of the ECOs in their order, whose spares are design cells (needs --inserted)")
     args = parser.parse_args()
 
     try:

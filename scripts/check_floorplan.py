@@ -417,7 +417,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--only", nargs="*", help="check only these items")
     parser.add_argument("--inserted", help="inserted spare table, from which the spare flops are known")
-    parser.add_argument("--edits", help="an ECO's edit table, whose spares are design cells (needs --inserted)")
+    parser.add_argument("--edits", nargs="+", help="edit tables of the ECOs in their order, whose spares are design cells (needs --inserted)")
     args = parser.parse_args()
 
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", *sorted((KIT / "sg13g2_sram/lef").glob("*.lef")), *args.lef]

@@ -96,7 +96,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lengths", help="chains.txt of an earlier run, whose chain lengths this one must equal")
-    parser.add_argument("--edits", help="an ECO's edit table: each spare flop whose SCD it moves adds one flop to "
+    parser.add_argument("--edits", nargs="+", help="edit tables of the ECOs in their order: each spare flop whose SCD they move adds one flop to "
                                         "the chain in which the flop is seen to shift (needs --lengths and --inserted)")
     parser.add_argument("--inserted", help="the level's inserted spare table")
     parser.add_argument("--block-inserted", help="the inserted spare table of the hardened partition")

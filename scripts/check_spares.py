@@ -579,7 +579,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs beyond the kit's cells and memories")
     parser.add_argument("--clock", nargs="+", help="clock ports (default clk, and ring_clk at the top)")
     parser.add_argument("--grid", type=float, default=2.0, help="grid step in um")
-    parser.add_argument("--edits", help="an ECO's edit table, whose pin moves the layout must hold")
+    parser.add_argument("--edits", nargs="+", help="edit tables of the ECOs in their order, whose pin moves the layout must hold")
     parser.add_argument("--group", nargs="*", default=[], metavar="ISLAND=GATE",
                         help="register island whose new register joins the group behind that clock gate")
     args = parser.parse_args()

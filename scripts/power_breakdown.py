@@ -168,7 +168,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--registers", help="also list free-running registers by name and activity")
     parser.add_argument("--inserted", help="the level's inserted spare table")
-    parser.add_argument("--edits", help="an ECO's edit table, whose spares are design cells (needs --inserted)")
+    parser.add_argument("--edits", nargs="+", help="edit tables of the ECOs in their order, whose spares are design cells (needs --inserted)")
     args = parser.parse_args()
 
     try:

@@ -122,9 +122,9 @@ def read_inserted(path):
     return rows
 
 
-def read_edits(path):
-    """Pin moves of an ECO's edit table, [(instance, pin, before, after)], an
-    open pin as an empty net."""
+def read_edit_table(path):
+    """Pin moves of one edit table, [(instance, pin, before, after)], an open
+    pin as an empty net."""
     edits, header = [], None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -143,6 +143,31 @@ def read_edits(path):
         edits.append(edit)
     if not edits:
         raise TableError(f"{path}: no edit listed")
+    return edits
+
+
+def read_edits(paths):
+    """Pin moves of one or more ECOs' edit tables, each made on the layout that
+    the tables before it give, as moves from the first table's start. A pin
+    that a later table moves must be on the net that the earlier one left it
+    on, and a pin moved back to its first net is no move."""
+    if isinstance(paths, (str, Path)):
+        paths = [paths]
+    moves = {}
+    for path in paths:
+        for instance, pin, before, after in read_edit_table(path):
+            key = (instance, pin)
+            if key in moves:
+                if moves[key][1] != before:
+                    raise TableError(f"{path}: {instance}/{pin} moves from '{before}', the tables before "
+                                     f"left it on '{moves[key][1]}'")
+                moves[key] = (moves[key][0], after)
+            else:
+                moves[key] = (before, after)
+    edits = [(instance, pin, before, after) for (instance, pin), (before, after) in moves.items()
+             if before != after]
+    if not edits:
+        raise TableError(f"{' '.join(map(str, paths))}: the tables move no pin")
     return edits
 
 

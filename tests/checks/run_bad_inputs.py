@@ -293,6 +293,10 @@ CASES = [
     ("spares, ECO with a missing edit table",
      spares("eco") + ["--edits", f"{SPARES}/absent.edits.tsv"],
      [r"^FAIL  spares/rx_partition  cannot read: .*absent.edits.tsv"]),
+    ("spares, second ECO's table moving a pin from a net that the first table left",
+     spares("eco") + ["--edits", f"{SPARES}/eco.edits.tsv", f"{SPARES}/eco_stale.edits.tsv", "--group", "r00=u_cg"],
+     [r"^FAIL  spares/rx_partition  cannot read: .*eco_stale.edits.tsv: spare_r00_flop_0/D moves from "
+      r"'spare_r00_low_4', the tables before left it on 'eco_next'"]),
     ("scan, ECO chain 5 grown by a spare flop without an edit line",
      eco_scan("eco_unlisted", "scan_eco_unlisted"),
      [r"^FAIL  scan/rx_partition/chain5  3 flops, 2 in .* with 0 joined by the edits",
