@@ -198,9 +198,10 @@ refused. After the ``ring_rst_n`` pin rises, the ring side stays in reset
 for two ``ring_clk`` edges, where an update starts nothing and the word
 reads zero, and refuses updates at the next two, because the synchronizer
 of ``core_in_reset`` restarts at 1. The first update after a ring reset
-comes at the fifth edge or later. After ``rst_n`` is released,
-``core_in_reset`` falls at the first ``clk`` edge and reaches the ring side
-two or three ``ring_clk`` edges later. Updates are refused until then and
+comes at the fifth edge or later. After the ``rst_n`` pin rises,
+``core_in_reset`` falls at the third ``clk`` edge, behind the core's reset
+synchronizer, and reaches the ring side two or three ``ring_clk`` edges
+later. Updates are refused until then and
 until the aborted access has been reported.
 
 Each reset must stay asserted for at least four ``ring_clk`` periods
