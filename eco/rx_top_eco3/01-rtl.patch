@@ -10,6 +10,21 @@ diff -ru a/rtl/rx_regs.sv b/rtl/rx_regs.sv
  
    localparam logic [17:0] RATIO_MIN = 18'd64226;
    localparam logic [17:0] RATIO_MAX = 18'd66846;
+diff -ru a/rtl/rx_sample_buffer.sv b/rtl/rx_sample_buffer.sv
+--- a/rtl/rx_sample_buffer.sv	2026-12-26 00:47:09.004179793 +0000
++++ b/rtl/rx_sample_buffer.sv	2026-12-26 00:47:08.987148477 +0000
+@@ -111,8 +111,9 @@
+   // --------------------------------------------------------------------------
+   // Memory commands
+   // --------------------------------------------------------------------------
+-  // A read of the symbol's buffer takes the cycle. The top never writes the
+-  // buffer that a running symbol reads, and a write that did would be lost.
++  // A read of the symbol's buffer takes the cycle, so a write to that buffer
++  // in the cycle of a read is lost. The top never writes the buffer that a
++  // running symbol reads.
+   logic       read0;
+   logic       read1;
+   logic       men0_q;
 diff -ru a/rtl/rx_seq.sv b/rtl/rx_seq.sv
 --- a/rtl/rx_seq.sv	2026-12-26 00:37:07.642756015 +0000
 +++ b/rtl/rx_seq.sv	2026-12-26 00:37:07.884518201 +0000
