@@ -38,7 +38,7 @@ extra-drc-top: $(TOP_GDS)
 
 STRICT_ANTENNA         ?= $(BUILD)/strict_antenna
 STRICT_ANTENNA_THREADS ?= 1
-ECO_TOP_GDS            ?= $(ECO2_BUILD)/final.gds
+ECO_TOP_GDS            ?= $(ECO3_BUILD)/final.gds
 
 .PHONY: strict-antenna strict-antenna-partition strict-antenna-top
 

@@ -42,3 +42,18 @@ rx_top_eco2,setup_slack_ns,0.181677
 rx_top_eco2,synth_cells,16911
 rx_top_eco2,timed_endpoints,23398
 rx_top_eco2,wire_length_um,2.21885e+06
+rx_top_eco3,bench_symbol_cycles,46289
+rx_top_eco3,cell_area_um2,463752
+rx_top_eco3,core_area_um2,8.75635e+06
+rx_top_eco3,die_area_um2,8.86213e+06
+rx_top_eco3,eco_nets_rerouted,24
+rx_top_eco3,excepted_endpoints,7440
+rx_top_eco3,exceptions,16
+rx_top_eco3,hold_slack_ns,0.086107
+rx_top_eco3,max_delays_ns,8
+rx_top_eco3,period_ns,8
+rx_top_eco3,power_mw,102.502
+rx_top_eco3,setup_slack_ns,0.181677
+rx_top_eco3,synth_cells,16929
+rx_top_eco3,timed_endpoints,23398
+rx_top_eco3,wire_length_um,2.2193e+06
