@@ -308,7 +308,7 @@ check-spares-eco3:
 	$(PYTHON) scripts/check_spares.py --level rx_top --def $(ECO3_BUILD)/final.def --lef $(PARTITION_LEF) \
 	  --inserted $(ECO3_SPARES) --edits $(ECO3_ALL_EDITS) --group $(ECO3_GROUPS)
 
-check-masks-eco3:
+check-masks-eco3: $(ECO2_BUILD)/final.gds $(ECO3_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/check_masks.py --before $(ECO2_BUILD)/final.gds --after $(ECO3_BUILD)/final.gds \
 	  --allow $(ECO3_MASK_LAYERS) --report $(CHECKS)/masks_$(ECO3_NAME).txt
 
