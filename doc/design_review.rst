@@ -679,6 +679,63 @@ are listed below with the test or run that covers each.
      - both checks on the ECO top, and the spare check's bad input with a
        used spare that the edit table does not list (run eco-02)
 
+The work order of release 2.3 mends two faults of the sequencer in metal on
+release 2.2's routed top. It changes no architecture, so it had no review
+of its own. The faults, and what the work found while mending them, are
+listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - Id
+     - Severity
+     - Case
+     - Fix
+     - Covered by
+   * - W1
+     - high
+     - At a ratio of 0.98 a frame that is dropped while a frame in buffer 1
+       writes its overlap beats has ``alloc_buffer`` at 1, and buffer 1's
+       write address followed the dropped frame's beat numbers while its
+       enable came from the older frame, so the older frame's last words
+       overwrote its first ones.
+     - Both address selects of ``rx_seq`` take the new frame's address
+       only when its write is kept, the term that the enables already use.
+     - top bench run range_low (fails on release 2.2 at that frame's
+       result), the framing cases of ``tests/unit/top``, ``equiv`` against
+       the patched RTL (run eco-03)
+   * - W2
+     - high
+     - With both buffers full, ``older_q`` named the buffer of a frame that
+       had started, when a new frame completed in that buffer while the
+       other one waited full, so the younger frame started first (rule
+       5.3.4).
+     - Every completion writes ``older_q``, with the other buffer if it is
+       full and otherwise its own.
+     - top bench run config with buffer 1 and then buffer 0 older (fails
+       on release 2.2 at ``STATUS`` and the result order), rule 5.3.4's
+       assertion, the unit framing case at the lowest ratio, where the
+       older writer completes in the overlap (run eco-03)
+   * - W3
+     - medium
+     - The reference model chose the older frame as the RTL did, so vectors
+       generated from it would have expected the fault.
+     - The model writes its choice at every completion, and the generator
+       stops when a case's frames are not held as the case intends.
+     - the patched model's vectors, the generator's own stop on the
+       unpatched model (run eco-03)
+   * - W4
+     - medium
+     - The spare, scan, floorplan, flat timing and power checks read one
+       edit table, while release 2.3's layout holds the moves of both ECOs,
+       one of them (``ID`` bit 0) moved back by ECO 3.
+     - The checks read the ECOs' tables in order as moves from release
+       2.1's layout, and stop when a later table moves a pin from a net
+       that the earlier one did not leave it on.
+     - the spare check on a table split in two (``check-eco3-cases``) and
+       its bad input with a stale second table, seen to fail
+
 2 Known weaknesses
 ==================
 
@@ -769,3 +826,37 @@ the review. Each stays listed until a fix lands.
        group. At the next base spin each register island's gate should
        join a free-running leaf.
      - doc/spec.rst 5.3, run eco-02
+   * - Start order at the older writer's completion
+     - The sign-off bench holds the start order after a normal completion
+       only. A frame that completes during the next frame's overlap (ratio
+       below 1) while the other buffer waits full is held by the unit
+       framing case at the lowest ratio alone, so an RTL that mended only
+       the new writer's path passes the sign-off bench. The bench has the
+       12 runs that sign-off allows, so release 2.3's cases joined
+       range_low and config.
+     - ``tests/unit/top``, run eco-03
+   * - Dropped-frame case in range_low
+     - On release 2.2 the case shows as a wrong window sum of the older
+       frame's result, with the decision unchanged. It relies on symbol 0
+       still running when the dropped frame starts (about 80 beats of
+       margin) and on its end about 120 beats before the script waits for
+       its result.
+     - top bench run range_low
+   * - Interface rule assertions 5.3.1 and 5.7.3
+     - The assertion of rule 5.7.3 checks that a write in the cycle of a
+       read is lost, not that a write in another cycle is taken, and that
+       of rule 5.3.1 checks the beat at loop edge 12, not that a beat at
+       edge 13 gets the freed buffer.
+     - ``tb/rx_top_rules.sv``, ``tb/rx_partition_rules.sv``
+   * - Replaced logic left in the layout
+     - ECO 3 leaves the 8 gates of ``older_q``'s former next-state logic in
+       place with no load (``_26962_`` to ``_26966_``, ``_22685_``,
+       ``_22686_``, ``rebuffer10333``), since a change in metal alone
+       removes no cell. They draw leakage only.
+     - run eco-03
+   * - Sample buffer comment in the frozen RTL
+     - The frozen ``rx_sample_buffer.sv`` says that a write to the buffer
+       that a symbol reads would be lost. Only a write in the cycle of a
+       read is (interface 5.7.3). The ECO copy's comment says so, and the
+       frozen file stays as release 2.1 has it.
+     - ``eco/rx_top_eco3/01-rtl.patch``

@@ -16,7 +16,7 @@ the north, and the clock, the resets, the result stream, the register ring
 and the scan ports are on the west edge. Ports and registers are specified
 in ``interface.rst``, and the design in ``spec.rst``.
 
-The block is signed off (release 2.2, run release-2.2), and the weaknesses
+The block is signed off (release 2.3, run release-2.3), and the weaknesses
 that remain are listed in section 10. Figures
 in these notes name the run in ``runs/`` that gave them, and each table of
 figures is refreshed after the next whole sign-off run of its level.
@@ -87,10 +87,33 @@ The changes for the SoC are listed below.
   start from release 2.1's base layers can therefore be finished with
   release 2.2's metal masks.
 * The timing views, netlists and parasitics of the top are rebuilt from
-  the ECO layout (``views/rx_top_eco2/``), which is the hand-off. Ports,
+  the ECO layout (``views/rx_top_eco2/``), release 2.2's hand-off. Ports,
   pins, pin order, outline, supply pins and the partitions' views are
   release 2.1's (0 of 351 pins differ). Scan chain 3 is one flop longer
   (section 6).
+
+1.4 Changes in release 2.3
+--------------------------
+
+Release 2.3 is a change in metal alone on release 2.2's routed top (ECO 3,
+run eco-03). It mends two faults of the sequencer and raises the design
+revision, and every base layer of both levels is still release 2.1's. The
+changes for the SoC are listed below.
+
+* A frame that is dropped while a frame in buffer 1 writes its overlap
+  beats (ratio below 1) writes nothing, and the older frame's overlap beats
+  go to their own addresses (specification 3.1). In release 2.2 they went
+  to the dropped frame's addresses, which corrupted the older frame's
+  result.
+* With both buffers full, the older frame starts first in every order of
+  completions and starts (rule 5.3.4). In release 2.2 a frame that
+  completed in a freed buffer while an older one waited could start first.
+* ``ID`` reads 0x52580003. Registers, fields, ports and timing are
+  otherwise release 2.2's.
+* The top's GDS differs from release 2.2's in Metal2 to Metal5 and Via1 to
+  Via4 alone, and so from release 2.1's. The hand-off views are in
+  ``views/rx_top_eco3/``. Pins, pin order and scan chains are release
+  2.2's.
 
 2 Outline and placement
 =======================
@@ -520,12 +543,12 @@ that it joins. The gate's own clock pin must then be on a free-running
 leaf of ``clk`` or on the gated clock of that group, because most register
 islands are behind a functional clock gate as placed (specification 5.3).
 ECO 2 put ``hold`` on the gated clock of ``u_regs``' control group. The
-island's second flop stays tied.
+island's second flop stays tied. ECO 3 added no register.
 
 An SoC takes such a GDS on as follows. The new top GDS replaces release
 2.1's in the SoC's merge, and its base layers are compared with those of
-the wafers or masks already made (release 2.2 differs in Metal2 to Metal5
-and Via1 to Via4 alone). The SoC's own timing reads the new views, and the
+the wafers or masks already made (releases 2.2 and 2.3 differ in Metal2 to
+Metal5 and Via1 to Via4 alone). The SoC's own timing reads the new views, and the
 SoC's LVS reads the new netlist. Firmware checks the revision in ``ID``
 where it uses a field that the change adds.
 
@@ -565,4 +588,9 @@ figure, in section 2 of ``design_review.rst`` until it is closed.
    * - Held ring word without reset
      - The 41 flops of the held word are undefined after a random start
        until the first update.
+     - design review, section 2
+   * - Start order at the older writer's completion
+     - The sign-off bench holds rule 5.3.4 after a normal completion only.
+       Where the older writer completes in the overlap (ratio below 1),
+       only the unit framing case holds it (run eco-03).
      - design review, section 2

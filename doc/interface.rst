@@ -70,6 +70,10 @@ Field              Bits       Release 2.1                  Release 2.2
 ``STATUS``         5          zero                         hold, as ``CONTROL`` bit 1
 ================== ========== ============================ ============================
 
+Release 2.3 raises the design revision in ``ID`` to 0x52580003. It changes
+the top's metal and via layers alone, and ports, timing, cycle counts and
+every other register and field are those of release 2.2.
+
 2 Partition ports
 =================
 

@@ -21,7 +21,7 @@ The registers are listed in the following table.
 ======== ============== ====== ============ ============================================================
 Address  Name           Access Reset        Fields
 ======== ============== ====== ============ ============================================================
-0x00     ``ID``         RO     0x52580002   31:8 identification, 7:0 design revision
+0x00     ``ID``         RO     0x52580003   31:8 identification, 7:0 design revision
 0x01     ``CONTROL``    RW     0x00000000   0 freeze, no new symbol starts while set,
                                             1 hold, the loop updates nothing while set
 0x02     ``STEP``       RW     0x00000000   8:0 hypothesis step, units of 2^-16, used as min(step, 327)
@@ -58,8 +58,8 @@ whether the queue takes it or not. In release 1.1 bits 9:7 of ``LAST_LOW``
 read as zero too. The counters wrap.
 
 The low byte of ``ID`` is the design revision. It reads 0x01 up to release
-2.1 and 0x02 from release 2.2, which changes the metal layers alone, so that
-software can tell the two apart. The hold bit (section 3.6 of the
+2.1, 0x02 in release 2.2 and 0x03 in release 2.3, which change the metal
+layers alone, so that software can tell them apart. The hold bit (section 3.6 of the
 specification) takes effect at the loop of the symbol that follows the write,
 not at a symbol start, and is not shadowed.
 
