@@ -9,17 +9,226 @@ Dardanelles-RX releases
 Each release of Dardanelles-RX is the receiver top ``rx_top`` with its four
 hardened ``rx_partition`` blocks, routed to GDS on the IHP SG13G2 kit at
 the long-life grade, with its hand-off views. Releases 1.0 to 1.2 close
-``clk`` at 120 MHz and releases 2.0 to 2.2 at 125 MHz. Release 2.2 is a
-change in metal alone on release 2.1's top. Each is built from
+``clk`` at 120 MHz and releases 2.0 to 2.3 at 125 MHz. Releases 2.2 and 2.3
+are changes in metal alone, on release 2.1's and release 2.2's tops. Each is built from
 one commit on a clean checkout with an empty build folder by one ``make
 signoff``, after which the sign-off command runs on every configuration with
 the release bars (``make release``). The tag marks the commit that adds the
 release's records.
 
-1 Release 2.2
+1 Release 2.3
 =============
 
 1.1 Release
+-----------
+
+Release 2.3 is a change in metal alone on release 2.2's routed top (ECO 3,
+run eco-03). It mends two faults of the sequencer and sets ``ID`` to
+0x52580003. Every cell of the change is a spare of the top's islands or a
+cell whose pin moves, no cell is added, removed, moved or resized, and
+every base layer of both levels is release 2.1's. The partitions do not
+change. The top's hand-off is ``views/rx_top_eco3/`` with the ECO's GDS.
+
+The frozen design of release 2.1 and ECO 2's scripts, edit table and
+patches are unchanged, so make rebuilds release 2.2's top, and ECO 3
+starts from it after a check of its final DEF against the hash recorded
+with the edits (``flow/eco3/start.sha256``). ECO 3's RTL, model, bench,
+vector and unit test changes are patches in ``eco/rx_top_eco3/``, which
+make applies after ECO 2's to a copy, and the ECO top has its own
+configuration ``signoff/rx_top_eco3.toml`` with the limits of ``rx_top``.
+Release 2.2's configuration ``signoff/rx_top_eco2.toml`` and its own
+checks (``make checks-eco2``) stay in the tree outside ``make signoff``
+and CI, and run at commit c198496.
+
+Release 2.3 was built from commit 8a97516 on a clean checkout with an
+empty build folder by one ``make signoff``, which signs off
+``rx_partition``, ``rx_top`` and ``rx_top_eco3``, and the sign-off command
+then ran with the release bars (run release-2.3). Commit a83b146 adds the
+ECO top's figures to ``runs/signoff.csv`` from a whole run with
+``--record``, and 8a97516 makes the mask check build the GDS that it
+compares against. The tag ``v2.3`` marks the commit that adds the
+records, and between 8a97516 and the tag only documents, run records and
+pictures changed.
+
+The release is **signed off**. The three configurations end ``SIGNOFF
+PASS`` in the whole runs and in the release runs, and the project's own
+checks pass on both levels and on the ECO 3 top.
+
+1.2 Changes
+-----------
+
+The changes are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Commit, run
+   * - The sequencer's write address registers take the new frame's
+       address only when its write is kept
+     - A frame dropped while a frame in buffer 1 wrote its overlap beats
+       (ratio below 1) steered that frame's beats to the dropped frame's
+       addresses in release 2.2 (specification 3.1, finding W1).
+     - b39a112, eco-03
+   * - ``older_q`` is written at every completion
+     - A frame that completed in a buffer freed by a start while the other
+       buffer waited full could start first in release 2.2 (rule 5.3.4,
+       finding W2).
+     - b39a112, eco-03
+   * - ``ID`` reads 0x52580003
+     - The low byte is the design revision.
+     - b39a112
+   * - Patches of the model, bench, vectors and unit tests, with the new
+       cases in the bench runs range_low and config
+     - Each fault needs a test that fails on release 2.2, and the model
+       made the RTL's choice (finding W3).
+     - e423f62 to be54112
+   * - ECO stage on release 2.2's routed top from an edit table of 20 pin
+       moves on 4 spares of island g17 and 3 cells of the netlist
+     - A change in metal alone, made by query of instance, pin and net
+       names.
+     - e33b7ec, eco-03
+   * - The spare-aware checks read the ECOs' edit tables in order, with one
+       new bad input
+     - Release 2.3's layout holds both ECOs' moves (finding W4).
+     - d73fa1d
+   * - ``make signoff``, ``make release`` and CI sign off and check the ECO 3
+       top in place of the ECO 2 top
+     - Release 2.3 is the hand-off.
+     - e33b7ec, 8a97516
+
+1.3 Release build
+-----------------
+
+The build ran on one machine, which replaced the one of release 2.2, with
+the commands of run release-2.3. The whole runs of ``make signoff``
+compared their figures with ``runs/signoff.csv``. Their verdicts and the
+release runs are given in the following table.
+
+============== ============================== ==============================
+Configuration  Whole run (make signoff)       Release run
+============== ============================== ==============================
+rx_partition   PASS, 31 passed, record 16/16  PASS, 31 passed
+rx_top         PASS, 32 passed, record 16/16  PASS, 32 passed
+rx_top_eco3    PASS, 33 passed, record 17/17  PASS, 33 passed
+============== ============================== ==============================
+
+Every project check of ``make signoff`` passed: floorplan and scan targets,
+the spare check on every final layout (12 spares used by both ECOs' edits
+at the ECO 3 top), reset (RTL and final netlists, the patched copy's too),
+scan shift through 8, 9 and 9 chains (14,791 scan flops at the ECO 3 top),
+grade, flat timing across the hierarchy in every mode and corner, clock
+layers, interface rules (10, 12 and 12 runs), the partition's memory
+accesses, pin order (0 differences, the ECO 3 top's against release 2.1's
+too), the power breakdowns, the mask check (8 of 41 layers against release
+2.2, no base layer), the loop sweep (245 of 245) and the top's unit tests
+(11) on the patched copy, and 62 of 62 bad inputs seen to fail. The first
+clean build, of a83b146, stopped at the mask check for want of release
+2.2's GDS, with every earlier check passed (run release-2.3, section 2).
+
+1.4 Figures
+-----------
+
+The figures of release 2.3 against release 2.2 are given in the following
+table, at the slow corner with the long-life grade unless stated, at
+8.0 ns.
+
+============================================ ================ ================
+Figure                                       Release 2.2      Release 2.3
+============================================ ================ ================
+Top setup, hold (ns)                         +0.182, +0.086   +0.182, +0.086
+Setup, hold through the changed pins (ns)    +2.578, +0.214   +2.028, +0.375
+Top power with its partitions (mW)           102.502          102.502
+Top cells after synthesis (own logic)        16,911 patched   16,929 patched
+                                             RTL, 16,959 in   RTL, 16,959 in
+                                             the layout       the layout
+Cells added, removed, moved, resized         0, 0, 0, 0       0, 0, 0, 0
+Spare cells used at the top                  8 of 1,292       12 of 1,292
+Nets rerouted against the release before     28               24
+Masks that differ from release 2.1           8 of 41 layers   8 of 41 layers
+Top wire length (um)                         2,218,850        2,219,299
+Flat insertion, skew (ns)                    2.830, 0.526     2.830, 0.526
+Result port from the clock pin, setup (ns)   +0.339           +0.339
+Static drop, top                             0.40%            0.40%
+Top symbol cycles                            46,289           46,289
+Scan flops chained at the top                14,791           14,791
+Top coverage, lines and branches             99.33%, 98.09%   99.33%, 97.97%
+Top mutants caught, all and control          27/30, 17/20     27/30, 17/20
+Bad inputs seen to fail                      61 of 61         62 of 62
+============================================ ================ ================
+
+The partition's figures are release 2.1's (section 3.4), since nothing of
+the partition changes.
+
+1.5 Worst paths
+---------------
+
+The ECO top's worst paths are release 2.1's: the read of ``u_comb`` into
+``u_combiner.stored_q[15]`` (+0.182 ns) and ``u_profile.prof_ren`` into
+``u_prof`` at the fast corner (+0.086 ns). The worst path through a
+changed pin runs from ``u_seq.next_sum_q[17]`` through the frame-end
+comparison and the old writer's completion term into
+``spare_g17_mux2_3`` and ``older_q`` (+2.028 ns at the slow corner), and
+the tightest hold through a changed pin is ``older_q`` into itself through
+``spare_g17_mux2_2`` and ``spare_g17_mux2_3`` (+0.375 ns at the fast
+corner).
+
+1.6 Open items and weaknesses
+-----------------------------
+
+No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
+of release 2.2 (section 2.6) and release 2.1 (section 3.6) stay listed. The
+following are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure and reason
+     - Tracked in
+   * - Start order at the older writer's completion
+     - The sign-off bench holds the start order after a normal completion
+       only. Where the older writer completes in the overlap (ratio below
+       1), only the unit framing case holds it. The bench has the 12 runs
+       that sign-off allows.
+     - ``tests/unit/top``, run eco-03
+   * - Dropped-frame case
+     - On release 2.2 it shows as a wrong window sum with the decision
+       unchanged, and it relies on about 80 beats of margin in the
+       symbol's timing.
+     - top bench run range_low
+   * - Neighbour nets rerouted
+     - Six nets whose pins did not change were rerouted, five of them on
+       one Metal5 track 2.2 to 3.3 mm east of the edits. Each is listed
+       and timed, and their cause was not traced.
+     - run eco-03
+   * - Replaced logic
+     - The 8 gates of ``older_q``'s former next-state logic stay in the
+       layout with no load.
+     - run eco-03
+   * - Rule assertions 5.3.1 and 5.7.3
+     - The assertions check the lost write and the beat at loop edge 12,
+       not the taken write and the beat at edge 13 that the interface now
+       states.
+     - ``tb/rx_top_rules.sv``
+
+1.7 Not run
+-----------
+
+The kit's extra DRC rules were not run on release 2.3's GDS, whose base
+layers and top metals equal release 2.1's (run drc-02-extra-rules for
+release 2.1). The kit's filler scripts were not run. The stricter antenna
+deck gave no marker on release 2.3's top GDS (1,511 s, run eco-03). The
+mirrored start order was seen to fail on release 2.2 only in a variant of
+the config run that is not committed.
+
+2 Release 2.2
+=============
+
+2.1 Release
 -----------
 
 Release 2.2 is a change in metal alone on release 2.1's routed top (ECO 2,
@@ -54,11 +263,11 @@ PASS`` in the whole runs and in the release runs, and the project's own checks p
 both levels and on the ECO top.
 
 Release 2.1 stays buildable from its commit. A clean checkout of 86822c2
-builds it with ``make signoff`` and ``make release``, as section 2.3 gives.
-The current commit builds release 2.1's levels too, since their sources are
-frozen, and ``make signoff`` signs them off beside the ECO top.
+builds it with ``make signoff`` and ``make release``, as section 3.3 gives.
+Commit c198496 builds release 2.1's levels too, since their sources are
+frozen, and its ``make signoff`` signs them off beside the ECO top.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -106,7 +315,7 @@ The changes are listed below with the reason for each.
 The review of the work order (findings V1 to V3 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
-1.3 Release build
+2.3 Release build
 -----------------
 
 The build ran on one machine, which replaced the one of release 2.1, with
@@ -133,7 +342,7 @@ memory accesses, pin order (0 differences, the ECO top's against release
 layer), the loop sweep (245 of 245) and the top's unit tests (11) on the
 patched copy, and 61 of 61 bad inputs seen to fail.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of release 2.2 against release 2.1 are given in the following
@@ -163,10 +372,10 @@ Top mutants caught, all and control          27/30, 17/20     27/30, 17/20
 Bad inputs seen to fail                      46 of 46         61 of 61
 ============================================ ================ ================
 
-The partition's figures are release 2.1's (section 2.4), since nothing of
+The partition's figures are release 2.1's (section 3.4), since nothing of
 the partition changes.
 
-1.5 Worst paths
+2.5 Worst paths
 ---------------
 
 The ECO top's worst paths are release 2.1's. Its worst setup path is the
@@ -182,10 +391,10 @@ tightest hold through a changed pin is the scan path from
 island's clock gate behind the control group's leaf clocks ``hold`` later
 than ``freeze``.
 
-1.6 Open items and weaknesses
+2.6 Open items and weaknesses
 -----------------------------
 
-No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses of release 2.1 (section 2.6) stay listed,
+No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses of release 2.1 (section 3.6) stay listed,
 except that the spares are now used and the base layers compared. The
 following are new or changed.
 
@@ -232,7 +441,7 @@ following are new or changed.
        ``rx_partition``.
      - run eco-02
 
-1.7 Not run
+2.7 Not run
 -----------
 
 The kit's extra DRC rules were not run on release 2.2's GDS, whose base
@@ -245,10 +454,10 @@ measured. CI was timed on clean clones beside sign-off runs (2,055 s at 09bed33,
 1,795 s at fa9e4d8), not on an idle machine, so its time against the
 20-minute aim is not known.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.1 is a base spin of release 2.0. It adds islands of spare cells
@@ -269,14 +478,14 @@ that adds the records, and between 86822c2 and the tag only documents, run
 records and pictures changed.
 
 Release 2.0 stays buildable from its commit. A clean checkout of 472d7a7
-builds it with ``make signoff`` and ``make release``, as section 3.3 gives,
+builds it with ``make signoff`` and ``make release``, as section 4.3 gives,
 and its views are in that commit.
 
 The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the
 whole runs and in the release runs, and the project's own checks pass on
 both levels.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -318,7 +527,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings U1 to U6 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
-2.3 Release build
+3.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -355,7 +564,7 @@ record, and its hand-off views equal the committed ones byte for byte. CI
 run records and pictures against 86822c2, in 1,256 s on 15 cores beside the
 release runs and the kit's extra DRC runs.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of release 2.1 against release 2.0 are given in the following
@@ -413,7 +622,7 @@ Read setup ``u_comb``, ``u_prof`` (flow)         +0.241, +0.471   +0.199, +0.397
 Fast hold into ``u_comb``, ``u_prof`` (flow)     +0.122, +0.099   +0.119, +0.085
 ================================================ ================ ================
 
-2.5 Worst paths
+3.5 Worst paths
 ---------------
 
 The partition's worst setup path is the resampler multiply from
@@ -431,11 +640,11 @@ from as finding U2 expected. The project's flat check, which times the
 ports from the ``clk`` pin, gives +0.078 ns from ``res_ready`` into the
 result queue at the slow corner.
 
-2.6 Open items and weaknesses
+3.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 2.0 (section 3.6) stay listed, except the skew of 0.629 ns,
+of release 2.0 (section 4.6) stay listed, except the skew of 0.629 ns,
 which is now 0.526 ns. The following are new or changed.
 
 .. list-table::
@@ -462,7 +671,7 @@ which is now 0.526 ns. The following are new or changed.
        the router may rename.
      - ``flow/top/eco.tcl``
 
-2.7 Not run
+3.7 Not run
 -----------
 
 No change in metal has used the spares, so the procedure of specification
@@ -476,10 +685,10 @@ release GDS (run drc-02-extra-rules), not by ``make signoff``. The kit's
 filler scripts were not run, so no run shows the block passing the density
 rules with fill in.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.0 closes both levels at 125 MHz, ``clk`` at 8.0 ns at the slow
@@ -504,7 +713,7 @@ again (run release-2.0, section 7).
 
 Release 1.2 stays buildable from its own commit. A clean checkout of
 0108497, checked against the locked files of release 1.2, builds it with
-``make signoff`` and ``make release``, as section 4.3 gives. Its ECO
+``make signoff`` and ``make release``, as section 5.3 gives. Its ECO
 patches, script, configuration and views are in that commit, and they left
 the main line with release 2.0.
 
@@ -512,7 +721,7 @@ The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the
 whole runs and in the release runs, and the project's own checks pass on
 both levels.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -590,7 +799,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings T1 to T3 in ``doc/design_review.rst``)
 gave one test or run for each finding.
 
-3.3 Release build
+4.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -624,7 +833,7 @@ fail. CI (``make ci``) passed on a clean clone of commit cb5b5bd, which
 changes only documents against 472d7a7, in 1,132 s on 9 cores beside the
 release runs.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of release 2.0 against release 1.2 are given in the following
@@ -676,7 +885,7 @@ Top memory reads                      63, +0.057 ns            worst path, +0.23
 Result port from the clock pin        2 of 65, -0.016 ns       +0.117 ns
 ===================================== ======================== ========================
 
-3.5 Worst paths
+4.5 Worst paths
 ---------------
 
 The partition's worst setup path is the twiddle multiply's partial product
@@ -692,11 +901,11 @@ time of 7.43 ns and its planned clock offset, and its worst hold path is
 from ``u_profile.prof_din[23]`` into ``u_prof`` at the fast corner
 (+0.112 ns), also a memory's hold time.
 
-3.6 Open items and weaknesses
+4.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 1.2 (section 5.6) stay listed, except the control tree
+of release 1.2 (section 6.6) stay listed, except the control tree
 builder's missing guard, which release 2.0 adds, and the frozen top's
 bench, which is the project's bench again. The following are new.
 
@@ -731,7 +940,7 @@ bench, which is the project's bench again. The following are new.
        the top's GDS.
      - run drc-01-extra-rules
 
-3.7 Not run
+4.7 Not run
 -----------
 
 The distance of each clock gate to its registers was not measured. The
@@ -744,10 +953,10 @@ whose hand-off views equal the release's byte for byte. The kit's filler
 scripts were not run, so no run shows the block passing the density rules
 with fill in.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 gives the result beat a reliability class. Bits 9:7 of
@@ -780,7 +989,7 @@ The release is **signed off**. All three configurations end ``SIGNOFF
 PASS`` in the whole runs and in the release runs, and the project's own
 checks pass on both levels and on the ECO top.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -830,7 +1039,7 @@ The changes are listed below with the reason for each.
 The review of the plan (findings E1 to E5 in
 ``doc/design_review.rst``) gave one test or run for each finding.
 
-4.3 Release build
+5.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -868,7 +1077,7 @@ breakdowns, the ECO plan and 29 of 29 bad inputs seen to fail. CI
 cores, with the ECO copy's coverage and mutants and the frozen top's bench
 alone (finding E4).
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The figures of release 1.2 against release 1.1 are given in the following
@@ -906,7 +1115,7 @@ The top mutants and coverage of release 1.2 are those of the ECO's patched
 copy and its bench. The frozen top's coverage and mutants are those of
 release 1.1, because its RTL, bench and vectors are locked.
 
-4.5 Worst paths
+5.5 Worst paths
 ---------------
 
 The ECO changed neither worst path of the top. The worst setup path is the
@@ -918,13 +1127,13 @@ changed registers the worst setup path starts at ``res_ready`` and runs
 through the keep select (+1.262 ns), and the worst hold path is the shift
 from entry 3 into entry 2 at the fast corner (+0.240 ns), from the ECO
 script's report on extracted wires. The partition's worst paths are those
-of release 1.1 (section 6.5).
+of release 1.1 (section 7.5).
 
-4.6 Open items and weaknesses
+5.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
-of release 1.1 (section 5.6) stay listed, except the top's mutant survivor
+of release 1.1 (section 6.6) stay listed, except the top's mutant survivor
 on ``DROPPED`` bit 8, whose cause is now known (``design_review.rst`` 2) and
 which the ECO's patched bench catches. The following are new.
 
@@ -954,17 +1163,17 @@ which the ECO's patched bench catches. The following are new.
        waits for a later release.
      - runs/trees-01-control-nets.rst
 
-4.7 Not run
+5.7 Not run
 -----------
 
 As in release 1.1, the kit's extra DRC rules and density were not run, and
 the distance of each clock gate to its registers was not measured. The
 stricter antenna deck was not run on the ECO top's GDS.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 takes power out of the block on its workload and takes out the
@@ -983,7 +1192,7 @@ power-01-baseline and gave release 1.0's verdicts and figures.
 The release is **signed off**. Both levels end ``SIGNOFF PASS`` in the whole
 runs and in the release runs, and the project's own checks pass.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes are listed below with the reason for each.
@@ -1037,7 +1246,7 @@ gave one test or run for each finding. P1 has a new case in the ring's unit
 test, P2 and P3 the top's unit tests and bench runs, and P4 and P5 the
 sign-off of the routed levels.
 
-5.3 Release build
+6.3 Release build
 -----------------
 
 The build ran on one machine with the commands below. The whole runs of
@@ -1068,7 +1277,7 @@ pins, 0 differences), the power breakdown and 25 of 25 bad inputs seen to
 fail. CI (``make ci``) passed on a clean clone of commit e2c78dc in 1,092 s
 on 8 cores.
 
-5.4 Figures
+6.4 Figures
 -----------
 
 The figures of both releases are given in the following table. Timing is at
@@ -1117,7 +1326,7 @@ power-02-gating. Both benches hold ``smp_data`` between beats, which the
 interface does not promise, so the partition's saving on its sample path
 (192 flops) may be up to about 0.9 mW smaller in the SoC.
 
-5.5 Worst paths
+6.5 Worst paths
 ---------------
 
 The worst setup path of each level at the slow corner and the worst hold
@@ -1148,7 +1357,7 @@ recovery through 29 repair buffers (+0.328 ns), and the top's the profile
 memory's read into ``u_profile.readback_data`` (+0.262 ns). The reset's
 recovery is now +2.1 ns.
 
-5.6 Open items and weaknesses
+6.6 Open items and weaknesses
 -----------------------------
 
 No sign-off item is open, and ``signoff/pending`` is empty. The weaknesses
@@ -1196,7 +1405,7 @@ below stay listed.
        shows that idle branches stop.
      - runs/power-02-gating.rst
 
-5.7 Not run
+6.7 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves
@@ -1208,10 +1417,10 @@ commit (KLayout, 912 s on one core) and found no marker. It is not part of
 measured.
 
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of Dardanelles-RX is the receiver top ``rx_top`` with its four
@@ -1225,9 +1434,9 @@ those of 5320e4b, and the only change to the build is that ``make release``
 no longer asks the release runs to write the record, which they refuse.
 
 The release is **not signed off**. Both whole runs end ``SIGNOFF OPEN`` and
-both release runs ``SIGNOFF FAIL``, on one open item (section 6.5).
+both release runs ``SIGNOFF FAIL``, on one open item (section 7.5).
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release holds the items in the following table. The large views are
@@ -1254,7 +1463,7 @@ Documents                   ``doc/`` (specification, interface, integration)    
 Run records                 ``runs/``                                           yes
 =========================== =================================================== =========
 
-6.3 Release build
+7.3 Release build
 -----------------
 
 The build ran on one machine, on 14 cores, with the commands below. The
@@ -1285,7 +1494,7 @@ at both levels, reset (no unknown control output), scan shift through 8 and
 clock layers, interface rules (10 and 12 runs), pin order (239 and 351
 pins, 0 differences) and 23 of 23 bad inputs seen to fail.
 
-6.4 Figures
+7.4 Figures
 -----------
 
 The figures of the release build are given in the following table. Timing
@@ -1313,7 +1522,7 @@ Mutants caught, all and control              25/30, 19/20   28/30, 17/20
 DRC, LVS and router violations               0              0
 ============================================ ============== ==============
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The items below are open at the release, each with its reason.
@@ -1360,7 +1569,7 @@ The items below are open at the release, each with its reason.
        22,000.
      - ``design_review.rst``
 
-6.6 Not run
+7.6 Not run
 -----------
 
 The kit's extra DRC rules were not run, because the sign-off command leaves

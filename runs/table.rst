@@ -51,10 +51,13 @@ spares-01-islands         f59d23b      partition slack     +0.11     0.00  +0.09
 release-2.1               86822c2      release runs        +0.18     0.00  +0.09      0         0    6,847,246
 eco-02-hold               ec4e9ef      ECO sign-off run    +0.18     0.00  +0.09      0         0    6,847,246
 release-2.2               c198496      release runs        +0.18     0.00  +0.09      0         0    6,847,246
+eco-03-sequencer          a83b146      ECO sign-off run    +0.18     0.00  +0.09      0         0    6,847,246
+release-2.3               8a97516      release runs        +0.18     0.00  +0.09      0         0    6,847,246
 ========================  ===========  ==================  ========  ====  =========  ========  ===  ==========
 
 The rows eco-01 and release-1.2 give the ECO top at its worst slack, and
-so do eco-02 and release-2.2 for the ECO top of release 2.2. From
+so do eco-02 and release-2.2 for the ECO top of release 2.2, and eco-03
+and release-2.3 for that of release 2.3. From
 timing-01-plan on, timing is at 8.0 ns. Row timing-01-plan times release
 1.2's sign-off netlists and parasitics at 8.0 ns, with the partition's
 butterfly as its worst path, and row rtl-01 the partition of commit 0bd1254
@@ -95,4 +98,8 @@ e2ffcbf      15      1,141      as at cb5b5bd, the landing run on an idle
                                 and checks, beside two sign-off runs
 fa9e4d8      15      1,795      as at 09bed33 with the sweep and unit tests
                                 once, beside the release run of rx_top
+a83b146      15      1,244      as at fa9e4d8, on the ECO 3 copy, beside a
+                                whole sign-off build (make signoff)
+40ee5b0      15      1,534      as at a83b146, beside the release runs of
+                                rx_top and rx_top_eco3
 ===========  ======  =========  ============================================
