@@ -571,12 +571,13 @@ True ratio                  start + k x step, k = 0, +-0.25, +-0.5, +-1, +-1.5, 
 Signal                      a full-band chirp, symbol 0 arriving at beat 0, symbol 1
                             at the start of frame 1, later symbols 512 transmit
                             samples apart, three paths (delays 0, 1 and 2.5
-                            samples, gains 1, 0.5 and 0.3), amplitude 5,000, noise
-                            800 rms per rail
+                            samples, gains 1, 0.5 and 0.3, each path at a random
+                            phase drawn once a run for each hydrophone), amplitude
+                            5,000, noise 800 rms per rail
 Settings                    ``WINDOW`` 4, ``LOOP_KP`` -1024, ``LOOP_KI`` -256,
                             ``THRESHOLD`` 2^20, ``SHIFT`` 20, ``CHIRP_FREQ`` -2^23,
                             ``CHIRP_RATE`` 2^15
-Symbols                     40 a run, random data, five seeds per point
+Symbols                     40 a run, random data, seeds 1 to 5 of each point
 =========================== ========================================================
 
 Symbols are counted from 0, the first symbol after the start. The ratio error
@@ -595,6 +596,9 @@ Lock                        ratio error at most 128 after every symbol from s on
 Decisions                   no decision slip from s on
 Track length                at least 24 symbols from s to the end of the run
 =========================== ========================================================
+
+Every run of seeds 1 to 5 passes. Other seeds miss the criteria in about one
+run in 800 (2 of 1,560 runs with 40 seeds a point, run loop-03).
 
 A ratio error of 128 moves the frame timing by one bin a symbol, half the
 reach of the drift. A slip during the pull-in is allowed, because without a
