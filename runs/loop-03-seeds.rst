@@ -57,7 +57,9 @@ The outcome of a run depends on the phases of the three paths at each
 hydrophone, so the conditions of the specification's section 3.13 give them:
 a random phase for each path, drawn once a run for each hydrophone, as the
 chain of the sweep and of the top testbench draws it. The criteria hold for
-every run of seeds 1 to 5 and miss in about one run in 800 at other seeds.
+every run of seeds 1 to 5. At other seeds 2 of 1,560 runs missed; forty
+seeds a point are too few to give the rate, which run loop-04 measures with
+200 seeds a point.
 
 4 Not run
 =========

@@ -598,7 +598,10 @@ Track length                at least 24 symbols from s to the end of the run
 =========================== ========================================================
 
 Every run of seeds 1 to 5 passes. Other seeds miss the criteria in about one
-run in 800 (2 of 1,560 runs with 40 seeds a point, run loop-03).
+run in 430 (18 of 7,800 runs with 200 seeds a point, run loop-04). The worst
+point is ``STEP`` 160 with the true ratio two steps up, where about one run in
+24 misses (17 of 400 runs with 400 seeds, run loop-04); two steps down, one
+run in 80 misses (5 of 400).
 
 A ratio error of 128 moves the frame timing by one bin a symbol, half the
 reach of the drift. A slip during the pull-in is allowed, because without a
